@@ -1,0 +1,563 @@
+Roscoelite-OFB specification
+============================
+
+The operand-forwarding bridge joins a near-die register file to the operand
+collectors of the far die over eight lanes, and carries the same traffic in
+the other direction. It has two levels. The lane (``ofb_lane``) is hardened
+once and placed eight times along the south edge. The top (``ofb_top``) holds
+the core-clock trunk with its ten regional gates, the source allocator and
+transmit crossbar, the replay buffers, the receive crossbar, the scoreboard,
+the operand staging memories, and the configuration decoder with the
+lane-state controller. Both levels are built in ASAP7 at 1.0625 GHz (941 ps)
+and are timed at the slow corner (SS, 0.63 V, 100 C).
+
+The ports, registers and the outcome of every collision are given in the
+interface description (doc/interface.rst). Floorplan and clocking are derived
+in doc/floorplan.rst and doc/clocking.rst.
+
+Traffic
+-------
+
+A register-file read of one 512-bit operand (16 threads of 32 bits) arrives
+as eight 64-bit slices, one on each source port. Each slice is a 72-bit flit.
+
+============ ========= ==========================================
+Field        Bits      Meaning
+============ ========= ==========================================
+``payload``  [63:0]    operand slice
+``slice``    [66:64]   slice index, equal to the source port index
+``slot``     [71:67]   one of 32 transfers in flight to the far die
+============ ========= ==========================================
+
+The tag (``flit[71:64]``) is also the replay tag. The block does not check
+that ``slice`` equals the source port index. A flit is delivered on the far
+die at the collector port named by its slice.
+
+Slot ownership
+~~~~~~~~~~~~~~
+
+The receiving die's scheduler allocates every slot. It passes the slot with
+the register-file read request to the sending die, and reuses the slot only
+after it has seen ``wake_valid`` for it on the receiving die's wakeup port.
+The sending die never reuses a slot on its own. At one flit a cycle on every
+lane one slot is consumed each cycle, so the whole loop (request to the
+sending die, register-file read, the link, the scoreboard, the wakeup and
+the scheduler) must close within 32 cycles to sustain full rate. The
+testbench measures the part inside the two bridges, from the source port to
+``wake_valid`` with the PHYs and bumps, as ``FIGURE slot_loop_cycles``; the
+rest of the 32 cycles is left for the scheduler and the register-file read.
+
+Lane mapping
+~~~~~~~~~~~~
+
+Source port ``s`` normally uses lane ``s``. The lane-state controller holds a
+map from sources to lanes, which is the identity while every lane is up.
+When lane ``L`` is down, source ``L`` is mapped to the next lane above ``L``
+that is up, counting modulo 8. A lane serves its mapped sources in
+round-robin order. A source is granted only when its lane is up, has a credit
+for the far skid buffer and has a free replay entry.
+
+Flits of one slot can therefore cross on different lanes and arrive in any
+order.
+
+Receive order
+~~~~~~~~~~~~~
+
+On the receive side a flit leaves its lane's skid buffer, waits in a four-entry
+receive queue above its lane, and goes to the collector port named by its
+slice. The scoreboard has one entry per slot. Each entry keeps a received bit
+and a delivered bit for every slice.
+
+1. A flit whose slice is already marked received in its entry is stale and
+   is dropped.
+2. A flit whose collector port has a credit, and whose port has nothing
+   staged, is delivered at once.
+3. A flit whose collector port has no credit is written to the staging
+   memory of that port, and its bit is set in the port's 32-bit staged mask.
+4. While a port's staged mask is not empty and the collector has a credit,
+   the staging memory is read at one flit a cycle, and new flits for that
+   port wait in their receive queues and skid buffers.
+
+Each staging memory serves two collector ports (0 and 1, 2 and 3, 4 and 5, 6
+and 7). A port holds at most one slice of each slot, and a slot is not reused
+before its wakeup, so a staged payload is written at word ``{slot,
+slice[0]}`` of the memory of its port pair, and the tag is rebuilt from that
+address when the word is read. The order among staged flits at one port is
+free. The write port of a memory serves one of its two ports in a cycle and
+the other port's flit waits. The read port likewise serves one of its two
+ports in a cycle, alternating while both have staged flits and credit.
+
+A staging read sets the slice's delivered bit. When all eight slices of a
+slot are delivered, the slot is queued for the wakeup port and the entry is
+freed, so a warp never wakes while one of its slices is still staged. The
+wakeup port gives at most one slot a cycle. The match of a returning tag
+against all 32 entries takes one cycle.
+
+Collector credits
+~~~~~~~~~~~~~~~~~
+
+Each collector port has a credit counter of 4 bits. It is set to 8 by a core
+reset, falls by one for each flit given on ``col_valid_c`` and rises by one
+for each cycle in which ``col_credit_c`` is high. A collector must never hold
+more than 8 credits' worth of returns outstanding, and it must take a core
+reset of the bridge as the return of all its credits.
+
+Link
+----
+
+Each lane sends one word per ``clk_tx`` cycle on 90 wires. The logical word
+is ``{credit, valid, crc[15:0], body[71:0]}``. With ``valid`` high the body
+is a data flit. With ``valid`` low the body is a control word, or all zeros
+for idle. While the lane is not repaired, ``tx_spare`` carries the credit
+bit and ``tx_valid`` and ``tx_data`` carry the rest unchanged.
+
+CRC
+~~~
+
+The CRC-16 uses the polynomial x^16 + x^12 + x^5 + 1 (0x1021), an initial
+value of zero, no reflection and no final inversion. It is computed over the
+74-bit message ``{valid, credit, body[71:0]}``, most significant bit first.
+Every word is checked, idle words included. An all-zero word is therefore a
+correct idle word with no credit. A word whose CRC is wrong is a bad word.
+
+Counts
+~~~~~~
+
+Every count on the link is 8 bits wide and wraps. A count ``a`` is ahead of
+``b`` when ``(a - b) mod 256`` lies between 1 and 127. Per lane and direction:
+
+============ ========= ==================================================
+Count        Kept by   Meaning
+============ ========= ==================================================
+``W``        sender    replay entries written (new flits)
+``S``        sender    next flit to send; equal to ``W`` except while resending
+``K``        sender    credits and acknowledges received from the far end
+``A``        receiver  data flits accepted into the skid buffer
+``R``        receiver  sequence number of the next data flit on the wire
+``P``        receiver  flits popped from the skid buffer (credits returned)
+============ ========= ==================================================
+
+The flit with sequence number ``n`` is held in replay entry ``n mod 32``. A
+flit is never sent unless ``S - K`` is below the far skid depth ``D``, and a
+new flit is never written unless ``W - K`` is below 32. Because ``D`` is at
+most 26, the credit limit always binds first.
+
+Control words
+~~~~~~~~~~~~~
+
+======== ====== ===============================================================
+Type     Code   Fields of the body besides the type in [71:68]
+======== ====== ===============================================================
+idle     0      none; the rest of the body is ignored
+NACK     1      ``[67:60]`` P, ``[59:52]`` expected count E
+MARKER   2      ``[67:60]`` P, ``[59:52]`` start count
+INIT     3      ``[67:60]`` P, ``[59:52]`` start count, ``[51:47]`` skid depth,
+                ``[46]`` ack, ``[45]`` up, ``[44]`` abandon, ``[43:41]``
+                sender's lane index
+CREDIT   4      ``[67:60]`` P
+CONFIG   5      ``[67:60]`` P, ``[51:48]`` opcode, ``[47:45]`` lane,
+                ``[44:37]`` count, ``[36:30]`` repair position
+======== ====== ===============================================================
+
+Fields that a type does not use are sent as zero and ignored on receipt.
+Codes 6 to 15 are ignored on receipt. In every control word but idle, ``P``
+is the sender's count of credits returned, including the credit bit of that
+same word.
+
+Credits and acknowledges
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A credit stands for one flit that has left the receiver's skid buffer. It is
+also the acknowledge of that flit, so the sender frees replay entries below
+``K``.
+
+1. Each skid-buffer pop adds one pending credit in the receiving lane.
+2. While the lane is not repaired, a pending credit rides the next word
+   written to the staging FIFO, on the spare wire. When no flit or control
+   word is ready and a credit is pending, an idle word is written to carry it.
+3. While the lane is repaired, the spare wire carries data, so pending
+   credits travel as the ``P`` field of control words. A CREDIT word is
+   written whenever credits are pending and either no other word is ready or
+   the last two words written carried no ``P`` field. The lane's data rate
+   then falls to two thirds with both directions loaded.
+4. The receiver of a good word adds its credit bit to a target count, and
+   sets the target to the ``P`` field of any good control word but idle.
+   ``K`` steps one a cycle toward the target, so it changes by at most one
+   Gray bit a cycle on its way into the core clock. A credit lost in a bad
+   word is thereby restored by the next control word.
+
+Credits cost no transmit slot on an unrepaired lane, and both directions run
+at one flit a cycle together. A credit leaves the skid buffer at a pop and
+enters the transmit staging FIFO at most 4 core cycles later.
+
+Errors, negative acknowledge and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver keeps a discard flag.
+
+1. A bad word sets the discard flag and requests a NACK carrying ``E = A``.
+2. While the flag is set, data flits are dropped. Good control words are
+   still acted on, so a NACK or a marker from the far end is never lost to
+   the discard state.
+3. While the flag is set after an error, the NACK is repeated every 64 core
+   cycles, which is longer than the worst round trip, until a marker
+   arrives.
+4. A good MARKER or an INIT with ``up`` set clears the flag and sets ``R``
+   to its start count. If the start count is ahead of ``A``, flits were lost,
+   so the flag is set again and a NACK is requested.
+5. A good data flit with the flag clear is accepted when ``R = A`` (it is
+   written to the skid buffer and ``A`` and ``R`` step). With ``R`` behind
+   ``A`` it is a repeat: it is dropped and only ``R`` steps.
+
+A repeat is dropped at capture, because writing it would take a skid entry
+that the sender's count ``S - K`` does not allow for.
+
+The sender acts on a NACK whose count ``E`` lies between ``K`` and ``S``. It
+sets ``S`` to ``E``, sends a MARKER with start count ``E``, and then resends
+entries ``E`` to ``W - 1`` from the replay memory ahead of new flits. A NACK
+outside that range is stale and is ignored. Because the credit check uses
+``S - K``, the credits of the flits that the receiver discarded are restored
+by the rewind itself.
+
+Two errors close together, in one direction or in both, are resolved by the
+repeated NACK: a lost NACK is repeated, a lost marker leaves the flag set and
+the NACK is repeated, and a NACK that arrives while its receiver discards is
+still acted on.
+
+Link initialization
+~~~~~~~~~~~~~~~~~~~
+
+A lane initializes after any reset that touches it: a core reset, its
+transmit or receive reset, a lane flush from the lane-state controller, or an
+INIT with ``ack`` clear received while the lane is up (the far end has
+restarted).
+
+1. On entering initialization the lane flushes its skid buffer as a unit
+   (both clock sides), sets ``A`` and ``R`` to ``P``, sets the discard flag,
+   and drops any words that the top has queued for sending.
+2. It writes an INIT word when it enters and then every 16 cycles, with its
+   skid depth, its ``P``, ``ack`` set once it has received an INIT from the
+   far end, and ``abandon`` set when the initialization follows a core
+   reset.
+3. It records the skid depth, ``P`` and ``abandon`` of every INIT received
+   whose lane index equals its own ``lane_id``. An INIT from another lane
+   index is ignored, so crossed lanes never come up.
+4. Once it has received an INIT and an INIT with ``ack`` set, the lane is
+   up. It writes one INIT with ``ack`` and ``up`` set and start count equal
+   to the far ``P``, before any data flit.
+5. The sender then sets ``S`` and ``K`` to the far ``P``. When either end
+   abandoned, it also sets ``W`` to the far ``P``, which drops its replay
+   entries; otherwise entries from the far ``P`` to ``W - 1`` are resent.
+6. An up lane that receives an INIT with ``ack`` set and ``up`` clear
+   writes one INIT with ``ack`` and ``up`` set, because its earlier one was
+   lost.
+
+``P`` survives every reset but the core reset, so a transmit or receive
+reset in traffic loses no flit and delivers none twice. The credits of the
+far end are set to its skid depth by step 5, because ``S - K`` is then zero.
+
+A core reset abandons every slot in flight in both directions. The receiving
+die clears its scoreboard, staged masks and receive queues when a lane
+receives the first INIT with ``abandon`` set in an initialization. The far
+die's lanes start their initialization in the same cycle, and no new data
+can arrive before a handshake completes, so every lane's clear happens before
+new flits arrive.
+
+Lane down, repair and lane up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane state is set by CONFIG words, which arrive on any working lane. The far
+die's lane-state controller starts each change.
+
+======= =========== ===========================================================
+Opcode  Name        Action on receipt
+======= =========== ===========================================================
+1       LANE_DOWN   if lane ``L`` is up: mark it down and reply; in all cases
+                    resend lane ``L``'s replay entries from ``count``
+2       LANE_UP     if lane ``L`` is down: open its gate, flush and initialize
+3       REPAIR      if lane ``L`` is down: store the repair position
+======= =========== ===========================================================
+
+When lane ``L`` goes down in operation:
+
+1. The lane stops accepting data flits, and source ``L`` is mapped to lane
+   ``M``, the next lane above ``L`` that is up.
+2. Lane ``L``'s replay controller resends its entries from ``count`` to
+   ``W - 1`` through the transmit crossbar onto lane ``M``, ahead of source
+   ``L``'s new flits. Lane ``M`` takes them as new flits of its own.
+   Entries below ``count`` are acknowledged.
+3. After 32 cycles, once lane ``L``'s skid buffer and receive queue are
+   empty, the controller sends LANE_DOWN with lane ``L``'s ``P`` as its count
+   on lane ``M``, so that the far end resends the rest.
+4. When the resend and the reply are done, lane ``L``'s gate closes.
+
+A repair position ``r`` from 0 to 88 names the failed functional wire, and
+127 means no repair. The 89 functional wires are ``{valid, data[87:0]}``,
+numbered from ``data[0]``. Wires below ``r`` are unchanged, wires from ``r``
+upward move up by one, and the highest lands on the spare wire. The receiver
+applies the inverse shift before the CRC check. A repaired lane carries no
+credit bit, so its credit bit is zero in the CRC.
+
+LANE_UP opens lane ``L``'s gate, holds the lane in a flush for 16 cycles with
+all three clocks running, which resets both of its FIFOs as units, and then
+lets it initialize. The map returns to the identity for source ``L`` once
+the lane is up. A gated lane therefore never keeps pointers that a reset in
+another domain has moved.
+
+Rates
+~~~~~
+
+An unrepaired lane moves one flit a cycle while the credit round trip fits
+within the skid depth. That is 64 bits at 1.0625 GHz, 68 Gb/s a lane and 544
+Gb/s of payload per direction. Past that point the rate is ``SKID_DEPTH``
+over the round trip. A repaired lane moves two flits in three cycles with
+both directions loaded (45.3 Gb/s), and a lane down moves its source's
+traffic onto a shared lane, which halves the rate of both sources on it.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+================================================= ======
+Segment                                           Cycles
+================================================= ======
+grant to lane transmit register                   1
+CRC framing and FIFO write                        1
+FIFO pointer synchronizer and output register     3
+PHY, bumps and far PHY                            2
+far capture and CRC check to skid write           2
+far skid pointer synchronizer and pop             3
+far credit bit into the next FIFO word            2
+far FIFO crossing and output register             3
+PHY, bumps and far PHY                            2
+capture and control decode                        2
+credit counter synchronizer                       2
+credit available to the arbiter                   1
+total                                             24
+================================================= ======
+
+The testbench models the far die with this lane's own turnaround and two
+cycles each way for the PHYs and bumps, and reports the measured round trip
+as ``FIGURE round_trip_cycles``. ``SKID_DEPTH`` is even, from 16 to 26, and
+covers the measured round trip.
+
+Lane
+----
+
+==================== ============= ============================================
+Unit                 Clock         Content
+==================== ============= ============================================
+transmit framing     core          send buffer, word choice, credit bit, CRC
+staging FIFO         core to tx    16 entries of 90 bits, Gray pointers
+transmit output      tx            read port, spare-wire shift, output registers
+receive capture      rx            input registers, inverse shift, CRC check,
+                                   decode, discard flag, ``A``, ``R``, target
+skid buffer          rx to core    two banks of ``SKID_DEPTH/2`` entries of
+                                   72 bits, Gray pointers
+link control         core          initialization, pops, ``P``, pending
+                                   credits, NACK and CONFIG mailboxes
+==================== ============= ============================================
+
+The transmit framing writes at most one word a cycle into the staging FIFO,
+in this order of priority: a requested NACK, an INIT, a CREDIT word (repaired
+lane), the oldest word from the top's send buffer, an idle word carrying a
+pending credit. The send buffer has four entries, and the lane raises
+``send_hold`` while two or more are used.
+
+The receive capture passes control words to the core clock through two
+mailboxes, each a held register and a Gray-coded event count: one for NACKs
+received, one for INIT and CONFIG words. A mailbox takes a new word only two
+or more cycles after the core clock has seen the last one, and drops it
+otherwise. NACKs and INITs are repeated by their senders, and the far die
+spaces CONFIG words at least 32 cycles apart.
+
+The skid buffer's write side is in the ``clk_rx`` domain and its read side in
+the core domain. Its two banks hold the even and odd sequence positions.
+
+Lane to top interface
+~~~~~~~~~~~~~~~~~~~~~
+
+Every signal between the lane and the top is in the core domain and is
+registered on the lane side in both directions.
+
+=================== ===== ===== =================================================
+Signal              Dir   Bits  Meaning
+=================== ===== ===== =================================================
+``lane_reset``      in    1     core-domain reset of the lane, both FIFOs as units
+``lane_abandon``    in    1     the reset is a core reset; INIT carries ``abandon``
+``lane_down``       in    1     the lane is down: drop data flits at capture
+``repair_pos``      in    7     repair position, 127 for none; stable while up
+``send_kind``       in    2     0 none, 1 data flit, 2 marker, 3 config
+``send_word``       in    72    flit; marker start count in [7:0]; config
+                                fields in the CONFIG layout
+``recv_take``       in    1     the top has freed one receive queue entry
+``send_hold``       out   1     the send buffer holds two or more words
+``recv_valid``      out   1     a flit is pushed to the receive queue
+``recv_flit``       out   72    the flit
+``ack_count``       out   8     ``K`` in binary, in the core clock
+``nack_valid``      out   1     one-cycle pulse: a NACK was received
+``nack_count``      out   8     its expected count
+``link_up``         out   1     the lane is up
+``init_done``       out   1     one-cycle pulse when the lane comes up
+``init_count``      out   8     far ``P`` from the INIT exchange
+``init_abandon``    out   1     either end abandoned
+``far_depth``       out   5     far skid depth
+``far_abandon``     out   1     one-cycle pulse: first INIT with ``abandon`` set
+                                received in this initialization
+``cfg_valid``       out   1     one-cycle pulse: a CONFIG word was received
+``cfg_word``        out   40    ``body[67:28]`` of the CONFIG word
+``popped_count``    out   8     ``P``
+``skid_empty``      out   1     the skid buffer holds nothing
+=================== ===== ===== =================================================
+
+The lane pushes a flit only while it holds a receive-queue credit. It has
+four after a lane reset, uses one for each push and regains one for each
+``recv_take``.
+
+Top
+---
+
+==================================== ======================================================
+Unit                                 Content
+==================================== ======================================================
+source ports and allocator           input registers, registered ``src_ready``, one
+                                     round-robin arbiter a lane, transmit crossbar
+replay controllers (8)               ``W``, ``S``, two fakeregfile_32x46 each, rewind,
+                                     resend after initialization and after lane down
+receive queues (8)                   four entries of 72 bits and a void bit each
+receive crossbar                     one round-robin arbiter a collector port
+scoreboard                           32 entries of received and delivered bits, stale
+                                     check, wakeup queue
+staging (4)                          one fakeregfile_128x64 each, two staged masks
+collector ports                      output registers, credit counters
+configuration decoder and lane       lane states, source map, repair positions, gate
+state controller                     enables, lane flushes, LANE_DOWN replies
+clock trunk                          scan clock mux, ten clock gates
+==================================== ======================================================
+
+Transmit path
+~~~~~~~~~~~~~
+
+A transfer happens on a source port in a cycle in which ``src_valid_s`` and
+``src_ready_s`` are both high. The flit is held in the port's input register,
+crosses the transmit crossbar in the next cycle into its lane's send input,
+and is written to the lane's replay memory at entry ``W mod 32`` in the same
+cycle. Each lane's sender chooses, in this order: a CONFIG word from the
+lane-state controller, a marker after a rewind, a resend of its own replay
+entries, a resend of a down lane mapped to it, and new flits of its mapped
+sources in round-robin order. ``src_ready_s`` is registered. It is high only
+when the sender of lane ``map[s]`` will take a new flit from ``s`` in the next
+cycle.
+
+A replay word holds the flit, one even parity bit for each of its nine bytes
+and eleven zero bits (92 bits across the two memories). A resend whose parity
+does not match is sent with its CRC inverted, so that the far end rejects it.
+
+Receive path
+~~~~~~~~~~~~
+
+======== ========================================================================
+Stage    Work
+======== ========================================================================
+A        each collector port picks one receive queue head for it (round robin);
+         the pick pops the queue if the port admits the flit
+B        stale check against the scoreboard; deliver into the collector register,
+         or write to staging; update received and delivered bits
+C        collector output registers drive ``col_data_c`` and ``col_valid_c``
+======== ========================================================================
+
+Stage A admits a flit for port ``c`` for delivery when the port has nothing
+staged or being staged and has a credit left after the delivery already in
+stage B. It admits it for staging when the port has no such credit and the
+write port of its pair is not taken by the other port in the same cycle. A
+staging read is issued in stage B and its data reaches the collector register
+one cycle later.
+
+Configuration and lane state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controller takes one CONFIG word a cycle from the lanes, lowest lane
+first, holding the others. Gate enables are registered in the controller and
+reach the gates through buffers only. Every gate enable is set by a core
+reset. A lane gate closes after lane down as above; the replay and the
+staging gates close only while every lane gate is closed.
+
+Clocks, resets and modes
+------------------------
+
+=============== =============== ========= ====================================
+Clock           Port            Period    Domain
+=============== =============== ========= ====================================
+``clk_core``    ``clk_core``    941 ps    the top and every lane's core domain
+``clk_tx_<i>``  ``clk_tx_<i>``  941 ps    lane ``i`` transmit, asynchronous to
+                                          the core clock
+``clk_rx_<i>``  ``clk_rx_<i>``  941 ps    lane ``i`` receive, asynchronous
+``clk_scan``    ``clk_scan``    10 ns     every register in shift mode
+=============== =============== ========= ====================================
+
+The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``scan_mode`` = 1, ``scan_en`` = 1). In shift mode a clock mux at the trunk
+root, and one each for ``clk_tx`` and ``clk_rx`` inside the lane, select
+``clk_scan``. ``scan_en`` drives the test enable of every clock gate.
+
+Each domain has its own active-low reset (``rst_core_n``, ``rst_tx_n_<i>``,
+``rst_rx_n_<i>``). Its assertion and its release both pass through a
+two-flop synchronizer in its own clock, so the logic enters and leaves reset
+on the second rising edge after the port changes. Every other register has a
+synchronous reset. ``scan_mode`` makes each synchronizer pass its port
+straight through.
+
+=============== ======================= ===============================================
+Reset           Minimum length          What it does alone
+=============== ======================= ===============================================
+``rst_core_n``  16 ``clk_core`` cycles  resets the top and every lane's core side,
+                                        both FIFOs of every lane as units, sets
+                                        every gate enable, abandons every slot
+``rst_tx_n_i``  8 ``clk_tx_i`` cycles   resets lane ``i``'s transmit output and its
+                                        staging FIFO as a unit, then the lane
+                                        initializes; no flit is lost
+``rst_rx_n_i``  8 ``clk_rx_i`` cycles   resets lane ``i``'s receive capture and its
+                                        skid buffer as a unit, then the lane
+                                        initializes; no flit is lost
+=============== ======================= ===============================================
+
+Each minimum covers its own synchronizer (2 cycles), the synchronizer into
+the other side of each FIFO (3 cycles), and the gate latency (2 cycles).
+The top holds ``lane_reset`` for 16 cycles after the synchronized core reset
+ends, so every lane's FIFOs see the reset on both sides. All clocks must run
+during every reset.
+
+No port accepts a transfer while the logic behind it is in reset.
+``src_ready_s`` is low from the edge at which the synchronized core reset
+asserts until the lane is up again. Collector credits are not counted while
+the core is in reset. The skid write enable of a lane is low while its
+receive side or its core side is in reset.
+
+Crossings
+~~~~~~~~~
+
+Each crossing is a Gray-coded count that changes by at most one bit a cycle,
+or a two-flop synchronizer on a level, or a held register qualified by a
+synchronized Gray event count. Each is bounded by ``set_max_delay`` of one
+period.
+
+=================================== ============ ===========================
+Crossing                            From, to     Scheme
+=================================== ============ ===========================
+staging FIFO write pointer          core, tx     Gray count
+staging FIFO read pointer           tx, core     Gray count
+skid buffer write pointer           rx, core     Gray count
+skid buffer read pointer            core, rx     Gray count
+credit count ``K``                  rx, core     Gray count
+NACK and CONFIG mailboxes           rx, core     held word, Gray event count
+NACK request with ``E``             rx, core     held word, Gray event count
+initialization level, ``P``         core, rx     synchronized level, held word
+FIFO unit resets                    each way     synchronized level
+=================================== ============ ===========================
+
+Sizes
+-----
+
+``SKID_DEPTH`` is set to 24. It is the value that brings the lane nearest
+20,000 cells among the even values from 16 to 26 that cover the measured
+round trip. Each lane holds a skid buffer of ``SKID_DEPTH`` x 72 bits and a
+staging FIFO of 16 x 90 bits.

@@ -532,6 +532,18 @@ asserts until the lane is up again. Collector credits are not counted while
 the core is in reset. The skid write enable of a lane is low while its
 receive side or its core side is in reset.
 
+PHY port timing
+~~~~~~~~~~~~~~~
+
+The PHY supplies ``clk_tx_i`` and ``clk_rx_i`` at the pins and does not
+delay its own registers by the lane's clock insertion. Besides the budgets
+from the mean register arrival, the transmit and receive ports are therefore
+also timed against their clock pins, with no external latency and the lane's
+propagated insertion, at the slow and fast corners. Transmit data must reach
+the pins within 561 ps of the pin edge (941 - 380), and receive data may
+change right after the pin edge, so the receive input path must be longer
+than the lane's ``clk_rx`` insertion plus the hold time.
+
 Crossings
 ~~~~~~~~~
 

@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who read only the requirements and the plan. Each row gives the case
+that broke the plan, its severity, the change made, and the test or run that
+covers it. Rows 1 to 13 come from the first review of the plan and rows 14
+to 18 from a second one. Where a covering run does not exist yet, the row
+names the run that will cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - All slices of slot 9 leave their skid buffers in one cycle, slice 5 is staged, and slot 9 wakes with slice 5 still in staging.
+     - high
+     - Received and delivered bits per slice. Staging reads set delivered, and a slot wakes only when all eight are delivered.
+     - Bench wakeup assertion in every run, run ``test=stalls``, receive pipeline model
+   * - 2
+     - Two collectors of one pair withhold credit. Each staging memory then needs two writes and two reads a cycle, and the pair runs at half rate.
+     - high
+     - Staging is written only without credit and drained first at one flit a cycle while new flits wait. One write and one read per memory a cycle.
+     - Bench run ``test=stalls`` (both ports of one pair, throughput after), receive pipeline model
+   * - 3
+     - With data in both directions every credit takes a control-word slot. The credit popped at cycle 12 enters the FIFO at cycle 26, and each direction falls to 363 Gb/s.
+     - high
+     - The credit bit rides the spare wire of every word and is also the acknowledge. A repaired lane falls back to CREDIT words at two thirds of the rate.
+     - Bench run ``test=workload`` (``payload_gbps``), RTL assertion on pop to FIFO entry, run ``test=repair``
+   * - 4
+     - A staged flit leaves staging without its slot, so its tag cannot be driven.
+     - high
+     - The payload is written at word ``{slot, slice[0]}`` of its pair's memory and the tag is rebuilt from the address. A staged mask picks the next word.
+     - Bench check of tag and payload on every delivery, staged ones included
+   * - 5
+     - A cumulative acknowledge count jumps from 1 to 4. Three Gray bits change and the core reads 7.
+     - medium
+     - Every count that crosses clocks steps by at most one a cycle, and ``K`` steps toward its target.
+     - RTL assertion in each Gray synchronizer, link model
+   * - 6
+     - A bit error on the valid wire turns a data flit into a control word with a correct CRC.
+     - high
+     - The CRC-16 covers valid, the credit bit and the 72 body bits, and idle words are checked.
+     - Bench run ``test=errors`` (valid and spare wires)
+   * - 7
+     - ``rst_core_n`` alone resets the skid read pointer while the write pointer stays, and old entries are delivered again.
+     - high
+     - Each two-clock FIFO is reset as a unit, and any reset that touches a lane is followed by a link initialization.
+     - Bench runs ``test=reset_core``, ``test=reset_tx``, ``test=reset_rx`` and ``test=reset_min``, link model
+   * - 8
+     - Lane 3 goes down at full rate and its unacknowledged flits are never resent.
+     - high
+     - Lane down is a protocol step. The far end reports the popped count on a working lane, and the entries are resent on the mapped lane.
+     - Link model, bench run ``test=lane_down``
+   * - 9
+     - A flit whose valid bit flips fails the CRC and returns no credit, so the lane runs on 23 credits from then on.
+     - medium
+     - Credits are returned only for flits written to the skid buffer. The rewind restores the sender's credits, and ``P`` in every control word restores lost credit bits.
+     - Bench run ``test=errors`` with throughput after, link model
+   * - 10
+     - ``src_ready_2`` accepts a flit at the edge at which the port registers are cleared.
+     - medium
+     - Reset assertion is synchronized, accept signals are low from that edge, and gate enables reset to on.
+     - Bench assertion in every reset run
+   * - 11
+     - The round-trip table has no margin, and sizing by cell count can pick 22 entries.
+     - medium
+     - ``SKID_DEPTH`` is chosen only among values that cover the measured round trip.
+     - Bench figure ``round_trip_cycles`` beside ``payload_gbps``, sizing record in runs/
+   * - 12
+     - The 32 replay-memory clock pins spread over 165 ps from one central gate.
+     - medium
+     - The replay gate drives a scripted spine with one leaf buffer per lane column.
+     - Trunk plan with measured arrivals (clock-tree stage, not built yet)
+   * - 13
+     - Repeaters in 8 um channels get no tap within 30 um.
+     - medium
+     - Taps are placed in every channel row by script.
+     - CI layout check of channel taps, sign-off placement check at the first routed pass
+   * - 14
+     - A corrupted NACK, or errors in both directions within one flight time, leave both ends discarding and waiting for a marker.
+     - high
+     - Good control words are acted on while discarding, and the NACK is repeated every 64 cycles until a marker arrives.
+     - Bench run ``test=errors`` (corrupted NACK, corrupted marker, double errors), link model
+   * - 15
+     - PHY ports are timed from the mean register arrival, so up to 350 ps of lane insertion is unseen. Transmit data misses the PHY and receive data overwrites the captured word.
+     - high
+     - PHY ports are also timed against their clock pins, with the lane's propagated insertion and no external latency.
+     - Own pin-referenced timing script at both corners (clock-tree stage, not built yet)
+   * - 16
+     - ``rst_tx_n_3`` in traffic loses the flits in the FIFO, and a resend after the counts are cleared duplicates the popped ones.
+     - high
+     - ``P`` is kept in the core domain through transmit and receive resets. Initialization flushes the skid buffer and resends from the far ``P``, and a core reset abandons every slot.
+     - Bench runs ``test=reset_tx`` and ``test=reset_rx``, link model
+   * - 17
+     - The sending die cannot tell when a slot may be reused. Reuse after local acceptance makes the far die drop the new slices as stale.
+     - high
+     - The receiving die's scheduler allocates every slot and reuses it only after its wakeup. The loop has a 32-cycle budget at full rate.
+     - Bench as both schedulers in every run, figure ``slot_loop_cycles``
+   * - 18
+     - A gated lane misses a receive reset, and its skid pointers disagree when it reopens.
+     - medium
+     - LANE_UP flushes both FIFOs of the lane as units with all three clocks running, then initializes.
+     - Bench run ``test=reopen``

@@ -1,0 +1,107 @@
+module ofb_tx_fifo
+  import ofb_pkg::*;
+#(
+  parameter int DEPTH = FIFO_DEPTH,
+  parameter int WIDTH = 90
+) (
+  input  logic             write_clk,
+  input  logic             write_local_reset,
+  input  logic             write_enable,
+  input  logic [WIDTH-1:0] write_data,
+  output logic             full,
+  output logic             write_side_reset,
+  output logic             read_reset_seen,
+
+  input  logic             read_clk,
+  input  logic             read_local_reset,
+  input  logic             read_enable,
+  output logic [WIDTH-1:0] read_data,
+  output logic             empty,
+  output logic             read_side_reset
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int POINTER_BITS = INDEX_BITS + 1;
+
+  logic [WIDTH-1:0]        entry_q [DEPTH];
+  logic [POINTER_BITS-1:0] write_binary_q;
+  logic [POINTER_BITS-1:0] write_gray_q;
+  logic [POINTER_BITS-1:0] write_binary_next;
+  logic [POINTER_BITS-1:0] read_binary_q;
+  logic [POINTER_BITS-1:0] read_gray_q;
+  logic [POINTER_BITS-1:0] read_binary_next;
+  logic [POINTER_BITS-1:0] write_gray_seen;
+  logic [POINTER_BITS-1:0] read_gray_seen;
+  logic                    write_reset_seen;
+  logic                    do_write;
+  logic                    do_read;
+
+  // unit reset across both clocks
+  ofb_sync2 u_read_reset_sync (
+    .clk     (write_clk),
+    .in_async(read_local_reset),
+    .out_sync(read_reset_seen)
+  );
+
+  ofb_sync2 u_write_reset_sync (
+    .clk     (read_clk),
+    .in_async(write_local_reset),
+    .out_sync(write_reset_seen)
+  );
+
+  assign write_side_reset = write_local_reset || read_reset_seen;
+  assign read_side_reset = read_local_reset || write_reset_seen;
+
+  // pointer crossings
+  ofb_sync_bus #(.WIDTH(POINTER_BITS)) u_read_pointer_sync (
+    .clk     (write_clk),
+    .in_async(read_gray_q),
+    .out_sync(read_gray_seen)
+  );
+
+  ofb_sync_bus #(.WIDTH(POINTER_BITS)) u_write_pointer_sync (
+    .clk     (read_clk),
+    .in_async(write_gray_q),
+    .out_sync(write_gray_seen)
+  );
+
+  // write side
+  assign full = write_gray_q == {~read_gray_seen[POINTER_BITS-1:POINTER_BITS-2],
+                                 read_gray_seen[POINTER_BITS-3:0]};
+  assign do_write = write_enable && !full && !write_side_reset;
+  assign write_binary_next = write_binary_q + 1'b1;
+
+  always_ff @(posedge write_clk) begin
+    if (write_side_reset) begin
+      write_binary_q <= '0;
+      write_gray_q <= '0;
+    end else if (do_write) begin
+      write_binary_q <= write_binary_next;
+      write_gray_q <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (do_write) begin
+      entry_q[write_binary_q[INDEX_BITS-1:0]] <= write_data;
+    end
+  end
+
+  // read side
+  assign empty = read_gray_q == write_gray_seen;
+  assign do_read = read_enable && !empty && !read_side_reset;
+  assign read_binary_next = read_binary_q + 1'b1;
+
+  always_ff @(posedge read_clk) begin
+    if (read_side_reset) begin
+      read_binary_q <= '0;
+      read_gray_q <= '0;
+    end else if (do_read) begin
+      read_binary_q <= read_binary_next;
+      read_gray_q <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  assign read_data = entry_q[read_binary_q[INDEX_BITS-1:0]];
+
+endmodule

@@ -1,0 +1,107 @@
+module ofb_src_port (
+  input  logic        clk,
+  input  logic        reset,
+
+  input  logic [71:0] src_data,
+  input  logic        src_valid,
+  output logic        src_ready,
+
+  input  logic [7:0]  lane_mask,
+  input  logic        local_grant,
+  input  logic        take,
+
+  input  logic        resend_load,
+  input  logic [80:0] resend_word,
+  input  logic        resend_active,
+
+  output logic        ready,
+  output logic        offer_valid,
+  output logic        offer_resend,
+  output logic [80:0] offer_word
+);
+
+  logic        open_q;
+  logic        ready_q;
+  logic        input_valid_q;
+  logic [80:0] input_word_q;
+  logic [8:0]  input_parity;
+  logic        resend_valid_q;
+  logic [80:0] resend_word_q;
+  logic        transfer;
+  logic        ready_next;
+
+  // mapped lane is up and the map is settled
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_q <= 1'b0;
+    end else begin
+      open_q <= |lane_mask;
+    end
+  end
+
+  // ready for the next cycle
+  // the local lane grants a flit that may still arrive, so a lane with
+  // credit takes one flit a cycle
+  // otherwise ready is raised only once the input register is certain to be empty
+  assign transfer = src_valid & ready_q;
+  assign ready_next = open_q & ~resend_active & (local_grant | (~ready_q & (~input_valid_q | (take & ~offer_resend))));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  // the port accepts nothing from the edge at which reset asserts
+  assign src_ready = ready_q & ~reset;
+  assign ready = ready_q;
+
+  // input register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_valid_q <= 1'b0;
+    end else if (transfer) begin
+      input_valid_q <= 1'b1;
+    end else if (take & ~offer_resend) begin
+      input_valid_q <= 1'b0;
+    end
+  end
+
+  // byte parity for the replay memory, taken at the input
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      input_parity[i] = ^src_data[8*i +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      input_word_q <= {input_parity, src_data};
+    end
+  end
+
+  // resend of this source's down lane
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      resend_valid_q <= 1'b0;
+    end else if (resend_load) begin
+      resend_valid_q <= 1'b1;
+    end else if (take & offer_resend) begin
+      resend_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resend_load) begin
+      resend_word_q <= resend_word;
+    end
+  end
+
+  // offer to the crossbar, resend first
+  assign offer_valid = resend_valid_q | input_valid_q;
+  assign offer_resend = resend_valid_q;
+  assign offer_word = resend_valid_q ? resend_word_q : input_word_q;
+
+endmodule

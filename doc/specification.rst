@@ -199,8 +199,8 @@ The receiver keeps a discard flag.
 2. While the flag is set, data flits are dropped. Good control words are
    still acted on, so a NACK or a marker from the far end is never lost to
    the discard state.
-3. While the flag is set after an error, the NACK is repeated every 64 core
-   cycles, which is longer than the worst round trip, until a marker
+3. While the flag is set after an error, the NACK is repeated every 64
+   ``clk_rx`` cycles, which is longer than the worst round trip, until a marker
    arrives.
 4. A good MARKER or an INIT with ``up`` set clears the flag and sets ``R``
    to its start count. If the start count is ahead of ``A``, flits were lost,
@@ -243,8 +243,11 @@ restarted).
    whose lane index equals its own ``lane_id``. An INIT from another lane
    index is ignored, so crossed lanes never come up.
 4. Once it has received an INIT and an INIT with ``ack`` set, the lane is
-   up. It writes one INIT with ``ack`` and ``up`` set and start count equal
-   to the far ``P``, before any data flit.
+   up. It writes one INIT with ``ack`` and ``up`` set, before any data flit.
+   Its start count is the lane's own count of flits sent, which equals the
+   far ``P`` for the first such INIT. The lane comes up only once ``K``
+   equals the far ``P``, so ``ack_count`` equals ``init_count`` at
+   ``init_done``.
 5. The sender then sets ``S`` and ``K`` to the far ``P``. When either end
    abandoned, it also sets ``W`` to the far ``P``, which drops its replay
    entries; otherwise entries from the far ``P`` to ``W - 1`` are resent.
@@ -312,7 +315,10 @@ within the skid depth. That is 64 bits at 1.0625 GHz, 68 Gb/s a lane and 544
 Gb/s of payload per direction. Past that point the rate is ``SKID_DEPTH``
 over the round trip. A repaired lane moves two flits in three cycles with
 both directions loaded (45.3 Gb/s), and a lane down moves its source's
-traffic onto a shared lane, which halves the rate of both sources on it.
+traffic onto a shared lane. There the moved source gets one flit in four
+cycles and the lane's own source the rest, because the arbiter works from
+registered copies of the moved source's offers, which cross the width of the
+block.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~
@@ -363,12 +369,18 @@ lane), the oldest word from the top's send buffer, an idle word carrying a
 pending credit. The send buffer has four entries, and the lane raises
 ``send_hold`` while two or more are used.
 
-The receive capture passes control words to the core clock through two
-mailboxes, each a held register and a Gray-coded event count: one for NACKs
-received, one for INIT and CONFIG words. A mailbox takes a new word only two
-or more cycles after the core clock has seen the last one, and drops it
+The receive capture passes control words to the core clock through three
+mailboxes, each a held word with a toggle handshake: NACKs received, NACK
+requests of its own, and INIT and CONFIG words. A mailbox takes a new word
+only after the core clock has acknowledged the last one, and drops it
 otherwise. NACKs and INITs are repeated by their senders, and the far die
 spaces CONFIG words at least 32 cycles apart.
+
+A good data flit that would be accepted but finds the skid buffer full is
+treated as a bad word. This cannot happen while the far end keeps to its
+credits, and it keeps the buffer safe if it does not. Repair positions from
+89 to 126 are treated as no repair. After every reset source has ended, the
+skid buffer is flushed for 8 more core cycles before initialization starts.
 
 The skid buffer's write side is in the ``clk_rx`` domain and its read side in
 the core domain. Its two banks hold the even and odd sequence positions.
@@ -449,8 +461,11 @@ when the sender of lane ``map[s]`` will take a new flit from ``s`` in the next
 cycle.
 
 A replay word holds the flit, one even parity bit for each of its nine bytes
-and eleven zero bits (92 bits across the two memories). A resend whose parity
-does not match is sent with its CRC inverted, so that the far end rejects it.
+and eleven zero bits (92 bits across the two memories). Parity is computed at
+the source port's input register and carried through the crossbar. A resend
+whose parity does not match is not sent, and the lane takes no new flit until
+a core reset, because a corrupted replay entry can no longer be resent
+correctly.
 
 Receive path
 ~~~~~~~~~~~~
@@ -548,8 +563,8 @@ Crossings
 ~~~~~~~~~
 
 Each crossing is a Gray-coded count that changes by at most one bit a cycle,
-or a two-flop synchronizer on a level, or a held register qualified by a
-synchronized Gray event count. Each is bounded by ``set_max_delay`` of one
+or a two-flop synchronizer on a level, or a held word qualified by a
+synchronized toggle. Each is bounded by ``set_max_delay`` of one
 period.
 
 =================================== ============ ===========================
@@ -560,8 +575,11 @@ staging FIFO read pointer           tx, core     Gray count
 skid buffer write pointer           rx, core     Gray count
 skid buffer read pointer            core, rx     Gray count
 credit count ``K``                  rx, core     Gray count
-NACK and CONFIG mailboxes           rx, core     held word, Gray event count
-NACK request with ``E``             rx, core     held word, Gray event count
+NACK and CONFIG mailboxes           rx, core     held word, toggle handshake
+NACK request with ``E``             rx, core     held word, toggle handshake
+mailbox acknowledges                core, rx     synchronized toggle
+``lane_down``, ``lane_reset``       core, rx     synchronized level
+``repair_pos``                      core, tx, rx synchronized, static while up
 initialization level, ``P``         core, rx     synchronized level, held word
 FIFO unit resets                    each way     synchronized level
 =================================== ============ ===========================

@@ -1140,12 +1140,23 @@ module ofb_top
     .config_fields     (config_fields)
   );
 
+  // abandon clear, registered at the center before its wide fanout
+  logic abandon_clear_q;
+
+  always_ff @(posedge clk_root) begin
+    if (reset) begin
+      abandon_clear_q <= 1'b0;
+    end else begin
+      abandon_clear_q <= |far_abandon;
+    end
+  end
+
   // receive path
   ofb_recv_path u_recv (
     .clk            (clk_root),
     .clk_stage      (clk_stage),
     .reset          (reset),
-    .clear          (|far_abandon),
+    .clear          (abandon_clear_q),
     .lane_recv_valid(recv_valid),
     .lane_recv_flit (recv_flit),
     .lane_recv_take (recv_take),

@@ -1,0 +1,7 @@
+# every rule that names the synthesis, layout, simulation and equivalence
+# tools is in this folder; the top Makefile includes this file only
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+-include tools/eqcheck.mk

@@ -1,0 +1,19 @@
+# build/ is a link to a folder under /var/cache on the working machines;
+# on a clean checkout it is an ordinary folder.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+LEVELS := ofb_lane ofb_top
+
+include tools/tools.mk
+-include model/model.mk
+
+help:
+	@echo "make ci        checks that run on every landing"
+	@echo "make bench     the testbench runs on the RTL"
+	@echo "make synth     both levels synthesized"
+	@echo "make place     both levels placed"
+	@echo "make model     the protocol models (outside CI)"
+
+.PHONY: help

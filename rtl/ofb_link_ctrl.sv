@@ -114,7 +114,10 @@ module ofb_link_ctrl
   assign field_abandon = control_word[16];
   assign field_lane = control_word[15:13];
 
-  assign init_arrived = control_arrived && !control_word[40] && (field_lane == lane_id);
+  // an INIT that arrives while the lane is held in reset or flushing belongs to
+  // an earlier exchange, or is a stale mailbox word after a receive reset
+  assign init_arrived = control_arrived && !control_word[40] && (field_lane == lane_id)
+                      && (state_q != STATE_FLUSH);
   assign config_arrived = control_arrived && control_word[40];
 
   // initialization state

@@ -266,56 +266,56 @@ module ofb_top
   assign src_valid[0] = src_valid_0;
   assign src_ready_0 = src_ready[0];
   assign col_data_0 = col_data[0];
-  assign col_valid_0 = col_valid[0];
+  assign col_valid_0 = col_valid[0] & ~reset;
   assign col_credit[0] = col_credit_0;
 
   assign src_data[1] = src_data_1;
   assign src_valid[1] = src_valid_1;
   assign src_ready_1 = src_ready[1];
   assign col_data_1 = col_data[1];
-  assign col_valid_1 = col_valid[1];
+  assign col_valid_1 = col_valid[1] & ~reset;
   assign col_credit[1] = col_credit_1;
 
   assign src_data[2] = src_data_2;
   assign src_valid[2] = src_valid_2;
   assign src_ready_2 = src_ready[2];
   assign col_data_2 = col_data[2];
-  assign col_valid_2 = col_valid[2];
+  assign col_valid_2 = col_valid[2] & ~reset;
   assign col_credit[2] = col_credit_2;
 
   assign src_data[3] = src_data_3;
   assign src_valid[3] = src_valid_3;
   assign src_ready_3 = src_ready[3];
   assign col_data_3 = col_data[3];
-  assign col_valid_3 = col_valid[3];
+  assign col_valid_3 = col_valid[3] & ~reset;
   assign col_credit[3] = col_credit_3;
 
   assign src_data[4] = src_data_4;
   assign src_valid[4] = src_valid_4;
   assign src_ready_4 = src_ready[4];
   assign col_data_4 = col_data[4];
-  assign col_valid_4 = col_valid[4];
+  assign col_valid_4 = col_valid[4] & ~reset;
   assign col_credit[4] = col_credit_4;
 
   assign src_data[5] = src_data_5;
   assign src_valid[5] = src_valid_5;
   assign src_ready_5 = src_ready[5];
   assign col_data_5 = col_data[5];
-  assign col_valid_5 = col_valid[5];
+  assign col_valid_5 = col_valid[5] & ~reset;
   assign col_credit[5] = col_credit_5;
 
   assign src_data[6] = src_data_6;
   assign src_valid[6] = src_valid_6;
   assign src_ready_6 = src_ready[6];
   assign col_data_6 = col_data[6];
-  assign col_valid_6 = col_valid[6];
+  assign col_valid_6 = col_valid[6] & ~reset;
   assign col_credit[6] = col_credit_6;
 
   assign src_data[7] = src_data_7;
   assign src_valid[7] = src_valid_7;
   assign src_ready_7 = src_ready[7];
   assign col_data_7 = col_data[7];
-  assign col_valid_7 = col_valid[7];
+  assign col_valid_7 = col_valid[7] & ~reset;
   assign col_credit[7] = col_credit_7;
 
   // lanes, west to east
@@ -1151,6 +1151,11 @@ module ofb_top
     end
   end
 
+  // no delivery or wakeup is given from the edge at which the reset asserts
+  logic wake_given;
+
+  assign wake_valid = wake_given & ~reset;
+
   // receive path
   ofb_recv_path u_recv (
     .clk            (clk_root),
@@ -1165,7 +1170,7 @@ module ofb_top
     .col_valid      (col_valid),
     .col_credit     (col_credit),
     .wake_slot      (wake_slot),
-    .wake_valid     (wake_valid)
+    .wake_valid     (wake_given)
   );
 
 endmodule

@@ -1,0 +1,1142 @@
+module ofb_tb;
+  import ofb_tb_pkg::*;
+
+  real period_ns;
+  string test;
+  longint unsigned seed;
+  logic [63:0] random_state;
+
+  // clocks
+  logic clk_core;
+  logic clk_scan;
+  logic [7:0] clk_tx;
+  logic [7:0] clk_rx;
+  logic clocks_started;
+
+  logic rst_core_n;
+  logic [7:0] rst_tx_n;
+  logic [7:0] rst_rx_n;
+  logic far_rst_core_n;
+
+  // near die ports
+  wire [27:0] scan_out;
+  wire [87:0] tx_data [8];
+  wire [7:0]  tx_valid;
+  wire [7:0]  tx_spare;
+  logic [87:0] rx_data [8];
+  logic [7:0] rx_valid;
+  logic [7:0] rx_spare;
+  logic [71:0] near_src_data [8];
+  logic [7:0] near_src_valid;
+  wire [7:0]  near_src_ready;
+  wire [71:0] near_col_data [8];
+  wire [7:0]  near_col_valid;
+  logic [7:0] near_col_credit;
+  wire [4:0]  near_wake_slot;
+  wire        near_wake_valid;
+
+  // far die ports
+  logic [89:0] far_tx_wires [8];
+  logic [8:0]  far_tx_tag [8];
+  logic [89:0] far_rx_wires [8];
+  logic [7:0]  far_rx_corrupt;
+  logic [71:0] far_src_data [8];
+  logic [7:0]  far_src_valid;
+  logic [7:0]  far_src_ready;
+  logic [71:0] far_col_data [8];
+  logic [7:0]  far_col_valid;
+  logic [7:0]  far_col_credit;
+  logic [4:0]  far_wake_slot;
+  logic        far_wake_valid;
+  logic        command_valid;
+  logic [3:0]  command_opcode;
+  logic [2:0]  command_lane;
+  logic [6:0]  command_repair;
+  logic [7:0]  far_link_up;
+  logic [7:0]  far_lane_active;
+  logic [7:0]  far_lane_down;
+  int unsigned far_bad_words;
+
+  // channels
+  logic [89:0] down_in [8];
+  logic [89:0] up_wires [8];
+  logic [8:0]  up_tag [8];
+  logic [8:0]  down_tag [8];
+  logic [7:0]  down_request [8];
+  logic [2:0]  down_match [8];
+  logic [6:0]  down_wire [8];
+  logic [7:0]  down_stuck [8];
+  int unsigned down_injected [8];
+  logic [7:0]  up_request [8];
+  logic [2:0]  up_match [8];
+  logic [6:0]  up_wire [8];
+  logic [7:0]  up_stuck [8];
+  int unsigned up_injected [8];
+  logic        up_corrupt [8];
+
+  // bench control
+  logic near_reset_meta;
+  logic near_in_reset;
+  logic far_reset_meta;
+  logic far_in_reset;
+  logic started;
+  logic [7:0] near_enable;
+  logic [7:0] far_enable;
+  logic [1:0] allocate_enable;
+  logic [7:0] purge_request;
+  logic [7:0] measure_request;
+  logic [7:0] near_stall;
+  logic [7:0] far_stall;
+  int unsigned delivered_flits [2];
+  int unsigned busy_slots [2];
+  int unsigned loop_sum [2];
+  int unsigned loop_count [2];
+  int unsigned loop_max [2];
+
+  localparam logic [2:0] MATCH_ANY = 3'd0;
+  localparam logic [2:0] MATCH_DATA = 3'd1;
+  localparam logic [2:0] MATCH_CONTROL = 3'd2;
+  localparam logic [2:0] MATCH_NACK = 3'd3;
+  localparam logic [2:0] MATCH_MARKER = 3'd4;
+  localparam logic [2:0] MATCH_CREDIT = 3'd5;
+
+  localparam int WIRE_VALID = 88;
+  localparam int WIRE_SPARE = 89;
+
+  ofb_top dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .clk_scan    (clk_scan),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (28'd0),
+    .scan_out    (scan_out),
+
+    .clk_tx_0    (clk_tx[0]),
+    .rst_tx_n_0  (rst_tx_n[0]),
+    .tx_data_0   (tx_data[0]),
+    .tx_valid_0  (tx_valid[0]),
+    .tx_spare_0  (tx_spare[0]),
+    .clk_rx_0    (clk_rx[0]),
+    .rst_rx_n_0  (rst_rx_n[0]),
+    .rx_data_0   (rx_data[0]),
+    .rx_valid_0  (rx_valid[0]),
+    .rx_spare_0  (rx_spare[0]),
+
+    .clk_tx_1    (clk_tx[1]),
+    .rst_tx_n_1  (rst_tx_n[1]),
+    .tx_data_1   (tx_data[1]),
+    .tx_valid_1  (tx_valid[1]),
+    .tx_spare_1  (tx_spare[1]),
+    .clk_rx_1    (clk_rx[1]),
+    .rst_rx_n_1  (rst_rx_n[1]),
+    .rx_data_1   (rx_data[1]),
+    .rx_valid_1  (rx_valid[1]),
+    .rx_spare_1  (rx_spare[1]),
+
+    .clk_tx_2    (clk_tx[2]),
+    .rst_tx_n_2  (rst_tx_n[2]),
+    .tx_data_2   (tx_data[2]),
+    .tx_valid_2  (tx_valid[2]),
+    .tx_spare_2  (tx_spare[2]),
+    .clk_rx_2    (clk_rx[2]),
+    .rst_rx_n_2  (rst_rx_n[2]),
+    .rx_data_2   (rx_data[2]),
+    .rx_valid_2  (rx_valid[2]),
+    .rx_spare_2  (rx_spare[2]),
+
+    .clk_tx_3    (clk_tx[3]),
+    .rst_tx_n_3  (rst_tx_n[3]),
+    .tx_data_3   (tx_data[3]),
+    .tx_valid_3  (tx_valid[3]),
+    .tx_spare_3  (tx_spare[3]),
+    .clk_rx_3    (clk_rx[3]),
+    .rst_rx_n_3  (rst_rx_n[3]),
+    .rx_data_3   (rx_data[3]),
+    .rx_valid_3  (rx_valid[3]),
+    .rx_spare_3  (rx_spare[3]),
+
+    .clk_tx_4    (clk_tx[4]),
+    .rst_tx_n_4  (rst_tx_n[4]),
+    .tx_data_4   (tx_data[4]),
+    .tx_valid_4  (tx_valid[4]),
+    .tx_spare_4  (tx_spare[4]),
+    .clk_rx_4    (clk_rx[4]),
+    .rst_rx_n_4  (rst_rx_n[4]),
+    .rx_data_4   (rx_data[4]),
+    .rx_valid_4  (rx_valid[4]),
+    .rx_spare_4  (rx_spare[4]),
+
+    .clk_tx_5    (clk_tx[5]),
+    .rst_tx_n_5  (rst_tx_n[5]),
+    .tx_data_5   (tx_data[5]),
+    .tx_valid_5  (tx_valid[5]),
+    .tx_spare_5  (tx_spare[5]),
+    .clk_rx_5    (clk_rx[5]),
+    .rst_rx_n_5  (rst_rx_n[5]),
+    .rx_data_5   (rx_data[5]),
+    .rx_valid_5  (rx_valid[5]),
+    .rx_spare_5  (rx_spare[5]),
+
+    .clk_tx_6    (clk_tx[6]),
+    .rst_tx_n_6  (rst_tx_n[6]),
+    .tx_data_6   (tx_data[6]),
+    .tx_valid_6  (tx_valid[6]),
+    .tx_spare_6  (tx_spare[6]),
+    .clk_rx_6    (clk_rx[6]),
+    .rst_rx_n_6  (rst_rx_n[6]),
+    .rx_data_6   (rx_data[6]),
+    .rx_valid_6  (rx_valid[6]),
+    .rx_spare_6  (rx_spare[6]),
+
+    .clk_tx_7    (clk_tx[7]),
+    .rst_tx_n_7  (rst_tx_n[7]),
+    .tx_data_7   (tx_data[7]),
+    .tx_valid_7  (tx_valid[7]),
+    .tx_spare_7  (tx_spare[7]),
+    .clk_rx_7    (clk_rx[7]),
+    .rst_rx_n_7  (rst_rx_n[7]),
+    .rx_data_7   (rx_data[7]),
+    .rx_valid_7  (rx_valid[7]),
+    .rx_spare_7  (rx_spare[7]),
+
+    .src_data_0  (near_src_data[0]),
+    .src_valid_0 (near_src_valid[0]),
+    .src_ready_0 (near_src_ready[0]),
+    .col_data_0  (near_col_data[0]),
+    .col_valid_0 (near_col_valid[0]),
+    .col_credit_0(near_col_credit[0]),
+
+    .src_data_1  (near_src_data[1]),
+    .src_valid_1 (near_src_valid[1]),
+    .src_ready_1 (near_src_ready[1]),
+    .col_data_1  (near_col_data[1]),
+    .col_valid_1 (near_col_valid[1]),
+    .col_credit_1(near_col_credit[1]),
+
+    .src_data_2  (near_src_data[2]),
+    .src_valid_2 (near_src_valid[2]),
+    .src_ready_2 (near_src_ready[2]),
+    .col_data_2  (near_col_data[2]),
+    .col_valid_2 (near_col_valid[2]),
+    .col_credit_2(near_col_credit[2]),
+
+    .src_data_3  (near_src_data[3]),
+    .src_valid_3 (near_src_valid[3]),
+    .src_ready_3 (near_src_ready[3]),
+    .col_data_3  (near_col_data[3]),
+    .col_valid_3 (near_col_valid[3]),
+    .col_credit_3(near_col_credit[3]),
+
+    .src_data_4  (near_src_data[4]),
+    .src_valid_4 (near_src_valid[4]),
+    .src_ready_4 (near_src_ready[4]),
+    .col_data_4  (near_col_data[4]),
+    .col_valid_4 (near_col_valid[4]),
+    .col_credit_4(near_col_credit[4]),
+
+    .src_data_5  (near_src_data[5]),
+    .src_valid_5 (near_src_valid[5]),
+    .src_ready_5 (near_src_ready[5]),
+    .col_data_5  (near_col_data[5]),
+    .col_valid_5 (near_col_valid[5]),
+    .col_credit_5(near_col_credit[5]),
+
+    .src_data_6  (near_src_data[6]),
+    .src_valid_6 (near_src_valid[6]),
+    .src_ready_6 (near_src_ready[6]),
+    .col_data_6  (near_col_data[6]),
+    .col_valid_6 (near_col_valid[6]),
+    .col_credit_6(near_col_credit[6]),
+
+    .src_data_7  (near_src_data[7]),
+    .src_valid_7 (near_src_valid[7]),
+    .src_ready_7 (near_src_ready[7]),
+    .col_data_7  (near_col_data[7]),
+    .col_valid_7 (near_col_valid[7]),
+    .col_credit_7(near_col_credit[7]),
+
+    .wake_slot   (near_wake_slot),
+    .wake_valid  (near_wake_valid)
+  );
+
+  // the far die runs on clk_core, which the near die never sees at its link ports, so the reference
+  // model and both sets of collectors work on one clock.
+  ofb_far_die far (
+    .clk_core       (clk_core),
+    .rst_core_n     (far_rst_core_n),
+    .clk_tx         (clk_rx),
+    .rst_tx_n       ({8{far_rst_core_n}}),
+    .clk_rx         (clk_tx),
+    .rst_rx_n       ({8{far_rst_core_n}}),
+    .strict         (1'b1),
+    .tx_wires       (far_tx_wires),
+    .tx_credit_tag  (far_tx_tag),
+    .rx_wires       (far_rx_wires),
+    .rx_corrupt     (far_rx_corrupt),
+    .src_data       (far_src_data),
+    .src_valid      (far_src_valid),
+    .src_ready      (far_src_ready),
+    .col_data       (far_col_data),
+    .col_valid      (far_col_valid),
+    .col_credit     (far_col_credit),
+    .wake_slot      (far_wake_slot),
+    .wake_valid     (far_wake_valid),
+    .command_valid  (command_valid),
+    .command_opcode (command_opcode),
+    .command_lane   (command_lane),
+    .command_repair (command_repair),
+    .link_up        (far_link_up),
+    .lane_active    (far_lane_active),
+    .lane_down      (far_lane_down),
+    .bad_words      (far_bad_words)
+  );
+
+  // PHY and bumps, two cycles each way on the forwarded clock
+  for (genvar lane = 0; lane < LANES; lane++) begin : links
+    assign down_in[lane] = {tx_spare[lane], tx_valid[lane], tx_data[lane]};
+
+    ofb_link_channel u_down (
+      .clk            (clk_tx[lane]),
+      .wires_in       (down_in[lane]),
+      .side_in        (9'd0),
+      .wires_out      (far_rx_wires[lane]),
+      .side_out       (down_tag[lane]),
+      .corrupt_out    (far_rx_corrupt[lane]),
+      .inject_request (down_request[lane]),
+      .inject_match   (down_match[lane]),
+      .inject_wire    (down_wire[lane]),
+      .stuck_wire     (down_stuck[lane]),
+      .injected       (down_injected[lane])
+    );
+
+    ofb_link_channel u_up (
+      .clk            (clk_rx[lane]),
+      .wires_in       (far_tx_wires[lane]),
+      .side_in        (far_tx_tag[lane]),
+      .wires_out      (up_wires[lane]),
+      .side_out       (up_tag[lane]),
+      .corrupt_out    (up_corrupt[lane]),
+      .inject_request (up_request[lane]),
+      .inject_match   (up_match[lane]),
+      .inject_wire    (up_wire[lane]),
+      .stuck_wire     (up_stuck[lane]),
+      .injected       (up_injected[lane])
+    );
+
+    assign rx_data[lane] = up_wires[lane][87:0];
+    assign rx_valid[lane] = up_wires[lane][88];
+    assign rx_spare[lane] = up_wires[lane][89];
+  end
+
+  ofb_collectors u_near_collectors (
+    .clk             (clk_core),
+    .col_valid       (near_col_valid),
+    .in_reset        (near_in_reset || !started),
+    .stall           (near_stall),
+    .col_credit      (near_col_credit)
+  );
+
+  ofb_collectors u_far_collectors (
+    .clk             (clk_core),
+    .col_valid       (far_col_valid),
+    .in_reset        (far_in_reset || !started),
+    .stall           (far_stall),
+    .col_credit      (far_col_credit)
+  );
+
+  ofb_ref_model u_ref (
+    .clk             (clk_core),
+    .seed            (seed),
+    .near_src_data   (near_src_data),
+    .near_src_valid  (near_src_valid),
+    .near_src_ready  (near_src_ready),
+    .far_src_data    (far_src_data),
+    .far_src_valid   (far_src_valid),
+    .far_src_ready   (far_src_ready),
+    .near_col_data   (near_col_data),
+    .near_col_valid  (near_col_valid),
+    .far_col_data    (far_col_data),
+    .far_col_valid   (far_col_valid),
+    .near_wake_slot  (near_wake_slot),
+    .near_wake_valid (near_wake_valid),
+    .far_wake_slot   (far_wake_slot),
+    .far_wake_valid  (far_wake_valid),
+    .judging         (started),
+    .near_in_reset   (near_in_reset),
+    .near_enable     (near_enable),
+    .far_enable      (far_enable),
+    .allocate_enable (allocate_enable),
+    .purge_request   (purge_request),
+    .delivered_flits (delivered_flits),
+    .busy_slots      (busy_slots),
+    .loop_sum        (loop_sum),
+    .loop_count      (loop_count),
+    .loop_max        (loop_max),
+    .measure_request (measure_request)
+  );
+
+  // clocks
+  real core_high;
+  real core_low;
+
+  initial begin
+    clk_core = 1'b0;
+    wait (clocks_started);
+    forever begin
+      clk_core = 1'b1;
+      #(core_high);
+      clk_core = 1'b0;
+      #(core_low);
+    end
+  end
+
+  initial begin
+    clk_scan = 1'b0;
+    forever #5.0 clk_scan = !clk_scan;
+  end
+
+  // transmit and receive clocks run at the core period with fixed phases, skewed slightly from lane to lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_clocks
+    initial begin
+      clk_tx[lane] = 1'b0;
+      wait (clocks_started);
+      #((0.31 * period_ns) + 0.013 * lane);
+      forever begin
+        clk_tx[lane] = 1'b1;
+        #(core_high);
+        clk_tx[lane] = 1'b0;
+        #(core_low);
+      end
+    end
+
+    initial begin
+      clk_rx[lane] = 1'b0;
+      wait (clocks_started);
+      #((0.62 * period_ns) + 0.017 * lane);
+      forever begin
+        clk_rx[lane] = 1'b1;
+        #(core_high);
+        clk_rx[lane] = 1'b0;
+        #(core_low);
+      end
+    end
+  end
+
+  // reset windows: samples from the second edge after assertion to the second edge after release
+  initial begin
+    near_reset_meta = 1'b1;
+    near_in_reset = 1'b1;
+    far_reset_meta = 1'b1;
+    far_in_reset = 1'b1;
+  end
+
+  always @(posedge clk_core) begin
+    near_reset_meta <= !rst_core_n;
+    near_in_reset <= near_reset_meta;
+    far_reset_meta <= !far_rst_core_n;
+    far_in_reset <= far_reset_meta;
+  end
+
+  // no port of the near die accepts or delivers while its core is in reset
+  always @(posedge clk_core) begin
+    if (near_in_reset && started) begin
+      assert (near_src_ready == '0)
+        else fail($sformatf("src_ready %b high while the core is in reset", near_src_ready));
+      assert (near_col_valid == '0)
+        else fail($sformatf("col_valid %b high while the core is in reset", near_col_valid));
+      assert (!near_wake_valid)
+        else fail("wake_valid high while the core is in reset");
+    end
+  end
+
+  // credit round trip of the near die's flits
+  real transfer_times [256][4];
+  int transfer_head [256];
+  int transfer_count [256];
+  logic measuring;
+  int round_trip_min;
+  int round_trip_max;
+  int round_trip_samples;
+  int lane_flits_down [8];
+  int lane_flits_up [8];
+
+  initial begin
+    measuring = 1'b0;
+    round_trip_min = 1000;
+    round_trip_max = 0;
+    round_trip_samples = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      transfer_head[tag] = 0;
+      transfer_count[tag] = 0;
+      for (int entry = 0; entry < 4; entry++)
+        transfer_times[tag][entry] = 0.0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_flits_down[lane] = 0;
+      lane_flits_up[lane] = 0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    int tag;
+    for (int source = 0; source < LANES; source++) begin
+      if (near_src_valid[source] && near_src_ready[source]) begin
+        tag = int'(near_src_data[source][71:64]);
+        if (transfer_count[tag] < 4) begin
+          transfer_times[tag][(transfer_head[tag] + transfer_count[tag]) % 4] = $realtime;
+          transfer_count[tag] = transfer_count[tag] + 1;
+        end
+      end
+    end
+  end
+
+  // round trip of a near flit: from the core edge of its source transfer to the receive edge at which the
+  // near die captures the credit bit that the far die returned for it, rounded up to whole cycles, plus the
+  // near die's own documented part after capture (capture and decode 2, counter synchronizer 2, arbiter 1).
+  // the far die tags each credit with the flit it stands for, and credits of one tag return in order.
+  localparam int NEAR_CREDIT_PART = 5;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : round_trips
+    always @(posedge clk_rx[lane]) begin
+      int tag;
+      int cycles;
+      if (up_tag[lane][8] && up_wires[lane][89]) begin
+        tag = int'(up_tag[lane][7:0]);
+        if (transfer_count[tag] > 0) begin
+          cycles = $rtoi($ceil(($realtime - transfer_times[tag][transfer_head[tag]]) / period_ns - 0.001)) + NEAR_CREDIT_PART;
+          transfer_head[tag] = (transfer_head[tag] + 1) % 4;
+          transfer_count[tag] = transfer_count[tag] - 1;
+          if (measuring) begin
+            round_trip_samples = round_trip_samples + 1;
+            if (cycles < round_trip_min)
+              round_trip_min = cycles;
+            if (cycles > round_trip_max)
+              round_trip_max = cycles;
+          end
+        end
+      end
+      if (measuring && up_wires[lane][89] && far_rx_repaired(lane))
+        lane_flits_up[lane] = lane_flits_up[lane] + 1;
+      else if (measuring && up_wires[lane][88] && !far_rx_repaired(lane))
+        lane_flits_up[lane] = lane_flits_up[lane] + 1;
+    end
+
+    always @(posedge clk_tx[lane]) begin
+      if (measuring && far_rx_wires[lane][89] && far_rx_repaired(lane))
+        lane_flits_down[lane] = lane_flits_down[lane] + 1;
+      else if (measuring && far_rx_wires[lane][88] && !far_rx_repaired(lane))
+        lane_flits_down[lane] = lane_flits_down[lane] + 1;
+    end
+  end
+
+  logic [7:0] repaired_lanes;
+  logic [7:0] reinitialized;
+
+  always @(posedge clk_core)
+    reinitialized <= reinitialized | ~far_link_up;
+
+  function automatic logic far_rx_repaired(input int lane);
+    return repaired_lanes[lane];
+  endfunction
+
+  // run control: the program drives its signals a tenth of a period after the core edge
+  task automatic tick();
+    @(posedge clk_core);
+    #(0.1 * period_ns);
+  endtask
+
+  task automatic cycles_wait(input int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic wait_links(input int limit);
+    int waited;
+    waited = 0;
+    while (!(far_link_up == 8'hff && far_lane_active == 8'hff)) begin
+      tick();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("links not up after %0d cycles (far link_up %b, active %b)", limit, far_link_up, far_lane_active));
+        break;
+      end
+    end
+    cycles_wait(8);
+  endtask
+
+  // every reset of a lane is followed by a new INIT exchange, which the far lane shows by going down and up
+  task automatic wait_reinit(input int lane, input int limit);
+    int waited;
+    waited = 0;
+    while (!(reinitialized[lane] && far_link_up == 8'hff)) begin
+      tick();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("lane %0d: no new INIT exchange with the far die within %0d cycles of its reset", lane, limit));
+        break;
+      end
+    end
+    cycles_wait(8);
+  endtask
+
+  task automatic far_command(input logic [3:0] opcode, input int lane, input logic [6:0] repair);
+    tick();
+    command_valid = 1'b1;
+    command_opcode = opcode;
+    command_lane = 3'(lane);
+    command_repair = repair;
+    tick();
+    command_valid = 1'b0;
+  endtask
+
+  task automatic inject_down(input int lane, input logic [2:0] match, input int wire_index);
+    tick();
+    down_match[lane] = match;
+    down_wire[lane] = 7'(wire_index);
+    down_request[lane] = down_request[lane] + 8'd1;
+  endtask
+
+  task automatic inject_up(input int lane, input logic [2:0] match, input int wire_index);
+    tick();
+    up_match[lane] = match;
+    up_wire[lane] = 7'(wire_index);
+    up_request[lane] = up_request[lane] + 8'd1;
+  endtask
+
+  task automatic wait_injected(input int lane, input logic up, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while ((up ? up_injected[lane] : down_injected[lane]) < count) begin
+      tick();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("%s lane %0d: injection %0d not made in %0d cycles", up ? "far to near" : "near to far", lane, count, limit));
+        break;
+      end
+    end
+  endtask
+
+  function automatic logic [63:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % 64'(limit));
+  endfunction
+
+  // payload per direction in flits a cycle over a window
+  task automatic measure(input int window, output real near_to_far, output real far_to_near);
+    int unsigned start [2];
+    tick();
+    start[0] = delivered_flits[0];
+    start[1] = delivered_flits[1];
+    cycles_wait(window);
+    near_to_far = real'(delivered_flits[0] - start[0]) / real'(window);
+    far_to_near = real'(delivered_flits[1] - start[1]) / real'(window);
+  endtask
+
+  function automatic real gbps(input real flits_per_cycle);
+    return flits_per_cycle * 64.0 / period_ns;
+  endfunction
+
+  task automatic check_rate(input string when, input real fraction);
+    real near_to_far;
+    real far_to_near;
+    measure(400, near_to_far, far_to_near);
+    $display("rate %s: %.1f Gb/s near to far, %.1f Gb/s far to near", when, gbps(near_to_far), gbps(far_to_near));
+    assert (near_to_far >= fraction * LANES && far_to_near >= fraction * LANES)
+      else fail($sformatf("rate %s below %.0f%% of one flit a cycle on every lane", when, fraction * 100.0));
+  endtask
+
+  task automatic start_traffic();
+    near_enable = 8'hff;
+    far_enable = 8'hff;
+    allocate_enable = 2'b11;
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+    tick();
+    allocate_enable = 2'b00;
+    near_enable = 8'hff;
+    far_enable = 8'hff;
+    near_stall = '0;
+    far_stall = '0;
+    cycles_wait(4);
+    waited = 0;
+    while (busy_slots[0] != 0 || busy_slots[1] != 0) begin
+      tick();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("%0d near-to-far and %0d far-to-near slots still in flight after %0d cycles", busy_slots[0], busy_slots[1], limit));
+        break;
+      end
+    end
+    cycles_wait(20);
+  endtask
+
+  task automatic wait_lane_down(input int lane, input int limit);
+    int waited;
+    waited = 0;
+    while (!far_lane_down[lane]) begin
+      tick();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("lane %0d not down after %0d cycles", lane, limit));
+        break;
+      end
+    end
+  endtask
+
+  // the far sources stop at a core reset of the near die, because every slot in flight is abandoned
+  task automatic core_reset_pulse(input int length_cycles);
+    far_enable = '0;
+    reinitialized = '0;
+    rst_core_n = 1'b0;
+    #(length_cycles * period_ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic near_core_reset(input int length_cycles);
+    tick();
+    #(0.2 * period_ns);
+    core_reset_pulse(length_cycles);
+  endtask
+
+  // traffic restarts once every far lane has been initialized again
+  task automatic recover_core_reset(input int limit);
+    int waited;
+    waited = 0;
+    while (reinitialized != 8'hff || far_link_up != 8'hff) begin
+      tick();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("lanes not initialized again %0d cycles after the core reset (%b)", limit, reinitialized & far_link_up));
+        break;
+      end
+    end
+    cycles_wait(8);
+    purge_request = purge_request + 8'd1;
+    far_enable = 8'hff;
+  endtask
+
+  task automatic pulse_tx_reset(input int lane, input int length_cycles);
+    rst_tx_n[lane] = 1'b0;
+    #(length_cycles * period_ns);
+    rst_tx_n[lane] = 1'b1;
+  endtask
+
+  task automatic pulse_rx_reset(input int lane, input int length_cycles);
+    rst_rx_n[lane] = 1'b0;
+    #(length_cycles * period_ns);
+    rst_rx_n[lane] = 1'b1;
+  endtask
+
+  // tests
+  task automatic run_workload();
+    real near_to_far;
+    real far_to_near;
+    real payload;
+    int loop;
+    cycles_wait(300);
+    tick();
+    measure_request = measure_request + 8'd1;
+    measuring = 1'b1;
+    measure(1000, near_to_far, far_to_near);
+    measuring = 1'b0;
+    payload = gbps(near_to_far < far_to_near ? near_to_far : far_to_near);
+    loop = int'(loop_max[0] > loop_max[1] ? loop_max[0] : loop_max[1]);
+    $display("payload %.1f Gb/s near to far, %.1f Gb/s far to near", gbps(near_to_far), gbps(far_to_near));
+    $display("round trip %0d to %0d cycles over %0d credits", round_trip_min, round_trip_max, round_trip_samples);
+    $display("slot loop mean %.1f near to far, %.1f far to near, longest %0d",
+             real'(loop_sum[0]) / real'(loop_count[0] + 1), real'(loop_sum[1]) / real'(loop_count[1] + 1), loop);
+    assert (round_trip_samples > 0)
+      else fail("no credit round trip was measured");
+    $display("FIGURE payload_gbps %.1f", payload);
+    $display("FIGURE round_trip_cycles %0d", round_trip_max);
+    $display("FIGURE slot_loop_cycles %0d", loop);
+  endtask
+
+  task automatic run_stalls();
+    logic [7:0] near_next;
+    logic [7:0] far_next;
+    cycles_wait(200);
+    for (int step = 0; step < 1200; step++) begin
+      near_next = near_stall;
+      far_next = far_stall;
+      for (int port = 0; port < LANES; port++) begin
+        if (random_below(16) == 0)
+          near_next[port] = !near_next[port] && random_below(2) == 0;
+        if (random_below(16) == 0)
+          far_next[port] = !far_next[port] && random_below(2) == 0;
+      end
+      // both ports of one staging pair at once
+      if (step >= 400 && step < 460)
+        near_next[3:2] = 2'b11;
+      if (step >= 700 && step < 760)
+        far_next[5:4] = 2'b11;
+      tick();
+      near_stall = near_next;
+      far_stall = far_next;
+    end
+    tick();
+    near_stall = '0;
+    far_stall = '0;
+    cycles_wait(100);
+    check_rate("after the stalls", 0.97);
+  endtask
+
+  task automatic run_errors();
+    int expected_down;
+    int expected_up;
+    cycles_wait(200);
+
+    // data wires
+    inject_down(1, MATCH_DATA, 10);
+    inject_up(2, MATCH_DATA, 70);
+    wait_injected(1, 1'b0, 1, 200);
+    wait_injected(2, 1'b1, 1, 200);
+    cycles_wait(150);
+
+    // valid and spare wires
+    inject_down(3, MATCH_DATA, WIRE_VALID);
+    inject_up(4, MATCH_DATA, WIRE_VALID);
+    inject_down(6, MATCH_CREDIT, WIRE_SPARE);
+    inject_up(7, MATCH_CREDIT, WIRE_SPARE);
+    wait_injected(3, 1'b0, 1, 200);
+    wait_injected(4, 1'b1, 1, 200);
+    wait_injected(6, 1'b0, 1, 200);
+    wait_injected(7, 1'b1, 1, 200);
+    cycles_wait(150);
+
+    // idle and control words: pause a source so that its lane sends idle words
+    tick();
+    near_enable[4] = 1'b0;
+    far_enable[5] = 1'b0;
+    cycles_wait(40);
+    inject_down(4, MATCH_CONTROL, 20);
+    inject_up(5, MATCH_CONTROL, WIRE_VALID);
+    wait_injected(4, 1'b0, 1, 200);
+    wait_injected(5, 1'b1, 1, 200);
+    cycles_wait(20);
+    tick();
+    near_enable[4] = 1'b1;
+    far_enable[5] = 1'b1;
+    cycles_wait(150);
+
+    // a corrupted NACK in each direction
+    inject_down(5, MATCH_DATA, 33);
+    inject_up(5, MATCH_NACK, 60);
+    inject_up(6, MATCH_DATA, 2);
+    inject_down(6, MATCH_NACK, 61);
+    wait_injected(5, 1'b1, 2, 300);
+    wait_injected(6, 1'b0, 2, 300);
+    cycles_wait(200);
+
+    // a corrupted marker in each direction
+    inject_down(7, MATCH_DATA, 44);
+    inject_down(7, MATCH_MARKER, 65);
+    inject_up(1, MATCH_DATA, 45);
+    inject_up(1, MATCH_MARKER, 66);
+    wait_injected(7, 1'b0, 2, 300);
+    wait_injected(1, 1'b1, 2, 300);
+    cycles_wait(200);
+
+    // two errors close together, in one direction and in both
+    inject_down(2, MATCH_DATA, 5);
+    inject_up(2, MATCH_DATA, 6);
+    cycles_wait(3);
+    inject_down(2, MATCH_DATA, 7);
+    inject_up(0, MATCH_DATA, 8);
+    cycles_wait(2);
+    inject_up(0, MATCH_ANY, 9);
+    wait_injected(2, 1'b0, 2, 300);
+    wait_injected(2, 1'b1, 2, 300);
+    wait_injected(0, 1'b1, 2, 300);
+    cycles_wait(300);
+
+    expected_down = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      expected_down = expected_down + int'(down_injected[lane]);
+    assert (int'(far_bad_words) == expected_down)
+      else fail($sformatf("the far die saw %0d bad words, %0d were injected", far_bad_words, expected_down));
+    check_rate("after the errors", 0.97);
+  endtask
+
+  task automatic run_lane_down();
+    cycles_wait(300);
+    far_command(CONFIG_LANE_DOWN, 3, 7'd0);
+    wait_lane_down(3, 1500);
+    cycles_wait(300);
+  endtask
+
+  task automatic run_repair();
+    real rate_down;
+    real rate_up;
+    cycles_wait(200);
+    far_command(CONFIG_LANE_DOWN, 5, 7'd0);
+    wait_lane_down(5, 1500);
+    cycles_wait(40);
+    far_command(CONFIG_REPAIR, 5, 7'd41);
+    cycles_wait(40);
+    far_command(CONFIG_LANE_UP, 5, 7'd0);
+    repaired_lanes[5] = 1'b1;
+    wait_links(1500);
+
+    // the failed wire is held high in both directions to show that nothing uses it
+    tick();
+    down_stuck[5] = 8'd41;
+    up_stuck[5] = 8'd41;
+    cycles_wait(200);
+    lane_flits_down[5] = 0;
+    lane_flits_up[5] = 0;
+    measuring = 1'b1;
+    cycles_wait(600);
+    measuring = 1'b0;
+    rate_down = real'(lane_flits_down[5]) / 600.0;
+    rate_up = real'(lane_flits_up[5]) / 600.0;
+    $display("repaired lane 5: %.3f flits a cycle near to far, %.3f far to near", rate_down, rate_up);
+    assert (rate_down >= 0.62 && rate_down <= 0.70 && rate_up >= 0.62 && rate_up <= 0.70)
+      else fail($sformatf("repaired lane rate %.3f and %.3f, expected two thirds", rate_down, rate_up));
+  endtask
+
+  task automatic access_after_reset();
+    @(posedge rst_core_n);
+    tick();
+    #(0.1 * period_ns);
+    assert (near_src_valid != '0)
+      else fail("no transfer offered in the first cycle after the reset");
+  endtask
+
+  task automatic run_reset_core();
+    cycles_wait(300);
+    fork
+      near_core_reset(20);
+      access_after_reset();
+    join
+    recover_core_reset(1500);
+    cycles_wait(300);
+  endtask
+
+  task automatic run_reset_tx();
+    cycles_wait(300);
+    pulse_tx_reset(3, 10);
+    cycles_wait(200);
+    pulse_tx_reset(6, 10);
+    cycles_wait(300);
+  endtask
+
+  task automatic run_reset_rx();
+    cycles_wait(300);
+    pulse_rx_reset(5, 10);
+    cycles_wait(200);
+    pulse_rx_reset(1, 10);
+    cycles_wait(300);
+  endtask
+
+  task automatic wait_transfer(input int source);
+    tick();
+    while (!(near_src_valid[source] && near_src_ready[source]))
+      tick();
+  endtask
+
+  task automatic wait_arrival(input int lane);
+    @(posedge clk_rx[lane]);
+    while (!rx_valid[lane])
+      @(posedge clk_rx[lane]);
+  endtask
+
+  task automatic run_reset_min();
+    int lane;
+    logic [7:0] pattern;
+
+    // random start state
+    for (int step = 0; step < 150 + random_below(150); step++) begin
+      pattern = 8'(next_random());
+      tick();
+      near_enable = pattern | 8'h81;
+      far_enable = ~pattern | 8'h18;
+    end
+    tick();
+    near_enable = 8'hff;
+    far_enable = 8'hff;
+
+    // each alone at its minimum
+    fork
+      near_core_reset(16);
+      access_after_reset();
+    join
+    recover_core_reset(1500);
+    cycles_wait(100);
+    lane = random_below(LANES);
+    reinitialized[lane] = 1'b0;
+    pulse_tx_reset(lane, 8);
+    wait_reinit(lane, 1500);
+    lane = random_below(LANES);
+    reinitialized[lane] = 1'b0;
+    pulse_rx_reset(lane, 8);
+    wait_reinit(lane, 1500);
+
+    // all together
+    tick();
+    #(0.2 * period_ns);
+    fork
+      core_reset_pulse(16);
+      pulse_tx_reset(random_below(LANES), 8);
+      pulse_rx_reset(random_below(LANES), 8);
+      access_after_reset();
+    join
+    recover_core_reset(1500);
+    cycles_wait(100);
+
+    // assertion swept over the cycles in which a flit crosses the staging FIFO and the skid buffer
+    for (int step = 0; step < 12; step++) begin
+      lane = random_below(LANES);
+      wait_transfer(lane);
+      #((2.0 + 0.25 * step) * period_ns);
+      reinitialized[lane] = 1'b0;
+      pulse_tx_reset(lane, 8);
+      wait_reinit(lane, 1500);
+      lane = random_below(LANES);
+      wait_arrival(lane);
+      #((0.25 * step) * period_ns);
+      reinitialized[lane] = 1'b0;
+      pulse_rx_reset(lane, 8);
+      wait_reinit(lane, 1500);
+    end
+
+    // a second reset while the INIT exchange of the first is under way
+    for (int step = 0; step < 4; step++) begin
+      lane = random_below(LANES);
+      reinitialized[lane] = 1'b0;
+      pulse_tx_reset(lane, 8);
+      while (!reinitialized[lane])
+        tick();
+      cycles_wait(6 * step);
+      reinitialized[lane] = 1'b0;
+      pulse_rx_reset(lane, 8);
+      wait_reinit(lane, 1500);
+    end
+
+    for (int step = 0; step < 4; step++) begin
+      wait_transfer(random_below(LANES));
+      #((0.5 + 0.75 * step) * period_ns);
+      core_reset_pulse(16);
+      recover_core_reset(1500);
+      cycles_wait(40);
+    end
+  endtask
+
+  task automatic run_reopen();
+    real near_to_far;
+    real far_to_near;
+    cycles_wait(200);
+    far_command(CONFIG_LANE_DOWN, 2, 7'd0);
+    wait_lane_down(2, 1500);
+    cycles_wait(40);
+    pulse_rx_reset(2, 8);
+    cycles_wait(40);
+    far_command(CONFIG_LANE_UP, 2, 7'd0);
+    wait_links(1500);
+    cycles_wait(100);
+    lane_flits_down[2] = 0;
+    lane_flits_up[2] = 0;
+    measuring = 1'b1;
+    check_rate("after reopening lane 2", 0.97);
+    measuring = 1'b0;
+    assert (lane_flits_down[2] > 350 && lane_flits_up[2] > 350)
+      else fail($sformatf("reopened lane 2 carried %0d and %0d flits in 400 cycles", lane_flits_down[2], lane_flits_up[2]));
+  endtask
+
+  // run
+  initial begin
+    int period_ps;
+    period_ns = 0.941;
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    period_ns = real'(period_ps) / 1000.0;
+    core_high = real'(period_ps / 2) / 1000.0;
+    core_low = real'(period_ps - period_ps / 2) / 1000.0;
+    random_state = (64'(seed) * 64'h2545_f491_4f6c_dd1d) | 64'd1;
+
+    started = 1'b0;
+    repaired_lanes = '0;
+    reinitialized = '0;
+    command_valid = 1'b0;
+    command_opcode = '0;
+    command_lane = '0;
+    command_repair = '0;
+    near_enable = '0;
+    far_enable = '0;
+    allocate_enable = '0;
+    purge_request = '0;
+    measure_request = '0;
+    near_stall = '0;
+    far_stall = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      down_request[lane] = '0;
+      down_match[lane] = '0;
+      down_wire[lane] = '0;
+      down_stuck[lane] = 8'hff;
+      up_request[lane] = '0;
+      up_match[lane] = '0;
+      up_wire[lane] = '0;
+      up_stuck[lane] = 8'hff;
+    end
+    rst_core_n = 1'b0;
+    rst_tx_n = '0;
+    rst_rx_n = '0;
+    far_rst_core_n = 1'b0;
+    clocks_started = 1'b1;
+
+    cycles_wait(4);
+    started = 1'b1;
+    cycles_wait(16);
+    rst_tx_n = '1;
+    rst_rx_n = '1;
+    far_rst_core_n = 1'b1;
+    #(0.4 * period_ns);
+    rst_core_n = 1'b1;
+    wait_links(1000);
+    start_traffic();
+
+    case (test)
+      "workload":   run_workload();
+      "stalls":     run_stalls();
+      "errors":     run_errors();
+      "lane_down":  run_lane_down();
+      "repair":     run_repair();
+      "reset_core": run_reset_core();
+      "reset_tx":   run_reset_tx();
+      "reset_rx":   run_reset_rx();
+      "reset_min":  run_reset_min();
+      "reopen":     run_reopen();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+
+    drain(2000);
+    assert (far_link_up == 8'hff)
+      else fail($sformatf("lanes %b are not up at the end", ~far_link_up));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    wait (clocks_started);
+    #(30000 * period_ns);
+    fail($sformatf("watchdog: test %s still running after 30000 cycles", test));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -22,3 +22,22 @@ unit-$(notdir $(1)):
 	@grep -E -x "(BENCH )?PASS|[0-9]+ passed, 0 failed" build/unit/$(notdir $(1)).log
 endef
 $(foreach t,$(UNIT_TESTS),$(eval $(call unit_test_rule,$(t))))
+
+# the testbench: every run of design.json, each judged by its exit code and
+# its last line
+BENCH_PERIOD_NS ?= 0.941
+json_list = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
+BENCH_SOURCES = $(call json_list,d["files"]) models/fakeregfile_32x46.v models/fakeregfile_128x64.v $(call json_list,d["bench"]["files"])
+
+.PHONY: bench
+bench:
+	@mkdir -p build/bench_runs
+	@status=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
+	  $(POPPY) sim --timescale 1ns/1ps $(STDCELL_MODELS) $(BENCH_SOURCES) --top ofb_tb --seed $(SIM_SEED) \
+	    --threads $(SIM_THREADS) $$args +period_ns=$(BENCH_PERIOD_NS) > build/bench_runs/$$name.log 2>&1; \
+	  rc=$$?; last=$$(tail -n 1 build/bench_runs/$$name.log); \
+	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass $$args"; else echo "FAIL $$args (exit $$rc)"; status=1; fi; \
+	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	exit $$status

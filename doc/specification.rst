@@ -234,7 +234,12 @@ restarted).
 
 1. On entering initialization the lane flushes its skid buffer as a unit
    (both clock sides), sets ``A`` and ``R`` to ``P``, sets the discard flag,
-   and drops any words that the top has queued for sending.
+   and drops any words that the top has queued for sending. Until the flush
+   ends, ``A`` and ``R`` are held at ``P`` and the discard flag stays set,
+   so a MARKER or an INIT with ``up`` set does not restart ``R``, and no
+   INIT received is recorded (step 3). A word received during the flush can
+   belong to an exchange that a second reset has cut short, and the flits
+   that follow it cannot be written to the skid buffer.
 2. It writes an INIT word when it enters and then every 16 cycles, with its
    skid depth, its ``P``, ``ack`` set once it has received an INIT from the
    far end, and ``abandon`` set when the initialization follows a core

@@ -51,8 +51,6 @@ module ofb_rx_capture
   logic             repaired_q;
   logic             down_seen;
   logic             init_seen;
-  logic             init_seen_q;
-  logic             init_start;
 
   logic [88:0]      unshifted;
   logic             valid;
@@ -136,17 +134,6 @@ module ofb_rx_capture
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      init_seen_q <= 1'b0;
-    end else begin
-      init_seen_q <= init_seen;
-    end
-  end
-
-  // popped_count is held while the initialization level is high
-  assign init_start = init_seen && !init_seen_q;
-
   // inverse shift and check
   always_comb begin
     for (int wire_index = 0; wire_index < 89; wire_index++) begin
@@ -211,13 +198,17 @@ module ofb_rx_capture
   assign accept = good && accept_if_good;
   assign error = !good || error_if_good;
 
+  // hold A and R at P and discard for as long as the skid buffer is flushed,
+  // because a marker or an INIT with up set from an exchange that a reset cut
+  // short can still arrive, and the flits behind it cannot be written.
+  // popped_count does not change during the flush.
   always_ff @(posedge clk) begin
     if (reset) begin
       discard_q <= 1'b1;
       nack_armed_q <= 1'b0;
       accepted_q <= '0;
       sequence_q <= '0;
-    end else if (init_start) begin
+    end else if (skid_reset) begin
       discard_q <= 1'b1;
       nack_armed_q <= 1'b0;
       accepted_q <= popped_count;
@@ -247,7 +238,7 @@ module ofb_rx_capture
   assign request_now = error || (nack_armed_q && (nack_timer_q == NACK_REPEAT));
 
   always_ff @(posedge clk) begin
-    if (reset || init_start || !nack_armed_q || request_now) begin
+    if (reset || skid_reset || !nack_armed_q || request_now) begin
       nack_timer_q <= '0;
     end else begin
       nack_timer_q <= nack_timer_q + 1'b1;

@@ -1,0 +1,103 @@
+PNR_TOOL ?= laypnr
+PNR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+PNR_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PNR_OPENROAD ?= openroad
+PNR_BUILD ?= build
+
+# one run takes 8 threads, two side by side (make -j2) take 4 each
+PNR_THREADS ?= $(if $(filter -j%,$(MAKEFLAGS)),4,8)
+
+PNR_LEVELS := ofb_lane ofb_top
+PNR_STAGES := 1_floorplan 2_scan 3_taps 4_grid 5_pins 6_global_place 7_detail_place
+
+pnr_script_1_floorplan = flow/$(1)/floorplan.tcl
+pnr_script_2_scan = flow/scan_swap.tcl
+pnr_script_3_taps = flow/taps.tcl
+pnr_script_4_grid = flow/$(1)/grid.tcl
+pnr_script_5_pins = flow/$(1)/pins.tcl
+pnr_script_6_global_place = flow/global_place.tcl
+pnr_script_7_detail_place = flow/detail_place.tcl
+
+PNR_NETLIST_ofb_lane ?= build/ofb_lane/synth.v
+PNR_NETLIST_ofb_top ?= build/ofb_top/synth.v
+PNR_SDC_ofb_lane ?= constraints/ofb_lane.func.sdc
+PNR_SDC_ofb_top ?= constraints/ofb_top.func.sdc
+PNR_SETTINGS_ofb_lane ?= flow/ofb_lane/settings.tcl
+PNR_SETTINGS_ofb_top ?= flow/ofb_top/settings.tcl
+
+# lane views read by the top
+PNR_LANE_LEF := $(PNR_BUILD)/ofb_lane/ofb_lane.lef
+PNR_LANE_LIB_slow := $(PNR_BUILD)/ofb_lane/ofb_lane_slow.lib
+PNR_LANE_LIB_typical := $(PNR_BUILD)/ofb_lane/ofb_lane_typical.lib
+PNR_LANE_LIB_fast := $(PNR_BUILD)/ofb_lane/ofb_lane_fast.lib
+PNR_LANE_SOURCE ?= $(PNR_BUILD)/ofb_lane/7_detail_place.odb
+PNR_BLOCKS_ofb_top := $(PNR_LANE_LEF) $(PNR_LANE_LIB_slow)
+
+pnr_before_2_scan := 1_floorplan
+pnr_before_3_taps := 2_scan
+pnr_before_4_grid := 3_taps
+pnr_before_5_pins := 4_grid
+pnr_before_6_global_place := 5_pins
+pnr_before_7_detail_place := 6_global_place
+pnr_previous = $(if $(pnr_before_$(2)),$(PNR_BUILD)/$(1)/$(pnr_before_$(2)).odb,$(PNR_NETLIST_$(1)))
+
+pnr_env = DESIGN=$(1) RESULTS_DIR=$(PNR_BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PNR_PLATFORM) \
+  SETTINGS=$(PNR_SETTINGS_$(1)) NETLIST=$(PNR_NETLIST_$(1)) SDC_FILE=$(PNR_SDC_$(1)) \
+  $(if $(PNR_BLOCKS_$(1)),BLOCK_LEF=$(PNR_LANE_LEF) BLOCK_LIB=$(PNR_LANE_LIB_slow))
+
+# A stage is redone only when the content of an input changes: its stamp holds
+# the tool version and the sums of its inputs, and is rewritten only when one differs.
+define pnr_stamp
+	@mkdir -p $(dir $(1))
+	@{ $(PNR_TOOL) --version; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+define pnr_stage_rule
+$(PNR_BUILD)/$(1)/$(2).stamp: FORCE $(call pnr_previous,$(1),$(2)) $(PNR_BLOCKS_$(1))
+	$$(call pnr_stamp,$$@,flow/load.tcl $(PNR_SETTINGS_$(1)) $(call pnr_script_$(2),$(1)) $(PNR_SDC_$(1)) $(call pnr_previous,$(1),$(2)) $(PNR_BLOCKS_$(1)))
+
+$(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).stamp
+	$(if $(pnr_before_$(2)),STAGE_INPUT=$(call pnr_previous,$(1),$(2))) $(call pnr_env,$(1)) \
+	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(call pnr_script_$(2),$(1)) \
+	  > $(PNR_BUILD)/$(1)/$(2).log 2>&1 || { tail -n 30 $(PNR_BUILD)/$(1)/$(2).log; exit 1; }
+endef
+
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rule,$(level),$(stage)))))
+
+# lane abstract, one corner a session
+$(PNR_BUILD)/ofb_lane/abstract.stamp: FORCE $(PNR_LANE_SOURCE)
+	$(call pnr_stamp,$@,flow/load.tcl $(PNR_SETTINGS_ofb_lane) flow/ofb_lane/abstract.tcl $(PNR_SDC_ofb_lane) $(PNR_LANE_SOURCE))
+
+$(PNR_BUILD)/ofb_lane/ofb_lane_%.lib: $(PNR_BUILD)/ofb_lane/abstract.stamp
+	STAGE_INPUT=$(PNR_LANE_SOURCE) CORNER=$* $(call pnr_env,ofb_lane) \
+	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/ofb_lane/abstract.tcl \
+	  > $(PNR_BUILD)/ofb_lane/abstract_$*.log 2>&1 || { tail -n 30 $(PNR_BUILD)/ofb_lane/abstract_$*.log; exit 1; }
+
+$(PNR_LANE_LEF): $(PNR_LANE_LIB_slow)
+
+# placed top picture, drawn by OpenROAD
+$(PNR_BUILD)/ofb_top/layout_top_placed.png: $(PNR_BUILD)/ofb_top/7_detail_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DESIGN=ofb_top RESULTS_DIR=$(PNR_BUILD)/ofb_top PLATFORM_DIR=$(PNR_PLATFORM) \
+	  BLOCK_LEF=$(PNR_LANE_LEF) $(PNR_OPENROAD) -no_splash -exit flow/picture.tcl \
+	  > $(PNR_BUILD)/ofb_top/picture.log 2>&1 || { tail -n 30 $(PNR_BUILD)/ofb_top/picture.log; exit 1; }
+
+# floorplan and scan targets
+check-layout-%: $(PNR_BUILD)/%/7_detail_place.odb
+	$(PNR_PYTHON) scripts/check_layout.py --level $* --def $(PNR_BUILD)/$*/7_detail_place.def \
+	  --start-def $(PNR_BUILD)/$*/3_taps.def \
+	  --settings $(PNR_SETTINGS_$*) --limits signoff/$*.limits.toml \
+	  $(if $(filter ofb_top,$*),--lane-lef $(PNR_LANE_LEF) --lane-limits signoff/ofb_lane.limits.toml)
+
+place-%: $(PNR_BUILD)/%/7_detail_place.odb ;
+
+lane-abstract: $(PNR_LANE_LEF) $(PNR_LANE_LIB_slow) $(PNR_LANE_LIB_typical) $(PNR_LANE_LIB_fast)
+
+place: place-ofb_lane lane-abstract place-ofb_top
+
+check-layout: check-layout-ofb_lane check-layout-ofb_top
+
+layout-picture: $(PNR_BUILD)/ofb_top/layout_top_placed.png
+
+.PHONY: place lane-abstract check-layout layout-picture FORCE
+.DELETE_ON_ERROR:

@@ -1,0 +1,313 @@
+Floorplan
+=========
+
+The bridge is a row of eight lane partitions along the south edge with the
+top strip above them. Lane 0 is at the west end, in PHY order. Each lane has
+its transmit pins on the west half of its south edge and its receive pins on
+the east half, right under the PHY bumps, and its core-side pins on its north
+edge, against the top strip. Inside the lane the placer puts the transmit
+output registers under the transmit pins and the receive capture under the
+receive pins, the staging FIFO above them and the skid buffer and link
+control toward the north edge. The netlist is flat, so the halves cannot be
+fenced by module. The
+strip holds, above each lane, that lane's two replay memories, its replay
+controller, source port, collector port and receive queue. The four staging
+memories, the scoreboard, the lane-state controller and the ``clk_core`` pin
+are at the center of the strip, where the receive crossbar from all eight
+lanes meets.
+
+Every size below is derived from the synthesized netlists and the starting
+utilization targets of the requirements: 58% in the lane and 52% in the top
+strip. The flow scripts are in ``flow/``, one settings file a level
+(``flow/ofb_lane/settings.tcl``, ``flow/ofb_top/settings.tcl``), arranged by
+stage.
+
+Outline
+-------
+
+Utilization is the area of the standard cells, taps left out, over the area
+of the placement rows. In the top it counts only the rows of the strip above
+the lanes, because the channel rows are kept for repeaters and taps. It is
+taken after the scan swap, since every flop grows from a DFFHQN to an SDFH
+cell (1.08 um to 1.35 um wide at drive 1).
+
+============================== ============ ==========================
+Figure                         Lane         Top
+============================== ============ ==========================
+cells after synthesis          16,523       39,694 and 8 lanes
+flops                          4,499        7,817
+cell area after the scan swap  2,774 um2    6,002 um2
+memories                       none         16 fakeregfile_32x46,
+                                            4 fakeregfile_128x64
+============================== ============ ==========================
+
+The lane's row area is its cell area over 0.58, and the strip's row area is
+the top's cell area over 0.52. The strip must also hold the memories with
+their 0.5 um halos (3,312 um2). The core of either level stops one row short
+of the north and south edges, so that the rails, which straddle the row
+edges, stay inside the die. That costs the lane 0.54 um of height and the
+strip 0.27 um. With ``c`` the channel width, the outline follows from
+
+* die width ``W = 8 W_lane + 7 c``
+* lane rows ``W_lane (H_lane - 0.54) = 2,774 / 0.58 = 4,783 um2``
+* strip ``W (H_strip - 0.27) = 6,002 / 0.52 + 3,312 = 14,854 um2``
+* aspect ``W = 3.5 (H_lane + H_strip)``
+
+which gives a lane of 49.63 by 96.9 um and a strip of 33.0 um at ``c`` =
+8.2 um. The lane width and the channel are then rounded to multiples of
+0.432 um, which is a whole number of sites (0.054 um) and of M5 tracks
+(0.048 um), so that a lane placed at any multiple of its pitch keeps its
+rows on the top's sites and its pins on the top's tracks. Heights are whole
+rows (0.27 um).
+
+=================== ==================== =====================================
+Size                Value                Derivation
+=================== ==================== =====================================
+lane                49.680 x 96.930 um   115 steps of 0.432 um by 359 rows
+channel             8.208 um             19 steps of 0.432 um
+lane pitch          57.888 um            lane and channel
+strip               32.940 um            122 rows
+die                 454.896 x 129.870 um aspect 3.50
+lane utilization    57.9%                4,789 um2 of rows
+strip utilization   52.6%                11,421 um2 of rows, halos cut out
+=================== ==================== =====================================
+
+The channel keeps the plan's 8 um, rounded up to the 0.432 um step, well
+under the 12 um limit. Its rows are 7.2 um long once the 0.5 um halos of the
+lanes are cut away, which holds a repeater pair and a tap.
+
+Lanes
+-----
+
+The eight ``ofb_lane`` instances are placed flush with the south edge at
+``x = i x 57.888 um``, upright. A lane's index is taken from the
+``tx_valid_<i>`` port that its ``tx_valid`` pin drives, not from its instance
+name, so the row order follows the PHY order whatever the netlist calls the
+instances. The lanes are fixed before the rows are cut, and every channel
+carries a soft placement blockage from the south edge to the top of the lanes,
+so the global placer keeps the top's logic in the strip while repair may
+still put buffers in the channels.
+
+Top strip
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 18 40
+
+   * - Macro
+     - Count
+     - Orientation
+     - Position
+   * - replay low half (``u_replay_<i>/u_ram/u_low``)
+     - 8
+     - MY, pins east
+     - north edge, west end of column i
+   * - replay high half (``u_replay_<i>/u_ram/u_high``)
+     - 8
+     - R0, pins west
+     - north edge, east end of column i
+   * - staging 1 and 2 (``u_recv/u_staging_<p>/u_ram/u_ram``)
+     - 2
+     - on its side, pins south
+     - north edge, west and east of the center
+   * - staging 0 and 3
+     - 2
+     - on its side, pins north
+     - 2.88 um below staging 1 and 2
+
+The two halves of a replay memory face each other across their column, so
+the replay controller, the source port and the collector port of that lane
+sit between them and under them, next to their own north-edge pins and to the
+lane's core-side pins. A column's pair keeps 0.864 um from the column's
+edges.
+
+The staging memories are turned on their side because the strip is only
+33 um tall, and stand in two rows of two at the center, with a 2.9 um strip
+of rows between them into which both rows' pins face. Memories 0 and 1
+serve collectors 0 to 3 and stand west of the center, memories 2 and 3 east
+of it. The staging block cuts into the columns of lanes 3 and 4, so the
+replay pairs of those two lanes keep to the outer part of their column, with
+5.6 um between the halves.
+
+Every memory and lane is found by query: lanes by their master, replay halves
+by the master and the lane index and half in the instance name, staging
+memories by the master and the pair index. The orientation is chosen by
+looking at where the signal pins of the placed macro lie. The macros are
+placed on the 0.048 um track grid, so that their M4 pins meet M4 tracks.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 8 42
+
+   * - Ports
+     - Level
+     - Edge
+     - Position
+   * - ``tx_data``, ``tx_valid``, ``tx_spare``, ``clk_tx``, ``rst_tx_n``
+     - lane
+     - south
+     - west half
+   * - ``rx_data``, ``rx_valid``, ``rx_spare``, ``clk_rx``, ``rst_rx_n``
+     - lane
+     - south
+     - east half
+   * - ``clk_core``, ``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``lane_id``
+     - lane
+     - north
+     - within 6 um of the center
+   * - other core-side ports
+     - lane
+     - north
+     - anywhere, placed for wire length
+   * - ``tx_*_<i>``, ``rx_*_<i>``, ``clk_tx_<i>``, ``clk_rx_<i>``, ``rst_tx_n_<i>``, ``rst_rx_n_<i>``
+     - top
+     - south
+     - exactly over the lane pin they feed
+   * - ``src_*_<s>``
+     - top
+     - north
+     - above lane s
+   * - ``col_*_<c>``
+     - top
+     - north
+     - above lane c
+   * - ``scan_in``, ``scan_out`` of lane i
+     - top
+     - north
+     - above lane i
+   * - ``clk_core``, ``rst_core_n``, ``wake_*``, ``clk_scan``, ``scan_mode``, ``scan_en``, the top's own chains
+     - top
+     - north
+     - within 12 um of the center
+
+Pins on the north and south edges are on M5 and pins on the other edges on
+M4. A top port on the south edge takes the layer, position and size of the
+lane pin that it connects to, so the two shapes coincide and the PHY wire
+needs no routing across the top. Those nets are kept from repair, because a
+buffer could only stand in a channel and the wire would run there and back.
+
+Layers and power grid
+---------------------
+
+A lane routes signals on M2 to M5 and the top on M2 to M7. M1 carries only
+the cells' own pins. The crossbar buses from the strip to the lanes' north
+edges and along the strip run on M6 and M7 over the lanes, because each lane
+blocks M1 to M5 over its whole area.
+
+============ ======= ===================== ======== ======== ==================
+Grid         Layer   Use                   Width    Pitch    Connects to
+============ ======= ===================== ======== ======== ==================
+lane         M1, M2  rails                 0.018    0.54     each other
+lane         M5      straps, lane pins     0.12     5.4      M2
+top          M1, M2  rails                 0.018    0.54     each other
+top          M5      straps in the strip   0.12     5.4      M2, upright memories
+top          M6      straps                0.288    5.4      M5, lane pins, turned memories
+top          M7      straps                0.544    10.8     M6
+top          M8      straps                1.6      21.6     M7
+top          M9      straps, top pins      1.6      21.6     M8
+============ ======= ===================== ======== ======== ==================
+
+The lane's M5 straps are its supply pins, and the top lands its M6 straps on
+them. An upright memory has its M4 rails running east to west, under the M5
+straps. A memory on its side has them running north to south, beside the M5
+straps, so those are reached from M6 with stacked vias instead. The via
+arrays between M6 and M7 are spaced at 0.078 um and those between M8 and M9
+at 0.114 um, because the tool's own spacing breaks the cut spacing rules of
+those layers.
+
+Taps
+----
+
+Taps (TAPCELL_ASAP7_75t_R) are placed in a checkerboard 25 um apart, and the
+same cell closes each end of every row. The tap command is known to leave
+rows shorter than 14 um beside a block without a tap, and the channel rows
+are such rows, so every row is then walked by script and a tap is added
+wherever a stretch of the row lies more than 25 um from one. The sign-off
+limit is 30 um. In the present floorplan the end taps already cover every
+channel row, and the script adds none.
+
+Scan
+----
+
+After the floorplan every DFFHQNx1, x2 and x3 is replaced by the SDFHx1, x2
+or x3 of the same flavour, which has the same clock, data and inverted
+output. No flop has an asynchronous reset, so every flop has a scan twin.
+``SE`` is connected to ``scan_en``. Until the chains are stitched after a
+first placement, ``SI`` shares the net of ``D``, so the swap changes no
+function in either mode and adds no net. ``scan_en`` is held low by case
+analysis in the functional constraints, so its net is buffered with that
+case analysis set aside.
+
+Placement
+---------
+
+Global placement is timing driven, at a target density of 0.68 in the lane
+and 0.80 in the top, with ideal clocks and the slow-corner libraries. The
+top's density is high because its paths are mostly wire along the strip,
+and packing the strip's logic tighter shortened them more than it crowded
+the rows. Global placement is followed by design repair, setup repair and
+legalization. The global
+placement stage stops on an endpoint without a constraint, other than the
+unstitched scan outputs, and on a supply pin without a net. The detailed
+placement stage also stops on an illegal placement or a break in either
+supply grid.
+
+Checks
+------
+
+``scripts/check_layout.py`` reads the placed DEF of a level, the DEF from
+before placement, the level's settings and its locked limits, and fails on
+any of these, or on an input that it cannot read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Rule
+   * - utilization/start
+     - within 2 points of the target before placement
+   * - utilization/placed
+     - at most 10 points above the target after placement repair
+   * - keepouts
+     - no cell within the 0.5 um halo of a lane or memory, a soft blockage over every channel, and at most 1% of the top's cells in the channels other than buffers, inverters and taps
+   * - pins/sides
+     - every signal port on its edge and in its stretch of it, as in the table of pins
+   * - pins/lanes
+     - every PHY port of the top on the position of the lane pin it connects to, on a net with no cell between them
+   * - macros/placement
+     - every replay half in its lane's column at the north edge, the low half MY west of the high half R0 with the pins facing, and the staging memories on their side in the central two columns, memories 0 and 1 west of the center, the two rows facing each other
+   * - lanes, channels
+     - eight upright lanes flush with the south edge, channels wider than zero and at most 12 um
+   * - taps
+     - every cell within 30 um of a tap in its row, and a tap in every channel row
+   * - scan
+     - no plain flop left, every SE reaching ``scan_en`` through buffers only, every SI on a net
+   * - cells/slvt
+     - at most 28% of the cells SLVT after placement repair, which picks flavours anew
+   * - layers
+     - routing layers of the settings ending at the limits' top layer, signal ports and wires at or below it, supply at or below the supply layer, and the lane abstract on no layer above the lane's supply layer
+
+The utilization after placement is held to 10 points over the target because
+the clock tree and hold repair still have to fit in the rows.
+``tests/cases/lane_moved_pin.def`` is a deliberate bad case, with
+``tx_valid`` moved to the north edge, on which the check must fail on
+``pins/sides`` alone.
+
+Known limits
+------------
+
+The top's timing at placement rests on the abstract of the placed lane, with
+ideal clocks, so its figures are estimates. Placement repair adds about 30%
+to the top's cell area, nearly all of it buffers on wires along the strip,
+which takes the strip from 52% to about 70% and fails ``utilization/placed``.
+A global route of the placed top finds about a quarter of the die over its
+routing capacity, worst at the center of the strip, where the crossbars,
+the staging memories and the central replay pairs meet. A strip of 45 um
+(38% at the start) halved that share at placement. Neither has been
+resolved in the floorplan, because both follow from the plan's starting
+utilization and the central placement of the staging memories.

@@ -1,0 +1,54 @@
+# floorplan
+set lane_master ofb_lane
+set lane_count 8
+set channel_width 8.208
+set strip_height 32.940
+set core_margin 0.27
+set site asap7sc7p5t
+set target_utilization 52
+set replay_master fakeregfile_32x46
+set staging_master fakeregfile_128x64
+set replay_inset 0.864
+set staging_gap 2.88
+
+# pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set center_pin_span 12.0
+set lane_pin_ports {tx_* rx_* clk_tx_* clk_rx_* rst_tx_n_* rst_rx_n_*}
+# @ stands for the lane index
+set column_pin_ports {src_data_@* src_valid_@ src_ready_@ col_data_@* col_valid_@ col_credit_@}
+set center_pin_ports {clk_core rst_core_n wake_slot* wake_valid clk_scan scan_mode scan_en}
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_reach 25
+set macro_halo 0.5
+
+# power grid
+set rail_width 0.018
+set strip_strap_width 0.12
+set strip_strap_spacing 0.072
+set strip_strap_pitch 5.4
+set strip_strap_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+
+# scan
+set scan_enable_port scan_en
+set unstitched_outputs {scan_out\[*\]}
+
+# placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.80

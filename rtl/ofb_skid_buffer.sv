@@ -163,6 +163,14 @@ module ofb_skid_buffer
     end
   end
 
-  assign read_data = read_bank_q ? odd_q[read_row_q] : even_q[read_row_q];
+  // rows past the last one read zero, so the read is defined for every index
+  always_comb begin
+    read_data = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      if (read_row_q == ROW_BITS'(row)) begin
+        read_data = read_bank_q ? odd_q[row] : even_q[row];
+      end
+    end
+  end
 
 endmodule

@@ -1,0 +1,104 @@
+include = "signoff/ofb_lane.limits.toml"
+design = "designs/ofb_lane.json"
+
+[files]
+synth = "build/ofb_lane/synth.v"
+def = "build/ofb_lane/final.def"
+gds = "build/ofb_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ofb_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ofb_lane.shift.sdc"]
+
+# the link ports are the top's own, so they take the top's budgets
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.33]
+
+# the core side is registered in the lane both ways, and the top keeps 600 ps of each cycle
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+# the tester drives and samples every port on clk_scan while shifting
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tx_fifo.write_gray_q", "u_tx_fifo.read_gray_q", "u_skid_buffer.write_gray_q", "u_skid_buffer.read_gray_q", "u_rx_capture.credit_gray"]
+reason = "FIFO and skid pointers and the credit count K cross as Gray counts that step by one a cycle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_nack_mailbox.event_q", "u_nack_mailbox.seen_q", "u_control_mailbox.event_q", "u_control_mailbox.seen_q", "u_request_mailbox.event_q", "u_request_mailbox.seen_q"]
+reason = "each mailbox hands its word over by an event bit that toggles once a word, and takes it back the same way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_down_q", "repair_pos_q", "u_link_ctrl.init_level"]
+reason = "levels from the core side, of which the repair position is held while the lane is up, so its bits never move together in use"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_tx_n", "rst_rx_n", "lane_reset_q", "u_tx_reset_sync.stage2_q", "u_rx_reset_sync.stage2_q", "u_link_ctrl.skid_flush"]
+reason = "the link resets enter through their own synchronizers, and each FIFO unit reset is synchronized into the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tx_fifo.entry_q"]
+to = ["u_tx_out.wires_q"]
+reason = "staging FIFO words are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_skid_buffer.even_q", "u_skid_buffer.odd_q"]
+to = ["u_link_ctrl.recv_flit"]
+reason = "skid words are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_nack_mailbox.word_q", "u_control_mailbox.word_q", "u_request_mailbox.word_q"]
+reason = "mailbox words are held from before their event is posted until the core side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_ctrl.popped_count"]
+to = ["u_rx_capture.accepted_q", "u_rx_capture.sequence_q"]
+reason = "P is held while the synchronized initialization level loads it on the receive side"
+
+# the memories stand in the top around the lane, which its bench runs in place
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]

@@ -1,0 +1,73 @@
+include = "signoff/ofb_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ofb_top/synth.v"
+def = "build/ofb_top/final.def"
+gds = "build/ofb_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ofb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ofb_top.shift.sdc"]
+
+# scan ports sit on the north edge beside the source and collector ports
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# the tester drives and samples every port on clk_scan while shifting
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "ofb_lane"
+lef = "build/ofb_lane/ofb_lane.lef"
+gds = "build/ofb_lane/final.gds"
+lib = { slow = "build/ofb_lane/ofb_lane_slow.lib", typical = "build/ofb_lane/ofb_lane_typical.lib", fast = "build/ofb_lane/ofb_lane_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+reason = "the core reset enters through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_tx_n_*", "rst_rx_n_*"]
+reason = "each link reset goes straight to its lane, whose own synchronizer in that clock catches it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_lane_*.scan_out"]
+to = ["scan_out"]
+reason = "scan outputs carry chain data only while shifting, when every register runs on clk_scan, and are idle in functional mode"

@@ -380,4 +380,10 @@ module ofb_lane
     .skid_empty      (skid_empty)
   );
 
+  // while the FIFO takes words, at most four popped credits wait for one, so
+  // a credit enters the FIFO within four core cycles of its pop
+  credit_return_latency: assert property (@(posedge clk_core)
+    disable iff (lane_reset_q || repaired_q || !link_up)
+    (!fifo_full && !fifo_write_reset) [*4] |-> (8'(popped_count - u_link_ctrl.returned_q) <= 8'd4));
+
 endmodule

@@ -19,7 +19,7 @@ define equivalence
 	rm -rf $@ $(@D)/in
 	mkdir -p $(@D)/in
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(4) --findings $(@D)/in/findings.txt -o $(@D)/in/ref.v $(3) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
-	cp $(2)/synth.v $(@D)/in/net.v
+	cp $(7) $(@D)/in/net.v
 	cp -r $(2)/stages $(@D)/in/stages
 	@{ \
 	  echo "input_paths:"; \
@@ -33,6 +33,7 @@ define equivalence
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(call quoted,$(5))]"; \
 	  echo "control_rule: off"; \
+	  $(if $(8),echo "constants: {$(8)}";) \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: 8"; \
 	  echo "budget_wall_s: 1800"; \
@@ -49,11 +50,20 @@ build/eq_lane/eqcheck.stamp: FORCE | build/ofb_lane/synth.v
 build/eq_top/eqcheck.stamp: FORCE | build/ofb_top/synth.v
 	$(call stamp,build/ofb_top/synth.v $(TOP_RTL) tools/eqcheck.mk,$(EQCHECK))
 
-# The skid buffer's read index can pass the end of its banks (SV-276), where the reference
-# holds an x. The lane's job takes that x as a don't care, which proves less, until the
-# read is bounded in the RTL.
 build/eq_lane/passed: build/eq_lane/eqcheck.stamp
-	$(call equivalence,ofb_lane,build/ofb_lane,$(LANE_RTL),,$(LANE_CLOCKS),dont_care)
+	$(call equivalence,ofb_lane,build/ofb_lane,$(LANE_RTL),,$(LANE_CLOCKS),free,build/ofb_lane/synth.v)
 
 build/eq_top/passed: build/eq_top/eqcheck.stamp
-	$(call equivalence,ofb_top,build/ofb_top,$(TOP_RTL),--blackbox ofb_lane,$(TOP_CLOCKS),free)
+	$(call equivalence,ofb_top,build/ofb_top,$(TOP_RTL),--blackbox ofb_lane,$(TOP_CLOCKS),free,build/ofb_top/synth.v)
+
+# the placed lane, scan flops swapped in, against the RTL with scan_en held low
+.PHONY: eqcheck-lane-placed
+eqcheck-lane-placed: build/eq_lane_placed/passed
+
+build/eq_lane_placed/eqcheck.stamp: FORCE | build/ofb_lane/7_detail_place.v
+	$(call stamp,build/ofb_lane/7_detail_place.v $(LANE_RTL) tools/eqcheck.mk,$(EQCHECK))
+
+build/ofb_lane/7_detail_place.v: build/ofb_lane/7_detail_place.odb ;
+
+build/eq_lane_placed/passed: build/eq_lane_placed/eqcheck.stamp
+	$(call equivalence,ofb_lane,build/ofb_lane,$(LANE_RTL),,$(LANE_CLOCKS),free,build/ofb_lane/7_detail_place.v,scan_en: 0)

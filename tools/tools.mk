@@ -4,4 +4,5 @@
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
--include tools/eqcheck.mk
+include tools/eqcheck.mk
+-include tools/backend.mk

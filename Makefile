@@ -17,3 +17,7 @@ help:
 	@echo "make model     the protocol models (outside CI)"
 
 .PHONY: help
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -21,3 +21,4 @@ report_design_area
 
 write_db $results/7_detail_place.odb
 write_def $results/7_detail_place.def
+write_verilog $results/7_detail_place.v

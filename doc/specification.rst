@@ -592,7 +592,8 @@ FIFO unit resets                    each way     synchronized level
 Sizes
 -----
 
-``SKID_DEPTH`` is set to 24. It is the value that brings the lane nearest
+``SKID_DEPTH`` is set to 26. It is the value that brings the lane nearest
 20,000 cells among the even values from 16 to 26 that cover the measured
-round trip. Each lane holds a skid buffer of ``SKID_DEPTH`` x 72 bits and a
+round trip of 24 cycles: the lane synthesizes to 16,499 cells at 24 entries
+and 17,276 at 26. The two spare entries are margin on the round trip. Each lane holds a skid buffer of ``SKID_DEPTH`` x 72 bits and a
 staging FIFO of 16 x 90 bits.

@@ -1,6 +1,6 @@
 package ofb_pkg;
 
-  localparam int SKID_DEPTH = 24;
+  localparam int SKID_DEPTH = 26;
   localparam int FIFO_DEPTH = 16;
   localparam int RECV_QUEUE_DEPTH = 4;
   localparam int COL_CREDITS = 8;

@@ -101,3 +101,7 @@ layout-picture: $(PNR_BUILD)/ofb_top/layout_top_placed.png
 
 .PHONY: place lane-abstract check-layout layout-picture FORCE
 .DELETE_ON_ERROR:
+
+# the README's copy, scaled down with ImageMagick
+doc/layout_top_placed.png: $(PNR_BUILD)/ofb_top/layout_top_placed.png
+	convert $< -resize 1000x $@

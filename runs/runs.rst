@@ -1,0 +1,80 @@
+Runs
+====
+
+One row a run that reached a stage of the layout flow or decided something.
+Slacks are at the slow corner with ideal clocks, 5% derates and the
+uncertainty of the limits, estimated from placement. Top figures rest on the
+placed lane's abstract and are estimates. Hold, overflow and DRC are given
+once routing is reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 10 14 10 10 8 10 8 14
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - 001
+     - 3b9c8af
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane 2,443; top 6,002 after scan swap
+   * - 002
+     - fa7cbb3
+     - ofb_lane
+     - detailed placement
+     - +98.1
+     - 0
+     - 
+     - 
+     - 
+     - 2,899
+   * - 002
+     - fa7cbb3
+     - ofb_top
+     - detailed placement
+     - +12.4
+     - 0
+     - 
+     - 27% of the die in a trial global route
+     - 
+     - 8,058 in the strip
+   * - 004
+     - e781a17
+     - ofb_lane
+     - detailed placement
+     - +102.4
+     - 0
+     - 
+     - 
+     - 
+     - 2,991
+   * - 004
+     - e781a17
+     - ofb_top
+     - detailed placement
+     - +41.3
+     - 0
+     - 
+     - 
+     - 
+     - 7,995 in the strip
+
+Records
+-------
+
+Each run that decided something has a record beside this file:
+001_first_synthesis.rst, 002_first_placement.rst,
+003_reset_during_initialization.rst and 004_skid_depth.rst.

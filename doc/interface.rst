@@ -233,7 +233,8 @@ Collisions
    * - A flit whose slice is already received in its entry
      - Stale: dropped without using a collector credit.
    * - Several sources mapped to one lane
-     - Round robin among the mapped sources with a flit offered. A down
+     - The lane's own source gets three flits in four cycles and a moved
+       source one, taken in round robin when more than one is moved. A down
        lane's resend goes before them, and source ``L``'s new flits wait
        until lane ``L``'s entries are resent.
    * - A rewind after a NACK and new flits on one lane

@@ -1,0 +1,348 @@
+Protocol models
+===============
+
+The link protocol and the receive pipeline of the top are checked with two
+Murphi models, run by the Rumur model checker. The link model
+(``model/link.m``) holds the messages between the two ends of one lane in
+both directions and a second lane that takes the traffic of the first when
+it goes down. The receive model (``model/receive.m``) steps the top's
+receive pipeline one clock cycle at a time, with its queues, stages,
+staging memory, credit counters and scoreboard. Both models are run by
+``make model`` (``model/model.mk``), outside CI. The rules that the models
+showed necessary are listed under `Rules found by the models`_. The
+specification (sections Link and Traffic) must adopt them.
+
+Link model
+----------
+
+Each end keeps the counts of the specification (``W``, ``S``, ``K``, ``A``,
+``R``, ``P``), the discard flag, the pending credits, the skid buffer and
+the initialization state. Each direction of the lane is a queue of words
+(data flits, idle words with a credit bit, NACK, MARKER, INIT and bad
+words). A word that arrives in a state that does not expect it stops the
+run with an error, as does any of the checks below.
+
+============================== =============================================
+Size                           Value
+============================== =============================================
+counts                         3 bits, wrapping
+far skid depth ``D``           2
+replay entries                 4
+words in flight per direction  2
+mapped lane queue              4 words
+============================== =============================================
+
+Every count of one direction is stored relative to the receiver's ``P``.
+The protocol compares counts only modulo the count width, so this keeps
+every wrap case and removes eight copies of each state. A core reset sets
+the counts to zero, which in relative form is any offset, so the model
+tries every offset.
+
+A flit is named by its sequence number on the lane, and a ledger per
+direction records whether it is in flight, delivered or abandoned. Flits
+moved onto the mapped lane by a lane down have a second ledger. The checks
+are the following.
+
+* A flit is accepted into the skid buffer only with ``A`` equal to its
+  sequence number (order and data).
+* A flit is delivered at most once, and never after a core reset abandoned
+  it and the far die cleared its scoreboard (ownership).
+* The skid buffer never overflows, and ``K`` never passes ``S`` (credit
+  safety).
+* From every reachable state, a drain with faults, resets and new flits
+  stopped, and every other action taken in turn, reaches a state within 48
+  rounds in which no flit is in flight and the lane is up at both ends or
+  down at both ends. This bounded check stands for deadlock freedom, and a
+  state that fails it is reported as "no progress".
+
+Faults, resets and lane changes are limited by a count per run. A fault
+corrupts one word in flight, turns an idle word into a bad word, or drops a
+NACK or INIT at the far mailbox. A transmit or receive reset drops any
+number of words at its own end. The runs of ``make model`` use these
+bounds.
+
+=============== ====== ===================== =========== ==================
+Run             Faults Transmit or receive   Core resets Lane down and up
+                       resets
+=============== ====== ===================== =========== ==================
+link-faults     1      0                     0           0
+link-resets     1      1                     0           0
+link-core       0      0                     1           0
+link-down       0      0                     0           1 and 1
+link-reset-down 0      1                     0           1 and 0
+=============== ====== ===================== =========== ==================
+
+Receive model
+-------------
+
+The receive model holds one staging memory with its two collector ports, so
+both ports share its write and read ports. There are two slots, two slices
+(slice ``c`` goes to port ``c``), two lanes with receive queues of two
+entries, and collector credits of 2. In each cycle a lane may push one flit
+of any slice not yet sent for its slot, each collector may return a credit,
+and each staging read may take any staged word, because the order among
+staged flits is free. Stage A picks a queue head per port in round robin
+and admits it for delivery or staging. Stage B makes the stale check,
+loads the collector register or writes the staging memory, and issues one
+staging read for the pair. The scoreboard frees a slot and queues it for
+the wakeup port when all its delivered bits are set, and the wakeup port
+gives one slot a cycle. Stalls and bypasses are only those of the
+specification's receive path.
+
+The checks are the following.
+
+* Every slice reaches its collector exactly once, and no collector receives
+  a flit without a credit.
+* A slot wakes once, and only after every one of its slices has reached the
+  collector register.
+* A staged mask bit stands for exactly one received and undelivered slice,
+  and a staging word is never overwritten.
+* A flit sent once is never dropped as stale.
+* From every reachable state a state with no slot in flight is reachable
+  (Rumur's liveness check).
+
+Rules found by the models
+-------------------------
+
+Each rule below was shown necessary by a counterexample, and the model with
+the rule passes. The constant named in the table turns the rule off in the
+model, which brings back the counterexample. Each scenario is a bench test.
+
+========= ========================== =========================================
+Rule      Model constant             Change to the specification
+========= ========================== =========================================
+L1        ``INIT_START_IS_S``        An INIT with ``up`` set carries the
+                                     sender's ``S`` as its start count.
+L2        ``NACK_ONCE``              A bad word requests a NACK only when no
+                                     NACK of the current error is
+                                     outstanding.
+L3        ``MARKER_AFTER_INIT``      A lane that is initializing ignores
+                                     MARKER words.
+L4        ``ERROR_NEEDS_MARKER``     Once a NACK has been sent for an error,
+                                     only a MARKER clears the discard flag.
+L5        ``RELEASE_MOVED``          When a down lane's resend onto lane
+                                     ``M`` is done, its ``W`` and ``S`` are
+                                     set to the LANE_DOWN count.
+L6        ``UP_AFTER_RESEND``        A lane acts on LANE_UP only after its
+                                     resend onto lane ``M`` is done.
+L7        ``DOWN_FROM_INIT``         LANE_DOWN marks the lane down and is
+                                     answered whenever the lane is not down
+                                     already.
+R1        ``READ_CREDIT_IN_FLIGHT``  The credit checks of stage A and of the
+                                     staging read also count a staging read
+                                     issued in the previous cycle.
+R2        ``DELIVERED_AT_LOAD``      A staging read sets the delivered bit
+                                     when its data is loaded into the
+                                     collector register.
+========= ========================== =========================================
+
+L1, start count of a repeated INIT
+   INIT words repeat every 16 cycles, which is shorter than the round trip,
+   so an end that has come up still receives INIT words with ``ack`` set
+   and ``up`` clear, and answers each by initialization step 6. In the
+   trace, the core of die A is reset. Die B restarts and writes two INIT
+   words with ``ack`` set. A comes up on the first, writes INIT with ``up``
+   set and start ``n`` (the far ``P``), then flit ``n``. On the second INIT
+   it writes another INIT with ``up`` set and start ``n``, after flit ``n``.
+   B accepts ``n``, takes the second INIT and sets ``R`` back to ``n``, so
+   flit ``n+1`` is dropped as a repeat and flit ``n+2`` is accepted in its
+   place. With the start count equal to ``S`` the first INIT is unchanged,
+   because ``S`` equals the far ``P`` after coming up.
+
+L2, second NACK for one error
+   Die A sends flits 0 and 1, and both are corrupted on the wire. B requests
+   a NACK with ``E`` = 0 for each bad word. A acts on the first, writes a
+   MARKER and resends. B accepts flit 0 and returns its credit. The second
+   NACK then arrives while flit 0 is still unacknowledged at A, so ``E``
+   lies between ``K`` and ``S`` and A rewinds ``S`` to 0 again. The credit
+   for flit 0 then raises ``K`` above ``S``, ``S - K`` wraps past the credit
+   limit and the lane never sends again. The repeat every 64 cycles covers
+   a lost NACK or marker, so a second request is not needed. A first
+   version, which requested a NACK only while the flag was clear, left the
+   receiver discarding for good when the far INIT with ``up`` set was
+   corrupted, because initialization had set the flag.
+
+L3, MARKER during initialization
+   A transmit reset starts the initialization of die A while B is up. A bad
+   word from B makes A send a NACK, and B, still up, writes a MARKER and
+   resends flit ``n``. A clears its discard flag on the marker, accepts and
+   pops flit ``n``, so its ``P`` grows after its INIT has reported ``P``. B
+   then restarts on A's INIT and comes up with ``S`` and ``K`` equal to the
+   reported ``P``, and A's credit for flit ``n`` raises ``K`` above ``S``.
+
+L4, INIT with up set during an error
+   After a transmit reset of die B both ends come up. A bad word follows
+   B's INIT with ``up`` set, so A sets its flag and sends a NACK with
+   ``E = n``. A's earlier INIT with ``ack`` set makes B write another INIT
+   with ``up`` set (step 6), and A clears its flag on it and accepts flit
+   ``n``. The NACK in flight is now stale, but ``E`` still lies between
+   ``K`` and ``S`` at B, which rewinds. The credit for ``n`` then raises
+   ``K`` above ``S``. The same stale NACK follows a bad word received while
+   the lane initializes. An INIT with ``up`` set still clears a flag that
+   initialization set.
+
+L5, entries resent twice after lane up
+   Die B takes lane ``L`` down with count ``c``, and A resends its entries
+   ``c`` to ``W - 1`` onto lane ``M``. Later LANE_UP initializes lane ``L``.
+   A comes up with ``S`` and ``K`` equal to the far ``P``, which is still
+   ``c``, and resends the same entries on lane ``L``, so they are delivered
+   twice. The bench test takes a lane down in traffic with unacknowledged
+   flits, brings it back with LANE_UP and checks that every slice arrives
+   once.
+
+L6, LANE_UP during the resend
+   Die B starts lane down, A replies and both resend. B finishes first and
+   sends LANE_UP, which A takes while its own resend onto lane ``M`` is
+   still running. A initializes lane ``L`` and resends the same entries
+   there as well. The bench test delays A's resend by keeping lane ``M``
+   busy with its own traffic.
+
+L7, LANE_DOWN at an initializing lane
+   A transmit reset starts the initialization of die A, and B, whose end of
+   the lane is still up, takes the lane down. A's end is not up, so it
+   neither marks the lane down nor replies. B waits for the reply, and A's
+   end never finishes initializing, because B's end ignores INIT words
+   while it is down. A lane initializing after an abandon has no entries to
+   resend, so it drops its replay entries and resends nothing.
+
+R1, credit with a staging read in flight
+   Collector 1 has two credits, and two flits for port 1 use both. A third
+   flit (slot 0) is staged. The collector returns one credit and a staging
+   read of slot 0 is issued. In the next cycle the staged mask is empty and
+   the counter still shows one credit, because the read data reaches the
+   collector register only at the end of that cycle. Stage A then admits a
+   flit of slot 1 for delivery, and both flits reach ``col_valid_1`` on
+   consecutive cycles against one credit.
+
+R2, wakeup one cycle early
+   Slice 0 of slot 0 is staged at port 0 and slice 1 is delivered directly.
+   The staging read of slice 0 sets its delivered bit, the slot is queued,
+   and ``wake_valid`` for slot 0 is given one cycle before the read data
+   reaches the collector register. With the bit set at the load,
+   ``wake_valid`` and the last ``col_valid`` fall in the same cycle at the
+   earliest.
+
+Core reset during lane down
+---------------------------
+
+The run ``link-core-down`` (one core reset, one lane down) still fails, and
+``make model-open`` reproduces it. Three changes were needed to get as far
+as its last trace, and they are kept in the model.
+
+* If die A's core is reset while die B takes a lane down, the LANE_DOWN is
+  lost when lane ``M`` restarts, or reaches a lane of A that is
+  initializing, and B waits for its reply for good. A die that sees the far
+  die's core reset therefore ends any lane-down episode and takes every lane
+  that is not initializing through initialization (``RESET_ENDS_DOWN``).
+* A lane that initializes twice in quick succession can then come up on an
+  INIT with ``ack`` set that was left over from the first round, and take a
+  far ``P`` that the far end has since passed. An epoch bit in INIT,
+  toggled by each initialization and echoed by the far end with ``ack``,
+  lets a lane come up only on an INIT that answers its own round
+  (``INIT_EPOCH``).
+* A LANE_DOWN that reaches a lane initializing after an abandon finds a
+  count outside its replay window, because the entries were abandoned. The
+  lane drops them (part of L7).
+
+With all three changes the run still fails, after 225,000 states. The
+reset notice on lane ``M`` reaches die B after lane ``L`` has already
+restarted on A's INIT with ``abandon`` set and come up, so ``L`` initializes
+a second time while A accepts B's new flits, and an acknowledge passes
+``S``. Restarting only the lanes that have not yet seen that INIT gives a
+"no progress" trace instead, which has not been analyzed. The specification
+needs a rule for lane down around a core reset, for example that no
+lane-down episode is started or continued until every lane has completed
+the initialization that follows a far core reset. That rule is not yet
+checked.
+
+Decisions
+---------
+
+The specification left the following open. The models take them as stated,
+and the RTL must do the same or the models must be rerun.
+
+* A NACK is acted on when ``E`` lies between ``K`` and ``S`` inclusive, so
+  a NACK with ``E = S`` is answered by a marker with nothing to resend.
+  Otherwise the receiver would discard until its next error.
+* ``P`` in a control word is the count of pops, so every control word but
+  idle returns all pending credits, and the pending count is cleared when
+  it is written.
+* Credit bits, ``P`` fields and NACKs received while a lane initializes
+  are ignored. ``K`` is set when the lane comes up.
+* A down lane ignores every word it receives.
+* A mailbox that drops an INIT with ``up`` set loses only its core side.
+  The capture logic has already cleared the flag and set ``R``.
+* A NACK is repeated only after the previous NACK and its marker are gone,
+  since the 64-cycle period is longer than the round trip.
+* The initiator of a lane down sends LANE_UP only after the reply to its
+  LANE_DOWN has arrived (step 4 of lane down).
+* The write port of a staging memory alternates between its two ports, as
+  its read port does.
+* A collector credit counter falls at the edge that loads the collector
+  register.
+* Received and delivered bits set by both ports of a pair in one cycle are
+  merged in the scoreboard entry.
+
+What the models leave out
+-------------------------
+
+============================== ===============================================
+Left out                       Reason
+============================== ===============================================
+repaired lane, CREDIT words,   the credit path of a repaired lane differs only
+repair positions               in its carrier, and the shift is logic, not
+                               protocol
+lane index of INIT             crossed lanes are a wiring fault, not a race
+Gray crossing of ``K``         ``K`` follows its target at once. The crossing
+                               only delays it, which widens no check of the
+                               sender.
+cycle timing of the link       INIT repeats at any time. The NACK repeat waits
+                               for the last NACK and marker, as its period
+                               does.
+lane ``M``                     a reliable queue, since its own protocol is the
+                               one checked on lane ``L``. It loses words only
+                               when the far die's core reset restarts it.
+                               LANE_DOWN lost to a transmit or receive reset
+                               of lane ``M`` is not checked, and LANE_DOWN is
+                               not repeated by the specification.
+new flits of a down lane's     the source stalls while its lane is down,
+source                         because order among slices is free and lane
+                               ``M`` is reliable
+two faults, or a fault with a  the state count grows past the five-minute
+core reset or lane down        limit. Two faults alone (4.0 million states,
+                               214 s) passed once, with L1 and the first form
+                               of L2 in place, before L3 and L4 were found.
+receive model: lanes, core     the lane side only pushes flits of slots in
+reset, duplicates              flight. No flit arrives twice, so the stale
+                               check is expected never to fire.
+receive model: sizes           one staging pair of the four, 2 of 32 slots,
+                               2 of 8 slices, queues of 2 of 4 entries and 2
+                               of 8 collector credits
+============================== ===============================================
+
+Results
+-------
+
+The figures are from ``make model`` with four threads per run and two runs
+at a time. Each run must finish within five minutes.
+
+=================== ============= =========== ========
+Run                 States        Rules fired Time (s)
+=================== ============= =========== ========
+link-faults               451,456   1,761,408       24
+link-resets             1,452,641   9,363,831      119
+link-core               1,408,096   9,933,510      134
+link-down               1,158,619   5,298,105       68
+link-reset-down         2,059,627   9,494,907      125
+receive                   146,880   1,067,216       22
+link-core-down      fails, see `Core reset during lane down`_
+=================== ============= =========== ========
+
+Running
+-------
+
+``make model`` needs the ``rumur`` package and a C compiler. It writes the
+generated verifiers and their logs to ``build/model/`` and fails on any
+error, on a run that does not end with the verifier's verdict, and on a run
+longer than five minutes. A counterexample is printed as a trace of the
+rules fired and the fields each one changed.

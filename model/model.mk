@@ -1,0 +1,52 @@
+MODEL_BUILD := build/model
+MODEL_THREADS := 4
+MODEL_LIMIT := 300
+MODEL_CFLAGS := -std=c11 -O2 -mcx16
+
+# bounds of each link run, as constants of model/link.m
+LINK_RUNS := faults resets core down reset-down
+link-faults_BOUNDS := FAULTS=1 RESETS=0 CORE_RESETS=0 DOWNS=0 UPS=0
+link-resets_BOUNDS := FAULTS=1 RESETS=1 CORE_RESETS=0 DOWNS=0 UPS=0
+link-core_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=1 DOWNS=0 UPS=0
+link-down_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=0 DOWNS=1 UPS=1
+link-reset-down_BOUNDS := FAULTS=0 RESETS=1 CORE_RESETS=0 DOWNS=1 UPS=0
+link-core-down_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=1 DOWNS=1 UPS=0
+
+MODEL_RUNS := $(LINK_RUNS:%=link-%) receive
+
+model_bound = -e 's/^  $(word 1,$(subst =, ,$(1))): .*/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
+
+.PHONY: model model-open
+.SECONDARY: $(foreach r,$(MODEL_RUNS) link-core-down,$(MODEL_BUILD)/$(r).m $(MODEL_BUILD)/$(r).c $(MODEL_BUILD)/$(r).bin)
+model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
+	@grep -H "states, " $^
+
+# A core reset during lane down still has a counterexample, so this run
+# fails until the specification settles that case.
+model-open: $(MODEL_BUILD)/link-core-down.log
+
+$(MODEL_BUILD)/link-%.m: model/link.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(foreach b,$(link-$*_BOUNDS),$(call model_bound,$(b))) $< > $@
+
+$(MODEL_BUILD)/receive.m: model/receive.m
+	@mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+# The link model checks progress with its own drain rule, and a lane left
+# down with every budget spent is a legal resting state.
+$(MODEL_BUILD)/link-%.c: $(MODEL_BUILD)/link-%.m
+	rumur --threads $(MODEL_THREADS) --deadlock-detection off --output $@ $<
+
+$(MODEL_BUILD)/receive.c: $(MODEL_BUILD)/receive.m
+	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
+	cc $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# A run that errs, times out or ends without the verifier's verdict fails.
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.bin
+	@rm -f $@
+	timeout $(MODEL_LIMIT) ./$< > $@.part 2>&1 || { tail -n 60 $@.part; exit 1; }
+	@grep -q "No error found" $@.part || { tail -n 60 $@.part; exit 1; }
+	@mv $@.part $@

@@ -87,7 +87,9 @@ free. The write port of a memory serves one of its two ports in a cycle and
 the other port's flit waits. The read port likewise serves one of its two
 ports in a cycle, alternating while both have staged flits and credit.
 
-A staging read sets the slice's delivered bit. When all eight slices of a
+A staging read sets the slice's delivered bit when its data is loaded into
+the collector register, not when the read is issued, so a wakeup never comes
+before the last slice's ``col_valid``. When all eight slices of a
 slot are delivered, the slot is queued for the wakeup port and the entry is
 freed, so a warp never wakes while one of its slices is still staged. The
 wakeup port gives at most one slot a cycle. The match of a returning tag
@@ -195,16 +197,24 @@ Errors, negative acknowledge and replay
 
 The receiver keeps a discard flag.
 
-1. A bad word sets the discard flag and requests a NACK carrying ``E = A``.
+1. A bad word sets the discard flag and requests a NACK carrying ``E = A``,
+   unless a NACK for the current error is already outstanding. A second
+   NACK for one error would rewind the sender below a flit that the
+   receiver has since accepted, and the credit of that flit would then take
+   ``K`` past ``S``.
 2. While the flag is set, data flits are dropped. Good control words are
    still acted on, so a NACK or a marker from the far end is never lost to
    the discard state.
 3. While the flag is set after an error, the NACK is repeated every 64
    ``clk_rx`` cycles, which is longer than the worst round trip, until a marker
    arrives.
-4. A good MARKER or an INIT with ``up`` set clears the flag and sets ``R``
-   to its start count. If the start count is ahead of ``A``, flits were lost,
-   so the flag is set again and a NACK is requested.
+4. A good MARKER clears the flag and sets ``R`` to its start count. A good
+   INIT with ``up`` set does the same, but only for a flag that
+   initialization set: once a NACK has been sent for an error, only a
+   MARKER clears the flag, because the NACK in flight would otherwise
+   rewind the sender after the receiver had moved on. If the start count is
+   ahead of ``A``, flits were lost, so the flag is set again and a NACK is
+   requested.
 5. A good data flit with the flag clear is accepted when ``R = A`` (it is
    written to the skid buffer and ``A`` and ``R`` step). With ``R`` behind
    ``A`` it is a repeat: it is dropped and only ``R`` steps.
@@ -239,7 +249,9 @@ restarted).
    so a MARKER or an INIT with ``up`` set does not restart ``R``, and no
    INIT received is recorded (step 3). A word received during the flush can
    belong to an exchange that a second reset has cut short, and the flits
-   that follow it cannot be written to the skid buffer.
+   that follow it cannot be written to the skid buffer. For the whole
+   initialization the lane also ignores MARKER words, because a marker would
+   let it accept and pop a flit after its INIT had reported ``P``.
 2. It writes an INIT word when it enters and then every 16 cycles, with its
    skid depth, its ``P``, ``ack`` set once it has received an INIT from the
    far end, and ``abandon`` set when the initialization follows a core
@@ -280,9 +292,11 @@ die's lane-state controller starts each change.
 ======= =========== ===========================================================
 Opcode  Name        Action on receipt
 ======= =========== ===========================================================
-1       LANE_DOWN   if lane ``L`` is up: mark it down and reply; in all cases
-                    resend lane ``L``'s replay entries from ``count``
-2       LANE_UP     if lane ``L`` is down: open its gate, flush and initialize
+1       LANE_DOWN   if lane ``L`` is not down (up or initializing): mark it
+                    down and reply; in all cases resend lane ``L``'s replay
+                    entries from ``count``
+2       LANE_UP     if lane ``L`` is down and its resend is done: open its
+                    gate, flush and initialize
 3       REPAIR      if lane ``L`` is down: store the repair position
 ======= =========== ===========================================================
 
@@ -297,7 +311,19 @@ When lane ``L`` goes down in operation:
 3. After 32 cycles, once lane ``L``'s skid buffer and receive queue are
    empty, the controller sends LANE_DOWN with lane ``L``'s ``P`` as its count
    on lane ``M``, so that the far end resends the rest.
-4. When the resend and the reply are done, lane ``L``'s gate closes.
+4. When the resend is done, lane ``L``'s ``W`` and ``S`` are set to the
+   LANE_DOWN count, so that a later initialization resends nothing twice. A
+   lane that was initializing after an abandon has no entries to resend and
+   drops them.
+5. When the resend and the reply are done, lane ``L``'s gate closes.
+
+LANE_UP that arrives while lane ``L``'s resend onto ``M`` is still running
+is ignored, because initializing ``L`` then would resend the same entries
+on ``L``. A core reset of either die during a lane down is not settled by
+the protocol models; until it is, no lane-down episode is started or
+continued before every lane has completed the initialization that follows a
+far core reset (see the protocol models, section "Core reset during lane
+down").
 
 A repair position ``r`` from 0 to 88 names the failed functional wire, and
 127 means no repair. The 89 functional wires are ``{valid, data[87:0]}``,
@@ -487,7 +513,8 @@ C        collector output registers drive ``col_data_c`` and ``col_valid_c``
 
 Stage A admits a flit for port ``c`` for delivery when the port has nothing
 staged or being staged and has a credit left after the delivery already in
-stage B. It admits it for staging when the port has no such credit and the
+stage B and any staging read issued in the cycle before. The staging read's
+own credit check counts the same. It admits it for staging when the port has no such credit and the
 write port of its pair is not taken by the other port in the same cycle. A
 staging read is issued in stage B and its data reaches the collector register
 one cycle later.

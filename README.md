@@ -56,7 +56,7 @@ tools/README.rst; `build/` may be a link to a cache folder.
 | `make synth` | both levels synthesized at the slow corner |
 | `make place` | both levels floorplanned and placed, with the lane abstract |
 | `make check-layout` | the placed levels against the floorplan and scan targets |
-| `make model` | the protocol models (outside CI) |
+| `make model` | the protocol models (outside CI; needs Debian's rumur) |
 
 ## Documents
 
@@ -64,6 +64,8 @@ tools/README.rst; `build/` may be a link to a cache folder.
   lane and top units, clocks, resets and sizes
 - doc/interface.rst: ports, configuration state, collisions and resets
 - doc/floorplan.rst: the floorplan derived from the data flow
+- doc/protocol_models.rst: the Murphi models of the link and the receive
+  pipeline, and the rules they forced
 - doc/design_review.rst: the review of the plan and what covers each case
 - runs/runs.rst: the run table and the run records
 - tools/README.rst: the tools, their versions and which one runs each step

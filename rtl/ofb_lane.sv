@@ -380,10 +380,15 @@ module ofb_lane
     .skid_empty      (skid_empty)
   );
 
+  logic fifo_open;
+
+  assign fifo_open = !fifo_full && !fifo_write_reset;
+
   // while the FIFO takes words, at most four popped credits wait for one, so
   // a credit enters the FIFO within four core cycles of its pop
   credit_return_latency: assert property (@(posedge clk_core)
     disable iff (lane_reset_q || repaired_q || !link_up)
-    (!fifo_full && !fifo_write_reset) [*4] |-> (8'(popped_count - u_link_ctrl.returned_q) <= 8'd4));
+    (fifo_open && $past(fifo_open, 1) && $past(fifo_open, 2) && $past(fifo_open, 3))
+    |-> (8'(popped_count - u_link_ctrl.returned_q) <= 8'd4));
 
 endmodule

@@ -54,7 +54,6 @@ module ofb_replay_ctrl (
   logic        down_mode_q;
   logic [2:0]  down_settle_q;
   logic        down_reading_q;
-  logic        moved_q;
   logic        nack_accept;
   logic        down_read;
   logic        down_finished;
@@ -114,7 +113,7 @@ module ofb_replay_ctrl (
       write_q <= 8'd0;
     end else if (init_done) begin
       send_q <= init_count;
-      if (init_abandon | moved_q) begin
+      if (init_abandon) begin
         write_q <= init_count;
       end else begin
         write_q <= write_next;
@@ -122,6 +121,11 @@ module ofb_replay_ctrl (
     end else if (down_start_q) begin
       send_q <= down_count_q;
       write_q <= write_next;
+    end else if (down_finished) begin
+      // moved entries are released at the LANE_DOWN count, so that a later
+      // initialization resends none of them again
+      send_q <= down_count_q;
+      write_q <= down_count_q;
     end else if (down_mode_q) begin
       send_q <= send_q + {7'd0, down_read};
       write_q <= write_next;
@@ -177,17 +181,6 @@ module ofb_replay_ctrl (
         down_settle_q <= down_settle_q - 3'd1;
       end
       down_reading_q <= down_read;
-    end
-  end
-
-  // entries moved to another lane are dropped at the next initialization
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      moved_q <= 1'b0;
-    end else if (init_done | down_start_q) begin
-      moved_q <= 1'b0;
-    end else if (down_finished) begin
-      moved_q <= 1'b1;
     end
   end
 

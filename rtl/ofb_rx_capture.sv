@@ -87,7 +87,7 @@ module ofb_rx_capture
   logic             armed_if_good;
   logic [7:0]       sequence_if_good;
   logic             accept;
-  logic             error;
+  logic             new_error;
   logic             request_now;
 
   logic [7:0]       credit_count_q;
@@ -172,8 +172,11 @@ module ofb_rx_capture
   assign accept_if_good = flit_open && in_order && !skid_full;
   assign step_if_good = flit_open && (!in_order || !skid_full);
 
-  // a marker, or an INIT with up set, restarts the sequence
-  assign restart = is_marker || (is_init && init_up);
+  // a marker restarts the sequence once the lane is up, because a marker taken
+  // during initialization lets a flit be popped after INIT has reported P.
+  // an INIT with up set restarts it too, but not while a NACK is out for an
+  // error, because that NACK would rewind the far end after the restart.
+  assign restart = (is_marker && !init_seen) || (is_init && init_up && !nack_armed_q);
   assign start_ahead = is_ahead(count_field, accepted_q);
   assign error_if_good = (flit_open && in_order && skid_full) || (restart && start_ahead);
 
@@ -196,7 +199,6 @@ module ofb_rx_capture
   end
 
   assign accept = good && accept_if_good;
-  assign error = !good || error_if_good;
 
   // hold A and R at P and discard for as long as the skid buffer is flushed,
   // because a marker or an INIT with up set from an exchange that a reset cut
@@ -234,8 +236,11 @@ module ofb_rx_capture
   assign skid_write = accept;
   assign skid_data = body;
 
-  // negative acknowledge, repeated while armed
-  assign request_now = error || (nack_armed_q && (nack_timer_q == NACK_REPEAT));
+  // negative acknowledge, one for each error and repeated while armed. a
+  // second NACK for one error could rewind the far end below a flit accepted
+  // since. none is asked for during the flush, which cannot arm.
+  assign new_error = good ? error_if_good : !nack_armed_q;
+  assign request_now = !skid_reset && (new_error || (nack_armed_q && (nack_timer_q == NACK_REPEAT)));
 
   always_ff @(posedge clk) begin
     if (reset || skid_reset || !nack_armed_q || request_now) begin

@@ -6,14 +6,29 @@ module ofb_lane_loopback_tb;
   localparam int HIGH_PS = 470;
   localparam int LOW_PS = 471;
   localparam int LANE_INDEX = 2;
-  localparam int TARGET_FLITS = 1200;
-  localparam int WATCHDOG_CYCLES = 8000;
+  localparam int TARGET_FLITS = 2600;
+  localparam int WATCHDOG_CYCLES = 9000;
   localparam int RATE_START = 100;
   localparam int RATE_LENGTH = 300;
   localparam int FIRST_ERROR_AT = 500;
   localparam int SECOND_ERROR_AT = 800;
   localparam int RESET_AT = 1000;
   localparam int REPLAY_ENTRIES = 32;
+
+  // directed cases of the protocol rules, cycles after the link first comes up
+  localparam int TWO_ERRORS_AT = 1300;
+  localparam int INIT_IN_ERROR_AT = 1500;
+  localparam int INIT_REPEAT_AT = 1700;
+  localparam int MARKER_IN_INIT_AT = 1900;
+  localparam int CASE_LENGTH = 150;
+
+  typedef struct {
+    logic [3:0] kind;
+    logic       ack;
+    logic       up;
+    logic       own_start;
+    logic [7:0] start;
+  } insert_t;
 
   // side 0 is lane A and side 1 is lane B, each sending to the other
   logic [1:0] core_clk;
@@ -53,15 +68,29 @@ module ofb_lane_loopback_tb;
   logic [1:0]  skid_empty;
   logic [2:0]  scan_out [2];
 
-  // flips asked for by the top model, applied by the wire delay lines
-  logic [1:0]  flip_request;
   int          flip_wire [2];
   int          failures;
+  logic        directed;
+  string       only_case;
   logic        bench_start;
   int          repair_position;
   string       reset_kind;
   logic [6:0]  repair_pos;
   logic [89:0] broken_wire;
+
+  // x^16 + x^12 + x^5 + 1 over {valid, credit, body}, most significant bit first
+  function automatic logic [15:0] word_crc(input logic [73:0] message);
+    logic [15:0] remainder;
+    remainder = '0;
+    for (int bit_index = 73; bit_index >= 0; bit_index--) begin
+      remainder = {remainder[14:0], 1'b0} ^ ({16{remainder[15] ^ message[bit_index]}} & 16'h1021);
+    end
+    return remainder;
+  endfunction
+
+  function automatic logic [89:0] control_word(input logic [71:0] body);
+    return {1'b0, 1'b0, word_crc({2'b00, body}), body};
+  endfunction
 
   function automatic logic [71:0] flit_content(input bit side, input int unsigned index);
     logic [31:0] count;
@@ -79,6 +108,10 @@ module ofb_lane_loopback_tb;
       repair_position = int'(REPAIR_NONE);
     end
     repair_pos = 7'(repair_position);
+    directed = repair_position >= 89;
+    if (!$value$plusargs("case=%s", only_case)) begin
+      only_case = "all";
+    end
     broken_wire = '0;
     if (repair_position < 89) begin
       broken_wire[repair_position] = 1'b1;
@@ -124,34 +157,98 @@ module ofb_lane_loopback_tb;
 
   assign {rx_clk, tx_clk, core_clk} = reverse ? reverse_clk : forward_clk;
 
-  // two-cycle wire delay each way on the sending clock, with one flip on request
+  // two-cycle wire delay each way on the sending clock. data flits can be
+  // corrupted on request, the next INIT word too, and control words can be
+  // inserted, each insertion adding one cycle to the delay from then on
   for (genvar side = 0; side < 2; side++) begin : g_wires
-    logic [89:0] stage_q [2];
-    logic [89:0] flip;
+    logic [89:0] line [$];
     logic [89:0] sent;
-    logic        done;
+    logic [89:0] arrived_q;
+    insert_t     inserts [$];
+    int          flips_left;
+    int          flip_gap;
+    int          gap_left;
+    int          flips_done;
+    logic        corrupt_init;
+    int          init_ups;
+    logic [7:0]  returned;
+    logic [7:0]  next_sequence;
 
     // only data flits are hit, and a repaired lane carries valid on the spare wire
     assign sent = {tx_spare[side], tx_valid[side], tx_data[side]};
 
-    always_comb begin
-      flip = '0;
-      if (flip_request[side] && !done && sent[(repair_position < 89) ? 89 : 88]) begin
-        flip[flip_wire[side]] = 1'b1;
-      end
+    initial begin
+      line = '{90'd0};
+      flips_left = 0;
+      flip_gap = 0;
+      gap_left = 0;
+      flips_done = 0;
+      corrupt_init = 1'b0;
+      init_ups = 0;
+      returned = '0;
+      next_sequence = '0;
     end
 
     always @(posedge tx_clk[side]) begin
-      stage_q[0] <= (sent ^ flip) | broken_wire;
-      stage_q[1] <= stage_q[0];
-      if (bench_start) begin
-        done <= 1'b0;
-      end else if (flip != '0) begin
-        done <= 1'b1;
+      logic [89:0] word;
+      logic [71:0] body;
+      insert_t     request;
+
+      // inserted words go ahead of the word sent now, with the credit count
+      // and sequence number that the far end holds at that point
+      while (inserts.size() > 0) begin
+        request = inserts.pop_front();
+        body = '0;
+        body[71:68] = request.kind;
+        body[67:60] = returned;
+        body[59:52] = request.own_start ? request.start : next_sequence;
+        if (request.kind == WORD_INIT) begin
+          body[51:47] = 5'(SKID_DEPTH);
+          body[46] = request.ack;
+          body[45] = request.up;
+          body[43:41] = 3'(LANE_INDEX);
+        end
+        word = control_word(body);
+        if (request.kind == WORD_IDLE) begin
+          word[87:72] = ~word[87:72];
+        end
+        line.push_back(word);
+      end
+
+      word = sent;
+      if (gap_left > 0) begin
+        gap_left--;
+      end
+      if (flips_left > 0 && gap_left == 0 && sent[(repair_position < 89) ? 89 : 88]) begin
+        word[flip_wire[side]] = ~word[flip_wire[side]];
+        flips_left--;
+        flips_done++;
+        gap_left = flip_gap;
+      end
+      if (corrupt_init && !sent[88] && sent[71:68] == WORD_INIT) begin
+        word[0] = ~word[0];
+        corrupt_init = 1'b0;
+      end
+      line.push_back(word | broken_wire);
+      arrived_q <= line.pop_front();
+
+      // what the far receiver counts on an unrepaired lane without errors
+      if (!sent[88] && sent[71:68] != WORD_IDLE && sent[71:68] <= WORD_CONFIG) begin
+        returned = sent[67:60];
+      end else if (sent[89]) begin
+        returned = returned + 1'b1;
+      end
+      if (sent[88]) begin
+        next_sequence = next_sequence + 1'b1;
+      end else if (sent[71:68] == WORD_MARKER || (sent[71:68] == WORD_INIT && sent[45])) begin
+        next_sequence = sent[59:52];
+      end
+      if (!sent[88] && sent[71:68] == WORD_INIT && sent[45]) begin
+        init_ups++;
       end
     end
 
-    assign {rx_spare[1-side], rx_valid[1-side], rx_data[1-side]} = stage_q[1];
+    assign {rx_spare[1-side], rx_valid[1-side], rx_data[1-side]} = arrived_q;
   end
 
   ofb_lane u_lane_a (
@@ -271,18 +368,15 @@ module ofb_lane_loopback_tb;
     logic [1:0]  kind_q;
     logic [71:0] word_q;
     logic        take_q;
-    logic        flip_q;
 
     assign send_kind[side] = kind_q;
     assign send_word[side] = word_q;
     assign recv_take[side] = take_q;
-    assign flip_request[side] = flip_q;
 
     initial begin
       kind_q = SEND_NONE;
       word_q = '0;
       take_q = 1'b0;
-      flip_q = 1'b0;
       cycle = 0;
       up_cycle = 0;
       made = 0;
@@ -364,6 +458,11 @@ module ofb_lane_loopback_tb;
       end
 
       // acknowledges free replay entries; first sends give the round trip
+      if (up_seen && link_up[side] && (8'(ack_count[side] - acked) > 8'(next_send - acked))) begin
+        $error("side %0d: ack_count %0d is past S %0d", side, ack_count[side], next_send);
+        failures++;
+        next_send = ack_count[side];
+      end
       while (up_seen && link_up[side] && (acked != ack_count[side])) begin
         if (timed[acked]) begin
           if (cycle - sent_at[acked] < trip_min) begin
@@ -378,8 +477,9 @@ module ofb_lane_loopback_tb;
         acked = acked + 1'b1;
       end
 
-      // a NACK in range rewinds S and asks for a marker
-      if (nack_valid[side]) begin
+      // a NACK in range rewinds S and asks for a marker; one received while
+      // the lane initializes is ignored
+      if (nack_valid[side] && link_up[side]) begin
         nacks = nacks + 1;
         if (8'(nack_count[side] - acked) <= 8'(next_send - acked)) begin
           next_send = nack_count[side];
@@ -418,7 +518,11 @@ module ofb_lane_loopback_tb;
 
       // one data wire flipped from A to B, then the valid wire from B to A
       if (up_seen && (cycle == up_cycle + ((side == 0) ? FIRST_ERROR_AT : SECOND_ERROR_AT))) begin
-        flip_q <= 1'b1;
+        if (side == 0) begin
+          g_wires[0].flips_left = 1;
+        end else begin
+          g_wires[1].flips_left = 1;
+        end
       end
 
       // nothing here sends a CONFIG word
@@ -493,6 +597,12 @@ module ofb_lane_loopback_tb;
     join_none
 
     fork
+      if (directed && only_case != "none") begin
+        directed_cases();
+      end
+    join_none
+
+    fork
       begin
         wait ((g_top[0].received == TARGET_FLITS) && (g_top[1].received == TARGET_FLITS)
               && (ack_count[0] == g_top[0].written) && (ack_count[1] == g_top[1].written));
@@ -510,6 +620,132 @@ module ofb_lane_loopback_tb;
     report();
     $finish;
   end
+
+  task automatic wait_up_cycle(input int unsigned offset);
+    wait (g_top[1].up_seen);
+    wait (g_top[1].cycle >= g_top[1].up_cycle + offset);
+  endtask
+
+  function automatic bit case_runs(input string name);
+    return directed && (only_case == "all" || only_case == name);
+  endfunction
+
+  task automatic case_start(input string name);
+    $display("case %s at cycle %0d of B", name, g_top[1].cycle);
+  endtask
+
+  task automatic case_fail(input string name, input string text);
+    $error("%s: %s", name, text);
+    failures++;
+  endtask
+
+  // each case follows a scenario of the protocol models, section "Rules found
+  // by the models", with A as die A
+  task automatic directed_cases();
+    int unsigned nacks_before;
+    int unsigned rewinds_before;
+    int unsigned init_ups_before;
+    int unsigned accepted_in_init;
+    int unsigned accepted_in_error;
+    logic        seen_bad;
+    insert_t     request;
+
+    // L2: flits from A corrupted twice within one error, one NACK wanted
+    wait_up_cycle(TWO_ERRORS_AT);
+    if (case_runs("L2")) begin
+    case_start("L2");
+    nacks_before = g_top[0].nacks;
+    g_wires[0].flip_gap = 8;
+    g_wires[0].flips_left = 2;
+    wait_up_cycle(TWO_ERRORS_AT + CASE_LENGTH);
+    if (g_wires[0].flips_left != 0) begin
+      case_fail("L2", "the two flips were not applied");
+    end
+    if (g_top[0].nacks - nacks_before != 1) begin
+      case_fail("L2", $sformatf("%0d NACKs for one error", g_top[0].nacks - nacks_before));
+    end
+    end
+
+    // L4: a bad word, then an INIT with up set at A's own count, before the
+    // flit that the NACK will ask for again; only a marker may clear the flag
+    wait_up_cycle(INIT_IN_ERROR_AT);
+    if (case_runs("L4")) begin
+    case_start("L4");
+    nacks_before = g_top[1].nacks;
+    rewinds_before = g_top[1].rewinds;
+    request = '{kind: WORD_IDLE, ack: 1'b0, up: 1'b0, own_start: 1'b0, start: 8'd0};
+    g_wires[1].inserts.push_back(request);
+    request = '{kind: WORD_INIT, ack: 1'b1, up: 1'b1, own_start: 1'b0, start: 8'd0};
+    g_wires[1].inserts.push_back(request);
+    seen_bad = 1'b0;
+    accepted_in_error = 0;
+    while (g_top[1].rewinds == rewinds_before && g_top[1].cycle < g_top[1].up_cycle + INIT_IN_ERROR_AT + CASE_LENGTH) begin
+      @(posedge rx_clk[0]);
+      if (!u_lane_a.u_rx_capture.good) begin
+        seen_bad = 1'b1;
+      end else if (seen_bad && u_lane_a.skid_write) begin
+        accepted_in_error++;
+      end
+    end
+    if (!seen_bad || accepted_in_error != 0) begin
+      case_fail("L4", $sformatf("A accepted %0d flits between the bad word and the NACK's marker", accepted_in_error));
+    end
+    wait_up_cycle(INIT_IN_ERROR_AT + CASE_LENGTH);
+    if (g_top[1].nacks - nacks_before != 1 || g_top[1].rewinds - rewinds_before != 1) begin
+      case_fail("L4", $sformatf("%0d NACKs and %0d rewinds at B for one bad word",
+                                g_top[1].nacks - nacks_before, g_top[1].rewinds - rewinds_before));
+    end
+    end
+
+    // L1: an INIT with ack set and up clear reaches A while it sends, so A
+    // writes INIT with up set again, after flits that B has accepted
+    wait_up_cycle(INIT_REPEAT_AT);
+    if (case_runs("L1")) begin
+    case_start("L1");
+    init_ups_before = g_wires[0].init_ups;
+    nacks_before = g_top[0].nacks;
+    request = '{kind: WORD_INIT, ack: 1'b1, up: 1'b0, own_start: 1'b0, start: 8'd0};
+    g_wires[1].inserts.push_back(request);
+    wait_up_cycle(INIT_REPEAT_AT + CASE_LENGTH);
+    if (g_wires[0].init_ups == init_ups_before) begin
+      case_fail("L1", "A wrote no INIT with up set");
+    end
+    if (g_top[0].nacks != nacks_before) begin
+      case_fail("L1", "B lost its place in A's flits on the repeated INIT");
+    end
+    end
+
+    // L3: a transmit reset of A, whose first INIT is lost, so B stays up.
+    // A bad word after A's flush makes A send a NACK, and B answers with a
+    // marker and a resend while A still initializes.
+    wait_up_cycle(MARKER_IN_INIT_AT);
+    if (case_runs("L3")) begin
+    case_start("L3");
+    rewinds_before = g_top[1].rewinds;
+    accepted_in_init = 0;
+    g_wires[0].corrupt_init = 1'b1;
+    rst_tx_n[0] = 1'b0;
+    repeat (8) @(posedge tx_clk[0]);
+    rst_tx_n[0] = 1'b1;
+    wait (u_lane_a.skid_write_reset);
+    wait (!u_lane_a.skid_write_reset);
+    request = '{kind: WORD_IDLE, ack: 1'b0, up: 1'b0, own_start: 1'b0, start: 8'd0};
+    g_wires[1].inserts.push_back(request);
+    init_ups_before = g_top[1].inits;
+    while (g_top[1].inits == init_ups_before) begin
+      @(posedge rx_clk[0]);
+      if (u_lane_a.skid_write) begin
+        accepted_in_init++;
+      end
+    end
+    if (g_top[1].rewinds == rewinds_before) begin
+      case_fail("L3", "B did not answer A's NACK with a marker before it restarted");
+    end
+    if (accepted_in_init != 0) begin
+      case_fail("L3", $sformatf("A accepted %0d flits before B's INIT with up set", accepted_in_init));
+    end
+    end
+  endtask
 
   task automatic report();
     for (int side = 0; side < 2; side++) begin
@@ -563,7 +799,7 @@ module ofb_lane_loopback_tb;
       $display("side %0d: %0d flits received in order, %0d cycles without a flit after the first",
                side, TARGET_FLITS, lost);
 
-      if (inits != ((reset_kind == "none") ? 1 : 2)) begin
+      if (inits != 1 + ((reset_kind == "none") ? 0 : 1) + (case_runs("L3") ? 1 : 0)) begin
         $error("side %0d: link came up %0d times", side, inits);
         failures++;
       end
@@ -592,7 +828,7 @@ module ofb_lane_loopback_tb;
       $error("ack_count did not reach the count of flits written");
       failures++;
     end
-    if (!g_wires[0].done || !g_wires[1].done) begin
+    if (g_wires[0].flips_done == 0 || g_wires[1].flips_done == 0) begin
       $error("a wire flip was never applied");
       failures++;
     end

@@ -109,6 +109,12 @@ module ofb_recv_path_tb;
   longint      measure_cycles = 0;
   longint      measure_flits = 0;
 
+  // directed cases of the receive rules
+  entry_t      held_slices [32];
+  int          read_credit_hazards = 0;
+  int          staged_last = 0;
+  bit [7:0][31:0] delivered_before = '0;
+
   function automatic int pick_free_slot();
     int start;
     start = int'($urandom_range(31));
@@ -268,6 +274,38 @@ module ofb_recv_path_tb;
     live[slot] = 0;
   endtask
 
+  // a slot whose slices are all pushed now, but for one held back if named
+  task automatic open_slot(input int slot, input int hold_slice);
+    entry_t entry;
+    live[slot] = 1;
+    given_count[slot] = 0;
+    woken_once[slot] = 0;
+    slots_started++;
+    for (int slice = 0; slice < 8; slice++) begin
+      expected[slot][slice] = {$urandom, $urandom};
+      given[slot][slice] = 0;
+      pushed_at[slot][slice] = -1;
+      entry.flit = {5'(slot), 3'(slice), expected[slot][slice]};
+      entry.mark = MarkPlain;
+      if (slice == hold_slice) begin
+        held_slices[slot] = entry;
+      end else begin
+        send_queue[slice].push_back(entry);
+      end
+    end
+  endtask
+
+  task automatic release_slice(input int slot);
+    send_queue[int'(held_slices[slot].flit[66:64])].push_back(held_slices[slot]);
+  endtask
+
+  // one credit back on a stalled collector
+  task automatic one_credit(input int port);
+    forced_stall[port] = 1'b0;
+    @(negedge clk);
+    forced_stall[port] = 1'b1;
+  endtask
+
   // white-box view of the staging read ports
   always_comb begin
     read_issue = {dut.u_staging_3.read_port, dut.u_staging_2.read_port,
@@ -323,6 +361,23 @@ module ofb_recv_path_tb;
           fail($sformatf("port %0d took a new flit while its staging was not empty", port));
         end
       end
+      // a delivered bit rises with the collector register it stands for
+      for (int port = 0; port < 8; port++) begin
+        for (int slot = 0; slot < 32; slot++) begin
+          if (dut.u_scoreboard.delivered[port][slot] && !delivered_before[port][slot]
+              && !(col_valid[port] && col_data[port][71:67] == 5'(slot))) begin
+            fail($sformatf("delivered bit of slot %0d port %0d set without its col_valid", slot, port));
+          end
+        end
+      end
+      // a staging read in flight, an empty mask and one credit left at a port
+      // that stage A is asked for
+      for (int port = 0; port < 8; port++) begin
+        if (dut.u_xbar.any_request[port] && dut.read_valid[port] && !dut.staged_any[port]
+            && dut.credit_above_zero[port] && !dut.credit_above_one[port]) begin
+          read_credit_hazards++;
+        end
+      end
       staged_reads += $countones(read_issue);
       voided_reads += (clear && |read_issue_d1) ? 1 : 0;
       dual_reads += ((|read_issue[1:0] && dut.u_staging_0.read_want == 2'b11)
@@ -340,6 +395,7 @@ module ofb_recv_path_tb;
     read_issue_d2 = reset ? '0 : read_issue_d1;
     read_issue_d1 = reset ? '0 : read_issue;
     clear_d1 = clear;
+    delivered_before = (reset || clear) ? '0 : dut.u_scoreboard.delivered;
     busy_before = dut.staged_any | dut.stage_valid;
 
     // a clear abandons the partial slots, a reset every slot
@@ -499,7 +555,60 @@ module ofb_recv_path_tb;
     $display("idle slot: push to col_valid %0d cycles, last col_valid to wake_valid %0d cycles",
              latency_min, wake_latency_min);
 
+    // R1, protocol models scenario "credit with a staging read in flight":
+    // collector 1 spends its eight credits, a ninth flit is staged, one
+    // credit comes back, and a flit of another slot for port 1 follows at
+    // each offset, so that one reaches stage A while the read is in flight
+    generate_on = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      forced_stall[1] = 1'b1;
+      for (int slot = 0; slot < 9; slot++) begin
+        open_slot(slot, -1);
+      end
+      open_slot(9, 1);
+      repeat (40) @(negedge clk);
+      if (!dut.staged_any[1]) begin
+        fail("R1: the ninth flit for port 1 was not staged");
+      end
+      one_credit(1);
+      repeat (offset) @(negedge clk);
+      release_slice(9);
+      repeat (30) @(negedge clk);
+      forced_stall[1] = 1'b0;
+      wait_drained("R1");
+    end
+    if (read_credit_hazards == 0) begin
+      fail("R1: no flit met a staging read in flight with one credit left");
+    end
+
+    // R2, scenario "wakeup one cycle early": slice 0 of a slot is staged at
+    // port 0 and the rest are given directly, so the staging read gives the
+    // last slice. The delivered-bit check above must hold at that read.
+    forced_stall[0] = 1'b1;
+    for (int slot = 0; slot < 8; slot++) begin
+      open_slot(slot, -1);
+    end
+    open_slot(8, -1);
+    repeat (40) @(negedge clk);
+    if (!dut.staged_any[0] || given_count[8] != 7) begin
+      fail("R2: slot 8 does not wait on its staged slice 0 alone");
+    end
+    forced_stall[0] = 1'b0;
+    while (live[8]) begin
+      @(negedge clk);
+      if (col_valid[0] && col_data[0][71:67] == 5'd8) begin
+        staged_last++;
+      end
+    end
+    if (staged_last != 1) begin
+      fail("R2: the staged slice of slot 8 was not given before its wakeup");
+    end
+    wait_drained("R2");
+    $display("R1: %0d cycles with a read in flight and one credit, R2: staged last slice given before wakeup",
+             read_credit_hazards);
+
     // every lane carries its own slice, credits plentiful
+    generate_on = 1;
     slot_budget = 1000000;
     repeat (40) @(negedge clk);
     check_full_rate("full rate");

@@ -320,10 +320,11 @@ When lane ``L`` goes down in operation:
 LANE_UP that arrives while lane ``L``'s resend onto ``M`` is still running
 is ignored, because initializing ``L`` then would resend the same entries
 on ``L``. A core reset of either die during a lane down is not settled by
-the protocol models; until it is, no lane-down episode is started or
-continued before every lane has completed the initialization that follows a
-far core reset (see the protocol models, section "Core reset during lane
-down").
+the protocol models (see the protocol models, section "Core reset during
+lane down"). Until it is, no lane-down episode is started or continued
+before every lane has completed, or has failed for 1,024 cycles, the
+initialization that follows a far core reset. The RTL does not implement
+this rule yet.
 
 A repair position ``r`` from 0 to 88 names the failed functional wire, and
 127 means no repair. The 89 functional wires are ``{valid, data[87:0]}``,

@@ -41,7 +41,20 @@ commit e781a17 unless the run says otherwise.
 | clk_tx and clk_rx insertion and skew | 350 ps, 80 ps | not built | |
 | Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass; mutants 60% (open) | CI |
 
-Open items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures. Known weaknesses
+that no check shows yet:
+
+- A core reset of either die during a lane down has a counterexample in the
+  link model (`make model-open`); the interim rule of the specification is
+  not in the RTL.
+- After a far core reset, a LANE_DOWN that reaches a lane still initializing
+  resends stale replay entries instead of dropping them (model rule L7, its
+  abandon part).
+- A CONFIG word lost to a reset of the lane that carries it is not repeated,
+  and the link model does not lose CONFIG words that way.
+- The model rules L5 to L7 have no directed test at the top level yet.
+- The PHY ports are not yet timed against their clock pins (design review row
+  15); that needs the lanes' clock trees.
 
 ## Use
 

@@ -235,7 +235,8 @@
       "+test=reset_tx",
       "+test=reset_rx",
       "+test=reset_min +seed=1",
-      "+test=reopen"
+      "+test=reopen",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

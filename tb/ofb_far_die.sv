@@ -27,6 +27,7 @@ module ofb_far_die
   input  logic [3:0]  command_opcode,
   input  logic [2:0]  command_lane,
   input  logic [6:0]  command_repair,
+  input  logic        command_raw,
 
   output logic [7:0]  link_up,
   output logic [7:0]  lane_active,
@@ -797,6 +798,11 @@ module ofb_far_die
   task automatic run_command();
     int lane;
     lane = int'(command_lane);
+    // a raw command is sent as given, whatever the state of its lane, and changes nothing here
+    if (command_raw) begin
+      queue_config(command_opcode, lane, 8'd0, command_repair);
+      return;
+    end
     case (command_opcode)
       CONFIG_LANE_DOWN: begin
         if (control_state[lane] == ACTIVE)

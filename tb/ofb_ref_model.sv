@@ -176,6 +176,7 @@ module ofb_ref_model
     int lowest;
     int index;
     int busy;
+    int pick;
 
     cycle = cycle + 1;
     ready[0] = near_src_ready;
@@ -252,7 +253,10 @@ module ofb_ref_model
 
       // the receiving die's scheduler
       if (allocate_enable[direction] && free_count[direction] > 0 && list_count[direction] - lowest < LOOKAHEAD) begin
-        slot = free_list[direction][free_head[direction]];
+        // any free slot, so that slots do not always meet their neighbours at a port
+        pick = (free_head[direction] + int'(next_random() % 64'(free_count[direction]))) % SLOTS;
+        slot = free_list[direction][pick];
+        free_list[direction][pick] = free_list[direction][free_head[direction]];
         free_head[direction] = (free_head[direction] + 1) % SLOTS;
         free_count[direction] = free_count[direction] - 1;
         op_state[direction][slot] = ALLOCATED;

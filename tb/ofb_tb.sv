@@ -11,7 +11,17 @@ module ofb_tb;
   logic clk_scan;
   logic [7:0] clk_tx;
   logic [7:0] clk_rx;
-  logic clocks_started;
+  // set at declaration, because the clock processes must wait for the run's period and mode
+  // whatever state the simulator starts the variables in
+  logic clocks_started = 1'b0;
+  logic scan_run;
+
+  // clock pins of the near die, set in the same statements as the bench's own clocks so that
+  // both see every edge at once. a scan run stops the functional pins and clocks the near die
+  // through clk_scan, and the far die, at the same edges.
+  logic near_clk_core;
+  logic [7:0] near_clk_tx;
+  logic [7:0] near_clk_rx;
 
   logic rst_core_n;
   logic [7:0] rst_tx_n;
@@ -52,6 +62,7 @@ module ofb_tb;
   logic [3:0]  command_opcode;
   logic [2:0]  command_lane;
   logic [6:0]  command_repair;
+  logic        command_raw;
   logic [7:0]  far_link_up;
   logic [7:0]  far_lane_active;
   logic [7:0]  far_lane_down;
@@ -104,97 +115,97 @@ module ofb_tb;
   localparam int WIRE_SPARE = 89;
 
   ofb_top dut (
-    .clk_core    (clk_core),
+    .clk_core    (near_clk_core),
     .rst_core_n  (rst_core_n),
     .clk_scan    (clk_scan),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_run),
     .scan_en     (1'b0),
     .scan_in     (28'd0),
     .scan_out    (scan_out),
 
-    .clk_tx_0    (clk_tx[0]),
+    .clk_tx_0    (near_clk_tx[0]),
     .rst_tx_n_0  (rst_tx_n[0]),
     .tx_data_0   (tx_data[0]),
     .tx_valid_0  (tx_valid[0]),
     .tx_spare_0  (tx_spare[0]),
-    .clk_rx_0    (clk_rx[0]),
+    .clk_rx_0    (near_clk_rx[0]),
     .rst_rx_n_0  (rst_rx_n[0]),
     .rx_data_0   (rx_data[0]),
     .rx_valid_0  (rx_valid[0]),
     .rx_spare_0  (rx_spare[0]),
 
-    .clk_tx_1    (clk_tx[1]),
+    .clk_tx_1    (near_clk_tx[1]),
     .rst_tx_n_1  (rst_tx_n[1]),
     .tx_data_1   (tx_data[1]),
     .tx_valid_1  (tx_valid[1]),
     .tx_spare_1  (tx_spare[1]),
-    .clk_rx_1    (clk_rx[1]),
+    .clk_rx_1    (near_clk_rx[1]),
     .rst_rx_n_1  (rst_rx_n[1]),
     .rx_data_1   (rx_data[1]),
     .rx_valid_1  (rx_valid[1]),
     .rx_spare_1  (rx_spare[1]),
 
-    .clk_tx_2    (clk_tx[2]),
+    .clk_tx_2    (near_clk_tx[2]),
     .rst_tx_n_2  (rst_tx_n[2]),
     .tx_data_2   (tx_data[2]),
     .tx_valid_2  (tx_valid[2]),
     .tx_spare_2  (tx_spare[2]),
-    .clk_rx_2    (clk_rx[2]),
+    .clk_rx_2    (near_clk_rx[2]),
     .rst_rx_n_2  (rst_rx_n[2]),
     .rx_data_2   (rx_data[2]),
     .rx_valid_2  (rx_valid[2]),
     .rx_spare_2  (rx_spare[2]),
 
-    .clk_tx_3    (clk_tx[3]),
+    .clk_tx_3    (near_clk_tx[3]),
     .rst_tx_n_3  (rst_tx_n[3]),
     .tx_data_3   (tx_data[3]),
     .tx_valid_3  (tx_valid[3]),
     .tx_spare_3  (tx_spare[3]),
-    .clk_rx_3    (clk_rx[3]),
+    .clk_rx_3    (near_clk_rx[3]),
     .rst_rx_n_3  (rst_rx_n[3]),
     .rx_data_3   (rx_data[3]),
     .rx_valid_3  (rx_valid[3]),
     .rx_spare_3  (rx_spare[3]),
 
-    .clk_tx_4    (clk_tx[4]),
+    .clk_tx_4    (near_clk_tx[4]),
     .rst_tx_n_4  (rst_tx_n[4]),
     .tx_data_4   (tx_data[4]),
     .tx_valid_4  (tx_valid[4]),
     .tx_spare_4  (tx_spare[4]),
-    .clk_rx_4    (clk_rx[4]),
+    .clk_rx_4    (near_clk_rx[4]),
     .rst_rx_n_4  (rst_rx_n[4]),
     .rx_data_4   (rx_data[4]),
     .rx_valid_4  (rx_valid[4]),
     .rx_spare_4  (rx_spare[4]),
 
-    .clk_tx_5    (clk_tx[5]),
+    .clk_tx_5    (near_clk_tx[5]),
     .rst_tx_n_5  (rst_tx_n[5]),
     .tx_data_5   (tx_data[5]),
     .tx_valid_5  (tx_valid[5]),
     .tx_spare_5  (tx_spare[5]),
-    .clk_rx_5    (clk_rx[5]),
+    .clk_rx_5    (near_clk_rx[5]),
     .rst_rx_n_5  (rst_rx_n[5]),
     .rx_data_5   (rx_data[5]),
     .rx_valid_5  (rx_valid[5]),
     .rx_spare_5  (rx_spare[5]),
 
-    .clk_tx_6    (clk_tx[6]),
+    .clk_tx_6    (near_clk_tx[6]),
     .rst_tx_n_6  (rst_tx_n[6]),
     .tx_data_6   (tx_data[6]),
     .tx_valid_6  (tx_valid[6]),
     .tx_spare_6  (tx_spare[6]),
-    .clk_rx_6    (clk_rx[6]),
+    .clk_rx_6    (near_clk_rx[6]),
     .rst_rx_n_6  (rst_rx_n[6]),
     .rx_data_6   (rx_data[6]),
     .rx_valid_6  (rx_valid[6]),
     .rx_spare_6  (rx_spare[6]),
 
-    .clk_tx_7    (clk_tx[7]),
+    .clk_tx_7    (near_clk_tx[7]),
     .rst_tx_n_7  (rst_tx_n[7]),
     .tx_data_7   (tx_data[7]),
     .tx_valid_7  (tx_valid[7]),
     .tx_spare_7  (tx_spare[7]),
-    .clk_rx_7    (clk_rx[7]),
+    .clk_rx_7    (near_clk_rx[7]),
     .rst_rx_n_7  (rst_rx_n[7]),
     .rx_data_7   (rx_data[7]),
     .rx_valid_7  (rx_valid[7]),
@@ -286,6 +297,7 @@ module ofb_tb;
     .command_opcode (command_opcode),
     .command_lane   (command_lane),
     .command_repair (command_repair),
+    .command_raw    (command_raw),
     .link_up        (far_link_up),
     .lane_active    (far_lane_active),
     .lane_down      (far_lane_down),
@@ -382,42 +394,61 @@ module ofb_tb;
 
   initial begin
     clk_core = 1'b0;
+    near_clk_core = 1'b0;
+    clk_scan = 1'b0;
     wait (clocks_started);
     forever begin
       clk_core = 1'b1;
+      if (scan_run)
+        clk_scan = 1'b1;
+      else
+        near_clk_core = 1'b1;
       #(core_high);
       clk_core = 1'b0;
+      if (scan_run)
+        clk_scan = 1'b0;
+      else
+        near_clk_core = 1'b0;
       #(core_low);
     end
   end
 
   initial begin
-    clk_scan = 1'b0;
-    forever #5.0 clk_scan = !clk_scan;
+    wait (clocks_started);
+    if (!scan_run)
+      forever #5.0 clk_scan = !clk_scan;
   end
 
   // transmit and receive clocks run at the core period with fixed phases, skewed slightly from lane to lane
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_clocks
     initial begin
       clk_tx[lane] = 1'b0;
+      near_clk_tx[lane] = 1'b0;
       wait (clocks_started);
-      #((0.31 * period_ns) + 0.013 * lane);
+      if (!scan_run)
+        #((0.31 * period_ns) + 0.013 * lane);
       forever begin
         clk_tx[lane] = 1'b1;
+        near_clk_tx[lane] = !scan_run;
         #(core_high);
         clk_tx[lane] = 1'b0;
+        near_clk_tx[lane] = 1'b0;
         #(core_low);
       end
     end
 
     initial begin
       clk_rx[lane] = 1'b0;
+      near_clk_rx[lane] = 1'b0;
       wait (clocks_started);
-      #((0.62 * period_ns) + 0.017 * lane);
+      if (!scan_run)
+        #((0.62 * period_ns) + 0.017 * lane);
       forever begin
         clk_rx[lane] = 1'b1;
+        near_clk_rx[lane] = !scan_run;
         #(core_high);
         clk_rx[lane] = 1'b0;
+        near_clk_rx[lane] = 1'b0;
         #(core_low);
       end
     end
@@ -582,11 +613,39 @@ module ofb_tb;
   task automatic far_command(input logic [3:0] opcode, input int lane, input logic [6:0] repair);
     tick();
     command_valid = 1'b1;
+    command_raw = 1'b0;
     command_opcode = opcode;
     command_lane = 3'(lane);
     command_repair = repair;
     tick();
     command_valid = 1'b0;
+  endtask
+
+  // a CONFIG word sent whatever the state of its lane
+  task automatic far_raw_command(input logic [3:0] opcode, input int lane, input logic [6:0] repair);
+    tick();
+    command_valid = 1'b1;
+    command_raw = 1'b1;
+    command_opcode = opcode;
+    command_lane = 3'(lane);
+    command_repair = repair;
+    tick();
+    command_valid = 1'b0;
+    command_raw = 1'b0;
+  endtask
+
+  task automatic wait_lane_up(input int lane, input int limit);
+    int waited;
+    waited = 0;
+    while (!(far_link_up[lane] && far_lane_active[lane])) begin
+      tick();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("lane %0d not up again after %0d cycles", lane, limit));
+        break;
+      end
+    end
+    cycles_wait(8);
   endtask
 
   task automatic inject_down(input int lane, input logic [2:0] match, input int wire_index);
@@ -760,10 +819,44 @@ module ofb_tb;
     $display("FIGURE slot_loop_cycles %0d", loop);
   endtask
 
+  task automatic wait_far_slot(input int source, input int slot, input int limit);
+    int waited;
+    waited = 0;
+    while (!(far_src_valid[source] && far_src_ready[source] && int'(far_src_data[source][71:67]) == slot)) begin
+      tick();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("far source %0d sent no flit of slot %0d in %0d cycles", source, slot, limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic one_direction();
+    real near_to_far;
+    real far_to_near;
+
+    // credits return on idle words
+    for (int direction = 0; direction < 2; direction++) begin
+      tick();
+      near_enable = direction == 0 ? 8'h00 : 8'hff;
+      far_enable = direction == 0 ? 8'hff : 8'h00;
+      cycles_wait(100);
+      measure(300, near_to_far, far_to_near);
+      $display("one direction: %.1f Gb/s near to far, %.1f Gb/s far to near", gbps(near_to_far), gbps(far_to_near));
+      assert ((direction == 0 ? far_to_near : near_to_far) >= 0.97 * LANES)
+        else fail("one direction alone below 97% of one flit a cycle on every lane");
+    end
+    tick();
+    near_enable = 8'hff;
+    far_enable = 8'hff;
+  endtask
+
   task automatic run_stalls();
     logic [7:0] near_next;
     logic [7:0] far_next;
     cycles_wait(200);
+    one_direction();
     for (int step = 0; step < 1200; step++) begin
       near_next = near_stall;
       far_next = far_stall;
@@ -785,6 +878,34 @@ module ofb_tb;
     tick();
     near_stall = '0;
     far_stall = '0;
+    cycles_wait(60);
+
+    // short stalls on both ports of every staging pair, one starting at each slot, so that
+    // every slot is at some time the first or the last of the few flits staged at a port
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        wait_far_slot(2 * pair, slot, 300);
+        near_stall[2 * pair +: 2] = 2'b11;
+        far_stall[2 * ((pair + 2) % 4) +: 2] = 2'b11;
+        cycles_wait(12);
+        tick();
+        near_stall = '0;
+        far_stall = '0;
+        cycles_wait(16);
+      end
+    end
+
+    // and long ones, which fill the staging memories
+    for (int pair = 0; pair < 4; pair++) begin
+      tick();
+      near_stall[2 * pair +: 2] = 2'b11;
+      far_stall[2 * pair +: 2] = 2'b11;
+      cycles_wait(80);
+      tick();
+      near_stall = '0;
+      far_stall = '0;
+      cycles_wait(40);
+    end
     cycles_wait(100);
     check_rate("after the stalls", 0.97);
   endtask
@@ -792,6 +913,8 @@ module ofb_tb;
   task automatic run_errors();
     int expected_down;
     int expected_up;
+    int unsigned base_down [8];
+    int unsigned base_up [8];
     cycles_wait(200);
 
     // data wires
@@ -836,6 +959,30 @@ module ofb_tb;
     wait_injected(6, 1'b0, 2, 300);
     cycles_wait(200);
 
+    // a lost NACK on every lane, first from the near die and then from the far die,
+    // so that each receiver must repeat its NACK
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        base_down[lane] = down_injected[lane];
+        base_up[lane] = up_injected[lane];
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (direction == 0) begin
+          inject_up(lane, MATCH_DATA, 3 + 9 * lane);
+          inject_down(lane, MATCH_NACK, 52 + lane);
+        end else begin
+          inject_down(lane, MATCH_DATA, 7 + 9 * lane);
+          inject_up(lane, MATCH_NACK, 61 - lane);
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        wait_injected(lane, 1'b0, int'(base_down[lane]) + 1, 300);
+        wait_injected(lane, 1'b1, int'(base_up[lane]) + 1, 300);
+      end
+      cycles_wait(150);
+      check_rate(direction == 0 ? "after the lost NACKs of the near die" : "after the lost NACKs of the far die", 0.97);
+    end
+
     // a corrupted marker in each direction
     inject_down(7, MATCH_DATA, 44);
     inject_down(7, MATCH_MARKER, 65);
@@ -867,29 +1014,61 @@ module ofb_tb;
   endtask
 
   task automatic run_lane_down();
-    cycles_wait(300);
-    far_command(CONFIG_LANE_DOWN, 3, 7'd0);
-    wait_lane_down(3, 1500);
-    cycles_wait(300);
+    int order [5] = '{5, 4, 3, 2, 1};
+    cycles_wait(200);
+
+    // REPAIR and LANE_UP for a lane that is up are ignored
+    for (int lane = 0; lane < LANES; lane++) begin
+      far_raw_command(CONFIG_REPAIR, lane, 7'(random_below(89)));
+      cycles_wait(40);
+      far_raw_command(CONFIG_LANE_UP, lane, 7'd0);
+      cycles_wait(40);
+    end
+    cycles_wait(100);
+
+    // lanes 5 to 1 down from the top, so that each moved source joins lane 6
+    for (int step = 0; step < 5; step++) begin
+      far_command(CONFIG_LANE_DOWN, order[step], 7'd0);
+      wait_lane_down(order[step], 1500);
+      cycles_wait(60);
+    end
+    cycles_wait(200);
+
+    // and up again from the bottom
+    for (int step = 4; step >= 0; step--) begin
+      far_command(CONFIG_LANE_UP, order[step], 7'd0);
+      wait_lane_up(order[step], 1500);
+      cycles_wait(60);
+    end
+    wait_links(1500);
+    cycles_wait(100);
+    check_rate("after lanes 1 to 5 went down and up", 0.97);
+  endtask
+
+  task automatic repair_lane(input int lane, input logic [6:0] position);
+    far_command(CONFIG_LANE_DOWN, lane, 7'd0);
+    wait_lane_down(lane, 1500);
+    cycles_wait(40);
+    far_command(CONFIG_REPAIR, lane, position);
+    cycles_wait(40);
+    far_command(CONFIG_LANE_UP, lane, 7'd0);
+    repaired_lanes[lane] = 1'b1;
+    wait_links(1500);
+
+    // the failed wire is held high in both directions to show that nothing uses it
+    tick();
+    down_stuck[lane] = 8'(position);
+    up_stuck[lane] = 8'(position);
   endtask
 
   task automatic run_repair();
     real rate_down;
     real rate_up;
+    int lanes [7] = '{0, 4, 1, 7, 2, 6, 3};
+    logic [6:0] positions [7] = '{7'd0, 7'd63, 7'd88, 7'd1, 7'd87, 7'd20, 7'd0};
     cycles_wait(200);
-    far_command(CONFIG_LANE_DOWN, 5, 7'd0);
-    wait_lane_down(5, 1500);
-    cycles_wait(40);
-    far_command(CONFIG_REPAIR, 5, 7'd41);
-    cycles_wait(40);
-    far_command(CONFIG_LANE_UP, 5, 7'd0);
-    repaired_lanes[5] = 1'b1;
-    wait_links(1500);
-
-    // the failed wire is held high in both directions to show that nothing uses it
-    tick();
-    down_stuck[5] = 8'd41;
-    up_stuck[5] = 8'd41;
+    positions[6] = 7'(random_below(89));
+    repair_lane(5, 7'd41);
     cycles_wait(200);
     lane_flits_down[5] = 0;
     lane_flits_up[5] = 0;
@@ -901,6 +1080,12 @@ module ofb_tb;
     $display("repaired lane 5: %.3f flits a cycle near to far, %.3f far to near", rate_down, rate_up);
     assert (rate_down >= 0.62 && rate_down <= 0.70 && rate_up >= 0.62 && rate_up <= 0.70)
       else fail($sformatf("repaired lane rate %.3f and %.3f, expected two thirds", rate_down, rate_up));
+
+    // every other lane, with the failed wire at both ends of the shift and between
+    for (int step = 0; step < 7; step++) begin
+      repair_lane(lanes[step], positions[step]);
+      cycles_wait(150);
+    end
   endtask
 
   task automatic access_after_reset();
@@ -1031,24 +1216,45 @@ module ofb_tb;
   endtask
 
   task automatic run_reopen();
+    cycles_wait(200);
+
+    // lane 6 and then lane 5 down, so that source 5 moves past lane 6 to lane 7
+    far_command(CONFIG_LANE_DOWN, 6, 7'd0);
+    wait_lane_down(6, 1500);
+    cycles_wait(60);
+    far_command(CONFIG_LANE_DOWN, 5, 7'd0);
+    wait_lane_down(5, 1500);
+    cycles_wait(100);
+    pulse_rx_reset(5, 8);
+    cycles_wait(40);
+    far_command(CONFIG_LANE_UP, 5, 7'd0);
+    wait_lane_up(5, 1500);
+    cycles_wait(60);
+    far_command(CONFIG_LANE_UP, 6, 7'd0);
+    wait_links(1500);
+    cycles_wait(100);
+    for (int lane = 5; lane <= 6; lane++) begin
+      lane_flits_down[lane] = 0;
+      lane_flits_up[lane] = 0;
+    end
+    measuring = 1'b1;
+    check_rate("after reopening lanes 5 and 6", 0.97);
+    measuring = 1'b0;
+    for (int lane = 5; lane <= 6; lane++) begin
+      assert (lane_flits_down[lane] > 350 && lane_flits_up[lane] > 350)
+        else fail($sformatf("reopened lane %0d carried %0d and %0d flits in 400 cycles", lane, lane_flits_down[lane], lane_flits_up[lane]));
+    end
+  endtask
+
+  // every register of the near die on clk_scan in scan mode with scan_en low
+  task automatic run_scan();
     real near_to_far;
     real far_to_near;
     cycles_wait(200);
-    far_command(CONFIG_LANE_DOWN, 2, 7'd0);
-    wait_lane_down(2, 1500);
-    cycles_wait(40);
-    pulse_rx_reset(2, 8);
-    cycles_wait(40);
-    far_command(CONFIG_LANE_UP, 2, 7'd0);
-    wait_links(1500);
-    cycles_wait(100);
-    lane_flits_down[2] = 0;
-    lane_flits_up[2] = 0;
-    measuring = 1'b1;
-    check_rate("after reopening lane 2", 0.97);
-    measuring = 1'b0;
-    assert (lane_flits_down[2] > 350 && lane_flits_up[2] > 350)
-      else fail($sformatf("reopened lane 2 carried %0d and %0d flits in 400 cycles", lane_flits_down[2], lane_flits_up[2]));
+    measure(400, near_to_far, far_to_near);
+    $display("scan mode: %.3f flits a cycle near to far, %.3f far to near", near_to_far, far_to_near);
+    assert (near_to_far >= 0.5 * LANES && far_to_near >= 0.5 * LANES)
+      else fail("traffic below half a flit a cycle on every lane in scan mode");
   endtask
 
   // run
@@ -1060,6 +1266,9 @@ module ofb_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    scan_run = (test == "scan");
+    if (scan_run)
+      period_ns = 10.0;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     period_ns = real'(period_ps) / 1000.0;
     core_high = real'(period_ps / 2) / 1000.0;
@@ -1070,6 +1279,7 @@ module ofb_tb;
     repaired_lanes = '0;
     reinitialized = '0;
     command_valid = 1'b0;
+    command_raw = 1'b0;
     command_opcode = '0;
     command_lane = '0;
     command_repair = '0;
@@ -1118,6 +1328,7 @@ module ofb_tb;
       "reset_rx":   run_reset_rx();
       "reset_min":  run_reset_min();
       "reopen":     run_reopen();
+      "scan":       run_scan();
       default:      fail($sformatf("unknown test %s", test));
     endcase
 

@@ -77,4 +77,4 @@ Records
 
 Each run that decided something has a record beside this file:
 001_first_synthesis.rst, 002_first_placement.rst,
-003_reset_during_initialization.rst and 004_skid_depth.rst.
+003_reset_during_initialization.rst, 004_skid_depth.rst and 005_mutants.rst.

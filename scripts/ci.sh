@@ -29,7 +29,7 @@ no_unmatched_constraints() {
   ! grep -H -E "not found" build/ofb_lane/[0-9]_*.log
 }
 
-step function signoff run signoff/ofb_top.toml --only lock,design,bench,mutants -j "$jobs" --out build/ci/function_top
+step function signoff run signoff/ofb_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/function_top
 step unit_tests make -s unit-tests
 step lane_placed make -s place-ofb_lane
 step lane_constraints no_unmatched_constraints

@@ -307,14 +307,15 @@ When lane ``L`` goes down in operation:
 2. Lane ``L``'s replay controller resends its entries from ``count`` to
    ``W - 1`` through the transmit crossbar onto lane ``M``, ahead of source
    ``L``'s new flits. Lane ``M`` takes them as new flits of its own.
-   Entries below ``count`` are acknowledged.
+   Entries below ``count`` are acknowledged. A lane that has not come up
+   since a core reset of either die has nothing to resend, because that
+   reset abandoned its entries. Its ``W`` and ``S`` are set to ``count``
+   instead, and nothing is resent.
 3. After 32 cycles, once lane ``L``'s skid buffer and receive queue are
    empty, the controller sends LANE_DOWN with lane ``L``'s ``P`` as its count
    on lane ``M``, so that the far end resends the rest.
 4. When the resend is done, lane ``L``'s ``W`` and ``S`` are set to the
-   LANE_DOWN count, so that a later initialization resends nothing twice. A
-   lane that was initializing after an abandon has no entries to resend and
-   drops them.
+   LANE_DOWN count, so that a later initialization resends nothing twice.
 5. When the resend and the reply are done, lane ``L``'s gate closes.
 
 LANE_UP that arrives while lane ``L``'s resend onto ``M`` is still running
@@ -322,9 +323,8 @@ is ignored, because initializing ``L`` then would resend the same entries
 on ``L``. A core reset of either die during a lane down is not settled by
 the protocol models (see the protocol models, section "Core reset during
 lane down"). Until it is, no lane-down episode is started or continued
-before every lane has completed, or has failed for 1,024 cycles, the
-initialization that follows a far core reset. The RTL does not implement
-this rule yet.
+before every lane has completed, or has failed, the initialization that
+follows a far core reset (see `Lane down after a far core reset`_).
 
 A repair position ``r`` from 0 to 88 names the failed functional wire, and
 127 means no repair. The 89 functional wires are ``{valid, data[87:0]}``,
@@ -338,6 +338,55 @@ all three clocks running, which resets both of its FIFOs as units, and then
 lets it initialize. The map returns to the identity for source ``L`` once
 the lane is up. A gated lane therefore never keeps pointers that a reset in
 another domain has moved.
+
+Lane down after a far core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's replay entries are abandoned by a core reset of either die, and
+they stay abandoned until the lane comes up. The die's own core reset
+abandons the entries of every lane. A core reset of the far die shows as
+the first INIT with ``abandon`` set that a lane receives in an
+initialization (``far_abandon``), and it too abandons the entries of every
+lane, up or not. A LANE_DOWN for a lane whose entries are abandoned resends
+nothing (step 2 of lane down), so a lane that has failed its initialization
+never resends abandoned entries.
+
+Such an INIT on a lane whose entries were not yet abandoned starts a hold of
+lane down in the lane-state controller. The hold lasts until every lane has
+come up again, or until 1,024 cycles have passed since the last INIT with
+``abandon`` set on any lane. A lane that is not up by then has failed its
+initialization. An INIT with ``abandon`` set on a lane whose entries are
+already abandoned starts no hold, because it is a late notice of a reset
+that is already known, from a lane that failed its initialization or from a
+core reset of this die.
+
+When the hold starts, every lane that is up or down is flushed and
+initializes, as after LANE_UP, so that no lane keeps abandoned entries while
+it is up. The episode of a lane that was down ends:
+
+1. Its LANE_DOWN reply is not sent if it is still due.
+2. Its replay controller stops the resend and sets ``W`` and ``S`` to the
+   LANE_DOWN count.
+3. Its source port is flushed, which drops a resend word waiting there and
+   any flit in the port's input register. Such a flit was accepted before
+   the reset was seen, and it is treated like a flit written to a replay
+   memory before its lane comes up again, which the abandon drops.
+4. Its gate opens for the flush, and its source stays on the mapped lane
+   until the lane comes up.
+
+A LANE_DOWN received while lane down is held is kept, one for each lane with
+its latest count, and is acted on when the hold ends. It is not dropped,
+because LANE_DOWN is not repeated and a far die that has restarted and takes
+a lane down waits for the reply (rule L7). A LANE_DOWN that the far die sent
+before its reset arrives before the hold starts, because the reset (at least
+16 cycles), the 16 cycles of ``lane_reset`` after it and the 8-cycle skid
+flush precede the far die's first INIT, which is far longer than the skew
+between lanes. Such a LANE_DOWN starts an episode that the hold then ends.
+While lane down is held no reply is sent, and LANE_UP and REPAIR have no
+effect because no lane is down.
+
+No hold follows the die's own core reset, because a LANE_DOWN that arrives
+then was sent before the far die saw that reset.
 
 Rates
 ~~~~~

@@ -11,6 +11,7 @@ module ofb_lane_ctrl
   input  logic [7:0]       skid_empty,
   input  logic [7:0]       queue_empty,
   input  logic [7:0]       down_done,
+  input  logic [7:0]       far_abandon,
 
   output logic [7:0]       lane_reset,
   output logic [7:0]       lane_abandon,
@@ -24,6 +25,8 @@ module ofb_lane_ctrl
   output logic [7:0][7:0]  source_mask,
   output logic [7:0]       down_start,
   output logic [7:0][7:0]  down_count,
+  output logic [7:0]       down_abandon,
+  output logic [7:0]       source_flush,
   output logic [7:0]       config_send,
   output logic [21:0]      config_fields
 );
@@ -38,6 +41,7 @@ module ofb_lane_ctrl
   localparam int MAP_SWITCH = 6;
   // the flush also covers the two cycles the lane gate takes to start
   localparam int LANE_FLUSH = FLUSH_CYCLES + 2;
+  localparam int FAR_RESET_WAIT = 1024;
 
   // lane outputs, registered at the controller
   logic [7:0]       cfg_valid_q;
@@ -47,6 +51,7 @@ module ofb_lane_ctrl
   logic [7:0]       skid_empty_q;
   logic [7:0]       queue_empty_q;
   logic [7:0]       down_done_q;
+  logic [7:0]       far_abandon_q;
 
   logic [7:0]       intake_valid_q;
   logic [7:0][21:0] intake_fields_q;
@@ -68,6 +73,17 @@ module ofb_lane_ctrl
   logic [4:0]       core_flush_count_q;
   logic [7:0]       gate_q;
   logic [7:0]       gate_next;
+
+  logic             far_notice;
+  logic             far_start;
+  logic             down_hold;
+  logic [10:0]      far_wait_q;
+  logic [7:0]       abandoned_q;
+  logic [7:0]       held_q;
+  logic [7:0][1:0]  source_flush_q;
+  logic [7:0]       comes_up;
+  logic [7:0]       restart;
+  logic [7:0]       down_now;
 
   logic [7:0][2:0]  map_q;
   logic [7:0][3:0]  hold_count_q;
@@ -91,12 +107,14 @@ module ofb_lane_ctrl
       skid_empty_q <= 8'd0;
       queue_empty_q <= 8'd0;
       down_done_q <= 8'd0;
+      far_abandon_q <= 8'd0;
     end else begin
       cfg_valid_q <= cfg_valid;
       link_up_q <= link_up;
       skid_empty_q <= skid_empty;
       queue_empty_q <= queue_empty;
       down_done_q <= down_done;
+      far_abandon_q <= far_abandon;
     end
   end
 
@@ -154,11 +172,48 @@ module ofb_lane_ctrl
   assign command_up = command_valid_q & (command_opcode_q == CONFIG_LANE_UP);
   assign command_repair = command_valid_q & (command_opcode_q == CONFIG_REPAIR);
 
+  // far core reset
+  // lane down waits from the first INIT with abandon set on a lane whose
+  // entries were not yet abandoned, until every lane has come up again or
+  // FAR_RESET_WAIT cycles have passed since the last such INIT
+  assign far_start = |(far_abandon_q & ~abandoned_q) & (far_wait_q == 11'd0);
+  assign far_notice = |far_abandon_q & (far_wait_q != 11'd0);
+  assign down_hold = far_start | (far_wait_q != 11'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      far_wait_q <= 11'd0;
+    end else if (far_start || far_notice) begin
+      far_wait_q <= 11'(FAR_RESET_WAIT);
+    end else if (abandoned_q == 8'd0) begin
+      far_wait_q <= 11'd0;
+    end else if (far_wait_q != 11'd0) begin
+      far_wait_q <= far_wait_q - 11'd1;
+    end
+  end
+
+  // entries of a lane that has not come up since a core reset of either die
+  // are abandoned
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (reset || far_start || far_abandon_q[lane]) begin
+        abandoned_q[lane] <= 1'b1;
+      end else if (comes_up[lane]) begin
+        abandoned_q[lane] <= 1'b0;
+      end
+    end
+  end
+
+  assign down_abandon = abandoned_q;
+
   // next lane above each lane that is up, modulo 8
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       lane_is_up[lane] = state_q[lane] == STATE_UP;
       lane_is_down[lane] = state_q[lane] == STATE_DOWN;
+      comes_up[lane] = (state_q[lane] == STATE_INIT) && link_up_q[lane] && (flush_count_q[lane] == 5'd0) && (core_flush_count_q == 5'd0);
+      restart[lane] = far_start & (lane_is_up[lane] | lane_is_down[lane]);
+      down_now[lane] = ~down_hold & ((command_down & (command_lane_q == 3'(lane))) | held_q[lane]);
     end
     for (int lane = 0; lane < 8; lane++) begin
       next_up[lane] = 3'(lane);
@@ -176,7 +231,7 @@ module ofb_lane_ctrl
   // LANE_DOWN replies, one a cycle, lowest lane first
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      reply_ready[lane] = reply_due_q[lane] & (drain_count_q[lane] == 6'd0) & skid_empty_q[lane] & queue_empty_q[lane] & next_up_found[lane];
+      reply_ready[lane] = reply_due_q[lane] & ~down_hold & (drain_count_q[lane] == 6'd0) & skid_empty_q[lane] & queue_empty_q[lane] & next_up_found[lane];
     end
     reply_pick = 8'd0;
     reply_lane = 3'd0;
@@ -223,9 +278,11 @@ module ofb_lane_ctrl
         displaced_q[lane] <= 1'b0;
         drain_count_q[lane] <= 6'd0;
         reply_due_q[lane] <= 1'b0;
+        held_q[lane] <= 1'b0;
         closing_q[lane] <= 1'b0;
         close_count_q[lane] <= 4'd0;
         flush_count_q[lane] <= 5'd0;
+        source_flush_q[lane] <= 2'd0;
         repair_pos[lane] <= REPAIR_NONE;
         lane_down[lane] <= 1'b0;
         down_start[lane] <= 1'b0;
@@ -241,9 +298,12 @@ module ofb_lane_ctrl
         if (flush_count_q[lane] != 5'd0) begin
           flush_count_q[lane] <= flush_count_q[lane] - 5'd1;
         end
+        if (source_flush_q[lane] != 2'd0) begin
+          source_flush_q[lane] <= source_flush_q[lane] - 2'd1;
+        end
 
         // up and initializing follow the link
-        if (state_q[lane] == STATE_INIT && link_up_q[lane] && flush_count_q[lane] == 5'd0 && core_flush_count_q == 5'd0) begin
+        if (comes_up[lane]) begin
           state_q[lane] <= STATE_UP;
           displaced_q[lane] <= 1'b0;
         end
@@ -266,17 +326,23 @@ module ofb_lane_ctrl
           closing_q[lane] <= 1'b0;
         end
 
-        if (command_lane_q == 3'(lane)) begin
-          if (command_down) begin
-            down_start[lane] <= 1'b1;
-            if (!lane_is_down[lane]) begin
-              state_q[lane] <= STATE_DOWN;
-              displaced_q[lane] <= 1'b1;
-              lane_down[lane] <= 1'b1;
-              drain_count_q[lane] <= 6'(REPLY_WAIT);
-              reply_due_q[lane] <= 1'b1;
-            end
+        if (command_down && command_lane_q == 3'(lane) && down_hold) begin
+          held_q[lane] <= 1'b1;
+        end
+
+        if (down_now[lane]) begin
+          held_q[lane] <= 1'b0;
+          down_start[lane] <= 1'b1;
+          if (!lane_is_down[lane]) begin
+            state_q[lane] <= STATE_DOWN;
+            displaced_q[lane] <= 1'b1;
+            lane_down[lane] <= 1'b1;
+            drain_count_q[lane] <= 6'(REPLY_WAIT);
+            reply_due_q[lane] <= 1'b1;
           end
+        end
+
+        if (command_lane_q == 3'(lane)) begin
           if (command_up && lane_is_down[lane] && !reply_due_q[lane] && down_done_q[lane]) begin
             state_q[lane] <= STATE_INIT;
             closing_q[lane] <= 1'b0;
@@ -284,6 +350,18 @@ module ofb_lane_ctrl
           end
           if (command_repair && lane_is_down[lane]) begin
             repair_pos[lane] <= command_repair_q;
+          end
+        end
+
+        // a far core reset ends every lane-down episode and restarts every lane that is up
+        if (restart[lane]) begin
+          state_q[lane] <= STATE_INIT;
+          reply_due_q[lane] <= 1'b0;
+          closing_q[lane] <= 1'b0;
+          flush_count_q[lane] <= 5'(LANE_FLUSH);
+          if (lane_is_down[lane]) begin
+            down_start[lane] <= 1'b1;
+            source_flush_q[lane] <= 2'd3;
           end
         end
       end
@@ -324,6 +402,9 @@ module ofb_lane_ctrl
       if (command_up && command_lane_q == 3'(lane) && lane_is_down[lane] && !reply_due_q[lane] && down_done_q[lane]) begin
         gate_next[lane] = 1'b1;
       end
+      if (restart[lane] && lane_is_down[lane]) begin
+        gate_next[lane] = 1'b1;
+      end
     end
   end
 
@@ -340,6 +421,12 @@ module ofb_lane_ctrl
   end
 
   assign lane_gate_enable = gate_q;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      source_flush[lane] = source_flush_q[lane] != 2'd0;
+    end
+  end
 
   // source map
   // a source is held out of every arbiter while its lane changes, so that

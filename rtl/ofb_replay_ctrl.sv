@@ -13,6 +13,7 @@ module ofb_replay_ctrl (
   input  logic        lane_down,
   input  logic        down_start,
   input  logic [7:0]  down_count,
+  input  logic        down_abandon,
 
   input  logic        grant_resend,
   input  logic        grant_marker,
@@ -51,6 +52,7 @@ module ofb_replay_ctrl (
   logic        lane_down_q;
   logic        down_start_q;
   logic [7:0]  down_count_q;
+  logic        down_abandon_q;
   logic        down_mode_q;
   logic [2:0]  down_settle_q;
   logic        down_reading_q;
@@ -70,9 +72,11 @@ module ofb_replay_ctrl (
     if (reset) begin
       lane_down_q <= 1'b0;
       down_start_q <= 1'b0;
+      down_abandon_q <= 1'b0;
     end else begin
       lane_down_q <= lane_down;
       down_start_q <= down_start;
+      down_abandon_q <= down_abandon;
     end
   end
 
@@ -119,8 +123,14 @@ module ofb_replay_ctrl (
         write_q <= write_next;
       end
     end else if (down_start_q) begin
+      // a lane that has not come up since a core reset of either die holds
+      // only abandoned entries, so W moves to the count and nothing is resent
       send_q <= down_count_q;
-      write_q <= write_next;
+      if (down_abandon_q) begin
+        write_q <= down_count_q;
+      end else begin
+        write_q <= write_next;
+      end
     end else if (down_finished) begin
       // moved entries are released at the LANE_DOWN count, so that a later
       // initialization resends none of them again

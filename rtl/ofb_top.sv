@@ -228,6 +228,10 @@ module ofb_top
   logic [7:0]       down_done;
   logic [7:0]       down_start;
   logic [7:0][7:0]  down_count;
+  logic [7:0]       down_abandon;
+  logic [7:0]       source_flush;
+  logic [7:0]       source_flush_q;
+  logic [7:0]       source_reset;
   logic [7:0]       config_send;
   logic [21:0]      config_fields;
 
@@ -664,9 +668,21 @@ module ofb_top
   );
 
   // source ports
+  // a port is flushed when a far core reset ends the lane-down episode of its
+  // lane, so that a resend word of abandoned entries never crosses
+  always_ff @(posedge clk_root) begin
+    if (reset) begin
+      source_flush_q <= 8'd0;
+    end else begin
+      source_flush_q <= source_flush;
+    end
+  end
+
+  assign source_reset = {8{reset}} | source_flush_q;
+
   ofb_src_port u_src_0 (
     .clk          (clk_root),
-    .reset        (reset),
+    .reset        (source_reset[0]),
     .src_data     (src_data[0]),
     .src_valid    (src_valid[0]),
     .src_ready    (src_ready[0]),
@@ -684,7 +700,7 @@ module ofb_top
 
   ofb_src_port u_src_1 (
     .clk          (clk_root),
-    .reset        (reset),
+    .reset        (source_reset[1]),
     .src_data     (src_data[1]),
     .src_valid    (src_valid[1]),
     .src_ready    (src_ready[1]),
@@ -702,7 +718,7 @@ module ofb_top
 
   ofb_src_port u_src_2 (
     .clk          (clk_root),
-    .reset        (reset),
+    .reset        (source_reset[2]),
     .src_data     (src_data[2]),
     .src_valid    (src_valid[2]),
     .src_ready    (src_ready[2]),
@@ -720,7 +736,7 @@ module ofb_top
 
   ofb_src_port u_src_3 (
     .clk          (clk_root),
-    .reset        (reset),
+    .reset        (source_reset[3]),
     .src_data     (src_data[3]),
     .src_valid    (src_valid[3]),
     .src_ready    (src_ready[3]),
@@ -738,7 +754,7 @@ module ofb_top
 
   ofb_src_port u_src_4 (
     .clk          (clk_root),
-    .reset        (reset),
+    .reset        (source_reset[4]),
     .src_data     (src_data[4]),
     .src_valid    (src_valid[4]),
     .src_ready    (src_ready[4]),
@@ -756,7 +772,7 @@ module ofb_top
 
   ofb_src_port u_src_5 (
     .clk          (clk_root),
-    .reset        (reset),
+    .reset        (source_reset[5]),
     .src_data     (src_data[5]),
     .src_valid    (src_valid[5]),
     .src_ready    (src_ready[5]),
@@ -774,7 +790,7 @@ module ofb_top
 
   ofb_src_port u_src_6 (
     .clk          (clk_root),
-    .reset        (reset),
+    .reset        (source_reset[6]),
     .src_data     (src_data[6]),
     .src_valid    (src_valid[6]),
     .src_ready    (src_ready[6]),
@@ -792,7 +808,7 @@ module ofb_top
 
   ofb_src_port u_src_7 (
     .clk          (clk_root),
-    .reset        (reset),
+    .reset        (source_reset[7]),
     .src_data     (src_data[7]),
     .src_valid    (src_valid[7]),
     .src_ready    (src_ready[7]),
@@ -856,6 +872,7 @@ module ofb_top
     .lane_down         (lane_down[0]),
     .down_start        (down_start[0]),
     .down_count        (down_count[0]),
+    .down_abandon      (down_abandon[0]),
     .grant_resend      (grant_resend[0]),
     .grant_marker      (grant_marker[0]),
     .cross_new         (cross_new[0]),
@@ -890,6 +907,7 @@ module ofb_top
     .lane_down         (lane_down[1]),
     .down_start        (down_start[1]),
     .down_count        (down_count[1]),
+    .down_abandon      (down_abandon[1]),
     .grant_resend      (grant_resend[1]),
     .grant_marker      (grant_marker[1]),
     .cross_new         (cross_new[1]),
@@ -924,6 +942,7 @@ module ofb_top
     .lane_down         (lane_down[2]),
     .down_start        (down_start[2]),
     .down_count        (down_count[2]),
+    .down_abandon      (down_abandon[2]),
     .grant_resend      (grant_resend[2]),
     .grant_marker      (grant_marker[2]),
     .cross_new         (cross_new[2]),
@@ -958,6 +977,7 @@ module ofb_top
     .lane_down         (lane_down[3]),
     .down_start        (down_start[3]),
     .down_count        (down_count[3]),
+    .down_abandon      (down_abandon[3]),
     .grant_resend      (grant_resend[3]),
     .grant_marker      (grant_marker[3]),
     .cross_new         (cross_new[3]),
@@ -992,6 +1012,7 @@ module ofb_top
     .lane_down         (lane_down[4]),
     .down_start        (down_start[4]),
     .down_count        (down_count[4]),
+    .down_abandon      (down_abandon[4]),
     .grant_resend      (grant_resend[4]),
     .grant_marker      (grant_marker[4]),
     .cross_new         (cross_new[4]),
@@ -1026,6 +1047,7 @@ module ofb_top
     .lane_down         (lane_down[5]),
     .down_start        (down_start[5]),
     .down_count        (down_count[5]),
+    .down_abandon      (down_abandon[5]),
     .grant_resend      (grant_resend[5]),
     .grant_marker      (grant_marker[5]),
     .cross_new         (cross_new[5]),
@@ -1060,6 +1082,7 @@ module ofb_top
     .lane_down         (lane_down[6]),
     .down_start        (down_start[6]),
     .down_count        (down_count[6]),
+    .down_abandon      (down_abandon[6]),
     .grant_resend      (grant_resend[6]),
     .grant_marker      (grant_marker[6]),
     .cross_new         (cross_new[6]),
@@ -1094,6 +1117,7 @@ module ofb_top
     .lane_down         (lane_down[7]),
     .down_start        (down_start[7]),
     .down_count        (down_count[7]),
+    .down_abandon      (down_abandon[7]),
     .grant_resend      (grant_resend[7]),
     .grant_marker      (grant_marker[7]),
     .cross_new         (cross_new[7]),
@@ -1126,6 +1150,7 @@ module ofb_top
     .skid_empty        (skid_empty),
     .queue_empty       (queue_empty),
     .down_done         (down_done),
+    .far_abandon       (far_abandon),
     .lane_reset        (lane_reset),
     .lane_abandon      (lane_abandon),
     .lane_down         (lane_down),
@@ -1136,6 +1161,8 @@ module ofb_top
     .source_mask       (source_mask),
     .down_start        (down_start),
     .down_count        (down_count),
+    .down_abandon      (down_abandon),
+    .source_flush      (source_flush),
     .config_send       (config_send),
     .config_fields     (config_fields)
   );

@@ -44,15 +44,13 @@ commit e781a17 unless the run says otherwise.
 Open items stand in `signoff/pending` with their figures. Known weaknesses
 that no check shows yet:
 
-- A core reset of either die during a lane down has a counterexample in the
-  link model (`make model-open`); the interim rule of the specification is
-  not in the RTL.
-- After a far core reset, a LANE_DOWN that reaches a lane still initializing
-  resends stale replay entries instead of dropping them (model rule L7, its
-  abandon part).
+- A core reset of either die during a lane down still has a counterexample
+  in the link model (`make model-open`). The RTL holds lane downs after a
+  far core reset, as the specification's interim rule says, but that rule is
+  not model-checked, and no bench run resets the far core during a lane
+  down, so its logic is covered only by the lane-down unit test.
 - A CONFIG word lost to a reset of the lane that carries it is not repeated,
   and the link model does not lose CONFIG words that way.
-- The model rules L5 to L7 have no directed test at the top level yet.
 - The PHY ports are not yet timed against their clock pins (design review row
   15); that needs the lanes' clock trees.
 

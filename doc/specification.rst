@@ -302,7 +302,8 @@ Opcode  Name        Action on receipt
 
 When lane ``L`` goes down in operation:
 
-1. The lane stops accepting data flits, and source ``L`` is mapped to lane
+1. The lane stops accepting data flits and ignores every INIT, so that only
+   LANE_UP and its flush can restart it, and source ``L`` is mapped to lane
    ``M``, the next lane above ``L`` that is up.
 2. Lane ``L``'s replay controller resends its entries from ``count`` to
    ``W - 1`` through the transmit crossbar onto lane ``M``, ahead of source

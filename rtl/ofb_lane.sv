@@ -331,6 +331,7 @@ module ofb_lane
     .clk             (clk_core),
     .reset           (lane_reset_q),
     .abandon         (lane_abandon_q),
+    .lane_down       (lane_down_q),
     .lane_id         (lane_id_q),
     .recv_take       (recv_take_q),
     .tx_reset_seen   (tx_reset_seen),

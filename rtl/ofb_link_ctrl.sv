@@ -4,6 +4,7 @@ module ofb_link_ctrl
   input  logic        clk,
   input  logic        reset,
   input  logic        abandon,
+  input  logic        lane_down,
   input  logic [2:0]  lane_id,
   input  logic        recv_take,
   input  logic        tx_reset_seen,
@@ -116,8 +117,10 @@ module ofb_link_ctrl
 
   // an INIT that arrives while the lane is held in reset or flushing belongs to
   // an earlier exchange, or is a stale mailbox word after a receive reset
+  // a down lane ignores every INIT, so that only LANE_UP and its flush can
+  // restart it once its resend is done
   assign init_arrived = control_arrived && !control_word[40] && (field_lane == lane_id)
-                      && (state_q != STATE_FLUSH);
+                      && (state_q != STATE_FLUSH) && !lane_down;
   assign config_arrived = control_arrived && control_word[40];
 
   // initialization state

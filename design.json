@@ -236,6 +236,7 @@
       "+test=reset_rx",
       "+test=reset_min +seed=1",
       "+test=reopen",
+      "+test=early_lane_up",
       "+test=scan"
     ]
   },

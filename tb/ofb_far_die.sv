@@ -32,7 +32,9 @@ module ofb_far_die
   output logic [7:0]  link_up,
   output logic [7:0]  lane_active,
   output logic [7:0]  lane_down,
-  output int unsigned bad_words
+  output int unsigned bad_words,
+  output int unsigned dropped_down [8],
+  output int unsigned moved_in [8]
 );
 
   localparam int HOLD = 0;
@@ -107,6 +109,7 @@ module ofb_far_die
       .rx_hold_sync         (rx_hold_sync[lane]),
       .init_applied_sync    (init_applied_sync[lane]),
       .bad_words            (lane_bad_words[lane]),
+      .dropped_down         (dropped_down[lane]),
       .tx_wires             (tx_wires[lane]),
       .tx_credit_tag        (tx_credit_tag[lane]),
       .rx_wires             (rx_wires[lane]),
@@ -285,6 +288,7 @@ module ofb_far_die
       fifo_write[lane] = 1'b0;
       fifo_word[lane] = '0;
       col_data[lane] = '0;
+      moved_in[lane] = 0;
     end
     clear_all();
   end
@@ -300,6 +304,10 @@ module ofb_far_die
       lane_down[lane] = (control_state[lane] == DOWN && resend_done[lane] && !resend_active[lane]);
     end
   end
+
+  function automatic logic marked_down(input int lane);
+    return control_state[lane] == GOING_DOWN || control_state[lane] == DOWN;
+  endfunction
 
   function automatic int next_lane_up(input int lane);
     for (int step = 1; step < LANES; step++) begin
@@ -419,6 +427,7 @@ module ofb_far_die
     logic [7:0] ready_next;
     logic resent;
     logic offered;
+    logic abandoned;
 
     reset_meta <= !rst_core_n;
     reset_sync <= reset_meta;
@@ -462,7 +471,8 @@ module ofb_far_die
           body = control_words[lane][control_read[lane] % 8];
           control_read[lane] = control_read[lane] + 8'd1;
           // words that arrive before the receive side has been flushed belong to the last exchange
-          if (lane_state[lane] == UP || lane_state[lane] == INIT && init_applied_sync[lane] == init_target[lane]) begin
+          if (!marked_down(lane)
+              && (lane_state[lane] == UP || lane_state[lane] == INIT && init_applied_sync[lane] == init_target[lane])) begin
             case (body[71:68])
               WORD_NACK: begin
                 expected = body[59:52];
@@ -488,16 +498,17 @@ module ofb_far_die
                 mapped = int'(body[47:45]);
                 case (opcode)
                   CONFIG_LANE_DOWN: begin
-                    if (control_state[mapped] == ACTIVE)
+                    abandoned = lane_state[mapped] == INIT && (abandon_self[mapped] || far_abandon_seen[mapped]);
+                    if (control_state[mapped] == ACTIVE || control_state[mapped] == REOPEN)
                       take_down(mapped);
-                    resend_active[mapped] = 1'b1;
-                    resend_done[mapped] = 1'b0;
                     resend_start[mapped] = body[44:37];
                     resend_next[mapped] = body[44:37];
-                    resend_end[mapped] = written[mapped];
+                    resend_end[mapped] = abandoned ? body[44:37] : written[mapped];
+                    resend_active[mapped] = 1'b1;
+                    resend_done[mapped] = 1'b0;
                   end
                   CONFIG_LANE_UP: begin
-                    if (control_state[mapped] == DOWN)
+                    if (control_state[mapped] == DOWN && resend_done[mapped] && !resend_active[mapped])
                       reopen(mapped);
                   end
                   CONFIG_REPAIR: begin
@@ -517,9 +528,9 @@ module ofb_far_die
       for (lane = 0; lane < LANES; lane++) begin
         if (nack_sequence_sync[lane] != nack_seen[lane]) begin
           nack_seen[lane] = nack_sequence_sync[lane];
-          nack_pending[lane] = (lane_state[lane] == UP);
+          nack_pending[lane] = lane_state[lane] != HOLD && !marked_down(lane);
           nack_timer[lane] = NACK_PERIOD;
-        end else if (nack_active_sync[lane] && lane_state[lane] == UP) begin
+        end else if (nack_active_sync[lane] && lane_state[lane] != HOLD && !marked_down(lane)) begin
           nack_timer[lane] = nack_timer[lane] - 1;
           if (nack_timer[lane] <= 0) begin
             nack_pending[lane] = 1'b1;
@@ -533,7 +544,12 @@ module ofb_far_die
         if (lane_state[lane] != HOLD && fifo_written[lane] - fifo_read_sync[lane] < FIFO_DEPTH - 2) begin
           if (lane_state[lane] == INIT)
             init_timer[lane] = init_timer[lane] - 1;
-          if (nack_pending[lane] && lane_state[lane] == UP) begin
+          if (marked_down(lane)) begin
+            if (popped_eligible[lane] != popped_returned[lane] && repair_active[lane] == REPAIR_NONE) begin
+              write_word(lane, 1'b0, '0, 1'b0, fifo_word_next[lane]);
+              fifo_write_next[lane] = 1'b1;
+            end
+          end else if (nack_pending[lane]) begin
             nack_pending[lane] = 1'b0;
             write_word(lane, 1'b0, body_nack(popped_eligible[lane], nack_expected[lane]), 1'b1, fifo_word_next[lane]);
             fifo_write_next[lane] = 1'b1;
@@ -610,8 +626,11 @@ module ofb_far_die
         if (lane_state[lane] == UP && skid_written_sync[lane] != skid_read[lane]) begin
           slot = int'(skid_head[lane][71:67]);
           slice = int'(skid_head[lane][66:64]);
-          if (received[slot][slice])
+          if (received[slot][slice]) begin
+            if (strict)
+              fail($sformatf("far die lane %0d: slot %0d slice %0d arrived a second time", lane, slot, slice));
             pop_skid(lane);
+          end
         end
       end
       for (int port = 0; port < LANES; port++) begin
@@ -632,6 +651,8 @@ module ofb_far_die
               delivered[slot] = 0;
             end
             port_pointer[port] = (lane + 1) % LANES;
+            if (lane != port)
+              moved_in[port] = moved_in[port] + 1;
             pop_skid(lane);
           end
         end
@@ -814,8 +835,9 @@ module ofb_far_die
           repair_stored[lane] = command_repair;
         end
       end
+      // only once the reply has come and the resend onto the shared lane is done
       CONFIG_LANE_UP: begin
-        if (control_state[lane] == DOWN) begin
+        if (control_state[lane] == DOWN && resend_done[lane] && !resend_active[lane]) begin
           queue_config(CONFIG_LANE_UP, lane, 8'd0, 7'd0);
           reopen(lane);
         end

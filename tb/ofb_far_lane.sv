@@ -35,6 +35,7 @@ module ofb_far_lane
   output logic        rx_hold_sync,
   output logic [7:0]  init_applied_sync,
   output int unsigned bad_words,
+  output int unsigned dropped_down,
 
   output logic [89:0] tx_wires,
   output logic [8:0]  tx_credit_tag,
@@ -151,6 +152,7 @@ module ofb_far_lane
     target = '0;
     control_written = '0;
     bad_words = 0;
+    dropped_down = 0;
     for (int entry = 0; entry < SKID_DEPTH; entry++)
       skid[entry] = '0;
     for (int entry = 0; entry < 8; entry++)
@@ -170,14 +172,14 @@ module ofb_far_lane
     control_written = control_written + 8'd1;
   endtask
 
+  // nack_active marks an error whose NACK has gone out, and only a MARKER ends it
   task automatic restart_from(input logic [7:0] start);
     discard = 1'b0;
     nack_active = 1'b0;
     sequence_number = start;
     if (ahead(start, accepted)) begin
       discard = 1'b1;
-      if (up_rx)
-        request_nack();
+      request_nack();
     end
   endtask
 
@@ -225,13 +227,19 @@ module ofb_far_lane
         bad_words = bad_words + 1;
         if (strict && !capture_corrupt)
           fail($sformatf("lane %0d: word with a bad CRC that the channel did not corrupt: %h", lane_id, capture));
+      end
+
+      // a down lane ignores every word, and counts the data flits that it drops
+      if (down_rx) begin
+        if (word_good(capture, repair) && functional[88])
+          dropped_down = dropped_down + 1;
+      end else if (!word_good(capture, repair)) begin
         discard = 1'b1;
-        if (up_rx) begin
+        if (!nack_active)
           request_nack();
-        end
       end else if (functional[88]) begin
         target = target + {7'd0, credit};
-        if (!discard && !down_rx) begin
+        if (!discard) begin
           if (sequence_number == accepted) begin
             if (skid_write_count - skid_read >= SKID_DEPTH)
               fail($sformatf("lane %0d: data flit arrived with the skid buffer full (sent without a credit)", lane_id));
@@ -256,14 +264,15 @@ module ofb_far_lane
           end
           WORD_MARKER: begin
             target = body[67:60];
-            restart_from(body[59:52]);
+            if (up_rx)
+              restart_from(body[59:52]);
           end
           WORD_INIT: begin
             if (body[43:41] == lane_id) begin
               if (strict && (body[47] || body[51:47] < 5'd16 || body[51:47] > 5'd26))
                 fail($sformatf("lane %0d: INIT with skid depth %0d", lane_id, body[51:47]));
               target = body[67:60];
-              if (body[45])
+              if (body[45] && !nack_active)
                 restart_from(body[59:52]);
               push_control(body);
             end else if (strict) begin

@@ -67,6 +67,8 @@ module ofb_tb;
   logic [7:0]  far_lane_active;
   logic [7:0]  far_lane_down;
   int unsigned far_bad_words;
+  int unsigned far_dropped_down [8];
+  int unsigned far_moved_in [8];
 
   // channels
   logic [89:0] down_in [8];
@@ -301,7 +303,9 @@ module ofb_tb;
     .link_up        (far_link_up),
     .lane_active    (far_lane_active),
     .lane_down      (far_lane_down),
-    .bad_words      (far_bad_words)
+    .bad_words      (far_bad_words),
+    .dropped_down   (far_dropped_down),
+    .moved_in       (far_moved_in)
   );
 
   // PHY and bumps, two cycles each way on the forwarded clock
@@ -750,6 +754,23 @@ module ofb_tb;
     end
   endtask
 
+  // the near die must resend, on the shared lane, every flit that the far die dropped on the down lane
+  task automatic wait_moved(input int lane, input int unsigned dropped_base, input int unsigned moved_base, input int limit);
+    int unsigned dropped;
+    int waited;
+    dropped = far_dropped_down[lane] - dropped_base;
+    waited = 0;
+    while (far_moved_in[lane] - moved_base < dropped) begin
+      tick();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("lane %0d: %0d of %0d dropped flits arrived on the shared lane within %0d cycles", lane,
+                       far_moved_in[lane] - moved_base, dropped, limit));
+        break;
+      end
+    end
+  endtask
+
   // the far sources stop at a core reset of the near die, because every slot in flight is abandoned
   task automatic core_reset_pulse(input int length_cycles);
     far_enable = '0;
@@ -1015,6 +1036,23 @@ module ofb_tb;
 
   task automatic run_lane_down();
     int order [5] = '{5, 4, 3, 2, 1};
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    cycles_wait(200);
+
+    // lane 0 down in full traffic and back up once its flits have moved to lane 1. the near die
+    // must set W and S of lane 0 to the LANE_DOWN count after the resend, or it sends them again
+    // on lane 0 when it comes up.
+    dropped_base = far_dropped_down[0];
+    moved_base = far_moved_in[0];
+    far_command(CONFIG_LANE_DOWN, 0, 7'd0);
+    wait_lane_down(0, 1500);
+    assert (far_dropped_down[0] != dropped_base)
+      else fail("lane 0 went down with no flit of the near die in flight");
+    wait_moved(0, dropped_base, moved_base, 1500);
+    cycles_wait(40);
+    far_command(CONFIG_LANE_UP, 0, 7'd0);
+    wait_lane_up(0, 1500);
     cycles_wait(200);
 
     // REPAIR and LANE_UP for a lane that is up are ignored
@@ -1028,8 +1066,11 @@ module ofb_tb;
 
     // lanes 5 to 1 down from the top, so that each moved source joins lane 6
     for (int step = 0; step < 5; step++) begin
+      dropped_base = far_dropped_down[order[step]];
+      moved_base = far_moved_in[order[step]];
       far_command(CONFIG_LANE_DOWN, order[step], 7'd0);
       wait_lane_down(order[step], 1500);
+      wait_moved(order[step], dropped_base, moved_base, 1500);
       cycles_wait(60);
     end
     cycles_wait(200);
@@ -1107,11 +1148,28 @@ module ofb_tb;
   endtask
 
   task automatic run_reset_tx();
+    int unsigned dropped_base;
+    int unsigned moved_base;
     cycles_wait(300);
     pulse_tx_reset(3, 10);
     cycles_wait(200);
     pulse_tx_reset(6, 10);
     cycles_wait(300);
+
+    // the far die takes lane 4 down as the near die's transmit reset starts its initialization, so
+    // the LANE_DOWN reaches a lane that is initializing. it must still be marked down and answered.
+    dropped_base = far_dropped_down[4];
+    moved_base = far_moved_in[4];
+    fork
+      pulse_tx_reset(4, 10);
+      far_command(CONFIG_LANE_DOWN, 4, 7'd0);
+    join
+    wait_lane_down(4, 1500);
+    wait_moved(4, dropped_base, moved_base, 1500);
+    cycles_wait(40);
+    far_command(CONFIG_LANE_UP, 4, 7'd0);
+    wait_lane_up(4, 1500);
+    cycles_wait(200);
   endtask
 
   task automatic run_reset_rx();
@@ -1246,6 +1304,37 @@ module ofb_tb;
     end
   endtask
 
+  // lane 2 down while far collector 3 is stalled, so that lane 3 runs out of credits and the near
+  // die's resend of lane 2 onto lane 3 cannot finish. the far die finishes its own resend first and
+  // sends LANE_UP, which the near die must ignore. a second LANE_UP after the resend opens the lane.
+  task automatic run_early_lane_up();
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    cycles_wait(200);
+    dropped_base = far_dropped_down[2];
+    moved_base = far_moved_in[2];
+    far_command(CONFIG_LANE_DOWN, 2, 7'd0);
+    cycles_wait(4);
+    far_stall[3] = 1'b1;
+    wait_lane_down(2, 1500);
+    assert (far_dropped_down[2] - dropped_base > far_moved_in[2] - moved_base)
+      else fail("the resend of lane 2 was done before LANE_UP could be sent");
+    far_command(CONFIG_LANE_UP, 2, 7'd0);
+    cycles_wait(200);
+    assert (!far_link_up[2])
+      else fail("lane 2 came up again while the near die's resend onto lane 3 was still running");
+    assert (far_dropped_down[2] - dropped_base > far_moved_in[2] - moved_base)
+      else fail("the resend of lane 2 ended while far collector 3 was stalled");
+    tick();
+    far_stall[3] = 1'b0;
+    wait_moved(2, dropped_base, moved_base, 1500);
+    cycles_wait(40);
+    far_raw_command(CONFIG_LANE_UP, 2, 7'd0);
+    wait_lane_up(2, 1500);
+    wait_links(1500);
+    cycles_wait(200);
+  endtask
+
   // every register of the near die on clk_scan in scan mode with scan_en low
   task automatic run_scan();
     real near_to_far;
@@ -1318,18 +1407,19 @@ module ofb_tb;
     start_traffic();
 
     case (test)
-      "workload":   run_workload();
-      "stalls":     run_stalls();
-      "errors":     run_errors();
-      "lane_down":  run_lane_down();
-      "repair":     run_repair();
-      "reset_core": run_reset_core();
-      "reset_tx":   run_reset_tx();
-      "reset_rx":   run_reset_rx();
-      "reset_min":  run_reset_min();
-      "reopen":     run_reopen();
-      "scan":       run_scan();
-      default:      fail($sformatf("unknown test %s", test));
+      "workload":      run_workload();
+      "stalls":        run_stalls();
+      "errors":        run_errors();
+      "lane_down":     run_lane_down();
+      "repair":        run_repair();
+      "reset_core":    run_reset_core();
+      "reset_tx":      run_reset_tx();
+      "reset_rx":      run_reset_rx();
+      "reset_min":     run_reset_min();
+      "reopen":        run_reopen();
+      "early_lane_up": run_early_lane_up();
+      "scan":          run_scan();
+      default:         fail($sformatf("unknown test %s", test));
     endcase
 
     drain(2000);

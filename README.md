@@ -39,7 +39,7 @@ commit e781a17 unless the run says otherwise.
 | Static IR drop | 3% (lane 1.0%, top 2.0%) | not run | |
 | clk_core insertion, skew, gate arrivals | 450 to 550 ps, 100 ps, 80 ps in a lane, 30 ps | not built | |
 | clk_tx and clk_rx insertion and skew | 350 ps, 80 ps | not built | |
-| Sign-off | SIGNOFF PASS at both levels | lock, design and bench pass; mutants 60% (open) | CI |
+| Sign-off | SIGNOFF PASS at both levels | top: lock, design, bench (12 runs), coverage (97.6% of lines, 96.8% of branches) and mutants (90%, 90% in control) pass; the rest not run | commit 8c7edd2 |
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses
 that no check shows yet:
@@ -62,7 +62,7 @@ tools/README.rst; `build/` may be a link to a cache folder.
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing (this is the test command) |
-| `make bench` | the ten testbench runs on the RTL under the simulator |
+| `make bench` | the twelve testbench runs on the RTL under the simulator |
 | `make unit-tests` | the lane loopback, receive path and top loopback tests |
 | `make synth` | both levels synthesized at the slow corner |
 | `make place` | both levels floorplanned and placed, with the lane abstract |

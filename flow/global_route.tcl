@@ -1,0 +1,31 @@
+source $::env(FLOW_DIR)/load_corners.tcl
+read_constraints_after_tree
+
+# global route
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $results/10_congestion.rpt -verbose
+
+# repair on routed wires
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# results
+estimate_parasitics -global_routing
+foreach corner $corners {
+  puts "corner $corner"
+  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end
+}
+report_tns -max
+report_tns -min
+report_design_area
+
+write_db $results/10_global_route.odb
+write_guides $results/10_global_route.guide

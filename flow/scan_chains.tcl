@@ -1,0 +1,175 @@
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/$design/backend_settings.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+source $::env(FLOW_DIR)/clock_domain.tcl
+
+set flops_by_clock [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {[lsearch -exact $scan_chain_clocks $port] < 0} {
+    error "scan flop [$inst getName] is clocked from '$port', which has no chain"
+  }
+  dict lappend flops_by_clock $port $inst
+}
+
+# order by location
+# Each chain runs in horizontal bands from the north edge, where the scan
+# ports are, alternating west to east and east to west. The band height gives
+# about two flops of the chain across a band. A synchronizer's first stage is
+# always followed by its own second stage, so no chain ends on it and its
+# output feeds only that stage.
+set chains {}
+foreach port $scan_chain_clocks {
+  set units {}
+  set paired {}
+  foreach inst [dict get $flops_by_clock $port] {
+    set name [$inst getName]
+    if {[string match $sync_first_stage $name]} {
+      set second [$block findInst [string map {stage1_q stage2_q} $name]]
+      if {$second eq "NULL"} {
+        error "no second stage for $name"
+      }
+      lappend units [list $inst $second]
+      lappend paired [$second getName]
+    }
+  }
+  foreach inst [dict get $flops_by_clock $port] {
+    set name [$inst getName]
+    if {![string match $sync_first_stage $name] && [lsearch -exact $paired $name] < 0} {
+      lappend units [list $inst]
+    }
+  }
+
+  set placed {}
+  set xs {}
+  set ys {}
+  foreach unit $units {
+    set box [[lindex $unit 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    lappend xs $x
+    lappend ys $y
+    lappend placed [list $x $y $unit]
+  }
+  set y_high [tcl::mathfunc::max {*}$ys]
+  set area [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ($y_high - [tcl::mathfunc::min {*}$ys])}]
+  set band [expr {max(1, round(sqrt(2.0 * $area / [llength $units]) / $row_height)) * $row_height}]
+
+  set keyed {}
+  foreach item $placed {
+    lassign $item x y unit
+    set row [expr {int(($y_high - $y) / $band)}]
+    lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $unit]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order {*}[lindex $item 2]
+  }
+  lappend chains $order
+  puts [format "chain %d (%s): %d flops, bands of %.2f um" \
+    [expr {[llength $chains] - 1}] $port [llength $order] $band]
+}
+
+# stitch
+# Each SI leaves the D net for the output of the flop before it. SDFH has
+# only QN, so every flop inverts the shifted bit.
+set report [open $results/8_scan_chains.txt w]
+set index 0
+foreach order $chains {
+  set scan_in [$block findBTerm "$scan_in_port\[$index\]"]
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "${scan_in_port}_port_$index"]
+    $scan_in connect $port_net
+  }
+
+  # chain start
+  # The port buffer is added here, because scan_in is held by case analysis
+  # in the functional constraints and the port buffering passes it over.
+  set in_buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "${scan_in_port}_buffer_$index"]
+  set previous [odb::dbNet_create $block "${scan_in_port}_buffered_$index"]
+  [$in_buffer findITerm A] connect $port_net
+  [$in_buffer findITerm Y] connect $previous
+  set pin_box [$scan_in getBBox]
+  $in_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] - round(2 * $row_height * $dbu)}]
+  $in_buffer setPlacementStatus PLACED
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_qn"]
+      $qn connect $previous
+    }
+  }
+
+  # chain end
+  # The scan output is driven by a buffer from a tie cell in the netlist;
+  # the buffer is kept and moved onto the last flop.
+  set scan_out [$block findBTerm "$scan_out_port\[$index\]"]
+  set out_net [$scan_out getNet]
+  set out_buffer ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_buffer [$iterm getInst]
+    }
+  }
+  if {$out_buffer eq "" || [[$out_buffer getMaster] findMTerm A] eq "NULL"} {
+    error "$scan_out_port\[$index\] is not driven by a buffer"
+  }
+  set buffer_input [$out_buffer findITerm A]
+  set tie_net [$buffer_input getNet]
+  $buffer_input disconnect
+  $buffer_input connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+
+  puts $report "chain $index [lindex $scan_chain_clocks $index] [llength $order]"
+  foreach inst $order {
+    puts $report "  [$inst getName]"
+  }
+  incr index
+}
+close $report
+
+# check every flop is on exactly one chain
+set stitched 0
+foreach order $chains {
+  incr stitched [llength $order]
+}
+set total 0
+dict for {port insts} $flops_by_clock {
+  incr total [llength $insts]
+}
+if {$stitched != $total} {
+  error "$stitched of $total scan flops stitched"
+}
+foreach order $chains {
+  if {[string match $sync_first_stage [[lindex $order end] getName]]} {
+    error "a chain ends on [[lindex $order end] getName]"
+  }
+}
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db $results/8_scan_chains.odb
+write_def $results/8_scan_chains.def
+write_verilog $results/8_scan_chains.v

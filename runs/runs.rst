@@ -71,10 +71,20 @@ once routing is reached.
      - 
      - 
      - 7,995 in the strip
+   * - 006
+     - 8c7edd2
+     - ofb_lane
+     - sign-off, GDS
+     - +56.0
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,092
 
 Records
 -------
 
 Each run that decided something has a record beside this file:
 001_first_synthesis.rst, 002_first_placement.rst,
-003_reset_during_initialization.rst, 004_skid_depth.rst and 005_mutants.rst.
+003_reset_during_initialization.rst, 004_skid_depth.rst, 005_mutants.rst and 006_lane_routed.rst.

@@ -13,8 +13,9 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Placed top level](doc/layout_top_placed.png)
 
-The design is not signed off. Both levels are placed; clock trees, routing,
-GDS and sign-off runs are not done yet.
+The design is not signed off. The lane is routed and streamed to GDS, and
+its sign-off run passes every group but mutants. The top is placed; its
+clock trunk, routing, GDS and sign-off are not done yet.
 
 ## Targets
 
@@ -35,11 +36,12 @@ commit e781a17 unless the run says otherwise.
 | Channels between lanes | at most 12 um | 8.2 um | 002 |
 | Aspect ratio | about 3.5:1 | 454.9 x 129.9 um, 3.50:1 | 002 |
 | SLVT share | at most 28% | lane 0.2%, top 18.0% after placement | 004 |
-| Routing layers | lane M1 to M5, top to M7 | set; not routed yet | 002 |
-| Static IR drop | 3% (lane 1.0%, top 2.0%) | not run | |
+| Routing layers | lane M1 to M5, top to M7 | lane routed on M1 to M5 with no DRC marker; top not routed | 006 |
+| Static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.25% (fed at its M5 pins); top not run | 006 |
 | clk_core insertion, skew, gate arrivals | 450 to 550 ps, 100 ps, 80 ps in a lane, 30 ps | not built | |
-| clk_tx and clk_rx insertion and skew | 350 ps, 80 ps | not built | |
-| Sign-off | SIGNOFF PASS at both levels | top: lock, design, bench (12 runs), coverage (97.6% of lines, 96.8% of branches) and mutants (90%, 90% in control) pass; the rest not run | commit 8c7edd2 |
+| clk_tx and clk_rx insertion and skew | 350 ps, 80 ps | inside the lane: clk_tx 100 to 120 ps, 20 ps; clk_rx 202 to 241 ps, 39 ps; from the top pins not built | 006 |
+| clk_core skew within a lane | 80 ps | 39 ps inside the lane (190 to 229 ps); the trunk is not built | 006 |
+| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF FAIL on mutants alone (83.3%, bar 85%), setup +56.0 ps and hold +4.8 ps at sign-off; top: lock, design, bench (12 runs), coverage (97.6% of lines, 96.8% of branches) and mutants (90%, 90% in control) pass, the rest not run | 006, commit 8c7edd2 |
 
 Open items stand in `signoff/pending` with their figures. Known weaknesses
 that no check shows yet:

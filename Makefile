@@ -21,3 +21,10 @@ help:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# every level from a clean checkout to the furthest stage its flow reaches,
+# then the sign-off of each level, lane first
+.PHONY: signoff
+signoff: backend-ofb_lane place-ofb_top
+	signoff run signoff/ofb_lane.toml -j 8 --out build/signoff/ofb_lane
+	signoff run signoff/ofb_top.toml -j 8 --out build/signoff/ofb_top

@@ -69,6 +69,7 @@ tools/README.rst; `build/` may be a link to a cache folder.
 | `make synth` | both levels synthesized at the slow corner |
 | `make place` | both levels floorplanned and placed, with the lane abstract |
 | `make check-layout` | the placed levels against the floorplan and scan targets |
+| `make signoff` | the lane to GDS and the top to placement, then the sign-off of each level (the top's fails until it is routed) |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 
 ## Documents

@@ -28,13 +28,16 @@ module ofb_far_die
   input  logic [2:0]  command_lane,
   input  logic [6:0]  command_repair,
   input  logic        command_raw,
+  input  logic [7:0]  rewind_request,
 
   output logic [7:0]  link_up,
   output logic [7:0]  lane_active,
   output logic [7:0]  lane_down,
   output int unsigned bad_words,
   output int unsigned dropped_down [8],
-  output int unsigned moved_in [8]
+  output int unsigned moved_in [8],
+  output int unsigned skid_used [8],
+  output logic [7:0]  rewind_done
 );
 
   localparam int HOLD = 0;
@@ -115,6 +118,11 @@ module ofb_far_die
       .rx_wires             (rx_wires[lane]),
       .rx_corrupt           (rx_corrupt[lane])
     );
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      skid_used[lane] = skid_written_sync[lane] - skid_read[lane];
   end
 
   always_comb begin
@@ -199,6 +207,9 @@ module ofb_far_die
   logic [7:0] col_valid_q;
   logic wake_valid_q;
   logic lane_popped [8];
+  logic [7:0] rewind_seen;
+
+  assign rewind_done = rewind_seen;
 
   task automatic clear_all();
     post_reset = FLUSH_CYCLES;
@@ -272,6 +283,7 @@ module ofb_far_die
     reset_meta = 1'b1;
     reset_sync = 1'b1;
     ready_q = '0;
+    rewind_seen = '0;
     col_valid_q = '0;
     wake_valid_q = 1'b0;
     wake_slot = '0;
@@ -521,6 +533,17 @@ module ofb_far_die
               default: ;
             endcase
           end
+        end
+      end
+
+      // a rewind of two flits without a NACK, so that the near die receives a marker whose start
+      // lies behind its accepted count and must drop the two flits as repeats
+      for (lane = 0; lane < LANES; lane++) begin
+        if (rewind_request[lane] != rewind_seen[lane] && lane_state[lane] == UP && control_state[lane] == ACTIVE
+            && send_count[lane] < 4 && distance(sent[lane], acked[lane]) >= 8'd2) begin
+          rewind_seen[lane] = rewind_request[lane];
+          sent[lane] = sent[lane] - 8'd2;
+          push_send(lane, SEND_MARKER, {64'd0, sent[lane]});
         end
       end
 

@@ -63,12 +63,15 @@ module ofb_tb;
   logic [2:0]  command_lane;
   logic [6:0]  command_repair;
   logic        command_raw;
+  logic [7:0]  rewind_request;
   logic [7:0]  far_link_up;
   logic [7:0]  far_lane_active;
   logic [7:0]  far_lane_down;
   int unsigned far_bad_words;
   int unsigned far_dropped_down [8];
   int unsigned far_moved_in [8];
+  int unsigned far_skid_used [8];
+  logic [7:0]  far_rewind_done;
 
   // channels
   logic [89:0] down_in [8];
@@ -300,12 +303,15 @@ module ofb_tb;
     .command_lane   (command_lane),
     .command_repair (command_repair),
     .command_raw    (command_raw),
+    .rewind_request (rewind_request),
     .link_up        (far_link_up),
     .lane_active    (far_lane_active),
     .lane_down      (far_lane_down),
     .bad_words      (far_bad_words),
     .dropped_down   (far_dropped_down),
-    .moved_in       (far_moved_in)
+    .moved_in       (far_moved_in),
+    .skid_used      (far_skid_used),
+    .rewind_done    (far_rewind_done)
   );
 
   // PHY and bumps, two cycles each way on the forwarded clock
@@ -565,6 +571,19 @@ module ofb_tb;
     end
   end
 
+  // good NACK words from the near die on unrepaired lanes
+  int unsigned near_nacks [8];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : nack_counters
+    initial near_nacks[lane] = 0;
+
+    always @(posedge clk_tx[lane]) begin
+      if (!repaired_lanes[lane] && word_good(far_rx_wires[lane], REPAIR_NONE) && !far_rx_wires[lane][88]
+          && far_rx_wires[lane][71:68] == WORD_NACK)
+        near_nacks[lane] = near_nacks[lane] + 1;
+    end
+  end
+
   logic [7:0] repaired_lanes;
   logic [7:0] reinitialized;
 
@@ -712,6 +731,41 @@ module ofb_tb;
     $display("rate %s: %.1f Gb/s near to far, %.1f Gb/s far to near", when, gbps(near_to_far), gbps(far_to_near));
     assert (near_to_far >= fraction * LANES && far_to_near >= fraction * LANES)
       else fail($sformatf("rate %s below %.0f%% of one flit a cycle on every lane", when, fraction * 100.0));
+  endtask
+
+  // per lane and direction, because one lane short of credits hides in the sum of eight
+  task automatic check_lane_rates(input string when, input real fraction);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_flits_down[lane] = 0;
+      lane_flits_up[lane] = 0;
+    end
+    tick();
+    measuring = 1'b1;
+    cycles_wait(400);
+    measuring = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      assert (lane_flits_down[lane] >= $rtoi(fraction * 400.0) && lane_flits_up[lane] >= $rtoi(fraction * 400.0))
+        else fail($sformatf("lane %0d %s: %0d flits near to far and %0d far to near in 400 cycles", lane, when,
+                            lane_flits_down[lane], lane_flits_up[lane]));
+    end
+  endtask
+
+  // with its collector stalled, the far skid buffer of a lane must fill to the depth that the far
+  // die reported, since every credit lost on the link has been restored by a P field since
+  task automatic check_far_fill(input int lane);
+    int unsigned most;
+    most = 0;
+    tick();
+    far_stall[lane] = 1'b1;
+    repeat (150) begin
+      tick();
+      if (far_skid_used[lane] > most)
+        most = far_skid_used[lane];
+    end
+    far_stall[lane] = 1'b0;
+    assert (most == SKID_DEPTH)
+      else fail($sformatf("lane %0d filled the far skid buffer to %0d of %0d entries", lane, most, SKID_DEPTH));
+    cycles_wait(100);
   endtask
 
   task automatic start_traffic();
@@ -938,6 +992,21 @@ module ofb_tb;
     int unsigned base_up [8];
     cycles_wait(200);
 
+    // a marker that repeats two accepted flits on every lane: the repeats are dropped, and no
+    // NACK follows, because no word was bad and no flit was lost
+    for (int lane = 0; lane < LANES; lane++)
+      base_down[lane] = near_nacks[lane];
+    tick();
+    rewind_request = ~rewind_request;
+    cycles_wait(150);
+    assert (far_rewind_done == rewind_request)
+      else fail($sformatf("the far die made no rewind on lanes %b", far_rewind_done ^ rewind_request));
+    for (int lane = 0; lane < LANES; lane++) begin
+      assert (near_nacks[lane] == base_down[lane])
+        else fail($sformatf("lane %0d sent %0d NACKs after a marker that only repeated flits", lane,
+                            near_nacks[lane] - base_down[lane]));
+    end
+
     // data wires
     inject_down(1, MATCH_DATA, 10);
     inject_up(2, MATCH_DATA, 70);
@@ -1025,6 +1094,16 @@ module ofb_tb;
     wait_injected(2, 1'b1, 2, 300);
     wait_injected(0, 1'b1, 2, 300);
     cycles_wait(300);
+
+    // credit bits lost in bad words on lane 3, which only the P of the marker after each error restores
+    for (int step = 0; step < 3; step++) begin
+      base_up[3] = up_injected[3];
+      inject_up(3, MATCH_CREDIT, 12 + 20 * step);
+      wait_injected(3, 1'b1, int'(base_up[3]) + 1, 300);
+      cycles_wait(120);
+    end
+    check_lane_rates("after lost credit bits", 0.97);
+    check_far_fill(3);
 
     expected_down = 0;
     for (int lane = 0; lane < LANES; lane++)
@@ -1121,6 +1200,27 @@ module ofb_tb;
     $display("repaired lane 5: %.3f flits a cycle near to far, %.3f far to near", rate_down, rate_up);
     assert (rate_down >= 0.62 && rate_down <= 0.70 && rate_up >= 0.62 && rate_up <= 0.70)
       else fail($sformatf("repaired lane rate %.3f and %.3f, expected two thirds", rate_down, rate_up));
+
+    // traffic in one direction only, so that the lane that receives must send CREDIT words on its own
+    for (int direction = 0; direction < 2; direction++) begin
+      tick();
+      near_enable[5] = direction == 1;
+      far_enable[5] = direction == 0;
+      cycles_wait(100);
+      lane_flits_down[5] = 0;
+      lane_flits_up[5] = 0;
+      measuring = 1'b1;
+      cycles_wait(400);
+      measuring = 1'b0;
+      rate_down = real'(lane_flits_down[5]) / 400.0;
+      rate_up = real'(lane_flits_up[5]) / 400.0;
+      $display("repaired lane 5, one direction: %.3f flits a cycle near to far, %.3f far to near", rate_down, rate_up);
+      assert ((direction == 0 ? rate_up : rate_down) >= 0.9)
+        else fail("repaired lane 5 below 0.9 flits a cycle with traffic in one direction");
+    end
+    tick();
+    near_enable[5] = 1'b1;
+    far_enable[5] = 1'b1;
 
     // every other lane, with the failed wire at both ends of the shift and between
     for (int step = 0; step < 7; step++) begin
@@ -1369,6 +1469,7 @@ module ofb_tb;
     reinitialized = '0;
     command_valid = 1'b0;
     command_raw = 1'b0;
+    rewind_request = '0;
     command_opcode = '0;
     command_lane = '0;
     command_repair = '0;

@@ -96,7 +96,9 @@
       "+test=reset_tx",
       "+test=reset_rx",
       "+test=reset_min +seed=1",
-      "+test=reopen"
+      "+test=reopen",
+      "+test=early_lane_up",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",

@@ -98,4 +98,12 @@ module ofb_scoreboard (
     end
   end
 
+  // the match and the entry's update take one cycle, so the next flit of the
+  // same slot and slice is already seen as stale
+  for (genvar port = 0; port < 8; port++) begin : g_match_check
+    match_one_cycle: assert property (@(posedge clk) disable iff (reset || clear)
+      ((deliver_valid[port] | stage_valid[port]) && !stale[port])
+      |=> (received[port][$past(flit_slot[port])] || $past(complete[flit_slot[port]])));
+  end
+
 endmodule

@@ -151,3 +151,23 @@ which caught 25 of 30 again with another draw (the RTL had changed):
 Its figures were written to runs/signoff.csv: setup slack +56.0 ps (SS),
 hold slack +4.8 ps (shift mode, FF), power 10.89 mW, static drop 0.25%,
 clock skew 25 ps and wire length 96,109 um.
+
+Run 6 repeated the whole sign-off at commit f841066, after the bench had gained
+the checks of run record 005's successor work (lost credits restored by P,
+repaired lanes loaded one way, a marker behind the accepted count) and the
+lane's configuration had taken all twelve bench runs, the scan run
+included. Every group passed:
+
+::
+
+  PASS  bench        18 of 18 items passed, 274 s
+  PASS  coverage     3 of 3 items passed, 388 s
+  PASS  rtl          6 of 6 items passed, 423 s
+  PASS  gatesim      24 of 24 items passed, 437 s
+  PASS  drc          3 of 3 items passed, 460 s
+  PASS  ir           2 of 2 items passed, 486 s
+  PASS  mutants      2 of 2 items passed, 510 s
+  SIGNOFF PASS ofb_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The layout and its figures are those of run 5. The mutant draw caught 28 of
+30 and 18 of 20 in control logic.

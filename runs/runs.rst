@@ -72,9 +72,9 @@ once routing is reached.
      - 
      - 7,995 in the strip
    * - 006
-     - 8c7edd2
+     - f841066
      - ofb_lane
-     - sign-off, GDS
+     - SIGNOFF PASS, GDS
      - +56.0
      - 0
      - +4.8

@@ -153,8 +153,8 @@ hold slack +4.8 ps (shift mode, FF), power 10.89 mW, static drop 0.25%,
 clock skew 25 ps and wire length 96,109 um.
 
 Run 6 repeated the whole sign-off at commit f841066, after the bench had gained
-the checks of run record 005's successor work (lost credits restored by P,
-repaired lanes loaded one way, a marker behind the accepted count) and the
+checks for lost credits restored by P, repaired lanes loaded one way and a
+marker behind the accepted count, and the
 lane's configuration had taken all twelve bench runs, the scan run
 included. Every group passed:
 

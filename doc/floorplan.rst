@@ -72,6 +72,27 @@ lane utilization    57.9%                4,789 um2 of rows
 strip utilization   52.6%                11,421 um2 of rows, halos cut out
 =================== ==================== =====================================
 
+With ``SKID_DEPTH`` at 26 the lane's cell area is 2,869 um2, which starts at
+59.9% in the outline above. Derived again at 58% (4,947 um2 of rows), the
+same equations give a strip of 32.6 um and a die of 460.0 by 131.4 um, so the
+strip would only get lower. The outline is kept, because the lane is inside
+the 2-point tolerance and has been routed in it.
+
+The three targets fix the strip height. A taller strip at 52% must be
+narrower, so the die is narrower, the lanes grow taller and the aspect
+falls. A shorter and wider lane does the opposite: it widens the die, which
+lengthens the strip and lowers its utilization at any height.
+
+============ ============ ==================== ============
+Strip        Die width    Lane at 58%          Aspect
+============ ============ ==================== ============
+32.6 um      460.0 um     50.31 x 98.9 um      3.50
+38.0 um      393.7 um     42.03 x 118.2 um     2.52
+45.0 um      332.1 um     34.33 x 144.6 um     1.75
+============ ============ ==================== ============
+
+At the present die width a 38 um strip would start at 43%.
+
 The channel keeps the plan's 8 um, rounded up to the 0.432 um step, well
 under the 12 um limit. Its rows are 7.2 um long once the 0.5 um halos of the
 lanes are cut away, which holds a repeater pair and a tap.
@@ -250,7 +271,22 @@ and 0.80 in the top, with ideal clocks and the slow-corner libraries. The
 top's density is high because its paths are mostly wire along the strip,
 and packing the strip's logic tighter shortened them more than it crowded
 the rows. Global placement is followed by design repair, setup repair and
-legalization. The global
+legalization.
+
+The top estimates its signal wires with the resistance and capacitance of
+M4 (horizontal) and M5 (vertical). Global routing of the placed top put
+44% of the wire of nets spanning 30 um to 100 um on M6 and M7, and the
+length-weighted mean of all its layers came to 0.022 ohm/um horizontally
+and 0.021 ohm/um vertically, against the platform's 0.032 for every net.
+M4 and M5 give 0.020 and 0.019 ohm/um, with a capacitance within 5% of the
+routed mean. The lane keeps the platform's values.
+
+The top is not repaired inside global placement. Repair there buffered a
+placement that was still half spread, and the top ended 1 to 3 points
+higher than when design and setup repair run once on the final placement.
+Either way the repair adds about a quarter to the top's cell area, because
+about 3,400 nets that cross the strip need repeaters for slew and load
+before any timing is repaired. The global
 placement stage stops on an endpoint without a constraint, other than the
 unstitched scan outputs, and on a supply pin without a net. The detailed
 placement stage also stops on an illegal placement or a break in either
@@ -302,12 +338,36 @@ Known limits
 ------------
 
 The top's timing at placement rests on the abstract of the placed lane, with
-ideal clocks, so its figures are estimates. Placement repair adds about 30%
-to the top's cell area, nearly all of it buffers on wires along the strip,
-which takes the strip from 52% to about 70% and fails ``utilization/placed``.
-A global route of the placed top finds about a quarter of the die over its
-routing capacity, worst at the center of the strip, where the crossbars,
-the staging memories and the central replay pairs meet. A strip of 45 um
-(38% at the start) halved that share at placement. Neither has been
-resolved in the floorplan, because both follow from the plan's starting
-utilization and the central placement of the staging memories.
+ideal clocks, so its figures are estimates.
+
+The placed top stands at 67.0% of the strip's rows, against the check's 62%.
+The repeaters that the strip's long nets need add about 1,650 um2 to its
+6,012 um2 of cells, and the check would need that growth held to 18%.
+
+A global route of the placed top, with no layer adjustment, finds about a
+quarter of the die over its routing capacity. The overflow lies between
+x = 150 and 300 um, mostly on the horizontal layers. The cause is the
+macros at the center of the north edge. The staging block and the replay
+pairs of lanes 2 to 5 stand between x = 166 and 296 um and block M2 to M4
+from y = 110 or 113 um to the north edge, so there only M6 runs east to
+west (about 225 tracks over 17 um). A cut across the die there has about
+2,300 horizontal tracks, about 1,740 of them on M6 over the lanes and the
+macros and about 600 on M2 and M4 in the 13.4 um of rows below the staging
+block. The placed top has 2,077 nets across the cut at x = 227 um, against
+1,110 at x = 115 um and 1,459 at x = 340 um. They are the transmit and
+receive crossbars, which carry every source and every lane across the
+width, and the staging traffic that meets at the center. The worst places
+lie over the low replay halves of lanes 3 and 4, at the height of the gap
+between the staging rows, where a gcell row has 1 to 9 tracks and 16 to 28
+nets.
+
+Two changes outside the present floorplan rules would relieve it. Placing
+each staging memory at the north edge over the channel of its collector
+pair, with the replay pairs at the middle of their columns, cut the
+overflow to a third and the share over capacity to a fifth of the die. That
+moves the staging and scoreboard gate's sinks across the width and breaks
+the check's rule for the staging memories, so it needs the plan's review.
+Limiting the source map to the next lane up would reduce the crossbars at
+the center cut from about 1,220 wires (four sources and four lanes of 72 to
+81 bits each way) to about 300, but changes the lane-down rules of the
+specification.

@@ -1,7 +1,11 @@
 source $::env(FLOW_DIR)/load.tcl
 
 # global placement
-global_placement -timing_driven -density $place_density
+set options {}
+if {[info exists place_repair_overflow]} {
+  lappend options -keep_resize_below_overflow $place_repair_overflow
+}
+global_placement -timing_driven -density $place_density {*}$options
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -43,4 +43,7 @@ if {[info exists ::env(STAGE_INPUT)]} {
 }
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+if {[info exists signal_wire_layers]} {
+  set_wire_rc -signal -layers $signal_wire_layers
+}
 set_dont_use $dont_use_cells

@@ -81,10 +81,20 @@ once routing is reached.
      - 0
      - 0
      - 3,092
+   * - 007
+     - next commit
+     - ofb_top
+     - detailed placement, trial global route
+     - +34.7
+     - 0
+     - 
+     - 25.9% of the die
+     - 
+     - 67.0% of the strip
 
 Records
 -------
 
 Each run that decided something has a record beside this file:
 001_first_synthesis.rst, 002_first_placement.rst,
-003_reset_during_initialization.rst, 004_skid_depth.rst, 005_mutants.rst and 006_lane_routed.rst.
+003_reset_during_initialization.rst, 004_skid_depth.rst, 005_mutants.rst, 006_lane_routed.rst and 007_top_routability.rst.

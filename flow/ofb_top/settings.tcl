@@ -52,3 +52,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 set min_routing_layer M2
 set max_routing_layer M7
 set place_density 0.80
+# estimates on the layers that global routing gives the top's long nets
+set signal_wire_layers {M4 M5}
+# repair waits for the final placement, because buffering a half-spread one cost 3 points
+set place_repair_overflow 0

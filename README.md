@@ -24,7 +24,7 @@ commit e781a17 unless the run says otherwise.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock | 941 ps | lane WNS +102.4 ps, top WNS +41.3 ps at placement (slow corner, ideal clocks, top on the lane abstract) | 004 |
+| Clock | 941 ps | lane WNS +102.4 ps (004), top WNS +34.7 ps (007) at placement (slow corner, ideal clocks, top on the lane abstract) | 004, 007 |
 | Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded | bench `test=workload` |
 | Credit round trip | within `SKID_DEPTH` | 24 cycles; `SKID_DEPTH` 26 | bench `test=workload`, 004 |
 | Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles | bench `test=workload` |
@@ -32,7 +32,7 @@ commit e781a17 unless the run says otherwise.
 | Top cells, own | about 20,000 | 38,426 (twice the plan: transmit crossbar) | 004 |
 | Macros | 20 | 16 fakeregfile_32x46, 4 fakeregfile_128x64 | 002 |
 | Utilization at start | lane 58%, top 52% | 59.8%, 52.2% | 004 |
-| Utilization after placement | (own check: lane 68%, top 62%) | 61.9%, 70.0% (open) | 004 |
+| Utilization after placement | (own check: lane 68%, top 62%) | 61.9% (004), 67.0% (007, open) | 004, 007 |
 | Channels between lanes | at most 12 um | 8.2 um | 002 |
 | Aspect ratio | about 3.5:1 | 454.9 x 129.9 um, 3.50:1 | 002 |
 | SLVT share | at most 28% | lane 0.2%, top 18.0% after placement | 004 |

@@ -82,7 +82,7 @@ once routing is reached.
      - 0
      - 3,092
    * - 007
-     - next commit
+     - fcbd7fa
      - ofb_top
      - detailed placement, trial global route
      - +34.7

@@ -5,8 +5,11 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and who read only the requirements and the plan. Each row gives the case
 that broke the plan, its severity, the change made, and the test or run that
 covers it. Rows 1 to 13 come from the first review of the plan and rows 14
-to 18 from a second one. Where a covering run does not exist yet, the row
-names the run that will cover it.
+to 18 from a second one. Rows 19 to 22 come from the review of the shared
+detour words that replaced the full crossbars (specification, section "Lane
+mapping"), which was reviewed in the same way against the requirements and
+the plan. Where a covering run does not exist yet, the row names the run
+that will cover it.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +110,23 @@ names the run that will cover it.
      - medium
      - LANE_UP flushes both FIFOs of the lane as units with all three clocks running, then initializes.
      - Bench run ``test=reopen``
+   * - 19
+     - Lane 3 of the far die is down, so queue 4 holds slices 3, 4, 3, 4. The receive detour turn is chosen a cycle ahead from the heads, so it is lost whenever an own flit and a moved one alternate, and the moved flits cross at two in three cycles (181 Gb/s instead of 272).
+     - high
+     - The turn stays with a queue whose next entry is for another port, and passes on once its head has had the detour. One lane down keeps its full rate. With moved flits on two lanes the detour carries 0.8 flits a cycle (measured), against 0.67 before.
+     - Bench run ``test=lane_down`` (lane 1 down, lanes 1 and 4, lanes 1, 3 and 5, rates and starvation checks)
+   * - 20
+     - With moved sources on three lanes, one detour word gives each a third of its share, against a half with the full crossbars.
+     - medium
+     - Accepted and stated. A slot needs all eight slices, so a lane down already holds every source to the moved source's rate (136 Gb/s), and moved sources on two or three lanes measure 108 Gb/s. The specification's rates table gives the figures.
+     - Bench run ``test=lane_down`` (figures per phase)
+   * - 21
+     - The transmit detour select is decided in the owner lane's column, which can be the full width from the moved source (source 7 on lane 0), so the select and the detour word could cross the width twice in one cycle.
+     - medium
+     - The select is registered beside the offers it gates, so the grant crosses the width in the cycle before the detour word, and each cycle crosses it once.
+     - Placed and routed timing of the top (run 008 and later)
+   * - 22
+     - The detour bus crosses every cut in both directions (west sources to east lanes and back), so about 306 bus nets cross each cut, not 150.
+     - low
+     - Figure corrected. The center cut carries about 1,180 of the old 2,077 nets, and the staging memories moved over their pairs' channels take the payload buses off it.
+     - Trial global route of the placed top (run 008)

@@ -237,6 +237,16 @@ Collisions
        source one, taken in round robin when more than one is moved. A down
        lane's resend goes before them, and source ``L``'s new flits wait
        until lane ``L``'s entries are resent.
+   * - Moved sources ready on several lanes in one cycle
+     - Only the lane that holds the transmit detour grants a moved source in
+       that cycle. The detour passes in round-robin order among the lanes
+       with a moved source ready, so moved sources on ``k`` lanes share one
+       flit a cycle. Each lane still grants its own source in every cycle.
+   * - Receive queue heads for other ports on several lanes in one cycle
+     - Only the queue that holds the receive detour offers its head to its
+       port. The detour passes in round-robin order among those queues, so
+       one such flit crosses a cycle; the others wait in their queues. A
+       head for the port above its own lane is offered in every cycle.
    * - A rewind after a NACK and new flits on one lane
      - The MARKER goes first, then the resend from the NACK's count, then
        new flits.

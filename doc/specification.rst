@@ -60,12 +60,26 @@ for the far skid buffer and has a free replay entry.
 Flits of one slot can therefore cross on different lanes and arrive in any
 order.
 
+Only a moved source uses the width of the block. Each lane takes its own
+source directly, and every moved source, a down lane's resend included,
+crosses on one detour word shared by the whole block. At most one flit a
+cycle travels on it. The lanes that have a moved source ready hold the
+detour in turn, one a cycle in round-robin order, and only the holder may
+grant a moved source in that cycle. A holder keeps the detour while no other
+lane asks, so a single lane carrying moved sources never waits for it. The
+receive side has its own detour word in the same way (see `Receive order`_).
+While every lane is up no flit uses a detour.
+
 Receive order
 ~~~~~~~~~~~~~
 
 On the receive side a flit leaves its lane's skid buffer, waits in a four-entry
 receive queue above its lane, and goes to the collector port named by its
-slice. The scoreboard has one entry per slot. Each entry keeps a received bit
+slice. A head whose slice is its own lane's index goes to the port above the
+same lane directly. A head for another port crosses on the receive detour
+word, which one queue holds at a time, chosen each cycle in round-robin order
+among the queues whose head is for another port, and kept while no other
+queue asks. The scoreboard has one entry per slot. Each entry keeps a received bit
 and a delivered bit for every slice.
 
 1. A flit whose slice is already marked received in its entry is stale and
@@ -402,6 +416,25 @@ cycles and the lane's own source the rest, because the arbiter works from
 registered copies of the moved source's offers, which cross the width of the
 block.
 
+Every slot needs all eight slices, so with a lane down the sending die's
+payload falls to the moved source's rate on every source. With lanes down on
+both dies at full load the bench measures:
+
+=========================== ================ ================ ================
+Lanes down                  Moved source     Sending to far   Far to sending
+                            (near to far)    die              die
+=========================== ================ ================ ================
+one (lane 1)                0.25 a cycle     136.0 Gb/s       272.1 Gb/s
+two, on two lanes (1, 4)    0.20 a cycle     108.4 Gb/s       217.7 Gb/s
+three, on three lanes       0.20 a cycle     108.4 Gb/s       181.5 Gb/s
+=========================== ================ ================ ================
+
+With moved sources on more than one lane the detour turns cost each moved
+source a fifth of the cycles rather than a quarter. The far-to-sending
+figures depend on the far die's sharing rule, which the bench sets to one
+flit in two. A moved source is never held for more than 64 cycles, and the
+moved flits of the whole block never exceed one a cycle in either direction.
+
 Credit round trip
 ~~~~~~~~~~~~~~~~~
 
@@ -515,10 +548,12 @@ Unit                                 Content
 ==================================== ======================================================
 source ports and allocator           input registers, registered ``src_ready``, one
                                      round-robin arbiter a lane, transmit crossbar
+                                     (own source or the detour word)
 replay controllers (8)               ``W``, ``S``, two fakeregfile_32x46 each, rewind,
                                      resend after initialization and after lane down
 receive queues (8)                   four entries of 72 bits and a void bit each
 receive crossbar                     one round-robin arbiter a collector port
+                                     (own queue or the detour word)
 scoreboard                           32 entries of received and delivered bits, stale
                                      check, wakeup queue
 staging (4)                          one fakeregfile_128x64 each, two staged masks
@@ -538,9 +573,11 @@ and is written to the lane's replay memory at entry ``W mod 32`` in the same
 cycle. Each lane's sender chooses, in this order: a CONFIG word from the
 lane-state controller, a marker after a rewind, a resend of its own replay
 entries, a resend of a down lane mapped to it, and new flits of its mapped
-sources in round-robin order. ``src_ready_s`` is registered. It is high only
-when the sender of lane ``map[s]`` will take a new flit from ``s`` in the next
-cycle.
+sources in round-robin order. ``src_ready_s`` is registered. For a source on
+its own lane it is high only when that lane's sender will take a new flit
+from ``s`` in the next cycle. A moved source's port raises it whenever its
+input register is free, and the flit waits there until the shared lane takes
+it.
 
 A replay word holds the flit, one even parity bit for each of its nine bytes
 and eleven zero bits (92 bits across the two memories). Parity is computed at

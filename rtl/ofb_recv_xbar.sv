@@ -3,6 +3,7 @@ module ofb_recv_xbar (
   input  logic             reset,
   input  logic             clear,
   input  logic [7:0][7:0]  head_request,
+  input  logic [7:0][7:0]  next_request,
   input  logic [7:0][71:0] head_flit,
   output logic [7:0]       pop,
   input  logic [7:0]       staged_any,
@@ -25,14 +26,62 @@ module ofb_recv_xbar (
   logic [7:0]       admit;
   logic [3:0]       write_turn;
   logic [7:0][71:0] selected;
+  logic [7:0]       misplaced;
+  logic [7:0]       waiting;
+  logic [7:0]       detour_queue_q;
+  logic [71:0]      detour_flit;
 
-  // each queue head asks for the port of its slice
+  function automatic logic [7:0] next_after(input logic [7:0] asking, input logic [7:0] current);
+    logic [2:0] last;
+    logic [2:0] index;
+    last = 3'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (current[i]) begin
+        last = 3'(i);
+      end
+    end
+    next_after = 8'd0;
+    for (int step = 8; step >= 1; step--) begin
+      index = last + 3'(step);
+      if (asking[index]) begin
+        next_after = 8'd0;
+        next_after[index] = 1'b1;
+      end
+    end
+  endfunction
+
+  // each queue head asks for the port of its slice, its own port directly
+  // and any other port only while its queue holds the detour
   always_comb begin
+    for (int queue = 0; queue < 8; queue++) begin
+      misplaced[queue] = 1'b0;
+      waiting[queue] = 1'b0;
+      for (int port = 0; port < 8; port++) begin
+        if (port != queue) begin
+          misplaced[queue] = misplaced[queue] | head_request[queue][port];
+          waiting[queue] = waiting[queue] | head_request[queue][port] | next_request[queue][port];
+        end
+      end
+    end
     for (int port = 0; port < 8; port++) begin
       for (int queue = 0; queue < 8; queue++) begin
-        request[port][queue] = head_request[queue][port];
+        request[port][queue] = head_request[queue][port] & ((queue == port) | detour_queue_q[queue]);
       end
       any_request[port] = |request[port];
+    end
+  end
+
+  // detour owner, round robin over the queues holding a flit for another
+  // port in their first two entries
+  // The owner passes the detour on once its head has had it, and keeps it
+  // while only its next entry is for another port. The turn is set a cycle
+  // ahead, so a turn taken from the head alone would be lost whenever an own
+  // flit and a moved one alternate in a queue.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      detour_queue_q <= 8'd0;
+    end else if (|waiting && ((detour_queue_q & misplaced) != 8'd0 || (detour_queue_q & waiting) == 8'd0)) begin
+      detour_queue_q <= next_after(waiting, detour_queue_q);
     end
   end
 
@@ -100,13 +149,14 @@ module ofb_recv_xbar (
     end
   end
 
-  // crossbar into the stage B registers
+  // crossbar into the stage B registers, own queue or the detour word
   always_comb begin
+    detour_flit = '0;
+    for (int queue = 0; queue < 8; queue++) begin
+      detour_flit = detour_flit | (head_flit[queue] & {72{detour_queue_q[queue]}});
+    end
     for (int port = 0; port < 8; port++) begin
-      selected[port] = '0;
-      for (int queue = 0; queue < 8; queue++) begin
-        selected[port] = selected[port] | (head_flit[queue] & {72{grant[port][queue]}});
-      end
+      selected[port] = grant[port][port] ? head_flit[port] : detour_flit;
     end
   end
 

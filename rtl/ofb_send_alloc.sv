@@ -50,6 +50,8 @@ module ofb_send_alloc
   logic [7:0]       grant_marker_q;
   logic [7:0]       grant_resend_q;
   logic [7:0][7:0]  grant_source_q;
+  logic [7:0]       detour_lane_q;
+  logic [7:0]       detour_select_q;
 
   logic [7:0][7:0]  candidate;
   logic [7:0][7:0]  pick;
@@ -65,6 +67,10 @@ module ofb_send_alloc
   logic [7:0]       control_ok;
   logic [7:0]       data_ok;
   logic [7:0]       new_ok;
+  logic [7:0]       remote_want;
+  logic [7:0][7:0]  eligible;
+  logic [7:0]       detour_pick;
+  logic [80:0]      detour_word;
 
   function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [2:0] last);
     logic [2:0] index;
@@ -143,6 +149,15 @@ module ofb_send_alloc
         end
       end
 
+      // a moved source crosses on the detour word, which only the detour lane may grant
+      remote_want[lane] = 1'b0;
+      for (int source = 0; source < 8; source++) begin
+        if (source != lane) begin
+          remote_want[lane] = remote_want[lane] | candidate[lane][source];
+        end
+        eligible[lane][source] = candidate[lane][source] & ((source == lane) | detour_lane_q[lane]);
+      end
+
       decide_config[lane] = config_pending_q[lane] & control_ok[lane];
       decide_marker[lane] = ~decide_config[lane] & marker_pending[lane] & control_ok[lane];
       decide_resend[lane] = ~decide_config[lane] & ~marker_pending[lane] & data_ok[lane] & resend_want[lane] & credit_ok[lane];
@@ -151,11 +166,39 @@ module ofb_send_alloc
       // a down lane's resend goes before new flits
       if (!new_ok[lane]) begin
         pick[lane] = 8'd0;
-      end else if (|(candidate[lane] & mirror_resend_q[lane])) begin
-        pick[lane] = round_robin(candidate[lane] & mirror_resend_q[lane], last_source_q[lane]);
+      end else if (|(eligible[lane] & mirror_resend_q[lane])) begin
+        pick[lane] = round_robin(eligible[lane] & mirror_resend_q[lane], last_source_q[lane]);
       end else begin
-        pick[lane] = round_robin(candidate[lane], last_source_q[lane]);
+        pick[lane] = round_robin(eligible[lane], last_source_q[lane]);
       end
+    end
+
+    for (int source = 0; source < 8; source++) begin
+      detour_pick[source] = 1'b0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lane != source) begin
+          detour_pick[source] = detour_pick[source] | pick[lane][source];
+        end
+      end
+    end
+  end
+
+  // detour owner, round robin over the lanes with a moved source ready
+  // the owner stays while no lane asks, so a lone moved source loses no cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      detour_lane_q <= 8'd0;
+    end else if (|remote_want) begin
+      detour_lane_q <= round_robin(remote_want, encode(detour_lane_q));
+    end
+  end
+
+  // one moved-source grant a cycle over the block, so its select is one-hot
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      detour_select_q <= 8'd0;
+    end else begin
+      detour_select_q <= detour_pick;
     end
   end
 
@@ -196,15 +239,17 @@ module ofb_send_alloc
     end
   end
 
-  // transmit crossbar
+  // transmit crossbar, own source or the detour word
   // a remote source was granted on a registered copy of its offer, which
   // only a grant can clear, so its offer is still valid when it crosses
   always_comb begin
+    detour_word = 81'd0;
+    for (int source = 0; source < 8; source++) begin
+      detour_word = detour_word | ({81{detour_select_q[source]}} & offer_word[source]);
+    end
+
     for (int lane = 0; lane < 8; lane++) begin
-      cross_word[lane] = 81'd0;
-      for (int source = 0; source < 8; source++) begin
-        cross_word[lane] = cross_word[lane] | ({81{grant_source_q[lane][source]}} & offer_word[source]);
-      end
+      cross_word[lane] = grant_source_q[lane][lane] ? offer_word[lane] : detour_word;
 
       cross_new[lane] = 1'b0;
       for (int source = 0; source < 8; source++) begin

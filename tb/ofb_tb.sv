@@ -594,6 +594,132 @@ module ofb_tb;
     return repaired_lanes[lane];
   endfunction
 
+  // moved sources while lanes are down. a near source is watched once its lane's resend is done, and a
+  // near collector port while its far source crosses on another lane.
+  localparam int SERVICE_WINDOW = 64;
+  localparam int MOVED_WINDOW = 512;
+  localparam real MOVED_SHARE = 0.25;
+  localparam real RATE_TOLERANCE = 0.02;
+  // the far die serves the two sources of a shared lane in turn
+  localparam real FAR_MOVED_SHARE = 0.5;
+
+  logic sharing;
+  logic [7:0] source_watch;
+  logic [7:0] port_watch;
+  int near_taken [8];
+  int near_granted [8];
+  int near_given [8];
+  int far_due [8];
+  int source_waiting [8];
+  int port_waiting [8];
+  int link_own [2][8];
+  int link_moved [2][8];
+  int window_cycles;
+  int window_taken;
+
+  initial begin
+    sharing = 1'b0;
+    source_watch = '0;
+    port_watch = '0;
+    window_cycles = 0;
+    window_taken = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      near_taken[lane] = 0;
+      near_granted[lane] = 0;
+      near_given[lane] = 0;
+      far_due[lane] = 0;
+      source_waiting[lane] = 0;
+      port_waiting[lane] = 0;
+      for (int direction = 0; direction < 2; direction++) begin
+        link_own[direction][lane] = 0;
+        link_moved[direction][lane] = 0;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    int crossing;
+    int leaving;
+    crossing = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sharing) begin
+        near_taken[lane] = near_taken[lane] + int'(near_src_valid[lane] && near_src_ready[lane]);
+        near_granted[lane] = near_granted[lane] + int'(near_src_ready[lane]);
+        near_given[lane] = near_given[lane] + int'(near_col_valid[lane]);
+      end
+      if (started)
+        far_due[lane] = far_due[lane] + int'(far_src_valid[lane] && far_src_ready[lane]) - int'(near_col_valid[lane]);
+
+      // service of every watched source and port
+      if (source_watch[lane] && near_src_valid[lane] && !near_src_ready[lane])
+        source_waiting[lane] = source_waiting[lane] + 1;
+      else
+        source_waiting[lane] = 0;
+      if (source_waiting[lane] > SERVICE_WINDOW) begin
+        fail($sformatf("moved source %0d offered for %0d cycles without a transfer", lane, SERVICE_WINDOW));
+        source_waiting[lane] = 0;
+      end
+      if (port_watch[lane] && far_due[lane] > 0 && !near_col_valid[lane])
+        port_waiting[lane] = port_waiting[lane] + 1;
+      else
+        port_waiting[lane] = 0;
+      if (port_waiting[lane] > SERVICE_WINDOW) begin
+        fail($sformatf("near collector %0d got none of %0d flits due from moved far source %0d in %0d cycles",
+                       lane, far_due[lane], lane, SERVICE_WINDOW));
+        port_waiting[lane] = 0;
+      end
+      if (port_watch[lane] && near_col_valid[lane])
+        crossing = crossing + 1;
+      if (source_watch[lane] && near_src_valid[lane] && near_src_ready[lane])
+        window_taken = window_taken + 1;
+    end
+
+    // one flit a cycle on each detour. the transmit clocks of all lanes share one phase to within
+    // 0.1 ns, so flits that crossed the transmit detour in different cycles leave in different cycles.
+    if (crossing > 1)
+      fail($sformatf("%0d flits for ports of down lanes %b given in one cycle", crossing, port_watch));
+    leaving = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (far_rx_wires[lane][88] && int'(far_rx_wires[lane][66:64]) != lane && !repaired_lanes[lane])
+        leaving = leaving + 1;
+    end
+    if (sharing && leaving > 1)
+      fail($sformatf("%0d moved flits left the near die in one cycle", leaving));
+    if (source_watch != '0) begin
+      window_cycles = window_cycles + 1;
+      if (window_cycles == SERVICE_WINDOW) begin
+        if (window_taken > SERVICE_WINDOW)
+          fail($sformatf("moved sources %b made %0d transfers in %0d cycles", source_watch, window_taken, SERVICE_WINDOW));
+        window_cycles = 0;
+        window_taken = 0;
+      end
+    end else begin
+      window_cycles = 0;
+      window_taken = 0;
+    end
+  end
+
+  // data flits on each lane by source, own or moved
+  for (genvar lane = 0; lane < LANES; lane++) begin : link_sources
+    always @(posedge clk_tx[lane]) begin
+      if (sharing && far_rx_wires[lane][88] && !repaired_lanes[lane]) begin
+        if (int'(far_rx_wires[lane][66:64]) == lane)
+          link_own[0][lane] = link_own[0][lane] + 1;
+        else
+          link_moved[0][lane] = link_moved[0][lane] + 1;
+      end
+    end
+
+    always @(posedge clk_rx[lane]) begin
+      if (sharing && up_wires[lane][88] && !repaired_lanes[lane]) begin
+        if (int'(up_wires[lane][66:64]) == lane)
+          link_own[1][lane] = link_own[1][lane] + 1;
+        else
+          link_moved[1][lane] = link_moved[1][lane] + 1;
+      end
+    end
+  end
+
   // run control: the program drives its signals a tenth of a period after the core edge
   task automatic tick();
     @(posedge clk_core);
@@ -1165,6 +1291,135 @@ module ofb_tb;
     check_rate("after lanes 1 to 5 went down and up", 0.97);
   endtask
 
+  // the lane that takes a moved source: the next lane above it that is up
+  function automatic int host_lane(input int lane, input logic [7:0] down);
+    for (int step = 1; step < LANES; step++) begin
+      if (!down[(lane + step) % LANES])
+        return (lane + step) % LANES;
+    end
+    return lane;
+  endfunction
+
+  task automatic shared_lane_down(input int lane);
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    dropped_base = far_dropped_down[lane];
+    moved_base = far_moved_in[lane];
+    far_command(CONFIG_LANE_DOWN, lane, 7'd0);
+    wait_lane_down(lane, 1500);
+    wait_moved(lane, dropped_base, moved_base, 1500);
+    cycles_wait(60);
+    tick();
+    source_watch[lane] = 1'b1;
+    port_watch[lane] = 1'b1;
+  endtask
+
+  task automatic shared_lane_up(input int lane);
+    tick();
+    source_watch[lane] = 1'b0;
+    port_watch[lane] = 1'b0;
+    far_command(CONFIG_LANE_UP, lane, 7'd0);
+    wait_lane_up(lane, 1500);
+    cycles_wait(60);
+  endtask
+
+  // rates of the moved sources and grants of the own sources over one window
+  task automatic measure_moved(input string when, input logic [7:0] down);
+    int unsigned start [2];
+    int moved;
+    int host;
+    real near_rate;
+    real far_rate;
+    real near_sum;
+    real far_sum;
+    real granted;
+    logic [7:0] hosts;
+    for (int lane = 0; lane < LANES; lane++) begin
+      near_taken[lane] = 0;
+      near_granted[lane] = 0;
+      near_given[lane] = 0;
+      for (int direction = 0; direction < 2; direction++) begin
+        link_own[direction][lane] = 0;
+        link_moved[direction][lane] = 0;
+      end
+    end
+    tick();
+    start[0] = delivered_flits[0];
+    start[1] = delivered_flits[1];
+    sharing = 1'b1;
+    cycles_wait(MOVED_WINDOW);
+    sharing = 1'b0;
+    $display("%s: payload %.1f Gb/s near to far, %.1f Gb/s far to near", when,
+             gbps(real'(delivered_flits[0] - start[0]) / real'(MOVED_WINDOW)),
+             gbps(real'(delivered_flits[1] - start[1]) / real'(MOVED_WINDOW)));
+
+    moved = $countones(down);
+    hosts = '0;
+    near_sum = 0.0;
+    far_sum = 0.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (down[lane]) begin
+        host = host_lane(lane, down);
+        hosts[host] = 1'b1;
+        near_rate = real'(near_taken[lane]) / real'(MOVED_WINDOW);
+        far_rate = real'(near_given[lane]) / real'(MOVED_WINDOW);
+        near_sum = near_sum + near_rate;
+        far_sum = far_sum + far_rate;
+        $display("%s: source %0d on lane %0d, %.3f flits a cycle (%.1f Gb/s) near to far, %.3f (%.1f Gb/s) far to near",
+                 when, lane, host, near_rate, gbps(near_rate), far_rate, gbps(far_rate));
+        assert (near_rate <= MOVED_SHARE + RATE_TOLERANCE)
+          else fail($sformatf("%s: moved source %0d took %.3f flits a cycle, more than one in four", when, lane, near_rate));
+        assert (moved > 1 || near_rate >= MOVED_SHARE - RATE_TOLERANCE)
+          else fail($sformatf("%s: moved source %0d alone took %.3f flits a cycle, less than one in four", when, lane, near_rate));
+        assert (moved > 1 || far_rate >= FAR_MOVED_SHARE - RATE_TOLERANCE)
+          else fail($sformatf("%s: moved far source %0d alone gave %.3f flits a cycle, less than the far die sent", when, lane, far_rate));
+      end
+    end
+    $display("%s: moved sources together %.3f flits a cycle near to far, %.3f far to near", when, near_sum, far_sum);
+    assert (near_sum <= 1.0 && far_sum <= 1.0)
+      else fail($sformatf("%s: moved sources took %.3f and %.3f flits a cycle, more than the detour's one", when, near_sum, far_sum));
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!down[lane]) begin
+        granted = real'(near_granted[lane]) / real'(MOVED_WINDOW);
+        $display("%s: lane %0d own source granted in %.3f of cycles, near to far %0d own and %0d moved flits, far to near %0d and %0d",
+                 when, lane, granted, link_own[0][lane], link_moved[0][lane], link_own[1][lane], link_moved[1][lane]);
+        assert (granted >= (hosts[lane] ? 1.0 - MOVED_SHARE : 1.0) - RATE_TOLERANCE)
+          else fail($sformatf("%s: own source %0d granted in %.3f of cycles", when, lane, granted));
+        assert (hosts[lane] == (link_moved[0][lane] != 0))
+          else fail($sformatf("%s: lane %0d carried %0d moved flits near to far", when, lane, link_moved[0][lane]));
+      end
+    end
+  endtask
+
+  task automatic run_lane_down_shared();
+    cycles_wait(200);
+
+    // one moved source, which keeps the detour to itself
+    shared_lane_down(1);
+    measure_moved("lane 1 down", 8'b0000_0010);
+
+    // moved sources on lanes 2 and 5
+    shared_lane_down(4);
+    measure_moved("lanes 1 and 4 down", 8'b0001_0010);
+    shared_lane_up(4);
+    shared_lane_up(1);
+    wait_links(1500);
+
+    // and on lanes 2, 4 and 6
+    shared_lane_down(1);
+    shared_lane_down(3);
+    shared_lane_down(5);
+    measure_moved("lanes 1, 3 and 5 down", 8'b0010_1010);
+    shared_lane_up(5);
+    shared_lane_up(3);
+    shared_lane_up(1);
+    wait_links(1500);
+    cycles_wait(100);
+    check_rate("after lanes 1, 3 and 5 came up", 0.97);
+    check_lane_rates("after lanes 1, 3 and 5 came up", 0.97);
+  endtask
+
   task automatic repair_lane(input int lane, input logic [6:0] position);
     far_command(CONFIG_LANE_DOWN, lane, 7'd0);
     wait_lane_down(lane, 1500);
@@ -1511,7 +1766,11 @@ module ofb_tb;
       "workload":      run_workload();
       "stalls":        run_stalls();
       "errors":        run_errors();
-      "lane_down":     run_lane_down();
+      // the bench is limited to twelve runs, so the shared detours run after the lane-down run
+      "lane_down": begin
+        run_lane_down();
+        run_lane_down_shared();
+      end
       "repair":        run_repair();
       "reset_core":    run_reset_core();
       "reset_tx":      run_reset_tx();
@@ -1519,6 +1778,7 @@ module ofb_tb;
       "reset_min":     run_reset_min();
       "reopen":        run_reopen();
       "early_lane_up": run_early_lane_up();
+      "lane_down_shared": run_lane_down_shared();
       "scan":          run_scan();
       default:         fail($sformatf("unknown test %s", test));
     endcase

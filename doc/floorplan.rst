@@ -11,10 +11,10 @@ receive pins, the staging FIFO above them and the skid buffer and link
 control toward the north edge. The netlist is flat, so the halves cannot be
 fenced by module. The
 strip holds, above each lane, that lane's two replay memories, its replay
-controller, source port, collector port and receive queue. The four staging
-memories, the scoreboard, the lane-state controller and the ``clk_core`` pin
-are at the center of the strip, where the receive crossbar from all eight
-lanes meets.
+controller, source port, collector port and receive queue, and over each
+channel between the lanes of a collector pair that pair's staging memory.
+The scoreboard, the lane-state controller and the ``clk_core`` pin are at the
+center of the strip.
 
 Every size below is derived from the synthesized netlists and the starting
 utilization targets of the requirements: 58% in the lane and 52% in the top
@@ -34,9 +34,9 @@ cell (1.08 um to 1.35 um wide at drive 1).
 ============================== ============ ==========================
 Figure                         Lane         Top
 ============================== ============ ==========================
-cells after synthesis          16,523       39,694 and 8 lanes
-flops                          4,499        7,817
-cell area after the scan swap  2,774 um2    6,002 um2
+cells after synthesis          16,523       36,399 and 8 lanes
+flops                          4,499        7,900
+cell area after the scan swap  2,774 um2    5,659 um2
 memories                       none         16 fakeregfile_32x46,
                                             4 fakeregfile_128x64
 ============================== ============ ==========================
@@ -50,11 +50,14 @@ strip 0.27 um. With ``c`` the channel width, the outline follows from
 
 * die width ``W = 8 W_lane + 7 c``
 * lane rows ``W_lane (H_lane - 0.54) = 2,774 / 0.58 = 4,783 um2``
-* strip ``W (H_strip - 0.27) = 6,002 / 0.52 + 3,312 = 14,854 um2``
+* strip ``W (H_strip - 0.27) = 5,659 / 0.52 + 3,312 = 14,195 um2``
 * aspect ``W = 3.5 (H_lane + H_strip)``
 
-which gives a lane of 49.63 by 96.9 um and a strip of 33.0 um at ``c`` =
-8.2 um. The lane width and the channel are then rounded to multiples of
+The lane was sized first, with the top's first netlist (6,002 um2), which
+gave a lane of 49.63 by 96.9 um and a strip of 33.0 um at ``c`` = 8.2 um.
+The lane has been routed in that outline and is kept. The strip then follows
+from the present top at the lane's width, 31.47 um, and is rounded down to
+whole rows. The lane width and the channel are then rounded to multiples of
 0.432 um, which is a whole number of sites (0.054 um) and of M5 tracks
 (0.048 um), so that a lane placed at any multiple of its pitch keeps its
 rows on the top's sites and its pins on the top's tracks. Heights are whole
@@ -66,10 +69,10 @@ Size                Value                Derivation
 lane                49.680 x 96.930 um   115 steps of 0.432 um by 359 rows
 channel             8.208 um             19 steps of 0.432 um
 lane pitch          57.888 um            lane and channel
-strip               32.940 um            122 rows
-die                 454.896 x 129.870 um aspect 3.50
+strip               31.320 um            116 rows
+die                 454.896 x 128.250 um aspect 3.55
 lane utilization    57.9%                4,789 um2 of rows
-strip utilization   52.6%                11,421 um2 of rows, halos cut out
+strip utilization   52.7%                10,739 um2 of rows, halos cut out
 =================== ==================== =====================================
 
 With ``SKID_DEPTH`` at 26 the lane's cell area is 2,869 um2, which starts at
@@ -128,28 +131,26 @@ Top strip
      - 8
      - R0, pins west
      - north edge, east end of column i
-   * - staging 1 and 2 (``u_recv/u_staging_<p>/u_ram/u_ram``)
-     - 2
+   * - staging ``p`` (``u_recv/u_staging_<p>/u_ram/u_ram``)
+     - 4
      - on its side, pins south
-     - north edge, west and east of the center
-   * - staging 0 and 3
-     - 2
-     - on its side, pins north
-     - 2.88 um below staging 1 and 2
+     - north edge, centered over the channel between lanes ``2p`` and ``2p + 1``
 
-The two halves of a replay memory face each other across their column, so
-the replay controller, the source port and the collector port of that lane
-sit between them and under them, next to their own north-edge pins and to the
-lane's core-side pins. A column's pair keeps 0.864 um from the column's
-edges.
+The two halves of a replay memory face each other across the middle of their
+column, 8 um apart, so the replay controller, the source port and the
+collector port of that lane sit between them and under them, next to their
+own north-edge pins and to the lane's core-side pins.
 
-The staging memories are turned on their side because the strip is only
-33 um tall, and stand in two rows of two at the center, with a 2.9 um strip
-of rows between them into which both rows' pins face. Memories 0 and 1
-serve collectors 0 to 3 and stand west of the center, memories 2 and 3 east
-of it. The staging block cuts into the columns of lanes 3 and 4, so the
-replay pairs of those two lanes keep to the outer part of their column, with
-5.6 um between the halves.
+Staging memory ``p`` holds the payloads of collectors ``2p`` and ``2p + 1``
+only, so it stands between the two collector ports it serves, over the
+channel between their lanes. It is turned on its side because the strip is
+only 31 um tall, and its pins face down to the ports. It covers the outer
+12.6 um of both columns, which the replay pairs, in the middle of their
+columns, leave free. Only the staged masks, the scoreboard and the wakeup
+queue, which are logic, stay at the center beside the lane-state controller
+and the ``clk_core`` pin, so no payload bus runs to the center. The staging
+and scoreboard gate's sinks then span the width as the replay gate's do (see
+the clocking plan).
 
 Every memory and lane is found by query: lanes by their master, replay halves
 by the master and the lane index and half in the instance name, staging
@@ -215,9 +216,9 @@ Layers and power grid
 ---------------------
 
 A lane routes signals on M2 to M5 and the top on M2 to M7. M1 carries only
-the cells' own pins. The crossbar buses from the strip to the lanes' north
-edges and along the strip run on M6 and M7 over the lanes, because each lane
-blocks M1 to M5 over its whole area.
+the cells' own pins. The detour buses and other wires that run along the
+strip can use M6 and M7 over the lanes, because each lane blocks M1 to M5
+over its whole area.
 
 ============ ======= ===================== ======== ======== ==================
 Grid         Layer   Use                   Width    Pitch    Connects to
@@ -284,9 +285,7 @@ routed mean. The lane keeps the platform's values.
 The top is not repaired inside global placement. Repair there buffered a
 placement that was still half spread, and the top ended 1 to 3 points
 higher than when design and setup repair run once on the final placement.
-Either way the repair adds about a quarter to the top's cell area, because
-about 3,400 nets that cross the strip need repeaters for slew and load
-before any timing is repaired. The global
+The global
 placement stage stops on an endpoint without a constraint, other than the
 unstitched scan outputs, and on a supply pin without a net. The detailed
 placement stage also stops on an illegal placement or a break in either
@@ -316,7 +315,7 @@ any of these, or on an input that it cannot read:
    * - pins/lanes
      - every PHY port of the top on the position of the lane pin it connects to, on a net with no cell between them
    * - macros/placement
-     - every replay half in its lane's column at the north edge, the low half MY west of the high half R0 with the pins facing, and the staging memories on their side in the central two columns, memories 0 and 1 west of the center, the two rows facing each other
+     - every replay half in its lane's column at the north edge, the low half MY west of the high half R0 with the pins facing, and staging memory ``p`` on its side at the north edge over the channel between lanes ``2p`` and ``2p + 1``, pins facing south
    * - lanes, channels
      - eight upright lanes flush with the south edge, channels wider than zero and at most 12 um
    * - taps
@@ -340,34 +339,16 @@ Known limits
 The top's timing at placement rests on the abstract of the placed lane, with
 ideal clocks, so its figures are estimates.
 
-The placed top stands at 67.0% of the strip's rows, against the check's 62%.
-The repeaters that the strip's long nets need add about 1,650 um2 to its
-6,012 um2 of cells, and the check would need that growth held to 18%.
+The placed top stands at 63.4% of the strip's rows (run 008), against the
+check's 62%. Placement repair adds about 2,300 repeaters on the nets that
+run along the strip.
 
-A global route of the placed top, with no layer adjustment, finds about a
-quarter of the die over its routing capacity. The overflow lies between
-x = 150 and 300 um, mostly on the horizontal layers. The cause is the
-macros at the center of the north edge. The staging block and the replay
-pairs of lanes 2 to 5 stand between x = 166 and 296 um and block M2 to M4
-from y = 110 or 113 um to the north edge, so there only M6 runs east to
-west (about 225 tracks over 17 um). A cut across the die there has about
-2,300 horizontal tracks, about 1,740 of them on M6 over the lanes and the
-macros and about 600 on M2 and M4 in the 13.4 um of rows below the staging
-block. The placed top has 2,077 nets across the cut at x = 227 um, against
-1,110 at x = 115 um and 1,459 at x = 340 um. They are the transmit and
-receive crossbars, which carry every source and every lane across the
-width, and the staging traffic that meets at the center. The worst places
-lie over the low replay halves of lanes 3 and 4, at the height of the gap
-between the staging rows, where a gcell row has 1 to 9 tracks and 16 to 28
-nets.
-
-Two changes outside the present floorplan rules would relieve it. Placing
-each staging memory at the north edge over the channel of its collector
-pair, with the replay pairs at the middle of their columns, cut the
-overflow to a third and the share over capacity to a fifth of the die. That
-moves the staging and scoreboard gate's sinks across the width and breaks
-the check's rule for the staging memories, so it needs the plan's review.
-Limiting the source map to the next lane up would reduce the crossbars at
-the center cut from about 1,220 wires (four sources and four lanes of 72 to
-81 bits each way) to about 300, but changes the lane-down rules of the
-specification.
+Run 007 found a quarter of the die over its routing capacity with the
+first floorplan, whose staging memories stood in two rows at the center.
+The cause was the full crossbars, which carried every source and every lane
+across the width (2,077 nets at the center cut), together with the staging
+payloads that met at the center, where the memories blocked M2 to M4. The
+crossbars now share one detour word per direction (specification, section
+"Lane mapping"), and the staging memories stand over their pairs' channels.
+A global route of the placed top with no layer adjustment then leaves 5
+overflowing tracks (run 008).

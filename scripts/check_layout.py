@@ -577,21 +577,24 @@ def check_top(report, design, macros, settings, lanes):
     staging = [c for c in design["components"] if c["master"] == staging_master]
     if len(staging) != STAGING_COUNT:
         faults.append(f"{len(staging)} staging memories")
-    middle = (lane_x[LANE_COUNT // 2 - 1], lane_x[LANE_COUNT // 2] + lane_width)
     rows = sorted({round(c["y"], 3) for c in staging})
     for component in staging:
         left, bottom, right, top = box(component, macros)
         side = pin_side(component, macros)
-        upper = round(component["y"], 3) == rows[-1]
         if component["orient"] not in ("E", "W", "FE", "FW"):
             faults.append(f"{component['name']} not on its side")
-        if not (middle[0] <= left and right <= middle[1]):
-            faults.append(f"{component['name']} away from the center")
-        if len(rows) != 2 or side != ("south" if upper else "north"):
-            faults.append(f"{component['name']} pins {side}, not facing the other row")
+        if len(rows) != 1 or die[3] - top > 0.5:
+            faults.append(f"{component['name']} off the north edge")
+        if side != "south":
+            faults.append(f"{component['name']} pins {side}, not facing the lanes")
         match = re.search(r"staging_(\d+)", component["name"])
-        if not match or (int(match.group(1)) < 2) != (right <= center + 0.001):
-            faults.append(f"{component['name']} on the wrong side of the center")
+        if not match or int(match.group(1)) >= LANE_COUNT // 2:
+            faults.append(f"{component['name']} has no collector pair")
+            continue
+        pair = int(match.group(1))
+        channel = (lane_x[2 * pair] + lane_width, lane_x[2 * pair + 1])
+        if not (left < channel[0] and channel[1] < right):
+            faults.append(f"{component['name']} not over the channel of collectors {2 * pair} and {2 * pair + 1}")
     report.item("macros/placement", not faults,
                 f"{len(pairs)} replay pairs and {len(staging)} staging memories"
                 + (f", but {faults[0]}" + (f" and {len(faults) - 1} more" if len(faults) > 1 else "") if faults else " in place"))

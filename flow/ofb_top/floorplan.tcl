@@ -94,40 +94,30 @@ proc place_block {inst x y} {
 }
 
 # staging memories
-# Turned on their side, two in a row, the upper row's pins facing down and
-# the lower row's facing up across a gap of rows. Memories 0 and 1 serve
-# collectors 0 to 3 and go west.
+# One a collector pair, turned on its side at the north edge over the channel
+# between the pair's two lanes, pins facing down to the pair's collector
+# ports.
 set staging [$db findMaster $staging_master]
 set staging_width [expr {[$staging getHeight] / double($dbu)}]
 set staging_height [expr {[$staging getWidth] / double($dbu)}]
 set track 0.048
-set upper_y [snap [expr {$die_height - $staging_height}] $track]
-set lower_y [snap [expr {$upper_y - $staging_gap - $staging_height}] $track]
-set staging_west [snap [expr {$center - $staging_width - $macro_halo}] $track]
-set staging_east [snap [expr {$center + $macro_halo}] $track]
+set staging_y [snap [expr {$die_height - $staging_height}] $track]
 set staging_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $staging_master} continue
   if {![regexp {staging_([0-9]+)} [$inst getName] -> pair]} {
     error "no pair index in [$inst getName]"
   }
-  set x [expr {$pair < 2 ? $staging_west : $staging_east}]
-  if {$pair == 1 || $pair == 2} {
-    face_pins $inst south {R90 R270 MXR90 MYR90}
-    place_block $inst $x $upper_y
-  } else {
-    face_pins $inst north {R90 R270 MXR90 MYR90}
-    place_block $inst $x $lower_y
-  }
+  set channel_middle [expr {[dict get $lane_x [expr {2 * $pair + 1}]] - $channel_width / 2}]
+  face_pins $inst south {R90 R270 MXR90 MYR90}
+  place_block $inst [snap [expr {$channel_middle - $staging_width / 2}] $track] $staging_y
   incr staging_count
 }
-set staging_low [expr {$staging_west - $macro_halo}]
-set staging_high [expr {$staging_east + $staging_width + $macro_halo}]
 
 # replay memories
-# Each lane's pair sits at the north edge of its column, low half west and
-# mirrored, high half east, with the pins facing each other. Pairs of the
-# columns that the staging memories cut into keep to the column's outer part.
+# Each lane's pair sits at the north edge in the middle of its column, low
+# half west and mirrored, high half east, with the pins facing each other
+# across the lane's replay controller.
 set replay [$db findMaster $replay_master]
 set replay_width [expr {[$replay getWidth] / double($dbu)}]
 set replay_height [expr {[$replay getHeight] / double($dbu)}]
@@ -138,24 +128,13 @@ foreach inst [$block getInsts] {
   if {![regexp {replay_([0-9]+)\W.*u_(low|high)} [$inst getName] -> index half]} {
     error "no lane index or half in [$inst getName]"
   }
-  set span_low [expr {[dict get $lane_x $index] + $replay_inset}]
-  set span_high [expr {[dict get $lane_x $index] + $lane_width - $replay_inset}]
-  if {$span_high > $staging_low && $span_low < $staging_high} {
-    if {$span_low < $staging_low} {
-      set span_high [expr {$staging_low - $macro_halo}]
-    } else {
-      set span_low [expr {$staging_high + $macro_halo}]
-    }
-  }
-  if {$span_high - $span_low < 2 * $replay_width + 2 * $macro_halo} {
-    error "no room for the replay pair of lane $index"
-  }
+  set column_middle [expr {[dict get $lane_x $index] + $lane_width / 2}]
   if {$half eq "low"} {
     face_pins $inst east {MY}
-    place_block $inst [snap $span_low $track] $replay_y
+    place_block $inst [snap [expr {$column_middle - $replay_gap / 2 - $replay_width}] $track] $replay_y
   } else {
     face_pins $inst west {R0}
-    place_block $inst [snap [expr {$span_high - $replay_width}] $track] $replay_y
+    place_block $inst [snap [expr {$column_middle + $replay_gap / 2}] $track] $replay_y
   }
   incr replay_count
 }

@@ -2,14 +2,13 @@
 set lane_master ofb_lane
 set lane_count 8
 set channel_width 8.208
-set strip_height 32.940
+set strip_height 31.320
 set core_margin 0.27
 set site asap7sc7p5t
 set target_utilization 52
 set replay_master fakeregfile_32x46
 set staging_master fakeregfile_128x64
-set replay_inset 0.864
-set staging_gap 2.88
+set replay_gap 8.0
 
 # pins
 set pin_hor_layer M4

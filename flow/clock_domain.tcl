@@ -1,6 +1,6 @@
 # clock domain of a flop
-# The clock pin is followed back through buffers and through the A1 input of
-# the lane's clock muxes, which is the functional clock, to a clock port.
+# The clock pin is followed back through buffers, clock gates and the A1 input
+# of the clock muxes, which is the functional clock, to a clock port.
 proc clock_port {net} {
   for {set depth 0} {$depth < 16} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -20,6 +20,9 @@ proc clock_port {net} {
     set input [$driver findITerm A1]
     if {$input eq "NULL"} {
       set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
     }
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       return ""

@@ -1,5 +1,7 @@
 # klayout -zz -r flow/gds_merge.py -rd design_def=DEF -rd output=GDS -rd technology_file=LYT
 #   -rd lef_files="TECH.lef CELLS.lef ..." -rd gds_files="CELLS.gds ..." -rd top_name=NAME
+#   [-rd allow_empty=REGEX]
+import re
 import sys
 
 import klayout.db as db
@@ -28,10 +30,13 @@ if top_cell is None:
     sys.exit(f"no cell {top_name} in {design_def}")
 
 # every placed cell must have a layout
+# The kit's register-file macros come as abstracts only, so their cells may be
+# named as allowed to stay empty.
+allowed = re.compile(globals().get("allow_empty") or "$^")
 empty = sorted(
     cell.name
     for cell in layout.each_cell()
-    if cell.cell_index() != top_cell.cell_index() and cell.is_empty()
+    if cell.cell_index() != top_cell.cell_index() and cell.is_empty() and not allowed.fullmatch(cell.name)
 )
 if empty:
     sys.exit(f"{len(empty)} cells without a layout: {' '.join(empty[:10])}")

@@ -15,6 +15,17 @@ foreach corner $corners {
     }
     read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
   }
+
+  # the register files have one view, read at every corner
+  foreach macro {fakeregfile_32x46 fakeregfile_128x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+
+  # hardened lanes, one view a corner
+  set block_lib BLOCK_LIB_[string toupper $corner]
+  if {[info exists ::env($block_lib)]} {
+    read_liberty -corner $corner $::env($block_lib)
+  }
 }
 
 # design
@@ -35,6 +46,13 @@ proc read_constraints_after_tree {} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports $::scan_enable_port]
+
+  # PHY inputs timed from the clock pin as well
+  if {[info exists ::pin_hold_inputs]} {
+    foreach {clock ports} $::pin_hold_inputs {
+      set_input_delay -min 0 -add_delay -clock [get_clocks $clock] [get_ports $ports]
+    }
+  }
 
   # Each scan input gets a hold bound from its chain's clock edge at the
   # source, with no latency, so that hold repair covers the shift mode, whose

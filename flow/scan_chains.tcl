@@ -7,14 +7,63 @@ set dbu [$block getDbUnitsPerMicron]
 
 source $::env(FLOW_DIR)/clock_domain.tcl
 
+# chains of this level
+# scan_chain_clocks gives the clock of every scan port index. A level stitches
+# the first scan_own_chains of them, and the chains of one clock are
+# consecutive.
+set own_count [expr {[info exists scan_own_chains] ? $scan_own_chains : [llength $scan_chain_clocks]}]
+set own_clocks [lrange $scan_chain_clocks 0 [expr {$own_count - 1}]]
+set chain_counts [dict create]
+set runs 0
+set previous ""
+foreach port $own_clocks {
+  dict incr chain_counts $port
+  if {$port ne $previous} {
+    incr runs
+  }
+  set previous $port
+}
+if {$runs != [dict size $chain_counts]} {
+  error "the chains of one clock are not consecutive in $own_clocks"
+}
+
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set port [clock_port [[$inst findITerm CLK] getNet]]
-  if {[lsearch -exact $scan_chain_clocks $port] < 0} {
+  if {![dict exists $chain_counts $port]} {
     error "scan flop [$inst getName] is clocked from '$port', which has no chain"
   }
   dict lappend flops_by_clock $port $inst
+}
+
+# whether a flop's output reaches a synchronizer's first stage, through
+# buffers and inverters only
+proc feeds_synchronizer {inst} {
+  global sync_first_stage
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        if {[string match $sync_first_stage [$sink getName]]} {
+          return 1
+        }
+        if {[regexp {^(BUF|INV)} [[$sink getMaster] getName]]} {
+          foreach output [$sink getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
 }
 
 # order by location
@@ -24,7 +73,8 @@ foreach inst [$block getInsts] {
 # always followed by its own second stage, so no chain ends on it and its
 # output feeds only that stage.
 set chains {}
-foreach port $scan_chain_clocks {
+set chain_clocks {}
+dict for {port count} $chain_counts {
   set units {}
   set paired {}
   foreach inst [dict get $flops_by_clock $port] {
@@ -66,18 +116,51 @@ foreach port $scan_chain_clocks {
     set row [expr {int(($y_high - $y) / $band)}]
     lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $unit]
   }
-  set order {}
+  set ordered_units {}
   foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend order {*}[lindex $item 2]
+    lappend ordered_units [lindex $item 2]
   }
-  lappend chains $order
-  puts [format "chain %d (%s): %d flops, bands of %.2f um" \
-    [expr {[llength $chains] - 1}] $port [llength $order] $band]
+
+  # a domain with several chains is cut into runs of neighbouring units
+  set total_units [llength $ordered_units]
+  for {set piece 0} {$piece < $count} {incr piece} {
+    set first [expr {$piece * $total_units / $count}]
+    set last [expr {($piece + 1) * $total_units / $count - 1}]
+    set piece_units [lrange $ordered_units $first $last]
+
+    # the chain never ends on a flop that a synchronizer samples, which must
+    # feed that synchronizer alone
+    set end_index -1
+    for {set index [expr {[llength $piece_units] - 1}]} {$index >= 0} {incr index -1} {
+      if {![feeds_synchronizer [lindex $piece_units $index end]]} {
+        set end_index $index
+        break
+      }
+    }
+    if {$end_index < 0} {
+      error "chain [llength $chains] ($port) has no flop to end on"
+    }
+    lappend piece_units [lindex $piece_units $end_index]
+    set piece_units [lreplace $piece_units $end_index $end_index]
+
+    set order {}
+    foreach unit $piece_units {
+      lappend order {*}$unit
+    }
+    lappend chains $order
+    lappend chain_clocks $port
+    puts [format "chain %d (%s): %d flops, bands of %.2f um" \
+      [expr {[llength $chains] - 1}] $port [llength $order] $band]
+  }
 }
 
 # stitch
 # Each SI leaves the D net for the output of the flop before it. SDFH has
 # only QN, so every flop inverts the shifted bit.
+set scan_mode_net [[$block findBTerm $scan_mode_port] getNet]
+if {$scan_mode_net eq "NULL"} {
+  error "$scan_mode_port has no net"
+}
 set report [open $results/8_scan_chains.txt w]
 set index 0
 foreach order $chains {
@@ -111,8 +194,10 @@ foreach order $chains {
   }
 
   # chain end
-  # The scan output is driven by a buffer from a tie cell in the netlist;
-  # the buffer is kept and moved onto the last flop.
+  # The scan output is driven by a buffer from a tie cell in the netlist. It
+  # is replaced by a gate that passes the last flop only in scan mode,
+  # because a chain may end on a register without a reset, and scan_out must
+  # be known from the end of reset on.
   set scan_out [$block findBTerm "$scan_out_port\[$index\]"]
   set out_net [$scan_out getNet]
   set out_buffer ""
@@ -124,17 +209,22 @@ foreach order $chains {
   if {$out_buffer eq "" || [[$out_buffer getMaster] findMTerm A] eq "NULL"} {
     error "$scan_out_port\[$index\] is not driven by a buffer"
   }
-  set buffer_input [$out_buffer findITerm A]
-  set tie_net [$buffer_input getNet]
-  $buffer_input disconnect
-  $buffer_input connect $previous
+  set tie_net [[$out_buffer findITerm A] getNet]
+  set location [$out_buffer getLocation]
+  odb::dbInst_destroy $out_buffer
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
+  set out_gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "${scan_out_port}_gate_$index"]
+  [$out_gate findITerm A] connect $previous
+  [$out_gate findITerm B] connect $scan_mode_net
+  [$out_gate findITerm Y] connect $out_net
+  $out_gate setLocation {*}$location
+  $out_gate setPlacementStatus PLACED
 
-  puts $report "chain $index [lindex $scan_chain_clocks $index] [llength $order]"
+  puts $report "chain $index [lindex $chain_clocks $index] [llength $order]"
   foreach inst $order {
     puts $report "  [$inst getName]"
   }

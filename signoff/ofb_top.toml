@@ -43,9 +43,9 @@ model = ["models/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "ofb_lane"
-lef = "build/ofb_lane/ofb_lane.lef"
+lef = "build/ofb_lane/14_ofb_lane.lef"
 gds = "build/ofb_lane/final.gds"
-lib = { slow = "build/ofb_lane/ofb_lane_slow.lib", typical = "build/ofb_lane/ofb_lane_typical.lib", fast = "build/ofb_lane/ofb_lane_fast.lib" }
+lib = { slow = "build/ofb_lane/14_ofb_lane_slow.lib", typical = "build/ofb_lane/14_ofb_lane_typical.lib", fast = "build/ofb_lane/14_ofb_lane_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

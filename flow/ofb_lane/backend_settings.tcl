@@ -4,6 +4,8 @@ set scan_chain_clocks {clk_core clk_tx clk_rx}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set sync_first_stage *stage1_q*
+set scan_mode_port scan_mode
+set scan_out_gate AND2x2_ASAP7_75t_R
 set row_height 0.27
 set port_buffer BUFx4_ASAP7_75t_R
 
@@ -20,6 +22,12 @@ set scan_clock_port clk_scan
 set scan_clock_buffer BUFx12f_ASAP7_75t_R
 set scan_clock_delays {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set scan_clock_tolerance 10
+
+# link inputs against the clk_rx pin
+# Receive data may change right after the PHY's clock edge at the pin, while
+# the capture registers see the lane's own clk_rx insertion, so hold is also
+# repaired with no external latency.
+set pin_hold_inputs {clk_rx {rx_data* rx_valid rx_spare}}
 
 # timing repair
 set setup_margin 10

@@ -17,6 +17,8 @@ write_verilog -remove_cells [get_lib_cells FILLER*] $results/final.v
 # results on extracted wires
 set_case_analysis 0 [get_ports [list $scan_enable_port $scan_in_port*]]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# one set of extraction rules serves every corner
+write_spef $results/final.spef
 foreach corner $corners {
   puts "corner $corner"
   report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end

@@ -1,0 +1,119 @@
+set started [clock milliseconds]
+proc elapsed {} {
+  format "%.1f s" [expr {([clock milliseconds] - $::started) / 1000.0}]
+}
+
+# the top's database at one corner
+source $::env(FLOW_DIR)/load.tcl
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set mode [lindex [split [file tail $::env(SDC_FILE)] .] end-1]
+
+# top wires
+# Without the top's own SPEF the top is only placed, so its wires are
+# estimated from the placement and written out as a SPEF, and its clocks stay
+# ideal because it has no tree yet.
+if {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""} {
+  set top_spef $::env(TOP_SPEF)
+  set top_wires "extracted, read from $top_spef"
+  set clocks propagated
+} else {
+  set top_spef $report_dir/ofb_top_placed_$corner.spef
+  estimate_parasitics -placement -spef_file $top_spef
+  set top_wires "estimated from the placement of $::env(STAGE_INPUT)"
+  set clocks "ideal, because the top has no clock tree yet"
+}
+puts "top wires ready after [elapsed]"
+
+# flat netlist
+# The netlists replace the database, so every lane is timed through its own
+# cells and not through its timing view.
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(LANE_NETLIST)
+link_design -hier $design
+set lane_instances [get_cells -filter "is_hierarchical == 1" *]
+if {[llength $lane_instances] == 0} {
+  puts "FLAT TIMING ERROR: no lane instance in $::env(TOP_NETLIST)"
+  exit 1
+}
+puts "linked [join [lmap lane $lane_instances { get_full_name $lane }]] after [elapsed]"
+
+# parasitics
+# The SPEFs are read before the SDC, so that the mean clock arrival behind the
+# port budgets is measured on real wires, and again after it, because a load
+# set later is timed wrongly until they are read again.
+proc read_parasitics {} {
+  foreach lane $::lane_instances {
+    read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
+  }
+  read_spef $::top_spef
+}
+read_parasitics
+
+# constraints
+set ::clock_tree_built [expr {$clocks eq "propagated"}]
+read_sdc $::env(SDC_FILE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+read_parasitics
+puts "constraints and parasitics read after [elapsed]"
+
+# figures
+puts "\nflat timing of $design, mode $mode, corner $corner"
+puts "lanes: [llength $lane_instances] instances of $::env(LANE_NETLIST), wires from $::env(LANE_SPEF)"
+puts "top wires: $top_wires"
+puts "clocks: $clocks"
+report_parasitic_annotation
+
+# a slack of INF means that nothing was timed
+proc figure {command pattern} {
+  with_output_to_variable text $command
+  if {![regexp $pattern $text -> value] || ![string is double -strict $value]} {
+    puts "FLAT TIMING ERROR: no figure from '$command': [string trim $text]"
+    exit 1
+  }
+  return $value
+}
+
+set figures {}
+set worst_ends {}
+foreach {side check} {max setup min hold} {
+  set wns [figure [list report_worst_slack -$side -digits 1] {worst slack\s+(?:max\s+|min\s+)?(-?[0-9.]+)\s}]
+  set tns [figure [list report_tns -$side -digits 1] {tns\s+(?:max\s+|min\s+)?(-?[0-9.]+)\s}]
+  set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1]
+  if {[llength $ends] == 0} {
+    puts "FLAT TIMING ERROR: no $check path"
+    exit 1
+  }
+  dict set figures $check [list $wns $tns]
+  dict set worst_ends $check [lindex $ends 0]
+}
+puts ""
+puts [format "%-6s %10s %12s" check "WNS (ps)" "TNS (ps)"]
+dict for {check values} $figures {
+  puts [format "%-6s %10.1f %12.1f" $check {*}$values]
+}
+
+# worst paths
+foreach {side check} {max setup min hold} {
+  puts "\nworst $check endpoints, corner $corner"
+  report_checks -path_delay $side -sort_by_slack -group_path_count 10 -format end -digits 1
+  puts "worst $check path, corner $corner"
+  set endpoint [get_property [dict get $worst_ends $check] endpoint]
+  report_checks -to $endpoint -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
+}
+puts "reported after [elapsed]"
+
+# verdict
+# Estimated wires and ideal clocks give figures to steer by, not to sign off
+# on, so a placed top fails only where a figure is missing.
+set met [expr {[lindex [dict get $figures setup] 0] >= 0 && [lindex [dict get $figures hold] 0] >= 0}]
+if {$clocks ne "propagated"} {
+  puts "FLAT TIMING ESTIMATE ($mode, $corner)"
+} elseif {$met} {
+  puts "FLAT TIMING PASS ($mode, $corner)"
+} else {
+  puts "FLAT TIMING FAIL ($mode, $corner)"
+  exit 1
+}

@@ -1,10 +1,12 @@
-# lane back end: scan chains, clock trees, routing, fill, GDS and the lane's
-# views, with the stamps and environment of pnr.mk
+# back end of both levels: scan chains, clock trees, routing, fill, GDS and
+# the lane's views, with the stamps and environment of pnr.mk
 
 KLAYOUT ?= klayout
 
+BACKEND_LEVELS := ofb_lane ofb_top
 BACKEND_STAGES := 8_scan_chains 9_clock_tree 10_global_route 11_shift_hold 12_detail_route 13_final
 BACKEND_LANE := $(PNR_BUILD)/ofb_lane
+BACKEND_TOP := $(PNR_BUILD)/ofb_top
 
 backend_script_8_scan_chains := flow/scan_chains.tcl
 backend_script_9_clock_tree := flow/clock_tree.tcl
@@ -12,6 +14,13 @@ backend_script_10_global_route := flow/global_route.tcl
 backend_script_11_shift_hold := flow/shift_hold.tcl
 backend_script_12_detail_route := flow/detail_route.tcl
 backend_script_13_final := flow/final.tcl
+# the top's trunk and regional gates are built by its own script
+backend_script_ofb_top_9_clock_tree := flow/ofb_top/clock_trunk.tcl
+backend_script = $(or $(backend_script_$(1)_$(2)),$(backend_script_$(2)))
+
+# files that a stage script sources besides its loader and settings
+backend_sourced_8_scan_chains := flow/clock_domain.tcl
+backend_sourced_11_shift_hold := flow/clock_domain.tcl
 
 backend_before_8_scan_chains := 7_detail_place
 backend_before_9_clock_tree := 8_scan_chains
@@ -28,44 +37,54 @@ backend_loader = $(or $(backend_loader_$(1)),flow/load_corners.tcl)
 backend_corners = $(or $(backend_corners_$(1)),slow fast)
 
 # hold between the clock domains is repaired against the shift constraints
-backend_sdc_11_shift_hold := constraints/ofb_lane.shift.sdc
-backend_sdc = $(or $(backend_sdc_$(1)),$(PNR_SDC_ofb_lane))
+backend_sdc = $(if $(filter 11_shift_hold,$(2)),constraints/$(1).shift.sdc,$(PNR_SDC_$(1)))
 
-BACKEND_SETTINGS := $(PNR_SETTINGS_ofb_lane) flow/ofb_lane/backend_settings.tcl
+backend_settings = $(PNR_SETTINGS_$(1)) flow/$(1)/backend_settings.tcl
 
 define backend_stage_rule
-$(BACKEND_LANE)/$(1).stamp: FORCE $(BACKEND_LANE)/$(backend_before_$(1)).odb
-	$$(call pnr_stamp,$$@,$(call backend_loader,$(1)) $(BACKEND_SETTINGS) $(backend_script_$(1)) $(call backend_sdc,$(1)) $(BACKEND_LANE)/$(backend_before_$(1)).odb)
+$(PNR_BUILD)/$(1)/$(2).stamp: FORCE $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(PNR_BLOCKS_$(1))
+	$$(call pnr_stamp,$$@,$(call backend_loader,$(2)) $(call backend_settings,$(1)) $(call backend_script,$(1),$(2)) $(backend_sourced_$(2)) $(call backend_sdc,$(1),$(2)) $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(PNR_BLOCKS_$(1)))
 
-$(BACKEND_LANE)/$(1).odb: $(BACKEND_LANE)/$(1).stamp
-	STAGE_INPUT=$(BACKEND_LANE)/$(backend_before_$(1)).odb CORNERS="$(call backend_corners,$(1))" \
-	  $(call pnr_env,ofb_lane) SDC_FILE=$(call backend_sdc,$(1)) \
-	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(backend_script_$(1)) \
-	  > $(BACKEND_LANE)/$(1).log 2>&1 || { tail -n 30 $(BACKEND_LANE)/$(1).log; exit 1; }
+$(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).stamp
+	STAGE_INPUT=$(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb CORNERS="$(call backend_corners,$(2))" \
+	  $(call pnr_env,$(1)) SDC_FILE=$(call backend_sdc,$(1),$(2)) \
+	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(call backend_script,$(1),$(2)) \
+	  > $(PNR_BUILD)/$(1)/$(2).log 2>&1 || { tail -n 30 $(PNR_BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
-$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage_rule,$(stage))))
+$(foreach level,$(BACKEND_LEVELS),$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage_rule,$(level),$(stage)))))
 
-$(BACKEND_LANE)/8_scan_chains.v $(BACKEND_LANE)/8_scan_chains.txt: $(BACKEND_LANE)/8_scan_chains.odb ;
-$(BACKEND_LANE)/final.def $(BACKEND_LANE)/final.v: $(BACKEND_LANE)/13_final.odb ;
+define backend_outputs_rule
+$(PNR_BUILD)/$(1)/8_scan_chains.v $(PNR_BUILD)/$(1)/8_scan_chains.txt: $(PNR_BUILD)/$(1)/8_scan_chains.odb ;
+$(PNR_BUILD)/$(1)/final.def $(PNR_BUILD)/$(1)/final.v: $(PNR_BUILD)/$(1)/13_final.odb ;
+endef
+
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_outputs_rule,$(level))))
 
 # GDS, with the kit's cell layouts merged in by KLayout
 BACKEND_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 BACKEND_GDS := $(foreach flavor,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(BACKEND_LANE)/final.gds: $(BACKEND_LANE)/final.def flow/gds_merge.py
-	$(KLAYOUT) -zz -r flow/gds_merge.py -rd design_def=$(BACKEND_LANE)/final.def -rd output=$@ \
-	  -rd technology_file=$(PNR_PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(BACKEND_LEFS)" \
-	  -rd gds_files="$(BACKEND_GDS)" -rd top_name=ofb_lane \
-	  > $(BACKEND_LANE)/final_gds.log 2>&1 || { tail -n 30 $(BACKEND_LANE)/final_gds.log; exit 1; }
+# the top takes the lane's own GDS; the register-file macros have none
+backend_gds_lefs_ofb_top := $(PNR_LANE_LEF) $(foreach macro,fakeregfile_32x46 fakeregfile_128x64,$(PNR_PLATFORM)/lef/$(macro).lef)
+backend_gds_files_ofb_top := $(BACKEND_LANE)/final.gds
+backend_gds_empty_ofb_top := fakeregfile_.*
+$(BACKEND_TOP)/final.gds: $(backend_gds_files_ofb_top)
+
+$(foreach level,$(BACKEND_LEVELS),$(PNR_BUILD)/$(level)/final.gds): $(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/final.def flow/gds_merge.py
+	$(KLAYOUT) -zz -r flow/gds_merge.py -rd design_def=$< -rd output=$@ \
+	  -rd technology_file=$(PNR_PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(BACKEND_LEFS) $(backend_gds_lefs_$*)" \
+	  -rd gds_files="$(BACKEND_GDS) $(backend_gds_files_$*)" -rd top_name=$* \
+	  $(if $(backend_gds_empty_$*),-rd allow_empty='$(backend_gds_empty_$*)') \
+	  > $(PNR_BUILD)/$*/final_gds.log 2>&1 || { tail -n 30 $(PNR_BUILD)/$*/final_gds.log; exit 1; }
 
 # views of the routed lane, one corner a session
 BACKEND_VIEWS := $(BACKEND_LANE)/14_ofb_lane.lef \
   $(foreach corner,slow typical fast,$(BACKEND_LANE)/14_ofb_lane_$(corner).lib)
 
 $(BACKEND_LANE)/14_views.stamp: FORCE $(BACKEND_LANE)/13_final.odb
-	$(call pnr_stamp,$@,flow/load.tcl $(BACKEND_SETTINGS) flow/views.tcl $(PNR_SDC_ofb_lane) $(BACKEND_LANE)/13_final.odb)
+	$(call pnr_stamp,$@,flow/load.tcl $(call backend_settings,ofb_lane) flow/views.tcl $(PNR_SDC_ofb_lane) $(BACKEND_LANE)/13_final.odb)
 
 $(BACKEND_LANE)/14_ofb_lane_%.lib: $(BACKEND_LANE)/14_views.stamp
 	STAGE_INPUT=$(BACKEND_LANE)/13_final.odb CORNER=$* $(call pnr_env,ofb_lane) \
@@ -99,11 +118,58 @@ scan-sim-ofb_lane: $(SCAN_SIM_NETLIST) $(SCAN_SIM_DIR)/chains.f $(SCAN_SIM_DIR)/
 	  || { tail -n 20 $(SCAN_SIM_DIR)/scan_sim.log; exit 1; }
 	@tail -n 1 $(SCAN_SIM_DIR)/scan_sim.log | grep -x "SCAN PASS"
 
+# the top shifts its own four chains and the three of every lane, through
+# the routed netlists of both levels; lane i's chain k is the top's 4 + 3i + k
+SCAN_SIM_TOP_NETLISTS ?= $(BACKEND_TOP)/final.v $(BACKEND_LANE)/final.v
+
+$(SCAN_SIM_DIR)/chains_ofb_top.f: $(BACKEND_TOP)/8_scan_chains.txt $(BACKEND_LANE)/8_scan_chains.txt
+	@mkdir -p $(@D)
+	awk 'FNR == NR && $$1 == "chain" { print "+chain_length_" $$2 "=" $$4; own++ } \
+	  FNR != NR && $$1 == "chain" { for (lane = 0; lane < 8; lane++) print "+chain_length_" own + 3 * lane + $$2 "=" $$4 }' $^ > $@
+
+.PHONY: scan-sim-ofb_top
+scan-sim-ofb_top: $(SCAN_SIM_TOP_NETLISTS) $(SCAN_SIM_DIR)/chains_ofb_top.f $(SCAN_SIM_DIR)/models_L.v $(SCAN_SIM_DIR)/models_SL.v
+	$(POPPY) sim --timescale 1ns/1ps -nospecify $(addprefix -v ,$(SCAN_SIM_MODELS) $(SCAN_SIM_DIR)/models_L.v $(SCAN_SIM_DIR)/models_SL.v) \
+	  $(SCAN_SIM_TOP_NETLISTS) tests/scan/ofb_top_scan_tb.sv --top ofb_top_scan_tb --seed $(SIM_SEED) \
+	  --threads $(SIM_THREADS) -f $(SCAN_SIM_DIR)/chains_ofb_top.f > $(SCAN_SIM_DIR)/scan_sim_top.log 2>&1 \
+	  || { tail -n 20 $(SCAN_SIM_DIR)/scan_sim_top.log; exit 1; }
+	@tail -n 1 $(SCAN_SIM_DIR)/scan_sim_top.log | grep -x "SCAN PASS"
+
+# link ports of the routed lane against their clock pins, one corner a session
+PHY_TIMING_DIR := $(PNR_BUILD)/phy_pin_timing
+
+.PHONY: phy-pin-timing
+phy-pin-timing: $(BACKEND_LANE)/13_final.odb
+	@mkdir -p $(PHY_TIMING_DIR)
+	@status=0; for corner in slow fast; do \
+	  STAGE_INPUT=$< CORNER=$$corner REPORT_DIR=$(PHY_TIMING_DIR) $(call pnr_env,ofb_lane) \
+	    $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit scripts/phy_pin_timing.tcl \
+	    > $(PHY_TIMING_DIR)/phy_pin_timing_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(transmit|receive|PHY PIN TIMING)' $(PHY_TIMING_DIR)/phy_pin_timing_$$corner.log; \
+	done; exit $$status
+
+# flat timing of the routed top through the routed lanes' own cells and
+# wires, one mode and corner a session
+FLAT_TIMING_DIR := $(PNR_BUILD)/flat_timing
+
+.PHONY: flat-timing
+flat-timing: $(BACKEND_TOP)/13_final.odb $(BACKEND_LANE)/13_final.odb
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  STAGE_INPUT=$(BACKEND_TOP)/13_final.odb CORNER=$$corner $(call pnr_env,ofb_top) SDC_FILE=constraints/ofb_top.$$mode.sdc \
+	    TOP_NETLIST=$(BACKEND_TOP)/final.v TOP_SPEF=$(BACKEND_TOP)/final.spef \
+	    LANE_NETLIST=$(BACKEND_LANE)/final.v LANE_SPEF=$(BACKEND_LANE)/final.spef REPORT_DIR=$(FLAT_TIMING_DIR) \
+	    $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit scripts/flat_timing.tcl \
+	    > $(FLAT_TIMING_DIR)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^FLAT TIMING' $(FLAT_TIMING_DIR)/flat_timing_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
 # stage targets
-.PHONY: scan-ofb_lane clock-tree-ofb_lane route-ofb_lane final-ofb_lane lane-views backend-ofb_lane
-scan-ofb_lane: $(BACKEND_LANE)/8_scan_chains.odb
-clock-tree-ofb_lane: $(BACKEND_LANE)/9_clock_tree.odb
-route-ofb_lane: $(BACKEND_LANE)/12_detail_route.odb
-final-ofb_lane: $(BACKEND_LANE)/13_final.odb $(BACKEND_LANE)/final.gds
+.PHONY: $(foreach level,$(BACKEND_LEVELS),scan-$(level) clock-tree-$(level) route-$(level) final-$(level) backend-$(level)) lane-views
+$(foreach level,$(BACKEND_LEVELS),scan-$(level)): scan-%: $(PNR_BUILD)/%/8_scan_chains.odb
+$(foreach level,$(BACKEND_LEVELS),clock-tree-$(level)): clock-tree-%: $(PNR_BUILD)/%/9_clock_tree.odb
+$(foreach level,$(BACKEND_LEVELS),route-$(level)): route-%: $(PNR_BUILD)/%/12_detail_route.odb
+$(foreach level,$(BACKEND_LEVELS),final-$(level)): final-%: $(PNR_BUILD)/%/13_final.odb $(PNR_BUILD)/%/final.gds
 lane-views: $(BACKEND_VIEWS)
 backend-ofb_lane: final-ofb_lane lane-views scan-sim-ofb_lane
+backend-ofb_top: final-ofb_top scan-sim-ofb_top

@@ -25,13 +25,12 @@ PNR_SDC_ofb_top ?= constraints/ofb_top.func.sdc
 PNR_SETTINGS_ofb_lane ?= flow/ofb_lane/settings.tcl
 PNR_SETTINGS_ofb_top ?= flow/ofb_top/settings.tcl
 
-# lane views read by the top
-PNR_LANE_LEF := $(PNR_BUILD)/ofb_lane/ofb_lane.lef
-PNR_LANE_LIB_slow := $(PNR_BUILD)/ofb_lane/ofb_lane_slow.lib
-PNR_LANE_LIB_typical := $(PNR_BUILD)/ofb_lane/ofb_lane_typical.lib
-PNR_LANE_LIB_fast := $(PNR_BUILD)/ofb_lane/ofb_lane_fast.lib
-PNR_LANE_SOURCE ?= $(PNR_BUILD)/ofb_lane/7_detail_place.odb
-PNR_BLOCKS_ofb_top := $(PNR_LANE_LEF) $(PNR_LANE_LIB_slow)
+# views of the routed lane, read by the top (backend.mk builds them)
+PNR_LANE_LEF := $(PNR_BUILD)/ofb_lane/14_ofb_lane.lef
+PNR_LANE_LIB_slow := $(PNR_BUILD)/ofb_lane/14_ofb_lane_slow.lib
+PNR_LANE_LIB_typical := $(PNR_BUILD)/ofb_lane/14_ofb_lane_typical.lib
+PNR_LANE_LIB_fast := $(PNR_BUILD)/ofb_lane/14_ofb_lane_fast.lib
+PNR_BLOCKS_ofb_top := $(PNR_LANE_LEF) $(PNR_LANE_LIB_slow) $(PNR_LANE_LIB_typical) $(PNR_LANE_LIB_fast)
 
 pnr_before_2_scan := 1_floorplan
 pnr_before_3_taps := 2_scan
@@ -43,7 +42,8 @@ pnr_previous = $(if $(pnr_before_$(2)),$(PNR_BUILD)/$(1)/$(pnr_before_$(2)).odb,
 
 pnr_env = DESIGN=$(1) RESULTS_DIR=$(PNR_BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PNR_PLATFORM) \
   SETTINGS=$(PNR_SETTINGS_$(1)) NETLIST=$(PNR_NETLIST_$(1)) SDC_FILE=$(PNR_SDC_$(1)) \
-  $(if $(PNR_BLOCKS_$(1)),BLOCK_LEF=$(PNR_LANE_LEF) BLOCK_LIB=$(PNR_LANE_LIB_slow))
+  $(if $(PNR_BLOCKS_$(1)),BLOCK_LEF=$(PNR_LANE_LEF) BLOCK_LIB=$(PNR_LANE_LIB_slow) \
+    BLOCK_LIB_SLOW=$(PNR_LANE_LIB_slow) BLOCK_LIB_TYPICAL=$(PNR_LANE_LIB_typical) BLOCK_LIB_FAST=$(PNR_LANE_LIB_fast))
 
 # A stage is redone only when the content of an input changes: its stamp holds
 # the tool version and the sums of its inputs, and is rewritten only when one differs.
@@ -65,17 +65,6 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rule,$(level),$(stage)))))
 
-# lane abstract, one corner a session
-$(PNR_BUILD)/ofb_lane/abstract.stamp: FORCE $(PNR_LANE_SOURCE)
-	$(call pnr_stamp,$@,flow/load.tcl $(PNR_SETTINGS_ofb_lane) flow/ofb_lane/abstract.tcl $(PNR_SDC_ofb_lane) $(PNR_LANE_SOURCE))
-
-$(PNR_BUILD)/ofb_lane/ofb_lane_%.lib: $(PNR_BUILD)/ofb_lane/abstract.stamp
-	STAGE_INPUT=$(PNR_LANE_SOURCE) CORNER=$* $(call pnr_env,ofb_lane) \
-	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/ofb_lane/abstract.tcl \
-	  > $(PNR_BUILD)/ofb_lane/abstract_$*.log 2>&1 || { tail -n 30 $(PNR_BUILD)/ofb_lane/abstract_$*.log; exit 1; }
-
-$(PNR_LANE_LEF): $(PNR_LANE_LIB_slow)
-
 # placed top picture, drawn by OpenROAD
 $(PNR_BUILD)/ofb_top/layout_top_placed.png: $(PNR_BUILD)/ofb_top/7_detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DESIGN=ofb_top RESULTS_DIR=$(PNR_BUILD)/ofb_top PLATFORM_DIR=$(PNR_PLATFORM) \
@@ -91,15 +80,13 @@ check-layout-%: $(PNR_BUILD)/%/7_detail_place.odb
 
 place-%: $(PNR_BUILD)/%/7_detail_place.odb ;
 
-lane-abstract: $(PNR_LANE_LEF) $(PNR_LANE_LIB_slow) $(PNR_LANE_LIB_typical) $(PNR_LANE_LIB_fast)
-
-place: place-ofb_lane lane-abstract place-ofb_top
+place: place-ofb_lane place-ofb_top
 
 check-layout: check-layout-ofb_lane check-layout-ofb_top
 
 layout-picture: $(PNR_BUILD)/ofb_top/layout_top_placed.png
 
-.PHONY: place lane-abstract check-layout layout-picture FORCE
+.PHONY: place check-layout layout-picture FORCE
 .DELETE_ON_ERROR:
 
 # the README's copy, scaled down with ImageMagick

@@ -41,3 +41,23 @@ bench:
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass $$args"; else echo "FAIL $$args (exit $$rc)"; status=1; fi; \
 	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
 	exit $$status
+
+# four-state runs of each gate netlist after reset, with the kit's cell
+# models as the scan shift simulation reads them
+# backend.mk, which makes those models, is included after this file, so they
+# are named by path here and its list is expanded only when a rule runs.
+XPROP_DIR := $(PNR_BUILD)/xprop
+XPROP_NETLIST_ofb_lane ?= $(PNR_BUILD)/ofb_lane/final.v
+XPROP_NETLIST_ofb_top ?= $(PNR_BUILD)/ofb_top/synth.v $(PNR_BUILD)/ofb_lane/final.v
+XPROP_VT_MODELS := $(PNR_BUILD)/scan_sim/models_L.v $(PNR_BUILD)/scan_sim/models_SL.v
+
+define xprop_rule
+.PHONY: xprop-$(1)
+xprop-$(1): $(XPROP_NETLIST_$(1)) $(XPROP_VT_MODELS)
+	@mkdir -p $(XPROP_DIR)
+	$(POPPY) sim --timescale 1ns/1ps -nospecify $$(addprefix -v ,$$(SCAN_SIM_MODELS) $(XPROP_VT_MODELS)) \
+	  $(XPROP_NETLIST_$(1)) -f tests/xprop/$(1)_xprop.f --top $(1)_xprop_tb --seed $(SIM_SEED) \
+	  --threads $(SIM_THREADS) > $(XPROP_DIR)/xprop_$(1).log 2>&1 || { tail -n 30 $(XPROP_DIR)/xprop_$(1).log; exit 1; }
+	@tail -n 1 $(XPROP_DIR)/xprop_$(1).log | grep -x PASS
+endef
+$(foreach level,ofb_lane ofb_top,$(eval $(call xprop_rule,$(level))))

@@ -91,10 +91,21 @@ once routing is reached.
      - 25.9% of the die
      - 
      - 67.0% of the strip
+   * - 008
+     - c2d50c0
+     - ofb_top
+     - detailed placement, trial global route
+     - -16.4
+     - -72
+     - 
+     - 5 tracks
+     - 
+     - 62.2% of the strip
 
 Records
 -------
 
 Each run that decided something has a record beside this file:
 001_first_synthesis.rst, 002_first_placement.rst,
-003_reset_during_initialization.rst, 004_skid_depth.rst, 005_mutants.rst, 006_lane_routed.rst and 007_top_routability.rst.
+003_reset_during_initialization.rst, 004_skid_depth.rst, 005_mutants.rst,
+006_lane_routed.rst, 007_top_routability.rst and 008_detour_crossbars.rst.

@@ -43,32 +43,37 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-estimate_parasitics -placement
-set core_mean [mean_arrival [dict get $clock_pins [lindex $scan_chain_clocks 0]]]
-foreach port [lrange $scan_chain_clocks 1 end] {
-  set early [expr {$core_mean - [mean_arrival [dict get $clock_pins $port]]}]
+# delay buffers ahead of a group of clock inputs on one net, one at a time,
+# until the group's sinks come within the tolerance of the reference mean
+proc delay_branch {label inputs sinks reference} {
+  global block db scan_clock_delays scan_clock_tolerance
+  set early [expr {$reference - [mean_arrival $sinks]}]
   set added 0
   while {$early > $scan_clock_tolerance && $added < 20} {
-    set domain_muxes [dict get $muxes $port]
-    set source [[[lindex $domain_muxes 0] findITerm B1] getNet]
+    set source [[lindex $inputs 0] getNet]
+    foreach input $inputs {
+      if {[$input getNet] ne $source} {
+        error "$label: the clock inputs are not on one net"
+      }
+    }
     unset_dont_touch [get_nets [$source getName]]
-    set delay [odb::dbInst_create $block [$db findMaster [lindex $scan_clock_delays 0]] "scan_clock_delay_${port}_$added"]
-    set delayed [odb::dbNet_create $block "scan_clock_delayed_${port}_$added"]
+    set delay [odb::dbInst_create $block [$db findMaster [lindex $scan_clock_delays 0]] "scan_clock_delay_${label}_$added"]
+    set delayed [odb::dbNet_create $block "scan_clock_delayed_${label}_$added"]
     [$delay findITerm A] connect $source
     [$delay findITerm Y] connect $delayed
-    foreach mux $domain_muxes {
-      [$mux findITerm B1] disconnect
-      [$mux findITerm B1] connect $delayed
+    foreach input $inputs {
+      $input disconnect
+      $input connect $delayed
     }
-    $delay setLocation {*}[[lindex $domain_muxes 0] getLocation]
+    $delay setLocation {*}[[[lindex $inputs 0] getInst] getLocation]
     $delay setPlacementStatus PLACED
 
-    # the size that comes nearest the core mean is kept
+    # the size that comes nearest the reference is kept
     set best ""
     foreach master $scan_clock_delays {
       $delay swapMaster [$db findMaster $master]
       estimate_parasitics -placement
-      set gap [expr {$core_mean - [mean_arrival [dict get $clock_pins $port]]}]
+      set gap [expr {$reference - [mean_arrival $sinks]}]
       if {$best eq "" || abs($gap) < abs($after)} {
         set best $master
         set after $gap
@@ -79,9 +84,9 @@ foreach port [lrange $scan_chain_clocks 1 end] {
 
     # a buffer that overshoots by more than the gap it closes is taken out
     if {abs($after) >= abs($early)} {
-      foreach mux $domain_muxes {
-        [$mux findITerm B1] disconnect
-        [$mux findITerm B1] connect $source
+      foreach input $inputs {
+        $input disconnect
+        $input connect $source
       }
       odb::dbInst_destroy $delay
       odb::dbNet_destroy $delayed
@@ -94,7 +99,34 @@ foreach port [lrange $scan_chain_clocks 1 end] {
     set early $after
     incr added
   }
-  puts [format "%s in the shift mode: %d delay buffers, %.1f ps from the core mean" $port $added [expr {-$early}]]
+  puts [format "%s in the shift mode: %d delay buffers, %.1f ps from the reference mean" $label $added [expr {-$early}]]
+}
+
+estimate_parasitics -placement
+if {[info exists scan_balance_master]} {
+  # hardened blocks: their scan clock pins are matched to their core clock
+  # pins, behind which each block balances its own trees
+  lassign $scan_balance_pins reference_pin delayed_pin
+  set inputs {}
+  set reference_pins {}
+  set delayed_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $scan_balance_master} continue
+    lappend inputs [$inst findITerm $delayed_pin]
+    lappend reference_pins [get_pins "[$inst getName]/$reference_pin"]
+    lappend delayed_pins [get_pins "[$inst getName]/$delayed_pin"]
+  }
+  if {[llength $inputs] == 0} {
+    error "no instance of $scan_balance_master"
+  }
+  delay_branch $delayed_pin $inputs $delayed_pins [mean_arrival $reference_pins]
+} else {
+  # own trees: each mux-fed tree is matched to the first domain's
+  set core_mean [mean_arrival [dict get $clock_pins [lindex $scan_chain_clocks 0]]]
+  foreach port [lrange $scan_chain_clocks 1 end] {
+    set inputs [lmap mux [dict get $muxes $port] { $mux findITerm B1 }]
+    delay_branch $port $inputs [dict get $clock_pins $port] $core_mean
+  }
 }
 detailed_placement
 

@@ -1,0 +1,60 @@
+# scan chains
+# The top stitches its own four chains, which come first. The lanes' three
+# chains each follow in the lane's order.
+set scan_own_chains 4
+set scan_chain_clocks {clk_core clk_core clk_core clk_core}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lappend scan_chain_clocks clk_core clk_tx_$lane clk_rx_$lane
+}
+set scan_in_port scan_in
+set scan_out_port scan_out
+set sync_first_stage *stage1_q*
+set scan_mode_port scan_mode
+set scan_out_gate AND2x2_ASAP7_75t_R
+set row_height 0.27
+set port_buffer BUFx4_ASAP7_75t_R
+
+# clock trunk
+# Every register and memory group is centered at the slow corner on the
+# middle of the 450 to 550 ps window from the clk_core pin.
+set clock_target 500
+set clock_tolerance 3
+# The routed lane's clk_core tree from its pin at the slow corner, earliest
+# early and latest late register, from the lane's final timing.
+set lane_core_tree {192.8 229.3}
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set leaf_buffer BUFx24_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_R
+set replay_gate_cell ICGx4_ASAP7_75t_R
+set staging_gate_cell ICGx4_ASAP7_75t_R
+set clock_delay_buffers {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
+
+# clock trees
+set min_clock_layer M4
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 50
+set clock_max_sink_slew 70
+set scan_clock_port clk_scan
+set scan_clock_buffer BUFx12f_ASAP7_75t_R
+
+# timing repair
+set setup_margin 10
+set hold_margin 12
+
+# shift mode
+# Each lane gets clk_scan at its clk_core pin through the root mux and the
+# trunk, and at its clk_scan pin straight from the port, so the second is
+# delayed to match the first.
+set scan_balance_master ofb_lane
+set scan_balance_pins {clk_core clk_scan}
+set scan_clock_delays {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set scan_clock_tolerance 10
+set shift_hold_margin 12
+
+# routing
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

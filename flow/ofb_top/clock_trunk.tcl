@@ -1,0 +1,647 @@
+source $::env(FLOW_DIR)/load_corners.tcl
+set_wire_rc -signal -layers $signal_wire_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# port buffers
+buffer_ports -buffer_cell $port_buffer
+detailed_placement
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+proc loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc center_x {object} {
+  set box [$object getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+}
+
+proc center_y {object} {
+  set box [$object getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# sites taken by fixed cells and block halos
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list $row [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set taken [dict create]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} continue
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set margin $halo
+  } else {
+    set margin 0
+  }
+  foreach row $rows {
+    lassign $row - x_low y_low x_high y_high
+    if {$y_low < [$box yMax] + $margin && $y_high > [$box yMin] - $margin} {
+      dict lappend taken $y_low [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+    }
+  }
+}
+
+# Puts a cell on the free site nearest x y and fixes it there, so that the
+# other cells are legalized around the trunk. A cell placed for a trial is
+# left movable and takes no site.
+proc place_cell {inst x y {status FIRM}} {
+  set width [[$inst getMaster] getWidth]
+  set x [expr {round($x * $::dbu)}]
+  set y [expr {round($y * $::dbu)}]
+  set candidates {}
+  foreach row $::rows {
+    lassign $row row x_low y_low x_high
+    if {$x < $x_low - 20 * $::dbu || $x > $x_high + 20 * $::dbu} continue
+    lappend candidates [list [expr {abs($y_low - $y)}] $row]
+  }
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set row [lindex $candidate 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set start [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+    set used [expr {[dict exists $::taken [$box yMin]] ? [dict get $::taken [$box yMin]] : {}}]
+    for {set step 0} {$step < 200} {incr step} {
+      set location [expr {$start + (($step % 2) ? 1 : -1) * (($step + 1) / 2) * $site}]
+      if {$location < [$box xMin] || $location + $width > [$box xMax]} continue
+      set free 1
+      foreach span $used {
+        if {$location < [lindex $span 1] && $location + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      if {$status eq "FIRM"} {
+        dict lappend ::taken [$box yMin] [list $location [expr {$location + $width}]]
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $location [$box yMin]
+      $inst setPlacementStatus $status
+      return
+    }
+  }
+  error "no free site for [$inst getName] near [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]"
+}
+
+proc add_buffer {master name x y pins {status FIRM}} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  [$inst findITerm Y] connect $net
+  place_cell $inst $x $y $status
+  lappend ::built_cells $name
+  return $inst
+}
+
+proc nearest_lane {x} {
+  set nearest ""
+  dict for {index lane_x} $::lane_x {
+    if {$nearest eq "" || abs($x - $lane_x) < abs($x - [dict get $::lane_x $nearest])} {
+      set nearest $index
+    }
+  }
+  return $nearest
+}
+
+# root mux and gates
+# A gate is told by what it clocks, and a lane by the tx_valid port it drives.
+set root_mux ""
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "A1"} {
+    set root_mux [$iterm getInst]
+  }
+}
+if {$root_mux eq ""} {
+  error "no clock mux takes clk_core on A1"
+}
+set root_net [output_net $root_mux]
+
+set lane_gates [dict create]
+set lane_blocks [dict create]
+set region_gates [dict create]
+foreach pin [loads $root_net] {
+  set gate [$pin getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set kind ""
+  foreach load [loads [output_net $gate]] {
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $lane_master} {
+      foreach bterm [[[$inst findITerm tx_valid] getNet] getBTerms] {
+        regexp {^tx_valid_([0-9]+)$} [$bterm getName] -> index
+      }
+      dict set lane_gates $index $gate
+      dict set lane_blocks $index $inst
+      set kind lane
+    } elseif {$master eq $replay_master} {
+      set kind replay
+    } elseif {$master eq $staging_master} {
+      set kind staging
+    }
+  }
+  if {$kind eq ""} {
+    error "gate [$gate getName] clocks neither a lane nor a memory"
+  }
+  if {$kind ne "lane"} {
+    dict set region_gates $kind $gate
+  }
+}
+if {[dict size $lane_gates] != $lane_count || [dict size $region_gates] != 2} {
+  error "found [dict size $lane_gates] lane gates and [dict size $region_gates] region gates"
+}
+set lane_gates [lsort -stride 2 -integer -index 0 $lane_gates]
+set replay_gate [dict get $region_gates replay]
+set staging_gate [dict get $region_gates staging]
+set replay_net [output_net $replay_gate]
+set staging_net [output_net $staging_gate]
+
+# The region gates drive long wires. ICGx4 has the clock pin load of the lane
+# gates' ICGx1, so the gates still arrive together.
+$replay_gate swapMaster [$db findMaster $replay_gate_cell]
+$staging_gate swapMaster [$db findMaster $staging_gate_cell]
+
+# heights between the lanes and the memories
+set lane_top 0
+foreach inst [dict values $lane_blocks] {
+  set lane_top [expr {max($lane_top, [[$inst getBBox] yMax] / double($dbu))}]
+}
+set macro_bottom [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list $replay_master $staging_master]} {
+    lappend macros $inst
+    set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin] / double($dbu))}]
+  }
+}
+set band [expr {$macro_bottom - $lane_top}]
+set gate_y [expr {$lane_top + 0.1 * $band}]
+set trunk_y [expr {$lane_top + $band / 3.0}]
+set spine_y [expr {$lane_top + 2.0 * $band / 3.0}]
+
+# lane gates and ungated taps
+set built_cells {}
+set tap_nets {}
+set trunk_leaves {}
+set lane_x [dict create]
+dict for {index gate} $lane_gates {
+  set x [center_x [[dict get $lane_blocks $index] findITerm clk_core]]
+  dict set lane_x $index $x
+  place_cell $gate $x $gate_y
+  set tap [add_buffer $tap_buffer clock_tap_$index [expr {$x + 2.0}] $gate_y {}]
+  lappend tap_nets clock_tap_$index
+  lappend trunk_leaves [list $x [list [$gate findITerm CLK] [$tap findITerm A]]]
+}
+
+# ungated registers to the tap of their column
+foreach pin [loads $root_net] {
+  set inst [$pin getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  $pin disconnect
+  $pin connect [$block findNet clock_tap_[nearest_lane [center_x $inst]]]
+}
+
+# Pairs the leaves west to east under a buffer halfway between each pair,
+# level by level, so that every leaf is reached over the same cells and the
+# same length of wire.
+proc build_tree {prefix leaves master y roots} {
+  set level 0
+  while {[llength $leaves] > $roots} {
+    set parents {}
+    set number 0
+    foreach {west east} $leaves {
+      if {$east eq ""} {
+        lappend parents $west
+        continue
+      }
+      set x [expr {([lindex $west 0] + [lindex $east 0]) / 2.0}]
+      set pins [concat [lindex $west 1] [lindex $east 1]]
+      set inst [add_buffer $master ${prefix}_${level}_$number $x $y $pins]
+      lappend parents [list $x [list [$inst findITerm A]] $inst]
+      incr number
+    }
+    set leaves $parents
+    incr level
+  }
+  return [lmap leaf $leaves {lindex $leaf 2}]
+}
+# trunk
+set trunk_root [build_tree clock_trunk $trunk_leaves $trunk_buffer $trunk_y 1]
+[$trunk_root findITerm A] connect $root_net
+
+# central gates
+# The replay and staging gates hang on a copy of the branch to the lane gate
+# nearest the middle, buffer for buffer at the same places, so that they
+# track the lane gates at every corner.
+set middle_x [center_x $trunk_root]
+set center_lane ""
+dict for {index x} $lane_x {
+  if {$x < $middle_x && ($center_lane eq "" || $x > [dict get $lane_x $center_lane])} {
+    set center_lane $index
+  }
+}
+set branch {}
+set inst [driver [[[dict get $lane_gates $center_lane] findITerm CLK] getNet]]
+while {$inst ne $trunk_root} {
+  set branch [linsert $branch 0 $inst]
+  set inst [driver [[$inst findITerm A] getNet]]
+}
+set pins [list [$replay_gate findITerm CLK] [$staging_gate findITerm CLK]]
+set number [llength $branch]
+foreach copied [lreverse $branch] {
+  incr number -1
+  set box [$copied getBBox]
+  set inst [add_buffer [[$copied getMaster] getName] clock_center_$number \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $pins]
+  set pins [list [$inst findITerm A]]
+}
+[lindex $pins 0] connect [output_net $trunk_root]
+place_cell $replay_gate [expr {$middle_x - 1.0}] $gate_y
+place_cell $staging_gate [expr {$middle_x + 1.0}] $gate_y
+
+# replay spine
+# One leaf a column, between the two replay halves, drives their four clock
+# pins alone.
+set replay_pins [dict create]
+set staging_macros {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] ne $replay_master} {
+    lappend staging_macros $inst
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] eq "CLOCK"} {
+      dict lappend replay_pins [nearest_lane [center_x $inst]] $pin
+    }
+  }
+}
+set spine_leaves {}
+set replay_leaves {}
+dict for {index pins} [lsort -stride 2 -integer -index 0 $replay_pins] {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set x [expr {$x + [center_x $pin] / [llength $pins]}]
+    set y [expr {$y + [center_y $pin] / [llength $pins]}]
+  }
+  set leaf [add_buffer $leaf_buffer clock_replay_leaf_$index $x $y $pins]
+  lappend replay_leaves $leaf
+  lappend spine_leaves [list $x [list [$leaf findITerm A]]]
+}
+set spine_root [build_tree clock_spine $spine_leaves $trunk_buffer $spine_y 1]
+
+# replay registers
+# A column's tap hangs one spine level above the memory leaf, because the
+# registers' own tree is a level deeper than the leaf.
+set replay_registers [dict create]
+foreach pin [loads $replay_net] {
+  dict lappend replay_registers [nearest_lane [center_x [$pin getInst]]] $pin
+}
+[$spine_root findITerm A] connect $replay_net
+set replay_taps {}
+foreach leaf $replay_leaves {
+  set index [nearest_lane [center_x $leaf]]
+  set pins [dict get $replay_registers $index]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set x [expr {$x + [center_x [$pin getInst]] / [llength $pins]}]
+    set y [expr {$y + [center_y [$pin getInst]] / [llength $pins]}]
+  }
+  set tap [add_buffer $tap_buffer clock_replay_tap_$index $x $y $pins]
+  set above [driver [[$leaf findITerm A] getNet]]
+  [$tap findITerm A] connect [[$above findITerm A] getNet]
+  lappend replay_taps $tap
+  lappend tap_nets clock_replay_tap_$index
+}
+
+# staging and scoreboard region
+# The memories get a leaf each and a spine like the replay memories', the
+# registers a tap beside the gate.
+set staging_registers {}
+foreach pin [loads $staging_net] {
+  if {[[[$pin getInst] getMaster] getName] ne $staging_master} {
+    lappend staging_registers $pin
+  }
+}
+set staging_tap [add_buffer $tap_buffer clock_staging_tap [expr {$middle_x + 3.0}] [expr {$gate_y + 1.0}] $staging_registers]
+[$staging_tap findITerm A] connect $staging_net
+set staging_taps [list $staging_tap]
+lappend tap_nets clock_staging_tap
+set staging_leaves {}
+set spine_leaves {}
+foreach inst [lsort -command {apply {{a b} {expr {[center_x $a] < [center_x $b] ? -1 : 1}}}} $staging_macros] {
+  set pins {}
+  foreach pin [$inst getITerms] {
+    if {[$pin getSigType] eq "CLOCK"} {
+      lappend pins $pin
+    }
+  }
+  set x [center_x [lindex $pins 0]]
+  set leaf [add_buffer $leaf_buffer clock_staging_leaf_[llength $staging_leaves] $x [center_y [lindex $pins 0]] $pins]
+  lappend staging_leaves $leaf
+  lappend spine_leaves [list $x [list [$leaf findITerm A]]]
+}
+set staging_root [build_tree clock_staging_spine $spine_leaves $trunk_buffer [expr {($trunk_y + $spine_y) / 2.0}] 1]
+[$staging_root findITerm A] connect $staging_net
+
+# trees below the taps
+# The hand-built cells and nets are kept from the tree builder and repair.
+set kept_nets {}
+foreach name $built_cells {
+  if {$name ni $tap_nets} {
+    lappend kept_nets $name
+  }
+}
+set gates [concat [dict values $lane_gates] $replay_gate $staging_gate]
+detailed_placement
+set_dont_touch [get_nets $kept_nets]
+set_dont_touch [get_cells [concat $built_cells [$root_mux getName] [lmap gate $gates {$gate getName}]]]
+clock_tree_synthesis -clk_nets $tap_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew
+read_constraints_after_tree
+estimate_parasitics -placement
+
+proc sinks {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [loads $net] {
+      set inst [$pin getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [output_net $inst]
+      } else {
+        lappend pins [get_pins [$inst getName]/[[$pin getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+# The pin properties give the extremes over all corners, so the slow corner's
+# early and late arrival are read from the arrival report.
+proc slow_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no rising arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# sink groups
+# A lane counts its own tree from its pin, as its final timing gives it.
+set groups {}
+dict for {index lane} $lane_blocks {
+  set pin [get_pins [$lane getName]/clk_core]
+  lappend groups [dict create name lane_$index input [$lane findITerm clk_core] \
+    early_pin $pin late_pin $pin offsets $lane_core_tree]
+}
+foreach buffer [concat [lmap index [dict keys $lane_x] {$block findInst clock_tap_$index}] $replay_taps $replay_leaves $staging_taps $staging_leaves] {
+  set earliest ""
+  set latest ""
+  foreach pin [sinks [output_net $buffer]] {
+    lassign [slow_arrival $pin] early late
+    if {$earliest eq "" || $early < $earliest} {
+      set earliest $early
+      set early_pin $pin
+    }
+    if {$latest eq "" || $late > $latest} {
+      set latest $late
+      set late_pin $pin
+    }
+  }
+  lappend groups [dict create name [$buffer getName] input [$buffer findITerm A] \
+    early_pin $early_pin late_pin $late_pin offsets {0 0}]
+}
+
+proc window {group} {
+  lassign [dict get $group offsets] early_offset late_offset
+  set early [expr {[lindex [slow_arrival [dict get $group early_pin]] 0] + $early_offset}]
+  set late [expr {[lindex [slow_arrival [dict get $group late_pin]] 1] + $late_offset}]
+  return [list $early $late]
+}
+
+proc shortfall {groups} {
+  set least ""
+  foreach group $groups {
+    lassign [window $group] early late
+    set missing [expr {$::clock_target - ($early + $late) / 2.0}]
+    if {$least eq "" || $missing < $least} {
+      set least $missing
+    }
+  }
+  return $least
+}
+
+# Adds delay buffers in front of an input, one at a time, each of the size
+# that leaves the groups nearest the target.
+proc pad {input groups name} {
+  set kept [list [get_nets [[$input getNet] getName]]]
+  set at [$input getInst]
+  if {[[$at getMaster] getType] eq "BLOCK"} {
+    set at [driver [$input getNet]]
+  } else {
+    lappend kept [get_cells [$at getName]]
+  }
+  foreach object $kept {
+    unset_dont_touch $object
+  }
+  set x [center_x $at]
+  set y [center_y $at]
+  set added 0
+  set chain {}
+  set before [shortfall $groups]
+  while {$before > $::clock_tolerance} {
+    set net [$input getNet]
+    set inst [add_buffer [lindex $::clock_delay_buffers 0] ${name}_$added $x $y [list $input] PLACED]
+    [$inst findITerm A] connect $net
+    set best ""
+    foreach master $::clock_delay_buffers {
+      $inst swapMaster [$::db findMaster $master]
+      estimate_parasitics -placement
+      set missing [shortfall $groups]
+      if {$best eq "" || abs($missing) < abs($best_missing)} {
+        set best $master
+        set best_missing $missing
+      }
+    }
+    $inst swapMaster [$::db findMaster $best]
+
+    # a buffer that overshoots by more than it closes is taken out again
+    if {abs($best_missing) >= abs($before)} {
+      set padded [output_net $inst]
+      $input disconnect
+      $input connect $net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $padded
+      set ::built_cells [lrange $::built_cells 0 end-1]
+      estimate_parasitics -placement
+      break
+    }
+    place_cell $inst $x $y
+    lappend chain $inst
+    set before $best_missing
+    set input [$inst findITerm A]
+    incr added
+  }
+
+  # The last step of a chain is one buffer, about 15 ps at the slow corner,
+  # so the buffers already in it are sized again to close what is left.
+  foreach inst [lreverse $chain] {
+    if {abs($before) <= $::clock_tolerance} break
+    set best [[$inst getMaster] getName]
+    foreach master $::clock_delay_buffers {
+      $inst swapMaster [$::db findMaster $master]
+      estimate_parasitics -placement
+      set missing [shortfall $groups]
+      if {abs($missing) < abs($before)} {
+        set best $master
+        set before $missing
+      }
+    }
+    $inst swapMaster [$::db findMaster $best]
+  }
+  estimate_parasitics -placement
+  foreach object $kept {
+    set_dont_touch $object
+  }
+  return $added
+}
+
+proc report_groups {groups} {
+  foreach group $groups {
+    lassign [window $group] early late
+    puts [format "%-24s %6.1f .. %6.1f ps, center %6.1f" [dict get $group name] $early $late [expr {($early + $late) / 2.0}]]
+  }
+}
+
+# balance
+# Each group is centered on the target at the slow corner, its earliest
+# early and latest late arrival as far either side. The root takes the least
+# that any group lacks, and each group the rest.
+report_groups $groups
+set root_pads [pad [$trunk_root findITerm A] $groups clock_root_delay]
+puts "root delay buffers: $root_pads"
+foreach group $groups {
+  set added [pad [dict get $group input] [list $group] clock_delay_[dict get $group name]]
+  puts "[dict get $group name]: $added delay buffers"
+}
+report_groups $groups
+set pads {}
+foreach name $built_cells {
+  if {[string match clock_*delay* $name]} {
+    lappend pads $name
+  }
+}
+set_dont_touch [get_cells $pads]
+set_dont_touch [get_nets $pads]
+
+# scan clock branch
+# As in the lane, the buffers from clk_scan to the clock muxes are made clock
+# buffers and kept from repair.
+set clock_buffer_master [$db findMaster $scan_clock_buffer]
+set nets [list [[$block findBTerm $scan_clock_port] getNet]]
+set kept {}
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  lappend kept [$net getName]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster $clock_buffer_master
+    }
+    set_dont_touch [get_cells [$inst getName]]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+set_dont_touch [get_nets $kept]
+puts "scan clock nets kept: [llength $kept]"
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# balance again
+# Repair shifts some groups by a few ps, so the early ones are padded again
+# and hold is repaired once more.
+foreach group $groups {
+  set added [pad [dict get $group input] [list $group] clock_trim_[dict get $group name]]
+  if {$added > 0} {
+    puts "[dict get $group name]: $added more delay buffers"
+  }
+}
+set trims {}
+foreach name $built_cells {
+  if {[string match clock_trim* $name]} {
+    lappend trims $name
+  }
+}
+if {[llength $trims] > 0} {
+  set_dont_touch [get_cells $trims]
+  set_dont_touch [get_nets $trims]
+}
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# results
+estimate_parasitics -placement
+report_groups $groups
+foreach corner $corners {
+  puts "corner $corner"
+  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end
+  report_clock_latency -scenes $corner -include_internal_latency
+  report_clock_skew -scenes $corner -include_internal_latency
+}
+report_tns -max
+report_tns -min
+report_design_area
+
+write_db $results/9_clock_tree.odb
+write_def $results/9_clock_tree.def

@@ -12,7 +12,7 @@ control toward the north edge. The netlist is flat, so the halves cannot be
 fenced by module. The
 strip holds, above each lane, that lane's two replay memories, its replay
 controller, source port, collector port and receive queue, and over each
-channel between the lanes of a collector pair that pair's staging memory.
+fourth channel from the middle a staging memory.
 The scoreboard, the lane-state controller and the ``clk_core`` pin are at the
 center of the strip.
 
@@ -67,12 +67,12 @@ rows (0.27 um).
 Size                Value                Derivation
 =================== ==================== =====================================
 lane                49.680 x 96.930 um   115 steps of 0.432 um by 359 rows
-channel             8.208 um             19 steps of 0.432 um
-lane pitch          57.888 um            lane and channel
+channel             9.504 um             22 steps of 0.432 um
+lane pitch          59.184 um            lane and channel
 strip               31.320 um            116 rows
-die                 454.896 x 128.250 um aspect 3.55
+die                 463.968 x 128.250 um aspect 3.62
 lane utilization    57.9%                4,789 um2 of rows
-strip utilization   52.7%                10,739 um2 of rows, halos cut out
+strip utilization   51.2%                11,052 um2 of rows, halos cut out
 =================== ==================== =====================================
 
 With ``SKID_DEPTH`` at 26 the lane's cell area is 2,869 um2, which starts at
@@ -96,15 +96,16 @@ Strip        Die width    Lane at 58%          Aspect
 
 At the present die width a 38 um strip would start at 43%.
 
-The channel keeps the plan's 8 um, rounded up to the 0.432 um step, well
-under the 12 um limit. Its rows are 7.2 um long once the 0.5 um halos of the
-lanes are cut away, which holds a repeater pair and a tap.
+The channel is wider than the plan's 8 um, 9.504 um, because a staging
+memory (8.36 um wide, with its 0.5 um halos) stands upright in four of them.
+That is still under the 12 um limit. The channel rows are 8.5 um long once
+the halos of the lanes are cut away.
 
 Lanes
 -----
 
 The eight ``ofb_lane`` instances are placed flush with the south edge at
-``x = i x 57.888 um``, upright. A lane's index is taken from the
+``x = i x 59.184 um``, upright. A lane's index is taken from the
 ``tx_valid_<i>`` port that its ``tx_valid`` pin drives, not from its instance
 name, so the row order follows the PHY order whatever the netlist calls the
 instances. The lanes are fixed before the rows are cut, and every channel
@@ -133,8 +134,9 @@ Top strip
      - north edge, east end of column i
    * - staging ``p`` (``u_recv/u_staging_<p>/u_ram/u_ram``)
      - 4
-     - on its side, pins south
-     - north edge, centered over the channel between lanes ``2p`` and ``2p + 1``
+     - MX, pins west
+     - upright from the north edge, in the channel west of lane 1, 2, 6 and 7
+       for ``p`` = 0 to 3
 
 The two halves of a replay memory face each other across the middle of their
 column, 8 um apart, so the replay controller, the source port and the
@@ -142,21 +144,31 @@ collector port of that lane sit between them and under them, next to their
 own north-edge pins and to the lane's core-side pins.
 
 Staging memory ``p`` holds the payloads of collectors ``2p`` and ``2p + 1``
-only, so it stands between the two collector ports it serves, over the
-channel between their lanes. It is turned on its side because the strip is
-only 31 um tall, and its pins face down to the ports. It covers the outer
-12.6 um of both columns, which the replay pairs, in the middle of their
-columns, leave free. Only the staged masks, the scoreboard and the wakeup
-queue, which are logic, stay at the center beside the lane-state controller
-and the ``clk_core`` pin, so no payload bus runs to the center. The staging
-and scoreboard gate's sinks then span the width as the replay gate's do (see
-the clocking plan).
+only, so it stands near the two collector ports it serves, in a channel. It
+is 33.6 um tall, more than the 31.3 um strip, so it stands upright from the
+north edge into the top 2.3 um of the channel, mirrored so that its lowest
+pin is only 0.8 um below the lanes' top. Those pins leave on M5 through the
+gap between the memory and the lane. A memory turned on its side would fit
+in the strip, but then its pins lie in a row along M4, and the router finds
+no access point for a quarter of them.
+
+Upright, each memory is a wall across the strip for M2 to M5, so only M6 and
+M7 cross it. The walls stand in the channels west of lanes 1, 2, 6 and 7,
+away from the middle, where most wires cross the strip. Staging memories 1
+and 2 therefore stand one column away from collectors 3 and 4. In the
+channels west of lanes 3 and 5 instead, a global route of the placed top
+overflowed by 7,672 tracks, against 288 in the outer channels (run 009).
+Only the staged masks, the scoreboard and the wakeup queue, which are logic,
+stay at the center beside the lane-state controller and the ``clk_core``
+pin, so no payload bus runs to the center. The staging and scoreboard gate's
+sinks then span the width as the replay gate's do (see the clocking plan).
 
 Every memory and lane is found by query: lanes by their master, replay halves
 by the master and the lane index and half in the instance name, staging
 memories by the master and the pair index. The orientation is chosen by
 looking at where the signal pins of the placed macro lie. The macros are
-placed on the 0.048 um track grid, so that their M4 pins meet M4 tracks.
+placed on the 0.048 um track grid and then moved by less than a track so
+that their pins meet the M4 and M5 tracks.
 
 Pins
 ----
@@ -315,7 +327,7 @@ any of these, or on an input that it cannot read:
    * - pins/lanes
      - every PHY port of the top on the position of the lane pin it connects to, on a net with no cell between them
    * - macros/placement
-     - every replay half in its lane's column at the north edge, the low half MY west of the high half R0 with the pins facing, and staging memory ``p`` on its side at the north edge over the channel between lanes ``2p`` and ``2p + 1``, pins facing south
+     - every replay half in its lane's column at the north edge, the low half MY west of the high half R0 with the pins facing, and staging memory ``p`` upright at the north edge in the channel that the settings give it, pins facing west
    * - lanes, channels
      - eight upright lanes flush with the south edge, channels wider than zero and at most 12 um
    * - taps
@@ -336,12 +348,8 @@ the clock tree and hold repair still have to fit in the rows.
 Known limits
 ------------
 
-The top's timing at placement rests on the abstract of the placed lane, with
+The top's timing at placement rests on the routed lane's timing views, with
 ideal clocks, so its figures are estimates.
-
-The placed top stands at 63.4% of the strip's rows (run 008), against the
-check's 62%. Placement repair adds about 2,300 repeaters on the nets that
-run along the strip.
 
 Run 007 found a quarter of the die over its routing capacity with the
 first floorplan, whose staging memories stood in two rows at the center.
@@ -349,6 +357,8 @@ The cause was the full crossbars, which carried every source and every lane
 across the width (2,077 nets at the center cut), together with the staging
 payloads that met at the center, where the memories blocked M2 to M4. The
 crossbars now share one detour word per direction (specification, section
-"Lane mapping"), and the staging memories stand over their pairs' channels.
-A global route of the placed top with no layer adjustment then leaves 5
-overflowing tracks (run 008).
+"Lane mapping"), and the staging memories stand in the outer channels. A
+global route of the placed top with no layer adjustment then overflows by
+288 tracks (run 009). The upright staging memories cost that overflow: with
+them on their side over the pairs' channels, which the router cannot reach,
+it was 5 (run 008).

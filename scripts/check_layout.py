@@ -577,24 +577,24 @@ def check_top(report, design, macros, settings, lanes):
     staging = [c for c in design["components"] if c["master"] == staging_master]
     if len(staging) != STAGING_COUNT:
         faults.append(f"{len(staging)} staging memories")
-    rows = sorted({round(c["y"], 3) for c in staging})
+    channels_of_pairs = [int(word) for word in setting(settings, "staging_channels").split()]
+    channel = setting(settings, "channel_width", float)
     for component in staging:
         left, bottom, right, top = box(component, macros)
         side = pin_side(component, macros)
-        if component["orient"] not in ("E", "W", "FE", "FW"):
-            faults.append(f"{component['name']} not on its side")
-        if len(rows) != 1 or die[3] - top > 0.5:
+        if component["orient"] not in ("N", "FS"):
+            faults.append(f"{component['name']} not upright")
+        if die[3] - top > 0.5:
             faults.append(f"{component['name']} off the north edge")
-        if side != "south":
-            faults.append(f"{component['name']} pins {side}, not facing the lanes")
+        if side != "west":
+            faults.append(f"{component['name']} pins {side}, not west")
         match = re.search(r"staging_(\d+)", component["name"])
-        if not match or int(match.group(1)) >= LANE_COUNT // 2:
-            faults.append(f"{component['name']} has no collector pair")
+        if not match or int(match.group(1)) >= len(channels_of_pairs):
+            faults.append(f"{component['name']} has no channel in the settings")
             continue
-        pair = int(match.group(1))
-        channel = (lane_x[2 * pair] + lane_width, lane_x[2 * pair + 1])
-        if not (left < channel[0] and channel[1] < right):
-            faults.append(f"{component['name']} not over the channel of collectors {2 * pair} and {2 * pair + 1}")
+        east_lane = channels_of_pairs[int(match.group(1))]
+        if not (lane_x[east_lane] - channel <= left and right <= lane_x[east_lane]):
+            faults.append(f"{component['name']} not in the channel west of lane {east_lane}")
     report.item("macros/placement", not faults,
                 f"{len(pairs)} replay pairs and {len(staging)} staging memories"
                 + (f", but {faults[0]}" + (f" and {len(faults) - 1} more" if len(faults) > 1 else "") if faults else " in place"))

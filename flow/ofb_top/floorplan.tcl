@@ -93,24 +93,50 @@ proc place_block {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
+# Moves a macro by less than a track so that its signal pins sit on the M4
+# tracks that reach them and on the M5 tracks above.
+proc align_pins {inst} {
+  set tech [[ord::get_db] getTech]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} break
+  }
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set block [ord::get_db_block]
+  lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] x_start - x_pitch
+  lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] y_start - y_pitch
+  set dx [expr {($x_start - $pin_x) % $x_pitch}]
+  set dy [expr {($y_start - $pin_y) % $y_pitch - $y_pitch}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $inst setPlacementStatus FIRM
+}
+
 # staging memories
-# One a collector pair, turned on its side at the north edge over the channel
-# between the pair's two lanes, pins facing down to the pair's collector
-# ports.
+# One a collector pair, upright in a channel near the pair's lanes, from the
+# north edge down past the top of the lanes, pins facing west. Each is a wall
+# for M2 to M5 across the strip, so they stand in the outer channels. A
+# memory on its side would not do: a quarter of its pins, turned onto the
+# edge along M4, have no access point for the router. Mirrored top to bottom,
+# its lowest pins stand only 0.8 um below the lanes' top, where they leave on
+# M5 through the gap between the memory and the lane.
 set staging [$db findMaster $staging_master]
-set staging_width [expr {[$staging getHeight] / double($dbu)}]
-set staging_height [expr {[$staging getWidth] / double($dbu)}]
+set staging_width [expr {[$staging getWidth] / double($dbu)}]
+set staging_height [expr {[$staging getHeight] / double($dbu)}]
 set track 0.048
-set staging_y [snap [expr {$die_height - $staging_height}] $track]
+set staging_y [snap [expr {$die_height - $core_margin - $staging_height}] $track]
 set staging_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $staging_master} continue
   if {![regexp {staging_([0-9]+)} [$inst getName] -> pair]} {
     error "no pair index in [$inst getName]"
   }
-  set channel_middle [expr {[dict get $lane_x [expr {2 * $pair + 1}]] - $channel_width / 2}]
-  face_pins $inst south {R90 R270 MXR90 MYR90}
+  set channel_middle [expr {[dict get $lane_x [lindex $staging_channels $pair]] - $channel_width / 2}]
+  face_pins $inst west {MX R0}
   place_block $inst [snap [expr {$channel_middle - $staging_width / 2}] $track] $staging_y
+  align_pins $inst
   incr staging_count
 }
 

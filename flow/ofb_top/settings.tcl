@@ -1,7 +1,10 @@
 # floorplan
 set lane_master ofb_lane
 set lane_count 8
-set channel_width 8.208
+set channel_width 9.504
+# staging memory p stands in the channel west of lane [lindex $staging_channels p],
+# away from the middle, where the most wires cross the strip
+set staging_channels {1 2 6 7}
 set strip_height 31.320
 set core_margin 0.27
 set site asap7sc7p5t

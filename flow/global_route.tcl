@@ -5,7 +5,7 @@ read_constraints_after_tree
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $results/10_congestion.rpt -verbose
+global_route -congestion_report_file $results/10_congestion.rpt -verbose {*}$global_route_options
 
 # repair on routed wires
 estimate_parasitics -global_routing

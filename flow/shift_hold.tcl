@@ -104,22 +104,20 @@ proc delay_branch {label inputs sinks reference} {
 
 estimate_parasitics -placement
 if {[info exists scan_balance_master]} {
-  # hardened blocks: their scan clock pins are matched to their core clock
-  # pins, behind which each block balances its own trees
+  # hardened blocks: each one's scan clock pin is matched to its core clock
+  # pin, behind which the block balances its own trees
   lassign $scan_balance_pins reference_pin delayed_pin
-  set inputs {}
-  set reference_pins {}
-  set delayed_pins {}
+  set blocks 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $scan_balance_master} continue
-    lappend inputs [$inst findITerm $delayed_pin]
-    lappend reference_pins [get_pins "[$inst getName]/$reference_pin"]
-    lappend delayed_pins [get_pins "[$inst getName]/$delayed_pin"]
+    set name [$inst getName]
+    delay_branch "${name}_$delayed_pin" [list [$inst findITerm $delayed_pin]] \
+      [get_pins "$name/$delayed_pin"] [mean_arrival [get_pins "$name/$reference_pin"]]
+    incr blocks
   }
-  if {[llength $inputs] == 0} {
+  if {$blocks == 0} {
     error "no instance of $scan_balance_master"
   }
-  delay_branch $delayed_pin $inputs $delayed_pins [mean_arrival $reference_pins]
 } else {
   # own trees: each mux-fed tree is matched to the first domain's
   set core_mean [mean_arrival [dict get $clock_pins [lindex $scan_chain_clocks 0]]]
@@ -134,7 +132,7 @@ detailed_placement
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route
+global_route {*}$global_route_options
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $shift_hold_margin
 global_route -start_incremental

@@ -1,4 +1,5 @@
-include = "signoff/ofb_top.limits.toml"
+# the bump plan and macro powers come from scripts/bump_sources.py
+include = ["signoff/ofb_top.limits.toml", "signoff/ofb_top.bumps.toml"]
 design = "design.json"
 
 [files]

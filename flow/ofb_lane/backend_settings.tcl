@@ -36,6 +36,7 @@ set shift_hold_margin 12
 
 # routing
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
+set global_route_options {}
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

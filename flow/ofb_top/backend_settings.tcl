@@ -54,7 +54,11 @@ set scan_clock_tolerance 10
 set shift_hold_margin 12
 
 # routing
-set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+# The strip's middle columns are full, so the router keeps most of M2 and M3
+# and may finish global routing over capacity, leaving the rest to detailed
+# routing (run 009).
+set layer_adjustments {M2 0.2 M3 0.1}
+set global_route_options {-allow_congestion}
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

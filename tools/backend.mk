@@ -66,8 +66,10 @@ BACKEND_LEFS := $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 BACKEND_GDS := $(foreach flavor,R L SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-# the top takes the lane's own GDS; the register-file macros have none
-backend_gds_lefs_ofb_top := $(PNR_LANE_LEF) $(foreach macro,fakeregfile_32x46 fakeregfile_128x64,$(PNR_PLATFORM)/lef/$(macro).lef)
+# the top takes the lane's own GDS; the register-file macros have none, and
+# the LEFs are named by absolute path, since the reader counts a relative one
+# from the folder of the DEF
+backend_gds_lefs_ofb_top := $(abspath $(PNR_LANE_LEF)) $(foreach macro,fakeregfile_32x46 fakeregfile_128x64,$(PNR_PLATFORM)/lef/$(macro).lef)
 backend_gds_files_ofb_top := $(BACKEND_LANE)/final.gds
 backend_gds_empty_ofb_top := fakeregfile_.*
 $(BACKEND_TOP)/final.gds: $(backend_gds_files_ofb_top)

@@ -122,7 +122,7 @@ scan-sim-ofb_lane: $(SCAN_SIM_NETLIST) $(SCAN_SIM_DIR)/chains.f $(SCAN_SIM_DIR)/
 
 # the top shifts its own four chains and the three of every lane, through
 # the routed netlists of both levels; lane i's chain k is the top's 4 + 3i + k
-SCAN_SIM_TOP_NETLISTS ?= $(BACKEND_TOP)/final.v $(BACKEND_LANE)/final.v
+SCAN_SIM_TOP_NETLISTS ?= $(BACKEND_TOP)/final.v $(BACKEND_LANE)/final.v models/fakeregfile_32x46.v models/fakeregfile_128x64.v
 
 $(SCAN_SIM_DIR)/chains_ofb_top.f: $(BACKEND_TOP)/8_scan_chains.txt $(BACKEND_LANE)/8_scan_chains.txt
 	@mkdir -p $(@D)
@@ -135,7 +135,7 @@ scan-sim-ofb_top: $(SCAN_SIM_TOP_NETLISTS) $(SCAN_SIM_DIR)/chains_ofb_top.f $(SC
 	  $(SCAN_SIM_TOP_NETLISTS) tests/scan/ofb_top_scan_tb.sv --top ofb_top_scan_tb --seed $(SIM_SEED) \
 	  --threads $(SIM_THREADS) -f $(SCAN_SIM_DIR)/chains_ofb_top.f > $(SCAN_SIM_DIR)/scan_sim_top.log 2>&1 \
 	  || { tail -n 20 $(SCAN_SIM_DIR)/scan_sim_top.log; exit 1; }
-	@tail -n 1 $(SCAN_SIM_DIR)/scan_sim_top.log | grep -x "SCAN PASS"
+	@grep -v '^poppy: ' $(SCAN_SIM_DIR)/scan_sim_top.log | tail -n 1 | grep -x "SCAN PASS"
 
 # link ports of the routed lane against their clock pins, one corner a session
 PHY_TIMING_DIR := $(PNR_BUILD)/phy_pin_timing
@@ -165,6 +165,22 @@ flat-timing: $(BACKEND_TOP)/13_final.odb $(BACKEND_LANE)/13_final.odb
 	    > $(FLAT_TIMING_DIR)/flat_timing_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^FLAT TIMING' $(FLAT_TIMING_DIR)/flat_timing_$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# clock targets of the routed top, flat with the routed lanes, one corner a
+# session
+CLOCK_REPORT_DIR := $(PNR_BUILD)/clock_report
+
+.PHONY: clock-report
+clock-report: $(BACKEND_TOP)/13_final.odb $(BACKEND_LANE)/13_final.odb
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@status=0; for corner in slow typical fast; do \
+	  CORNER=$$corner PLATFORM_DIR=$(PNR_PLATFORM) TOP_NETLIST=$(BACKEND_TOP)/final.v TOP_SPEF=$(BACKEND_TOP)/final.spef \
+	    LANE_NETLIST=$(BACKEND_LANE)/final.v LANE_SPEF=$(BACKEND_LANE)/final.spef \
+	    FUNC_SDC=constraints/ofb_top.func.sdc SHIFT_SDC=constraints/ofb_top.shift.sdc \
+	    $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit scripts/clock_report.tcl \
+	    > $(CLOCK_REPORT_DIR)/clock_report_$$corner.log 2>&1 || status=1; \
+	  tail -n 1 $(CLOCK_REPORT_DIR)/clock_report_$$corner.log; \
+	done; exit $$status
 
 # stage targets
 .PHONY: $(foreach level,$(BACKEND_LEVELS),scan-$(level) clock-tree-$(level) route-$(level) final-$(level) backend-$(level)) lane-views

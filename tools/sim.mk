@@ -48,7 +48,7 @@ bench:
 # are named by path here and its list is expanded only when a rule runs.
 XPROP_DIR := $(PNR_BUILD)/xprop
 XPROP_NETLIST_ofb_lane ?= $(PNR_BUILD)/ofb_lane/final.v
-XPROP_NETLIST_ofb_top ?= $(PNR_BUILD)/ofb_top/synth.v $(PNR_BUILD)/ofb_lane/final.v
+XPROP_NETLIST_ofb_top ?= $(PNR_BUILD)/ofb_top/final.v $(PNR_BUILD)/ofb_lane/final.v
 XPROP_VT_MODELS := $(PNR_BUILD)/scan_sim/models_L.v $(PNR_BUILD)/scan_sim/models_SL.v
 
 define xprop_rule
@@ -58,6 +58,6 @@ xprop-$(1): $(XPROP_NETLIST_$(1)) $(XPROP_VT_MODELS)
 	$(POPPY) sim --timescale 1ns/1ps -nospecify $$(addprefix -v ,$$(SCAN_SIM_MODELS) $(XPROP_VT_MODELS)) \
 	  $(XPROP_NETLIST_$(1)) -f tests/xprop/$(1)_xprop.f --top $(1)_xprop_tb --seed $(SIM_SEED) \
 	  --threads $(SIM_THREADS) > $(XPROP_DIR)/xprop_$(1).log 2>&1 || { tail -n 30 $(XPROP_DIR)/xprop_$(1).log; exit 1; }
-	@tail -n 1 $(XPROP_DIR)/xprop_$(1).log | grep -x PASS
+	@grep -v '^poppy: ' $(XPROP_DIR)/xprop_$(1).log | tail -n 1 | grep -x PASS
 endef
 $(foreach level,ofb_lane ofb_top,$(eval $(call xprop_rule,$(level))))

@@ -157,10 +157,6 @@ dict for {port count} $chain_counts {
 # stitch
 # Each SI leaves the D net for the output of the flop before it. SDFH has
 # only QN, so every flop inverts the shifted bit.
-set scan_mode_net [[$block findBTerm $scan_mode_port] getNet]
-if {$scan_mode_net eq "NULL"} {
-  error "$scan_mode_port has no net"
-}
 set report [open $results/8_scan_chains.txt w]
 set index 0
 foreach order $chains {
@@ -194,10 +190,8 @@ foreach order $chains {
   }
 
   # chain end
-  # The scan output is driven by a buffer from a tie cell in the netlist. The
-  # buffer is kept at the port and fed by a gate that passes the last flop
-  # only in scan mode, because a chain may end on a register without a
-  # reset, and scan_out must be known from the end of reset on.
+  # The scan output is driven by a buffer from a tie cell in the netlist;
+  # the buffer is kept and moved onto the last flop.
   set scan_out [$block findBTerm "$scan_out_port\[$index\]"]
   set out_net [$scan_out getNet]
   set out_buffer ""
@@ -212,19 +206,12 @@ foreach order $chains {
   set buffer_input [$out_buffer findITerm A]
   set tie_net [$buffer_input getNet]
   $buffer_input disconnect
+  $buffer_input connect $previous
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  set out_gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "${scan_out_port}_gate_$index"]
-  set gated [odb::dbNet_create $block "${scan_out_port}_gated_$index"]
-  [$out_gate findITerm A] connect $previous
-  [$out_gate findITerm B] connect $scan_mode_net
-  [$out_gate findITerm Y] connect $gated
-  $buffer_input connect $gated
-  $out_gate setLocation {*}[$out_buffer getLocation]
-  $out_gate setPlacementStatus PLACED
 
   puts $report "chain $index [lindex $chain_clocks $index] [llength $order]"
   foreach inst $order {

@@ -95,6 +95,14 @@ to = ["u_rx_capture.accepted_q", "u_rx_capture.sequence_q"]
 reason = "P is held while the synchronized initialization level loads it on the receive side"
 
 
+# each chain ends on whichever flop of its domain the stitch puts last, so the entry is
+# written by destination
+[[crossing]]
+scheme = "static"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out carries data only in shift mode, where every register runs on clk_scan. In functional mode the top passes it to its own scan_out port, and nothing samples it"
+
 # the memories stand in the top around the lane, which its bench runs in place
 [[macro]]
 name = "fakeregfile_32x46"

@@ -4,8 +4,6 @@ set scan_chain_clocks {clk_core clk_tx clk_rx}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set sync_first_stage *stage1_q*
-set scan_mode_port scan_mode
-set scan_out_gate AND2x2_ASAP7_75t_R
 set row_height 0.27
 set port_buffer BUFx4_ASAP7_75t_R
 

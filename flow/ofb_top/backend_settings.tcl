@@ -9,8 +9,6 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 set scan_in_port scan_in
 set scan_out_port scan_out
 set sync_first_stage *stage1_q*
-set scan_mode_port scan_mode
-set scan_out_gate AND2x2_ASAP7_75t_R
 set row_height 0.27
 set port_buffer BUFx4_ASAP7_75t_R
 
@@ -41,7 +39,9 @@ set scan_clock_buffer BUFx12f_ASAP7_75t_R
 
 # timing repair
 set setup_margin 10
-set hold_margin 12
+# The long insertion leaves paths between branches up to 50 ps of derate
+# pessimism, and a margin of 12 ps took 8,000 hold buffers (run 009).
+set hold_margin 6
 
 # shift mode
 # Each lane gets clk_scan at its clk_core pin through the root mux and the

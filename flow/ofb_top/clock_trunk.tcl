@@ -116,7 +116,9 @@ proc place_cell {inst x y {status FIRM}} {
 
 proc add_buffer {master name x y pins {status FIRM}} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  set net [odb::dbNet_create $::block $name]
+  # the net is named apart from its driver, since a netlist reader takes an
+  # instance and a net of one name as a clash
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   foreach pin $pins {
     $pin disconnect
@@ -223,7 +225,7 @@ dict for {index gate} $lane_gates {
   dict set lane_x $index $x
   place_cell $gate $x $gate_y
   set tap [add_buffer $tap_buffer clock_tap_$index [expr {$x + 2.0}] $gate_y {}]
-  lappend tap_nets clock_tap_$index
+  lappend tap_nets clock_tap_${index}_net
   lappend trunk_leaves [list $x [list [$gate findITerm CLK] [$tap findITerm A]]]
 }
 
@@ -232,7 +234,7 @@ foreach pin [loads $root_net] {
   set inst [$pin getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} continue
   $pin disconnect
-  $pin connect [$block findNet clock_tap_[nearest_lane [center_x $inst]]]
+  $pin connect [$block findNet clock_tap_[nearest_lane [center_x $inst]]_net]
 }
 
 # Pairs the leaves west to east under a buffer halfway between each pair,
@@ -346,7 +348,7 @@ foreach leaf $replay_leaves {
   set above [driver [[$leaf findITerm A] getNet]]
   [$tap findITerm A] connect [[$above findITerm A] getNet]
   lappend replay_taps $tap
-  lappend tap_nets clock_replay_tap_$index
+  lappend tap_nets clock_replay_tap_${index}_net
 }
 
 # staging and scoreboard region
@@ -361,7 +363,7 @@ foreach pin [loads $staging_net] {
 set staging_tap [add_buffer $tap_buffer clock_staging_tap [expr {$middle_x + 3.0}] [expr {$gate_y + 1.0}] $staging_registers]
 [$staging_tap findITerm A] connect $staging_net
 set staging_taps [list $staging_tap]
-lappend tap_nets clock_staging_tap
+lappend tap_nets clock_staging_tap_net
 set staging_leaves {}
 set spine_leaves {}
 foreach inst [lsort -command {apply {{a b} {expr {[center_x $a] < [center_x $b] ? -1 : 1}}}} $staging_macros] {
@@ -383,8 +385,8 @@ set staging_root [build_tree clock_staging_spine $spine_leaves $trunk_buffer [ex
 # The hand-built cells and nets are kept from the tree builder and repair.
 set kept_nets {}
 foreach name $built_cells {
-  if {$name ni $tap_nets} {
-    lappend kept_nets $name
+  if {"${name}_net" ni $tap_nets} {
+    lappend kept_nets ${name}_net
   }
 }
 set gates [concat [dict values $lane_gates] $replay_gate $staging_gate]
@@ -570,7 +572,7 @@ foreach name $built_cells {
   }
 }
 set_dont_touch [get_cells $pads]
-set_dont_touch [get_nets $pads]
+set_dont_touch [get_nets [lmap pad $pads {string cat $pad _net}]]
 
 # scan clock branch
 # As in the lane, the buffers from clk_scan to the clock muxes are made clock
@@ -624,7 +626,7 @@ foreach name $built_cells {
 }
 if {[llength $trims] > 0} {
   set_dont_touch [get_cells $trims]
-  set_dont_touch [get_nets $trims]
+  set_dont_touch [get_nets [lmap trim $trims {string cat $trim _net}]]
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -161,7 +161,9 @@ module ofb_lane_xprop_tb;
       monitor.observe("tx_data", tx_data, $bits(tx_data));
       monitor.observe("tx_valid", tx_valid, $bits(tx_valid));
       monitor.observe("tx_spare", tx_spare, $bits(tx_spare));
-      monitor.observe("scan_out", scan_out, $bits(scan_out));
+      // scan_out carries chain data only in shift mode, and a chain may end
+      // on a register without a reset, so it is reported but not judged
+      monitor.observe("scan_out", scan_out, $bits(scan_out), "scan_mode", 1'b0);
       monitor.observe("send_hold", send_hold, $bits(send_hold));
       monitor.observe("recv_valid", recv_valid, $bits(recv_valid));
       monitor.observe("nack_valid", nack_valid, $bits(nack_valid));

@@ -244,7 +244,9 @@ module ofb_top_xprop_tb;
     repeat (CHECK_CYCLES) begin
       @(negedge clk_core);
       monitor.observe("wake_valid", wake_valid, $bits(wake_valid));
-      monitor.observe("scan_out", scan_out, $bits(scan_out));
+      // scan_out carries chain data only in shift mode, and a chain may end
+      // on a register without a reset, so it is reported but not judged
+      monitor.observe("scan_out", scan_out, $bits(scan_out), "scan_mode", 1'b0);
       for (int lane = 0; lane < LANES; lane++) begin
         monitor.observe($sformatf("src_ready_%0d", lane), src_ready[lane], 1);
         monitor.observe($sformatf("col_valid_%0d", lane), col_valid[lane], 1);

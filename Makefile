@@ -22,9 +22,17 @@ help:
 ci:
 	scripts/ci.sh
 
-# every level from a clean checkout to the furthest stage its flow reaches,
-# then the sign-off of each level, lane first
+# every level from a clean checkout to GDS, then the sign-off of each level,
+# lane first, and the project's own checks; every step runs, and the target
+# fails if any of them failed
+OWN_CHECKS := check-layout phy-pin-timing xprop-ofb_lane xprop-ofb_top scan-sim-ofb_lane scan-sim-ofb_top \
+  clock-report flat-timing
+
 .PHONY: signoff
-signoff: backend-ofb_lane place-ofb_top
-	signoff run signoff/ofb_lane.toml -j 8 --out build/signoff/ofb_lane
-	signoff run signoff/ofb_top.toml -j 8 --out build/signoff/ofb_top
+signoff: backend-ofb_lane backend-ofb_top
+	@status=0; \
+	signoff run signoff/ofb_lane.toml -j 8 --out build/signoff/ofb_lane || status=1; \
+	signoff run signoff/ofb_top.toml -j 8 --out build/signoff/ofb_top || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) -s $$check; then echo "pass $$check"; else echo "FAIL $$check"; status=1; fi; \
+	done; exit $$status

@@ -41,7 +41,7 @@ def parse_settings(path):
     settings = {}
     position = 0
     while position < len(text):
-        match = re.compile(r"\s*(#[^\n]*\n?)?").match(text, position)
+        match = re.compile(r"(\s*#[^\n]*\n?)*\s*").match(text, position)
         position = match.end()
         if position >= len(text):
             break

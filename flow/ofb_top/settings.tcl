@@ -2,8 +2,8 @@
 set lane_master ofb_lane
 set lane_count 8
 set channel_width 9.504
-# staging memory p stands in the channel west of lane [lindex $staging_channels p],
-# away from the middle, where the most wires cross the strip
+# the lane east of each staging memory's channel, for memories 0 to 3, away
+# from the middle, where the most wires cross the strip
 set staging_channels {1 2 6 7}
 set strip_height 31.320
 set core_margin 0.27
@@ -36,7 +36,9 @@ set strip_strap_pitch 5.4
 set strip_strap_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 5.4
+# every other M6 strap of the lane grid is left out over the top: at 5.4 um the
+# straps took the tracks that the strip's wires need over the lanes (run 009)
+set m6_pitch 10.8
 set m6_offset 0.513
 set m7_width 0.544
 set m7_pitch 10.8
@@ -53,7 +55,8 @@ set unstitched_outputs {scan_out\[*\]}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 set min_routing_layer M2
 set max_routing_layer M7
-set place_density 0.80
+# the strip's logic spreads into the outer columns (run 009)
+set place_density 0.65
 # estimates on the layers that global routing gives the top's long nets
 set signal_wire_layers {M4 M5}
 # repair waits for the final placement, because buffering a half-spread one cost 3 points

@@ -2,16 +2,16 @@ name,figure,value
 ofb_lane,bench_payload_gbps,544.1
 ofb_lane,bench_round_trip_cycles,24
 ofb_lane,bench_slot_loop_cycles,17
-ofb_lane,cell_area_um2,3152.93
+ofb_lane,cell_area_um2,3169.27
 ofb_lane,core_area_um2,4788.66
 ofb_lane,die_area_um2,4815.48
-ofb_lane,excepted_endpoints,640
+ofb_lane,excepted_endpoints,644
 ofb_lane,exceptions,15
-ofb_lane,hold_slack_ns,0.003449
+ofb_lane,hold_slack_ns,0.003903
 ofb_lane,max_delays_ns,0.941
 ofb_lane,period_ns,0.941
-ofb_lane,power_mw,11.1536
-ofb_lane,setup_slack_ns,0.04204
+ofb_lane,power_mw,11.2496
+ofb_lane,setup_slack_ns,0.051945
 ofb_lane,synth_cells,17264
-ofb_lane,timed_endpoints,19066
-ofb_lane,wire_length_um,96883.5
+ofb_lane,timed_endpoints,19069
+ofb_lane,wire_length_um,97597.5

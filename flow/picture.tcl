@@ -12,11 +12,11 @@ foreach macro {fakeregfile_32x46 fakeregfile_128x64} {
 if {[info exists ::env(BLOCK_LEF)]} {
   read_lef $::env(BLOCK_LEF)
 }
-read_def $results/7_detail_place.def
+read_def $::env(PICTURE_DEF)
 
 # picture
 # One row a pixel: at a coarser scale the cells are left undrawn.
 save_image -resolution 0.27 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Pins false} \
-  $results/layout_top_placed.png
+  $::env(PICTURE)

@@ -65,11 +65,14 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage_rule,$(level),$(stage)))))
 
-# placed top picture, drawn by OpenROAD
+# pictures of the placed and the routed top, drawn by OpenROAD
 $(PNR_BUILD)/ofb_top/layout_top_placed.png: $(PNR_BUILD)/ofb_top/7_detail_place.odb flow/picture.tcl
+$(PNR_BUILD)/ofb_top/layout_top_routed.png: $(PNR_BUILD)/ofb_top/13_final.odb flow/picture.tcl
+$(PNR_BUILD)/ofb_top/layout_top_%.png:
 	QT_QPA_PLATFORM=offscreen DESIGN=ofb_top RESULTS_DIR=$(PNR_BUILD)/ofb_top PLATFORM_DIR=$(PNR_PLATFORM) \
-	  BLOCK_LEF=$(PNR_LANE_LEF) $(PNR_OPENROAD) -no_splash -exit flow/picture.tcl \
-	  > $(PNR_BUILD)/ofb_top/picture.log 2>&1 || { tail -n 30 $(PNR_BUILD)/ofb_top/picture.log; exit 1; }
+	  BLOCK_LEF=$(PNR_LANE_LEF) PICTURE=$@ PICTURE_DEF=$(if $(filter placed,$*),$(PNR_BUILD)/ofb_top/7_detail_place.def,$(PNR_BUILD)/ofb_top/final.def) \
+	  $(PNR_OPENROAD) -no_splash -exit flow/picture.tcl \
+	  > $(PNR_BUILD)/ofb_top/picture_$*.log 2>&1 || { tail -n 30 $(PNR_BUILD)/ofb_top/picture_$*.log; exit 1; }
 
 # floorplan and scan targets
 check-layout-%: $(PNR_BUILD)/%/7_detail_place.odb
@@ -84,11 +87,11 @@ place: place-ofb_lane place-ofb_top
 
 check-layout: check-layout-ofb_lane check-layout-ofb_top
 
-layout-picture: $(PNR_BUILD)/ofb_top/layout_top_placed.png
+layout-picture: $(PNR_BUILD)/ofb_top/layout_top_placed.png $(PNR_BUILD)/ofb_top/layout_top_routed.png
 
 .PHONY: place check-layout layout-picture FORCE
 .DELETE_ON_ERROR:
 
-# the README's copy, scaled down with ImageMagick
-doc/layout_top_placed.png: $(PNR_BUILD)/ofb_top/layout_top_placed.png
+# the README's copies, scaled down with ImageMagick
+doc/layout_top_%.png: $(PNR_BUILD)/ofb_top/layout_top_%.png
 	convert $< -resize 1000x $@

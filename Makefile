@@ -6,6 +6,11 @@ SHELL := /bin/bash
 
 LEVELS := ofb_lane ofb_top
 
+# the installed OpenROAD flow, for the ASAP7 platform files, where the
+# environment does not name it
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 include tools/tools.mk
 -include model/model.mk
 

@@ -31,3 +31,13 @@ proc clock_port {net} {
   }
   return ""
 }
+
+# the cell that drives a clock net, or the port
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return port
+}

@@ -110,15 +110,34 @@ dict for {port count} $chain_counts {
   set area [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ($y_high - [tcl::mathfunc::min {*}$ys])}]
   set band [expr {max(1, round(sqrt(2.0 * $area / [llength $units]) / $row_height)) * $row_height}]
 
+  # Where the level sets scan_column_pitch, the units are first grouped by the
+  # cell that drives their clock net (a regional gate or the root mux) and by
+  # column, so that neighbours in a chain share a tree branch and the shift
+  # paths between them keep the common clock path. Each group runs in bands
+  # as above, and the columns alternate in direction from group to group.
   set keyed {}
   foreach item $placed {
     lassign $item x y unit
     set row [expr {int(($y_high - $y) / $band)}]
-    lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $unit]
+    set group ""
+    set column 0
+    if {[info exists scan_column_pitch]} {
+      set group [clock_driver [[[lindex $unit 0] findITerm CLK] getNet]]
+      set column [expr {int(($x + $scan_column_offset) / $scan_column_pitch)}]
+    }
+    lappend keyed [list $group $column $row [expr {$row % 2 == 0 ? $x : -$x}] $unit]
   }
+  set groups [lsort -unique [lmap item $keyed {lindex $item 0}]]
   set ordered_units {}
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend ordered_units [lindex $item 2]
+  set group_index 0
+  foreach group $groups {
+    set members [lsearch -all -inline -exact -index 0 $keyed $group]
+    set direction [expr {$group_index % 2 == 0 ? "-increasing" : "-decreasing"}]
+    set sorted [lsort -integer $direction -index 1 [lsort -integer -index 2 [lsort -real -index 3 $members]]]
+    foreach item $sorted {
+      lappend ordered_units [lindex $item 4]
+    }
+    incr group_index
   }
 
   # a domain with several chains is cut into runs of neighbouring units

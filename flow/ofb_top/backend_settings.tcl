@@ -11,6 +11,13 @@ set scan_out_port scan_out
 set sync_first_stage *stage1_q*
 set row_height 0.27
 set port_buffer BUFx4_ASAP7_75t_R
+# Neighbours in a chain share a tree branch: the flops are grouped by their
+# regional gate and by lane column, whose bounds lie halfway between the lane
+# centers, as the ungated taps are assigned. Stitched in bands across the
+# whole width, 851 shift paths missed hold by up to 102 ps and took 7,221
+# hold buffers (run 010).
+set scan_column_pitch 59.184
+set scan_column_offset 4.752
 
 # clock trunk
 # Every register and memory group is centered at the slow corner on the

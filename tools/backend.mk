@@ -150,6 +150,14 @@ phy-pin-timing: $(BACKEND_LANE)/13_final.odb
 	  grep -E '^(transmit|receive|PHY PIN TIMING)' $(PHY_TIMING_DIR)/phy_pin_timing_$$corner.log; \
 	done; exit $$status
 
+# every net of the routed top without wire is a PHY port lying on its lane's pin
+.PHONY: port-contact
+port-contact: $(BACKEND_TOP)/13_final.odb
+	@mkdir -p $(PNR_BUILD)/port_contact
+	@STAGE_INPUT=$< $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit scripts/port_contact.tcl \
+	  > $(PNR_BUILD)/port_contact/port_contact.log 2>&1; status=$$?; \
+	  grep -E '^(fault|nets without wire|PORT CONTACT)' $(PNR_BUILD)/port_contact/port_contact.log; exit $$status
+
 # flat timing of the routed top through the routed lanes' own cells and
 # wires, one mode and corner a session
 FLAT_TIMING_DIR := $(PNR_BUILD)/flat_timing

@@ -29,6 +29,7 @@ module ofb_far_die
   input  logic [6:0]  command_repair,
   input  logic        command_raw,
   input  logic [7:0]  rewind_request,
+  input  logic [7:0]  overrun,
 
   output logic [7:0]  link_up,
   output logic [7:0]  lane_active,
@@ -333,8 +334,10 @@ module ofb_far_die
     return later - earlier;
   endfunction
 
+  // an overrunning lane is held to its replay depth alone, past the skid depth that the near die reported
   function automatic logic credit_open(input int lane);
-    return distance(sent[lane], acked[lane]) < 8'(far_depth[lane]) && distance(written[lane], acked[lane]) < 8'(REPLAY_DEPTH);
+    return (overrun[lane] || distance(sent[lane], acked[lane]) < 8'(far_depth[lane]))
+           && distance(written[lane], acked[lane]) < 8'(REPLAY_DEPTH);
   endfunction
 
   task automatic push_send(input int lane, input logic [1:0] kind, input logic [71:0] body);

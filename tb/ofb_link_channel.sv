@@ -21,6 +21,7 @@ module ofb_link_channel
   localparam logic [2:0] MATCH_NACK = 3'd3;
   localparam logic [2:0] MATCH_MARKER = 3'd4;
   localparam logic [2:0] MATCH_CREDIT = 3'd5;
+  localparam logic [2:0] MATCH_UP_INIT = 3'd6;
 
   logic [89:0] first_stage;
   logic [8:0]  first_side;
@@ -47,6 +48,7 @@ module ofb_link_channel
       MATCH_NACK:    return !wires[88] && wires[71:68] == WORD_NACK;
       MATCH_MARKER:  return !wires[88] && wires[71:68] == WORD_MARKER;
       MATCH_CREDIT:  return wires[89];
+      MATCH_UP_INIT: return !wires[88] && wires[71:68] == WORD_INIT && wires[45];
       default:       return 1'b0;
     endcase
   endfunction

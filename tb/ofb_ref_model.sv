@@ -22,6 +22,7 @@ module ofb_ref_model
 
   input  logic        judging,
   input  logic        near_in_reset,
+  input  logic        far_in_reset,
   input  logic [7:0]  near_enable,
   input  logic [7:0]  far_enable,
   input  logic [1:0]  allocate_enable,
@@ -44,6 +45,7 @@ module ofb_ref_model
   // direction 0 runs from the near sources to the far collectors, direction 1 back
   int op_state [2][SLOTS];
   int op_generation [2][SLOTS];
+  logic late_allowed [2][SLOTS];
   logic [63:0] payload [2][SLOTS][8];
   logic [7:0] sent_mask [2][SLOTS];
   logic [7:0] delivered_mask [2][SLOTS];
@@ -61,6 +63,7 @@ module ofb_ref_model
   logic [63:0] random_state;
   longint cycle;
   logic window_seen;
+  logic far_window_seen;
   logic [7:0] purge_seen;
   logic [7:0] measure_seen;
 
@@ -75,6 +78,7 @@ module ofb_ref_model
     random_state = 64'h9e37_79b9_7f4a_7c15;
     cycle = 0;
     window_seen = 1'b0;
+    far_window_seen = 1'b0;
     purge_seen = '0;
     measure_seen = '0;
     for (int direction = 0; direction < 2; direction++) begin
@@ -90,6 +94,7 @@ module ofb_ref_model
       for (int slot = 0; slot < SLOTS; slot++) begin
         op_state[direction][slot] = FREE;
         op_generation[direction][slot] = 0;
+        late_allowed[direction][slot] = 1'b0;
         sent_mask[direction][slot] = '0;
         delivered_mask[direction][slot] = '0;
         first_sent[direction][slot] = 0;
@@ -135,7 +140,7 @@ module ofb_ref_model
     delivered_flits[direction] = delivered_flits[direction] + 1;
     assert (slice == port)
       else fail($sformatf("direction %0d: slice %0d given at collector %0d", direction, slice, port));
-    assert (op_state[direction][slot] == ALLOCATED || direction == 0 && op_state[direction][slot] == ABANDONED)
+    assert (op_state[direction][slot] == ALLOCATED || op_state[direction][slot] == ABANDONED && late_allowed[direction][slot])
       else fail($sformatf("direction %0d: flit for slot %0d delivered while the slot is not in use (state %0d)",
                   direction, slot, op_state[direction][slot]));
     assert (sent_mask[direction][slot][slice])
@@ -151,7 +156,7 @@ module ofb_ref_model
 
   task automatic wake(input int direction, input int slot);
     int loop;
-    assert (op_state[direction][slot] == ALLOCATED || direction == 0 && op_state[direction][slot] == ABANDONED)
+    assert (op_state[direction][slot] == ALLOCATED || op_state[direction][slot] == ABANDONED && late_allowed[direction][slot])
       else fail($sformatf("direction %0d: wakeup for slot %0d, which is not in use", direction, slot));
     assert (delivered_mask[direction][slot] == 8'hff)
       else fail($sformatf("direction %0d: wakeup for slot %0d with slices %b delivered", direction, slot, delivered_mask[direction][slot]));
@@ -165,6 +170,17 @@ module ofb_ref_model
         loop_max[direction] = loop;
     end
     free_slot(direction, slot);
+  endtask
+
+  task automatic abandon_sent(input int reset_die);
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (op_state[direction][slot] == ALLOCATED && sent_mask[direction][slot] != '0) begin
+          op_state[direction][slot] = ABANDONED;
+          late_allowed[direction][slot] = direction == reset_die;
+        end
+      end
+    end
   endtask
 
   always @(posedge clk) begin
@@ -211,16 +227,14 @@ module ofb_ref_model
     if (judging && !near_in_reset && near_wake_valid)
       wake(1, int'(near_wake_slot));
 
-    // a core reset of the near die abandons every slot with a flit sent
-    if (near_in_reset && !window_seen) begin
-      for (int direction = 0; direction < 2; direction++) begin
-        for (slot = 0; slot < SLOTS; slot++) begin
-          if (op_state[direction][slot] == ALLOCATED && sent_mask[direction][slot] != '0)
-            op_state[direction][slot] = ABANDONED;
-        end
-      end
-    end
+    // a core reset of either die abandons every slot with a flit sent. only the other die can still
+    // give flits of them that were under way, and only those that the reset die had sent.
+    if (near_in_reset && !window_seen)
+      abandon_sent(0);
+    if (far_in_reset && !far_window_seen)
+      abandon_sent(1);
     window_seen = near_in_reset;
+    far_window_seen = far_in_reset;
 
     if (purge_request != purge_seen) begin
       purge_seen = purge_request;

@@ -64,6 +64,7 @@ module ofb_tb;
   logic [6:0]  command_repair;
   logic        command_raw;
   logic [7:0]  rewind_request;
+  logic [7:0]  far_overrun;
   logic [7:0]  far_link_up;
   logic [7:0]  far_lane_active;
   logic [7:0]  far_lane_down;
@@ -115,6 +116,7 @@ module ofb_tb;
   localparam logic [2:0] MATCH_NACK = 3'd3;
   localparam logic [2:0] MATCH_MARKER = 3'd4;
   localparam logic [2:0] MATCH_CREDIT = 3'd5;
+  localparam logic [2:0] MATCH_UP_INIT = 3'd6;
 
   localparam int WIRE_VALID = 88;
   localparam int WIRE_SPARE = 89;
@@ -304,6 +306,7 @@ module ofb_tb;
     .command_repair (command_repair),
     .command_raw    (command_raw),
     .rewind_request (rewind_request),
+    .overrun        (far_overrun),
     .link_up        (far_link_up),
     .lane_active    (far_lane_active),
     .lane_down      (far_lane_down),
@@ -386,6 +389,7 @@ module ofb_tb;
     .far_wake_valid  (far_wake_valid),
     .judging         (started),
     .near_in_reset   (near_in_reset),
+    .far_in_reset    (far_in_reset),
     .near_enable     (near_enable),
     .far_enable      (far_enable),
     .allocate_enable (allocate_enable),
@@ -571,6 +575,9 @@ module ofb_tb;
     end
   end
 
+  logic [7:0] repaired_lanes;
+  logic [7:0] reinitialized;
+
   // good NACK words from the near die on unrepaired lanes
   int unsigned near_nacks [8];
 
@@ -584,8 +591,59 @@ module ofb_tb;
     end
   end
 
-  logic [7:0] repaired_lanes;
-  logic [7:0] reinitialized;
+  // sequence number of the next data flit on each unrepaired lane, from the near die's own
+  // MARKER and up INIT words. the far end sets R from both, so an INIT with up set that follows
+  // another, or a MARKER, must carry the count that the data flits have reached since.
+  logic [7:0] near_next_flit [8];
+  logic near_next_known [8];
+  int unsigned near_markers [8];
+  int unsigned near_starts_checked [8];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : start_counts
+    initial begin
+      near_next_flit[lane] = '0;
+      near_next_known[lane] = 1'b0;
+      near_markers[lane] = 0;
+      near_starts_checked[lane] = 0;
+    end
+
+    always @(posedge clk_tx[lane]) begin
+      logic [71:0] body;
+      body = down_in[lane][71:0];
+      if (repaired_lanes[lane] || !rst_tx_n[lane] || !rst_core_n || !word_good(down_in[lane], REPAIR_NONE)) begin
+        near_next_known[lane] = 1'b0;
+      end else if (down_in[lane][WIRE_VALID]) begin
+        near_next_flit[lane] = near_next_flit[lane] + 8'd1;
+      end else if (body[71:68] == WORD_MARKER) begin
+        near_next_flit[lane] = body[59:52];
+        near_next_known[lane] = 1'b1;
+        near_markers[lane] = near_markers[lane] + 1;
+      end else if (body[71:68] == WORD_INIT) begin
+        if (body[45] && near_next_known[lane]) begin
+          near_starts_checked[lane] = near_starts_checked[lane] + 1;
+          assert (body[59:52] == near_next_flit[lane])
+            else fail($sformatf("lane %0d: INIT with up set starts at %0d, but the next data flit is %0d", lane,
+                                body[59:52], near_next_flit[lane]));
+        end
+        if (body[45])
+          near_next_flit[lane] = body[59:52];
+        near_next_known[lane] = body[45];
+      end
+    end
+  end
+
+  // good INIT words from the far die at each unrepaired near lane
+  int unsigned far_inits [8];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : init_counters
+    initial far_inits[lane] = 0;
+
+    always @(posedge clk_rx[lane]) begin
+      if (!repaired_lanes[lane] && word_good(up_wires[lane], REPAIR_NONE) && !up_wires[lane][WIRE_VALID]
+          && up_wires[lane][71:68] == WORD_INIT)
+        far_inits[lane] = far_inits[lane] + 1;
+    end
+  end
 
   always @(posedge clk_core)
     reinitialized <= reinitialized | ~far_link_up;
@@ -1420,6 +1478,43 @@ module ofb_tb;
     check_lane_rates("after lanes 1, 3 and 5 came up", 0.97);
   endtask
 
+  // lane 2 down, so that lane 3 carries slices 2 and 3, and near collectors 2 and 3 stalled until
+  // their staging memory is full. while it drains, lane 3 holds its flits, and the far die sends
+  // past the skid depth. a flit that finds the skid buffer full must be taken as a bad word, and
+  // none may be lost or written over.
+  task automatic run_overrun();
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    int unsigned nacks_base;
+    dropped_base = far_dropped_down[2];
+    moved_base = far_moved_in[2];
+    far_command(CONFIG_LANE_DOWN, 2, 7'd0);
+    wait_lane_down(2, 1500);
+    wait_moved(2, dropped_base, moved_base, 1500);
+    cycles_wait(60);
+
+    nacks_base = near_nacks[3];
+    tick();
+    far_overrun = 8'hff;
+    for (int round = 0; round < 3; round++) begin
+      tick();
+      near_stall[3:2] = 2'b11;
+      cycles_wait(100);
+      tick();
+      near_stall = '0;
+      cycles_wait(150);
+    end
+    tick();
+    far_overrun = '0;
+    $display("far die past its credits on lane 3: %0d NACKs", near_nacks[3] - nacks_base);
+    assert (near_nacks[3] != nacks_base)
+      else fail("lane 3 sent no NACK while the far die overran its skid buffer");
+
+    far_command(CONFIG_LANE_UP, 2, 7'd0);
+    wait_lane_up(2, 1500);
+    cycles_wait(100);
+  endtask
+
   task automatic repair_lane(input int lane, input logic [6:0] position);
     far_command(CONFIG_LANE_DOWN, lane, 7'd0);
     wait_lane_down(lane, 1500);
@@ -1500,11 +1595,81 @@ module ofb_tb;
     join
     recover_core_reset(1500);
     cycles_wait(300);
+    run_far_resets();
+  endtask
+
+  task automatic far_core_reset(input int length_cycles);
+    tick();
+    far_rst_core_n = 1'b0;
+    cycles_wait(length_cycles);
+    far_rst_core_n = 1'b1;
+  endtask
+
+  // two core resets of the far die, with lane 2 alone up between them. the other lanes are held
+  // in their receive resets from the first INIT of the first reset until after the second, while
+  // their initialization still carries the first reset's abandon, so the notice of the second
+  // reset comes from lane 2. the flits that lane 2 gave between the resets must not count for
+  // the next use of their slots.
+  task automatic run_far_resets();
+    int unsigned inits_base [8];
+    int unsigned delivered_base;
+    logic [7:0] held;
+    int waited;
+
+    // the near die's flits in flight are lost with the far die's state
+    tick();
+    near_enable = '0;
+    cycles_wait(4);
+    for (int lane = 0; lane < LANES; lane++)
+      inits_base[lane] = far_inits[lane];
+    far_core_reset(16);
+    held = '0;
+    waited = 0;
+    while (held != 8'b1111_1011 && waited <= 500) begin
+      tick();
+      waited = waited + 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane != 2 && !held[lane] && far_inits[lane] != inits_base[lane]) begin
+          held[lane] = 1'b1;
+          rst_rx_n[lane] = 1'b0;
+        end
+      end
+    end
+    assert (held == 8'b1111_1011)
+      else fail($sformatf("no INIT from the far die after its core reset on lanes %b", ~held & 8'b1111_1011));
+    wait_lane_up(2, 1500);
+    assert (far_link_up == 8'b0000_0100)
+      else fail($sformatf("lanes %b came up between the far die's core resets", far_link_up));
+    purge_request = purge_request + 8'd1;
+
+    // far slices 2 only, since the other far sources wait for their lanes
+    delivered_base = delivered_flits[1];
+    cycles_wait(150);
+    assert (delivered_flits[1] != delivered_base)
+      else fail("lane 2 gave no flit between the far die's core resets");
+
+    fork
+      far_core_reset(16);
+      begin
+        tick();
+        pulse_tx_reset(2, 8);
+      end
+    join
+    cycles_wait(60);
+    for (int lane = 0; lane < LANES; lane++)
+      rst_rx_n[lane] = 1'b1;
+    wait_links(1500);
+    purge_request = purge_request + 8'd1;
+    near_enable = 8'hff;
+    cycles_wait(400);
   endtask
 
   task automatic run_reset_tx();
     int unsigned dropped_base;
     int unsigned moved_base;
+    int unsigned markers_base;
+    int unsigned checked_base;
+    int waited;
     cycles_wait(300);
     pulse_tx_reset(3, 10);
     cycles_wait(200);
@@ -1524,6 +1689,29 @@ module ofb_tb;
     cycles_wait(40);
     far_command(CONFIG_LANE_UP, 4, 7'd0);
     wait_lane_up(4, 1500);
+    cycles_wait(200);
+
+    // a transmit reset of lane 2 whose INIT with up set is lost until the near die has rewound,
+    // so that the far die, still initializing, asks for that INIT again after a MARKER
+    tick();
+    markers_base = near_markers[2];
+    checked_base = near_starts_checked[2];
+    down_match[2] = MATCH_UP_INIT;
+    down_wire[2] = 7'd30;
+    down_request[2] = down_request[2] + 8'd8;
+    reinitialized[2] = 1'b0;
+    pulse_tx_reset(2, 8);
+    waited = 0;
+    while (near_markers[2] == markers_base && waited <= 1500) begin
+      tick();
+      waited = waited + 1;
+    end
+    assert (near_markers[2] != markers_base)
+      else fail("lane 2 sent no MARKER while its INIT with up set was lost");
+    down_request[2] = 8'(down_injected[2]);
+    wait_reinit(2, 1500);
+    assert (near_starts_checked[2] != checked_base)
+      else fail("lane 2 sent no INIT with up set again after its MARKER");
     cycles_wait(200);
   endtask
 
@@ -1725,6 +1913,7 @@ module ofb_tb;
     command_valid = 1'b0;
     command_raw = 1'b0;
     rewind_request = '0;
+    far_overrun = '0;
     command_opcode = '0;
     command_lane = '0;
     command_repair = '0;
@@ -1770,6 +1959,7 @@ module ofb_tb;
       "lane_down": begin
         run_lane_down();
         run_lane_down_shared();
+        run_overrun();
       end
       "repair":        run_repair();
       "reset_core":    run_reset_core();

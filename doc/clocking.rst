@@ -254,6 +254,64 @@ The report was seen to fail on a copy of the database with the lane 5 gate
 moved 150 um west. It reported a gate spread of 33.5 ps, lane 5 at 699.1 to
 801.4 ps and a block skew of 327.9 ps, and exited with 1.
 
+Routed top
+~~~~~~~~~~
+
+The run is the routed top of commit 86c4c00 (run 010), timed flat with the
+routed lanes by ``make clock-report``, with extracted wires at both levels.
+Its detailed routing left 27,746 violations, so some clock wires take
+detours that a clean route would not.
+
+=========================================== ============ ============ ============
+Figure (ps)                                 slow         typical      fast
+=========================================== ============ ============ ============
+``clk_core`` arrival, 24,828 sinks          468.7 to     334.2 to     258.0 to
+                                            601.3        458.3        376.5
+``clk_core`` skew, block                    114.7        112.0        109.6
+``clk_core`` skew, worst lane               39.0         29.5         24.0
+gate spread                                 28.7         25.0         22.9
+worst enable setup slack, functional        -152.1       256.9        397.3
+``clk_tx_<i>`` arrival, highest             120.6        85.4         65.7
+``clk_tx_<i>`` skew, worst                  20.3         14.6         11.7
+``clk_rx_<i>`` arrival, highest             239.8        170.8        131.9
+``clk_rx_<i>`` skew, worst                  38.9         27.9         22.3
+=========================================== ============ ============ ============
+
+==================== ========= ================ ================ ================
+Region or gate       Sinks     slow             typical          fast
+==================== ========= ================ ================ ================
+lane 0               2,111     480.0 to 562.4   344.5 to 405.9   267.8 to 317.0
+lane 1               2,111     471.2 to 552.5   338.1 to 398.7   262.6 to 311.2
+lane 2               2,111     472.6 to 554.1   339.3 to 399.8   263.6 to 312.3
+lane 3               2,111     472.4 to 553.8   339.2 to 399.7   263.5 to 312.2
+lane 4               2,111     471.8 to 553.1   335.8 to 395.7   258.9 to 306.5
+lane 5               2,111     473.4 to 554.9   337.0 to 397.1   259.9 to 307.6
+lane 6               2,111     468.7 to 549.7   334.2 to 394.2   258.0 to 305.7
+lane 7               2,111     470.3 to 551.5   335.3 to 395.3   258.9 to 306.6
+replay region        376       485.9 to 601.3   359.3 to 458.3   287.5 to 376.5
+staging region       878       491.6 to 592.4   356.0 to 438.7   279.2 to 355.5
+ungated registers    6,686     478.8 to 589.5   341.1 to 420.3   263.0 to 325.5
+gate, lane 0                   228.7 to 262.9   169.1 to 194.6   135.8 to 156.3
+gate, lane 1                   230.7 to 265.2   170.9 to 196.7   137.5 to 158.3
+gate, lane 2                   231.9 to 266.5   172.0 to 197.8   138.5 to 159.4
+gate, lane 3                   231.9 to 266.5   172.0 to 197.8   138.5 to 159.4
+gate, lane 4                   220.1 to 252.2   160.7 to 184.3   127.6 to 146.3
+gate, lane 5                   220.7 to 252.9   161.2 to 184.9   128.1 to 146.9
+gate, lane 6                   219.9 to 252.0   160.9 to 184.7   128.0 to 146.8
+gate, lane 7                   220.1 to 252.3   161.1 to 184.9   128.2 to 147.1
+gate, replay                   225.0 to 258.9   167.9 to 193.5   136.4 to 157.3
+gate, staging                  225.0 to 259.0   168.0 to 193.5   136.4 to 157.3
+==================== ========= ================ ================ ================
+
+Against the placed estimate the gates arrive about 20 ps later and the lanes
+about 15 ps later, and the replay, staging and ungated groups end 50 to 60 ps
+later, so the slow corner misses the window's top and the block skew. The
+gate enables of lanes 0, 1 and 2 miss functional setup by 4.9, 152.1 and
+22.3 ps at the slow corner and meet it at the typical and fast corners. The
+enables of lanes 3 to 7, which come from the same lane-state controller at
+the middle, meet it by 226 ps or more. The paths of the three that miss were
+not traced in this run.
+
 Known limits
 ------------
 
@@ -283,7 +341,6 @@ Hold repair added 6,624 buffers.
 
 Not checked:
 
-* the routed top, whose extracted wires will replace the estimates here
 * the shift-mode balance between each lane's ``clk_scan`` pin and its
   ``clk_core`` pin, which arrives about 130 ps later through the trunk at the
   slow corner (371 against 243 ps at lane 0)

@@ -5,7 +5,9 @@ One row a run that reached a stage of the layout flow or decided something.
 Slacks are at the slow corner with ideal clocks, 5% derates and the
 uncertainty of the limits, estimated from placement. Top figures rest on the
 placed lane's abstract and are estimates. Hold, overflow and DRC are given
-once routing is reached.
+once routing is reached. From run 009 on, slacks of a routed top are the final
+stage's or the sign-off's (rows marked sign-off), with propagated clocks and
+extracted wires.
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +103,56 @@ once routing is reached.
      - 5 tracks
      - 
      - 62.2% of the strip
+   * - 009
+     - d7eb588
+     - ofb_top
+     - GDS, first sign-off
+     - -723.7
+     - 
+     - -48.7
+     - 
+     - 194,977 router violations
+     - 
+   * - 009
+     - 7d78977
+     - ofb_top
+     - GDS
+     - 
+     - 
+     - 
+     - 1,801 tracks
+     - 21,197 router violations
+     - 
+   * - 010
+     - d3f2c0b
+     - ofb_top
+     - GDS
+     - -1,010.4
+     - -1,136,353
+     - met
+     - 445 tracks
+     - 59,276 router violations
+     - 
+   * - 010
+     - 86c4c00
+     - ofb_lane
+     - sign-off
+     - +51.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 3,169
+   * - 010
+     - 86c4c00
+     - ofb_top
+     - sign-off
+     - -420.8
+     - -672,800
+     - +6.6
+     - 3,524 tracks
+     - 31,708 router markers, 3,257 DRC
+     - 8,030
 
 Records
 -------
@@ -108,4 +160,5 @@ Records
 Each run that decided something has a record beside this file:
 001_first_synthesis.rst, 002_first_placement.rst,
 003_reset_during_initialization.rst, 004_skid_depth.rst, 005_mutants.rst,
-006_lane_routed.rst, 007_top_routability.rst and 008_detour_crossbars.rst.
+006_lane_routed.rst, 007_top_routability.rst, 008_detour_crossbars.rst,
+009_top_first_route.rst and 010_complete_pass.rst.

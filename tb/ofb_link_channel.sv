@@ -22,6 +22,7 @@ module ofb_link_channel
   localparam logic [2:0] MATCH_MARKER = 3'd4;
   localparam logic [2:0] MATCH_CREDIT = 3'd5;
   localparam logic [2:0] MATCH_UP_INIT = 3'd6;
+  localparam logic [2:0] MATCH_ACK_INIT = 3'd7;
 
   logic [89:0] first_stage;
   logic [8:0]  first_side;
@@ -42,14 +43,15 @@ module ofb_link_channel
 
   function automatic logic wanted(input logic [89:0] wires, input logic [2:0] match);
     case (match)
-      MATCH_ANY:     return 1'b1;
-      MATCH_DATA:    return wires[88];
-      MATCH_CONTROL: return !wires[88];
-      MATCH_NACK:    return !wires[88] && wires[71:68] == WORD_NACK;
-      MATCH_MARKER:  return !wires[88] && wires[71:68] == WORD_MARKER;
-      MATCH_CREDIT:  return wires[89];
-      MATCH_UP_INIT: return !wires[88] && wires[71:68] == WORD_INIT && wires[45];
-      default:       return 1'b0;
+      MATCH_ANY:      return 1'b1;
+      MATCH_DATA:     return wires[88];
+      MATCH_CONTROL:  return !wires[88];
+      MATCH_NACK:     return !wires[88] && wires[71:68] == WORD_NACK;
+      MATCH_MARKER:   return !wires[88] && wires[71:68] == WORD_MARKER;
+      MATCH_CREDIT:   return wires[89];
+      MATCH_UP_INIT:  return !wires[88] && wires[71:68] == WORD_INIT && wires[45];
+      MATCH_ACK_INIT: return !wires[88] && wires[71:68] == WORD_INIT && wires[46] && !wires[45];
+      default:        return 1'b0;
     endcase
   endfunction
 

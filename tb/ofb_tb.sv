@@ -27,6 +27,8 @@ module ofb_tb;
   logic [7:0] rst_tx_n;
   logic [7:0] rst_rx_n;
   logic far_rst_core_n;
+  logic [7:0] far_rst_tx_n;
+  logic [7:0] far_rst_rx_n;
 
   // near die ports
   wire [27:0] scan_out;
@@ -117,6 +119,7 @@ module ofb_tb;
   localparam logic [2:0] MATCH_MARKER = 3'd4;
   localparam logic [2:0] MATCH_CREDIT = 3'd5;
   localparam logic [2:0] MATCH_UP_INIT = 3'd6;
+  localparam logic [2:0] MATCH_ACK_INIT = 3'd7;
 
   localparam int WIRE_VALID = 88;
   localparam int WIRE_SPARE = 89;
@@ -284,9 +287,9 @@ module ofb_tb;
     .clk_core       (clk_core),
     .rst_core_n     (far_rst_core_n),
     .clk_tx         (clk_rx),
-    .rst_tx_n       ({8{far_rst_core_n}}),
+    .rst_tx_n       (far_rst_tx_n & {8{far_rst_core_n}}),
     .clk_rx         (clk_tx),
-    .rst_rx_n       ({8{far_rst_core_n}}),
+    .rst_rx_n       (far_rst_rx_n & {8{far_rst_core_n}}),
     .strict         (1'b1),
     .tx_wires       (far_tx_wires),
     .tx_credit_tag  (far_tx_tag),
@@ -598,6 +601,7 @@ module ofb_tb;
   logic near_next_known [8];
   int unsigned near_markers [8];
   int unsigned near_starts_checked [8];
+  int unsigned near_up_inits [8];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : start_counts
     initial begin
@@ -605,6 +609,7 @@ module ofb_tb;
       near_next_known[lane] = 1'b0;
       near_markers[lane] = 0;
       near_starts_checked[lane] = 0;
+      near_up_inits[lane] = 0;
     end
 
     always @(posedge clk_tx[lane]) begin
@@ -625,23 +630,60 @@ module ofb_tb;
             else fail($sformatf("lane %0d: INIT with up set starts at %0d, but the next data flit is %0d", lane,
                                 body[59:52], near_next_flit[lane]));
         end
-        if (body[45])
+        if (body[45]) begin
           near_next_flit[lane] = body[59:52];
+          near_up_inits[lane] = near_up_inits[lane] + 1;
+        end
         near_next_known[lane] = body[45];
       end
     end
   end
 
-  // good INIT words from the far die at each unrepaired near lane
+  // good INIT words from the far die at each unrepaired near lane, and those with up set
   int unsigned far_inits [8];
+  int unsigned far_up_inits [8];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : init_counters
-    initial far_inits[lane] = 0;
+    initial begin
+      far_inits[lane] = 0;
+      far_up_inits[lane] = 0;
+    end
 
     always @(posedge clk_rx[lane]) begin
       if (!repaired_lanes[lane] && word_good(up_wires[lane], REPAIR_NONE) && !up_wires[lane][WIRE_VALID]
-          && up_wires[lane][71:68] == WORD_INIT)
+          && up_wires[lane][71:68] == WORD_INIT) begin
         far_inits[lane] = far_inits[lane] + 1;
+        if (up_wires[lane][45])
+          far_up_inits[lane] = far_up_inits[lane] + 1;
+      end
+    end
+  end
+
+  // the near die's first INIT after the far die restarted a lane that was up. the INIT with ack
+  // clear that restarts the lane is received before the flush, so that first INIT must carry ack.
+  logic [7:0] restart_watch;
+  int unsigned far_restarts [8];
+  int unsigned restarts_answered [8];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : restart_acks
+    initial begin
+      far_restarts[lane] = 0;
+      restarts_answered[lane] = 0;
+    end
+
+    always @(posedge clk_rx[lane]) begin
+      if (restart_watch[lane] && word_good(up_wires[lane], REPAIR_NONE) && !up_wires[lane][WIRE_VALID]
+          && up_wires[lane][71:68] == WORD_INIT && !up_wires[lane][46])
+        far_restarts[lane] = far_restarts[lane] + 1;
+    end
+
+    always @(posedge clk_tx[lane]) begin
+      if (restarts_answered[lane] != far_restarts[lane] && word_good(down_in[lane], REPAIR_NONE)
+          && !down_in[lane][WIRE_VALID] && down_in[lane][71:68] == WORD_INIT) begin
+        restarts_answered[lane] = far_restarts[lane];
+        assert (down_in[lane][46])
+          else fail($sformatf("lane %0d: first INIT after the far die restarted the lane has ack clear", lane));
+      end
     end
   end
 
@@ -1662,6 +1704,60 @@ module ofb_tb;
     purge_request = purge_request + 8'd1;
     near_enable = 8'hff;
     cycles_wait(400);
+    run_far_reset_late_abandon();
+  endtask
+
+  // a far core reset in which lane 5 loses any INIT of the near die with ack set and up clear,
+  // so that the near lane comes up first and is up when the far die's INIT with up and abandon set
+  // arrives. that INIT belongs to the same initialization. it must not start a second hold, which
+  // would restart every lane, nor leave the lane's entries abandoned, which would drop them from
+  // the resend of a later lane down.
+  task automatic run_far_reset_late_abandon();
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    int unsigned near_base;
+    int unsigned far_base;
+    int waited;
+    tick();
+    near_enable = '0;
+    cycles_wait(4);
+    down_match[5] = MATCH_ACK_INIT;
+    down_wire[5] = 7'd33;
+    down_request[5] = down_request[5] + 8'd8;
+    near_base = near_up_inits[5];
+    far_base = far_up_inits[5];
+    far_core_reset(16);
+    waited = 0;
+    while (near_up_inits[5] == near_base && waited <= 1500) begin
+      tick();
+      waited = waited + 1;
+    end
+    assert (near_up_inits[5] != near_base)
+      else fail("lane 5 sent no INIT with up set after the far core reset");
+    assert (far_up_inits[5] == far_base)
+      else fail("lane 5: the far die came up first, so the near lane was not up at its INIT with up set");
+    down_request[5] = 8'(down_injected[5]);
+    wait_links(1500);
+    purge_request = purge_request + 8'd1;
+    near_enable = 8'hff;
+
+    tick();
+    reinitialized = '0;
+    cycles_wait(300);
+    assert (reinitialized == '0)
+      else fail($sformatf("lanes %b initialized again after every lane had come up from the far core reset", reinitialized));
+
+    dropped_base = far_dropped_down[5];
+    moved_base = far_moved_in[5];
+    far_command(CONFIG_LANE_DOWN, 5, 7'd0);
+    wait_lane_down(5, 1500);
+    assert (far_dropped_down[5] != dropped_base)
+      else fail("lane 5 went down with no flit of the near die in flight");
+    wait_moved(5, dropped_base, moved_base, 1500);
+    cycles_wait(40);
+    far_command(CONFIG_LANE_UP, 5, 7'd0);
+    wait_lane_up(5, 1500);
+    cycles_wait(200);
   endtask
 
   task automatic run_reset_tx();
@@ -1715,11 +1811,42 @@ module ofb_tb;
     cycles_wait(200);
   endtask
 
+  // a reset of one far lane alone, transmit or receive side, in traffic. every near lane is up,
+  // so the far die's first INIT with ack clear restarts the lane.
+  task automatic far_lane_reset(input int lane, input logic transmit);
+    int unsigned answered_base;
+    int waited;
+    tick();
+    answered_base = restarts_answered[lane];
+    restart_watch[lane] = 1'b1;
+    reinitialized[lane] = 1'b0;
+    if (transmit)
+      far_rst_tx_n[lane] = 1'b0;
+    else
+      far_rst_rx_n[lane] = 1'b0;
+    cycles_wait(8);
+    far_rst_tx_n[lane] = 1'b1;
+    far_rst_rx_n[lane] = 1'b1;
+    waited = 0;
+    while (restarts_answered[lane] == answered_base && waited <= 500) begin
+      tick();
+      waited = waited + 1;
+    end
+    assert (restarts_answered[lane] != answered_base)
+      else fail($sformatf("lane %0d: no INIT from the near die after the far die restarted the lane", lane));
+    restart_watch[lane] = 1'b0;
+    wait_reinit(lane, 1500);
+  endtask
+
   task automatic run_reset_rx();
     cycles_wait(300);
     pulse_rx_reset(5, 10);
     cycles_wait(200);
     pulse_rx_reset(1, 10);
+    cycles_wait(300);
+    far_lane_reset(3, 1'b1);
+    cycles_wait(200);
+    far_lane_reset(6, 1'b0);
     cycles_wait(300);
   endtask
 
@@ -1914,6 +2041,7 @@ module ofb_tb;
     command_raw = 1'b0;
     rewind_request = '0;
     far_overrun = '0;
+    restart_watch = '0;
     command_opcode = '0;
     command_lane = '0;
     command_repair = '0;
@@ -1938,6 +2066,8 @@ module ofb_tb;
     rst_tx_n = '0;
     rst_rx_n = '0;
     far_rst_core_n = 1'b0;
+    far_rst_tx_n = '1;
+    far_rst_rx_n = '1;
     clocks_started = 1'b1;
 
     cycles_wait(4);

@@ -34,6 +34,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+# delay cells that the barred patterns also cover, freed for hold repair
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
 
 # constraints behind a built tree
 # The port budgets count from the mean register arrival, which the SDC finds

@@ -49,6 +49,10 @@ set setup_margin 10
 # The long insertion leaves paths between branches up to 50 ps of derate
 # pessimism, and a margin of 12 ps took 8,000 hold buffers (run 009).
 set hold_margin 6
+# The HB delay cells give more delay per area than buffers. Freed, they took
+# the hold cells from 1,003 to 789 um2 and the overflow at global routing from
+# 3,524 to 614 tracks (run 010).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # shift mode
 # Each lane gets clk_scan at its clk_core pin through the root mux and the

@@ -30,8 +30,11 @@ set macro_halo 0.5
 
 # power grid
 set rail_width 0.018
-set strip_strap_width 0.12
-set strip_strap_spacing 0.072
+# The replay memories' supply rails on M4 reach the M6 straps through the
+# strip's M5 straps. At 0.12 um the drop reached 14.5% there; at 0.312 um,
+# 10.4% (run 011).
+set strip_strap_width 0.312
+set strip_strap_spacing 0.096
 set strip_strap_pitch 5.4
 set strip_strap_offset 0.3
 set m6_width 0.288

@@ -308,7 +308,7 @@ module ofb_rx_capture
   // K crosses into the core clock one Gray bit a cycle, except for the jump
   // to the far P during initialization, which the core reads only once settled
   credit_gray_step: assert property (@(posedge clk) disable iff (reset)
-    ($past(credit_gray == to_gray(credit_count_q)) && !$past(good && p_jump))
+    (!$past(reset) && $past(credit_gray == to_gray(credit_count_q)) && !$past(good && p_jump))
     |-> $countones(credit_gray ^ $past(credit_gray)) <= 1);
 
 endmodule

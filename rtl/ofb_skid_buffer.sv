@@ -174,13 +174,14 @@ module ofb_skid_buffer
   end
 
   // each pointer crosses clocks, so it may change one bit a cycle; judged
-  // from a state in which the Gray copy matches its count, as after reset
+  // from a state out of reset in which the Gray copy matches its count, since
+  // the state before the first reset is arbitrary
   write_gray_step: assert property (@(posedge write_clk) disable iff (write_side_reset)
-    $past(write_gray_q == to_gray(write_position_q))
+    !$past(write_side_reset) && $past(write_gray_q == to_gray(write_position_q))
     |-> $countones(write_gray_q ^ $past(write_gray_q)) <= 1);
 
   read_gray_step: assert property (@(posedge read_clk) disable iff (read_side_reset)
-    $past(read_gray_q == to_gray(read_position_q))
+    !$past(read_side_reset) && $past(read_gray_q == to_gray(read_position_q))
     |-> $countones(read_gray_q ^ $past(read_gray_q)) <= 1);
 
 endmodule

@@ -257,20 +257,21 @@ moved 150 um west. It reported a gate spread of 33.5 ps, lane 5 at 699.1 to
 Routed top
 ~~~~~~~~~~
 
-The run is the routed top of commit 86c4c00 (run 010), timed flat with the
+The run is the routed top of commit 66e7e16 (run 011), timed flat with the
 routed lanes by ``make clock-report``, with extracted wires at both levels.
-Its detailed routing left 27,746 violations, so some clock wires take
+Its detailed routing left 12,329 violations, so some clock wires take
 detours that a clean route would not.
 
 =========================================== ============ ============ ============
 Figure (ps)                                 slow         typical      fast
 =========================================== ============ ============ ============
-``clk_core`` arrival, 24,828 sinks          468.7 to     334.2 to     258.0 to
-                                            601.3        458.3        376.5
-``clk_core`` skew, block                    114.7        112.0        109.6
-``clk_core`` skew, worst lane               39.0         29.5         24.0
-gate spread                                 28.7         25.0         22.9
-worst enable setup slack, functional        -152.1       256.9        397.3
+``clk_core`` arrival, 24,828 sinks          470.0 to     337.0 to     261.1 to
+                                            598.4        455.4        374.0
+``clk_core`` skew, block                    111.3        106.7        104.3
+``clk_core`` skew, worst lane               38.4         29.2         23.8
+gate spread                                 27.5         24.1         22.0
+worst enable setup slack, functional        100.8        307.0        427.0
+worst enable hold slack, functional         402.8        277.1        204.2
 ``clk_tx_<i>`` arrival, highest             120.6        85.4         65.7
 ``clk_tx_<i>`` skew, worst                  20.3         14.6         11.7
 ``clk_rx_<i>`` arrival, highest             239.8        170.8        131.9
@@ -280,37 +281,35 @@ worst enable setup slack, functional        -152.1       256.9        397.3
 ==================== ========= ================ ================ ================
 Region or gate       Sinks     slow             typical          fast
 ==================== ========= ================ ================ ================
-lane 0               2,111     480.0 to 562.4   344.5 to 405.9   267.8 to 317.0
-lane 1               2,111     471.2 to 552.5   338.1 to 398.7   262.6 to 311.2
-lane 2               2,111     472.6 to 554.1   339.3 to 399.8   263.6 to 312.3
-lane 3               2,111     472.4 to 553.8   339.2 to 399.7   263.5 to 312.2
-lane 4               2,111     471.8 to 553.1   335.8 to 395.7   258.9 to 306.5
-lane 5               2,111     473.4 to 554.9   337.0 to 397.1   259.9 to 307.6
-lane 6               2,111     468.7 to 549.7   334.2 to 394.2   258.0 to 305.7
-lane 7               2,111     470.3 to 551.5   335.3 to 395.3   258.9 to 306.6
-replay region        376       485.9 to 601.3   359.3 to 458.3   287.5 to 376.5
-staging region       878       491.6 to 592.4   356.0 to 438.7   279.2 to 355.5
-ungated registers    6,686     478.8 to 589.5   341.1 to 420.3   263.0 to 325.5
-gate, lane 0                   228.7 to 262.9   169.1 to 194.6   135.8 to 156.3
-gate, lane 1                   230.7 to 265.2   170.9 to 196.7   137.5 to 158.3
-gate, lane 2                   231.9 to 266.5   172.0 to 197.8   138.5 to 159.4
-gate, lane 3                   231.9 to 266.5   172.0 to 197.8   138.5 to 159.4
-gate, lane 4                   220.1 to 252.2   160.7 to 184.3   127.6 to 146.3
-gate, lane 5                   220.7 to 252.9   161.2 to 184.9   128.1 to 146.9
-gate, lane 6                   219.9 to 252.0   160.9 to 184.7   128.0 to 146.8
-gate, lane 7                   220.1 to 252.3   161.1 to 184.9   128.2 to 147.1
-gate, replay                   225.0 to 258.9   167.9 to 193.5   136.4 to 157.3
-gate, staging                  225.0 to 259.0   168.0 to 193.5   136.4 to 157.3
+lane 0               2,111     470.0 to 549.9   337.0 to 396.7   261.6 to 309.6
+lane 1               2,111     472.2 to 552.4   339.1 to 399.0   263.3 to 311.6
+lane 2               2,111     472.3 to 552.5   338.6 to 398.3   262.6 to 310.6
+lane 3               2,111     472.0 to 552.1   338.2 to 397.9   262.2 to 310.2
+lane 4               2,111     474.0 to 553.4   338.2 to 397.1   261.1 to 308.2
+lane 5               2,111     475.2 to 554.7   339.0 to 398.0   261.7 to 308.9
+lane 6               2,111     473.6 to 553.0   338.0 to 397.1   261.2 to 308.3
+lane 7               2,111     473.1 to 552.4   337.9 to 397.1   261.3 to 308.4
+replay region        376       489.8 to 598.4   362.9 to 455.4   290.7 to 374.0
+staging region       878       485.6 to 579.7   355.4 to 434.6   281.0 to 352.0
+ungated registers    6,686     478.6 to 575.6   345.0 to 416.4   267.1 to 326.2
+gate, lane 0                   230.8 to 264.1   170.9 to 195.9   137.3 to 157.6
+gate, lane 1                   232.2 to 265.6   172.2 to 197.3   138.5 to 159.0
+gate, lane 2                   231.7 to 265.0   171.3 to 196.3   137.5 to 157.7
+gate, lane 3                   231.3 to 264.5   170.9 to 195.8   137.1 to 157.3
+gate, lane 4                   221.8 to 252.9   162.0 to 185.0   128.5 to 146.9
+gate, lane 5                   222.0 to 253.1   162.2 to 185.2   128.8 to 147.1
+gate, lane 6                   221.0 to 251.9   161.6 to 184.6   128.4 to 146.7
+gate, lane 7                   221.7 to 252.8   162.3 to 185.5   129.1 to 147.5
+gate, replay                   225.6 to 258.2   168.1 to 192.9   136.1 to 156.5
+gate, staging                  225.6 to 258.3   168.1 to 192.9   136.2 to 156.5
 ==================== ========= ================ ================ ================
 
 Against the placed estimate the gates arrive about 20 ps later and the lanes
-about 15 ps later, and the replay, staging and ungated groups end 50 to 60 ps
-later, so the slow corner misses the window's top and the block skew. The
-gate enables of lanes 0, 1 and 2 miss functional setup by 4.9, 152.1 and
-22.3 ps at the slow corner and meet it at the typical and fast corners. The
-enables of lanes 3 to 7, which come from the same lane-state controller at
-the middle, meet it by 226 ps or more. The paths of the three that miss were
-not traced in this run.
+about 15 ps later, and the replay, staging and ungated groups end 30 to 60 ps
+later, so the slow corner misses the window's top and the block skew. Every
+gate enable meets setup and hold at all three corners. In run 010, on a
+layout with 27,746 routing violations, the enables of lanes 0, 1 and 2 had
+missed functional setup by up to 152.1 ps at the slow corner.
 
 Known limits
 ------------

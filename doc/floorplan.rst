@@ -238,8 +238,8 @@ Grid         Layer   Use                   Width    Pitch    Connects to
 lane         M1, M2  rails                 0.018    0.54     each other
 lane         M5      straps, lane pins     0.12     5.4      M2
 top          M1, M2  rails                 0.018    0.54     each other
-top          M5      straps in the strip   0.12     5.4      M2, upright memories
-top          M6      straps                0.288    5.4      M5, lane pins, turned memories
+top          M5      straps in the strip   0.312    5.4      M2, upright memories
+top          M6      straps                0.288    10.8     M5, lane pins, turned memories
 top          M7      straps                0.544    10.8     M6
 top          M8      straps                1.6      21.6     M7
 top          M9      straps, top pins      1.6      21.6     M8
@@ -252,6 +252,13 @@ straps, so those are reached from M6 with stacked vias instead. The via
 arrays between M6 and M7 are spaced at 0.078 um and those between M8 and M9
 at 0.114 um, because the tool's own spacing breaks the cut spacing rules of
 those layers.
+
+Over the top every other M6 strap of the lane grid's 5.4 um pitch is left
+out, because at 5.4 um the straps took the tracks that the strip's wires need
+over the lanes (run 009). The strip's M5 straps are 0.312 um wide, because
+each replay memory reaches the M6 straps only through them; at 0.12 um the
+static drop at the memories was 14.5%, and at 0.312 um it is 10.4% (runs 010
+and 011), still over the 2.0% limit of the top.
 
 Taps
 ----
@@ -276,15 +283,23 @@ function in either mode and adds no net. ``scan_en`` is held low by case
 analysis in the functional constraints, so its net is buffered with that
 case analysis set aside.
 
+The chains are stitched by location after the first placement, each in bands
+across its region, alternating in direction, with a synchronizer's first
+stage always followed by its own second stage. In the top the flops are first
+grouped by the cell that drives their clock (the replay gate, the staging
+gate or the root mux) and by lane column, with the column bounds halfway
+between the lane centers, so that neighbours in a chain share a branch of
+the clock tree. Stitched across the whole width, the top's shift paths took
+7,221 hold buffers (run 010).
+
 Placement
 ---------
 
 Global placement is timing driven, at a target density of 0.68 in the lane
-and 0.80 in the top, with ideal clocks and the slow-corner libraries. The
-top's density is high because its paths are mostly wire along the strip,
-and packing the strip's logic tighter shortened them more than it crowded
-the rows. Global placement is followed by design repair, setup repair and
-legalization.
+and 0.65 in the top, with ideal clocks and the slow-corner libraries. The top
+was first placed at 0.80, which packed the strip's logic tighter and
+shortened its wires, but left too little room for routing (run 009). Global
+placement is followed by design repair, setup repair and legalization.
 
 The top estimates its signal wires with the resistance and capacitance of
 M4 (horizontal) and M5 (vertical). Global routing of the placed top put

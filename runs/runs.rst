@@ -153,6 +153,36 @@ extracted wires.
      - 3,524 tracks
      - 31,708 router markers, 3,257 DRC
      - 8,030
+   * - 011
+     - 66e7e16
+     - ofb_top
+     - GDS
+     - -623.7
+     - -471,271
+     - met
+     - 1,196 tracks
+     - 12,329 router violations
+     - 
+   * - 011
+     - 1b3633c
+     - ofb_lane
+     - sign-off
+     - +51.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 3,169
+   * - 011
+     - 1b3633c
+     - ofb_top
+     - sign-off
+     - -613.7
+     - -416,500
+     - -1.4
+     - 1,196 tracks
+     - 14,294 router markers, 1,637 DRC
+     - 7,879
 
 Records
 -------
@@ -161,4 +191,5 @@ Each run that decided something has a record beside this file:
 001_first_synthesis.rst, 002_first_placement.rst,
 003_reset_during_initialization.rst, 004_skid_depth.rst, 005_mutants.rst,
 006_lane_routed.rst, 007_top_routability.rst, 008_detour_crossbars.rst,
-009_top_first_route.rst and 010_complete_pass.rst.
+009_top_first_route.rst, 010_complete_pass.rst and
+011_hold_cells_and_straps.rst.

@@ -18,16 +18,16 @@ ofb_lane,wire_length_um,97597.5
 ofb_top,bench_payload_gbps,544.1
 ofb_top,bench_round_trip_cycles,24
 ofb_top,bench_slot_loop_cycles,17
-ofb_top,cell_area_um2,8029.59
+ofb_top,cell_area_um2,7879.12
 ofb_top,core_area_um2,59253.4
 ofb_top,die_area_um2,59503.9
 ofb_top,excepted_endpoints,36
 ofb_top,exceptions,8
-ofb_top,hold_slack_ns,0.006631
+ofb_top,hold_slack_ns,-0.001421
 ofb_top,max_delays_ns,0.941
 ofb_top,period_ns,0.941
-ofb_top,power_mw,279.159
-ofb_top,setup_slack_ns,-0.420783
+ofb_top,power_mw,277.151
+ofb_top,setup_slack_ns,-0.61374
 ofb_top,synth_cells,37053
 ofb_top,timed_endpoints,37973
-ofb_top,wire_length_um,950663
+ofb_top,wire_length_um,902935

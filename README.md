@@ -11,50 +11,89 @@ regional gates, the allocator and crossbars, the replay and staging
 memories (20 macros), the scoreboard and the lane-state controller. It is
 built in ASAP7 at 1.0625 GHz (941 ps).
 
-![Placed top level](doc/layout_top_placed.png)
+![Routed top level](doc/layout_top_routed.png)
 
-The design is not signed off. The lane is routed, streamed to GDS and
-signed off at its own level (SIGNOFF PASS, run 006 at commit f841066). The top is
-placed; its clock trunk, routing, GDS and sign-off are not done yet.
+The lane is signed off (SIGNOFF PASS). The top is routed and streamed to GDS,
+but it is not signed off: detailed routing leaves 12,329 violations, setup
+misses by 613.7 ps at the slow corner and the static IR drop is 10.4% on
+VDD. Every miss stands in `signoff/pending` with its figure, and runs 010
+and 011 (runs/) give the causes.
+
+The RTL is frozen at commit 1b3633c, the last change to `rtl/`, which only
+changed assertions. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Targets
 
-Figures come from the runs named in the last column (runs/runs.rst), all at
-commit e781a17 unless the run says otherwise.
+Figures come from run 011 (runs/runs.rst): the layout of commit 66e7e16,
+signed off at commit 1b3633c with the sign-off of each level in
+`build/signoff/<level>/report.json`, and the project's own checks of `make
+signoff` on the same layout. Commit 1b3633c changed only assertions, and both
+netlists and layouts built from it are the same as from 66e7e16.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Met |
 |---|---|---|---|
-| Clock | 941 ps | lane WNS +102.4 ps (004), top WNS +34.7 ps (007) at placement (slow corner, ideal clocks, top on the lane abstract) | 004, 007 |
-| Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded | bench `test=workload` |
-| Credit round trip | within `SKID_DEPTH` | 24 cycles; `SKID_DEPTH` 26 | bench `test=workload`, 004 |
-| Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles | bench `test=workload` |
-| Lane cells | about 20,000 | 17,276 | 004 |
-| Top cells, own | about 20,000 | 38,426 (twice the plan: transmit crossbar) | 004 |
-| Macros | 20 | 16 fakeregfile_32x46, 4 fakeregfile_128x64 | 002 |
-| Utilization at start | lane 58%, top 52% | 59.8%, 52.2% | 004 |
-| Utilization after placement | (own check: lane 68%, top 62%) | 61.9% (004), 67.0% (007, open) | 004, 007 |
-| Channels between lanes | at most 12 um | 8.2 um | 002 |
-| Aspect ratio | about 3.5:1 | 454.9 x 129.9 um, 3.50:1 | 002 |
-| SLVT share | at most 28% | lane 0.2%, top 18.0% after placement | 004 |
-| Routing layers | lane M1 to M5, top to M7 | lane routed on M1 to M5 with no DRC marker; top not routed | 006 |
-| Static IR drop | 3% (lane 1.0%, top 2.0%) | lane 0.25% (fed at its M5 pins); top not run | 006 |
-| clk_core insertion, skew, gate arrivals | 450 to 550 ps, 100 ps, 80 ps in a lane, 30 ps | not built | |
-| clk_tx and clk_rx insertion and skew | 350 ps, 80 ps | inside the lane: clk_tx 100 to 120 ps, 20 ps; clk_rx 202 to 241 ps, 39 ps; from the top pins not built | 006 |
-| clk_core skew within a lane | 80 ps | 39 ps inside the lane (190 to 229 ps); the trunk is not built | 006 |
-| Sign-off | SIGNOFF PASS at both levels | lane: SIGNOFF PASS (setup +56.0 ps, hold +4.8 ps, mutants 28 of 30); top: lock, design, bench (12 runs), coverage (97.6% of lines, 96.8% of branches) and mutants (90%, 90% in control) pass, the rest not run | 006 |
+| Clock, lane | 941 ps | setup +51.9 ps, hold +3.9 ps (sign-off, all corners and both modes) | yes |
+| Clock, top | 941 ps | setup -613.7 ps at the slow corner, -286.4 ps typical, -100.0 ps fast; hold -1.4 ps in shift mode at the fast corner (sign-off, lanes by their timing views) | no |
+| Clock, flat across both levels | 941 ps | functional setup -623.7 ps at the slow corner, -102.3 ps at the fast one; hold +2.2 and -1.7 ps; shift hold -37.1 and -48.4 ps | no |
+| Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded (bench `test=workload`) | yes |
+| Credit round trip | within `SKID_DEPTH` (26) | 24 cycles (bench `test=workload`) | yes |
+| Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles (bench `test=workload`) | yes |
+| Lane cells | about 20,000 | 17,264 after synthesis | yes |
+| Top cells, own | about 20,000 | 37,053 after synthesis, twice the plan (transmit crossbar and receive queues) | no |
+| Macros | 20 | 16 fakeregfile_32x46, 4 fakeregfile_128x64 | yes |
+| Utilization at start | lane 58%, top 52% | 59.9%, 51.2% (`make check-layout`) | yes |
+| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 60.8% (`make check-layout`) | yes |
+| Channels between lanes | at most 12 um | 9.504 um | yes |
+| Aspect ratio | about 3.5:1 | 463.968 x 128.25 um, 3.62:1 | yes |
+| SLVT share | at most 28% of cells | lane 0.2%, top 15.6% after placement (`make check-layout`) | yes |
+| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 12,329 violations left by the router | lane yes, top no |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.25%; top 10.4% (VDD) and 12.8% (VSS), at the replay memories, with each memory counted at its Liberty power plus the specified 1.5 or 3 mW | lane yes, top no |
+| clk_core insertion | 450 to 550 ps at every flop and macro pin | 470.0 to 598.4 ps at the slow corner (flat, routed) | no |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 111.3 ps across the block, 38.4 ps in the worst lane (slow corner) | block no, lane yes |
+| Gate clock-pin arrivals | within 30 ps | 27.5 ps at the slow corner, 24.1 typical, 22.0 fast | yes |
+| Gate enables | setup and hold in both modes | worst setup +100.8 ps, worst hold +204.2 ps, over all corners and both modes | yes |
+| clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 120.6 and 20.3 ps, clk_rx 239.8 and 38.9 ps (slow corner) | yes |
+| Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.8% and 98.0% | yes |
+| Mutants | at their bars | lane 96.7% (bar 85%) and 95.0% in control (bar 70%); top 93.3% and 100.0% | yes |
+| Scan shift | every chain at both levels | 3 chains a lane and 28 at the top flushed (`make scan-sim-ofb_lane scan-sim-ofb_top`) | yes |
+| Four-state run after reset | no control output unknown | lane and top gate netlists pass (`make xprop-ofb_lane xprop-ofb_top`) | yes |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN, every failing group in `signoff/pending` (routing, drc, lvs, parasitics, slack, electrical, ir) | no |
 
-Open items stand in `signoff/pending` with their figures. Known weaknesses
-that no check shows yet:
+The clock window is judged at the slow corner. The typical and fast corners
+are reported without a verdict, because a tree centered on 500 ps at the slow
+corner arrives near 330 and 260 ps there (doc/clocking.rst, Known limits).
+
+Known weaknesses that no check shows yet:
 
 - A core reset of either die during a lane down still has a counterexample
   in the link model (`make model-open`). The RTL holds lane downs after a
   far core reset, as the specification's interim rule says, but that rule is
-  not model-checked, and no bench run resets the far core during a lane
-  down, so its logic is covered only by the lane-down unit test.
+  not model-checked.
 - A CONFIG word lost to a reset of the lane that carries it is not repeated,
   and the link model does not lose CONFIG words that way.
-- The PHY ports are not yet timed against their clock pins (design review row
-  15); that needs the lanes' clock trees.
+- If one near lane stays in receive reset across a far core reset, its
+  far-reset notice comes only after the other lanes are back up and have
+  delivered slices of new slots. The receive clear then removes those slices,
+  and the slots never wake. A scratch bench run on the RTL ended with four
+  far-to-near slots still in flight after 2,000 cycles. The specification's
+  rule that every lane's clear comes before new flits arrive holds only when
+  the lanes start their handshakes together.
+- Whether a reset during initialization starts a new initialization for the
+  abandon notice is open in the specification. The RTL keeps the notice
+  until the lane comes up, and the bench's far die drops it on any new
+  initialization, a path that no run takes.
+- In the replay controller `init_done` takes priority over a pending lane
+  down and clears its down mode, so a lane that completes initialization one
+  or two cycles before its LANE_DOWN takes effect would lose the resend.
+  This is from reading the RTL; no run produces it, because the bench's far
+  die stops sending INITs on a lane that it has marked down.
+- The start count of an INIT with up clear is not given by the
+  specification; the RTL sends its sent count there.
+- Four mutants survive (top 8 and 24, lane 15 and 98), each shown not to
+  reach the ports (runs/011_hold_cells_and_straps.rst).
+- The lock sets `cells = 40000` for each level, against the specification's
+  20,000 a level, so the size check passes the top at twice the plan.
 
 ## Use
 
@@ -69,8 +108,16 @@ tools/README.rst; `build/` may be a link to a cache folder.
 | `make synth` | both levels synthesized at the slow corner |
 | `make place` | both levels floorplanned and placed, with the lane abstract |
 | `make check-layout` | the placed levels against the floorplan and scan targets |
-| `make signoff` | the lane to GDS and the top to placement, then the sign-off of each level (the top's fails until it is routed) |
+| `make signoff` | both levels to GDS, the sign-off of each level and the project's own checks |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
+
+The own checks of `make signoff` are `check-layout`, `phy-pin-timing` (the
+lane's PHY ports against their clock pins), `xprop-ofb_lane` and
+`xprop-ofb_top`, `scan-sim-ofb_lane` and `scan-sim-ofb_top`, `clock-report`
+(doc/clocking.rst), `flat-timing` (both netlists with the lanes' own wires)
+and `port-contact`. The last one stands in for the sign-off's parasitics check
+on the 1,472 PHY port nets, whose top port lies on its lane's pin with no
+wire between them (`signoff/pending`).
 
 ## Documents
 
@@ -78,6 +125,7 @@ tools/README.rst; `build/` may be a link to a cache folder.
   lane and top units, clocks, resets and sizes
 - doc/interface.rst: ports, configuration state, collisions and resets
 - doc/floorplan.rst: the floorplan derived from the data flow
+- doc/clocking.rst: the clock trunk, its balance and the measured arrivals
 - doc/protocol_models.rst: the Murphi models of the link and the receive
   pipeline, and the rules they forced
 - doc/design_review.rst: the review of the plan and what covers each case

@@ -54,3 +54,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_payload_gbps"
 min = 544.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 61000.0

@@ -6,3 +6,4 @@ include tools/pnr.mk
 include tools/sim.mk
 include tools/eqcheck.mk
 -include tools/backend.mk
+include tools/handoff.mk

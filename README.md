@@ -110,6 +110,7 @@ tools/README.rst; `build/` may be a link to a cache folder.
 | `make check-layout` | the placed levels against the floorplan and scan targets |
 | `make signoff` | both levels to GDS, the sign-off of each level and the project's own checks |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
+| `make handoff` | GDS, LEF, timing views, netlists, SPEF and stand-alone SDC of both levels in `build/handoff/`, with `MANIFEST.txt` (doc/integration.rst) |
 
 The own checks of `make signoff` are `check-layout`, `phy-pin-timing` (the
 lane's PHY ports against their clock pins), `xprop-ofb_lane` and
@@ -126,6 +127,8 @@ wire between them (`signoff/pending`).
 - doc/interface.rst: ports, configuration state, collisions and resets
 - doc/floorplan.rst: the floorplan derived from the data flow
 - doc/clocking.rst: the clock trunk, its balance and the measured arrivals
+- doc/integration.rst: the hand-off views, outline, supply, clocks, modes,
+  scan chains, resets and port budgets for chip integration
 - doc/protocol_models.rst: the Murphi models of the link and the receive
   pipeline, and the rules they forced
 - doc/design_review.rst: the review of the plan and what covers each case

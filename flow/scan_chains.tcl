@@ -147,13 +147,22 @@ dict for {port count} $chain_counts {
     set last [expr {($piece + 1) * $total_units / $count - 1}]
     set piece_units [lrange $ordered_units $first $last]
 
-    # the chain never ends on a flop that a synchronizer samples, which must
-    # feed that synchronizer alone
+    # The chain ends on the flop nearest its scan output pin, so that the
+    # functional-mode path to the port stays short (run 012), but never on a
+    # flop that a synchronizer samples, which must feed that synchronizer alone.
+    set out_box [[$block findBTerm "$scan_out_port\[[llength $chains]\]"] getBBox]
+    set out_x [expr {([$out_box xMin] + [$out_box xMax]) / 2.0 / $dbu}]
+    set out_y [expr {([$out_box yMin] + [$out_box yMax]) / 2.0 / $dbu}]
     set end_index -1
-    for {set index [expr {[llength $piece_units] - 1}]} {$index >= 0} {incr index -1} {
-      if {![feeds_synchronizer [lindex $piece_units $index end]]} {
+    set end_distance 0
+    for {set index 0} {$index < [llength $piece_units]} {incr index} {
+      set last_flop [lindex $piece_units $index end]
+      if {[feeds_synchronizer $last_flop]} continue
+      set box [$last_flop getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $out_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $out_y)}]
+      if {$end_index < 0 || $distance < $end_distance} {
         set end_index $index
-        break
+        set end_distance $distance
       }
     }
     if {$end_index < 0} {

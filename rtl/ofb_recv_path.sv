@@ -17,7 +17,6 @@ module ofb_recv_path
 );
 
   logic [7:0][7:0]  head_request;
-  logic [7:0][7:0]  next_request;
   logic [7:0][71:0] head_flit;
   logic [7:0]       pop;
 
@@ -52,7 +51,6 @@ module ofb_recv_path
     .push_flit   (lane_recv_flit[0]),
     .pop         (pop[0]),
     .head_request(head_request[0]),
-    .next_request(next_request[0]),
     .head_flit   (head_flit[0]),
     .take        (lane_recv_take[0]),
     .empty       (queue_empty[0])
@@ -66,7 +64,6 @@ module ofb_recv_path
     .push_flit   (lane_recv_flit[1]),
     .pop         (pop[1]),
     .head_request(head_request[1]),
-    .next_request(next_request[1]),
     .head_flit   (head_flit[1]),
     .take        (lane_recv_take[1]),
     .empty       (queue_empty[1])
@@ -80,7 +77,6 @@ module ofb_recv_path
     .push_flit   (lane_recv_flit[2]),
     .pop         (pop[2]),
     .head_request(head_request[2]),
-    .next_request(next_request[2]),
     .head_flit   (head_flit[2]),
     .take        (lane_recv_take[2]),
     .empty       (queue_empty[2])
@@ -94,7 +90,6 @@ module ofb_recv_path
     .push_flit   (lane_recv_flit[3]),
     .pop         (pop[3]),
     .head_request(head_request[3]),
-    .next_request(next_request[3]),
     .head_flit   (head_flit[3]),
     .take        (lane_recv_take[3]),
     .empty       (queue_empty[3])
@@ -108,7 +103,6 @@ module ofb_recv_path
     .push_flit   (lane_recv_flit[4]),
     .pop         (pop[4]),
     .head_request(head_request[4]),
-    .next_request(next_request[4]),
     .head_flit   (head_flit[4]),
     .take        (lane_recv_take[4]),
     .empty       (queue_empty[4])
@@ -122,7 +116,6 @@ module ofb_recv_path
     .push_flit   (lane_recv_flit[5]),
     .pop         (pop[5]),
     .head_request(head_request[5]),
-    .next_request(next_request[5]),
     .head_flit   (head_flit[5]),
     .take        (lane_recv_take[5]),
     .empty       (queue_empty[5])
@@ -136,7 +129,6 @@ module ofb_recv_path
     .push_flit   (lane_recv_flit[6]),
     .pop         (pop[6]),
     .head_request(head_request[6]),
-    .next_request(next_request[6]),
     .head_flit   (head_flit[6]),
     .take        (lane_recv_take[6]),
     .empty       (queue_empty[6])
@@ -150,7 +142,6 @@ module ofb_recv_path
     .push_flit   (lane_recv_flit[7]),
     .pop         (pop[7]),
     .head_request(head_request[7]),
-    .next_request(next_request[7]),
     .head_flit   (head_flit[7]),
     .take        (lane_recv_take[7]),
     .empty       (queue_empty[7])
@@ -162,7 +153,6 @@ module ofb_recv_path
     .reset            (reset),
     .clear            (clear),
     .head_request     (head_request),
-    .next_request     (next_request),
     .head_flit        (head_flit),
     .pop              (pop),
     .staged_any       (staged_any),

@@ -8,7 +8,6 @@ module ofb_recv_queue
   input  logic [71:0] push_flit,
   input  logic        pop,
   output logic [7:0]  head_request,
-  output logic [7:0]  next_request,
   output logic [71:0] head_flit,
   output logic        take,
   output logic        empty
@@ -64,7 +63,6 @@ module ofb_recv_queue
   end
 
   assign next_live = entry_valid[1] & ~entry_void[1] & ~clear;
-  assign next_request = next_port & {8{next_live}};
 
   always_ff @(posedge clk) begin
     if (reset) begin

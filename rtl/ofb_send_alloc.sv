@@ -33,28 +33,41 @@ module ofb_send_alloc
   output logic [7:0]       take,
 
   input  logic [7:0][7:0]  source_mask,
+  input  logic [7:0]       source_reset,
   input  logic [7:0]       config_send,
   input  logic [21:0]      config_fields
 );
 
   // lane column state, indexed by lane then source
   logic [7:0][7:0]  mask_q;
-  logic [7:0][7:0]  mirror_valid_q;
-  logic [7:0][7:0]  mirror_resend_q;
-  logic [7:0][7:0]  inflight_first_q;
-  logic [7:0][7:0]  inflight_second_q;
+  logic [7:0]       moved_q;
   logic [7:0]       config_pending_q;
   logic [7:0][21:0] config_fields_q;
-  logic [7:0][2:0]  last_source_q;
   logic [7:0]       grant_config_q;
   logic [7:0]       grant_marker_q;
   logic [7:0]       grant_resend_q;
-  logic [7:0][7:0]  grant_source_q;
-  logic [7:0]       detour_lane_q;
-  logic [7:0]       detour_select_q;
+  logic [7:0]       grant_own_q;
+  logic [7:0]       grant_moved_q;
+  logic [7:0][1:0]  share_wait_q;
 
-  logic [7:0][7:0]  candidate;
-  logic [7:0][7:0]  pick;
+  // detour chain, one stage a column, eastbound, with a wrap pipe from
+  // column 7 back to column 0
+  logic [7:0]       chain_valid_q;
+  logic [7:0]       chain_resend_q;
+  logic [7:0][2:0]  chain_source_q;
+  logic [7:0][80:0] chain_word_q;
+  logic [1:0]       wrap_valid_q;
+  logic [1:0]       wrap_resend_q;
+  logic [1:0][2:0]  wrap_source_q;
+  logic [1:0][80:0] wrap_word_q;
+  logic [7:0]       join_turn_q;
+
+  // detour turn, decided at the center from registered requests
+  logic [7:0]       want_mid_q;
+  logic [7:0]       turn_q;
+  logic [7:0]       holder_mid_q;
+  logic [7:0]       holder_q;
+
   logic [7:0]       decide_config;
   logic [7:0]       decide_marker;
   logic [7:0]       decide_resend;
@@ -67,10 +80,22 @@ module ofb_send_alloc
   logic [7:0]       control_ok;
   logic [7:0]       data_ok;
   logic [7:0]       new_ok;
-  logic [7:0]       remote_want;
-  logic [7:0][7:0]  eligible;
-  logic [7:0]       detour_pick;
-  logic [80:0]      detour_word;
+  logic [7:0]       own_candidate;
+  logic [7:0]       moved_candidate;
+  logic [7:0]       pick_own;
+  logic [7:0]       pick_moved;
+
+  logic [7:0]       landed;
+  logic [7:0]       chain_free;
+  logic [7:0]       chain_kill;
+  logic [7:0]       relay_want;
+  logic [7:0]       insert_want;
+  logic [7:0]       join_relay;
+  logic [7:0]       join_insert;
+  logic [7:0]       relay_out;
+  logic [7:0]       inserted;
+  logic [1:0]       wrap_kill;
+  logic [1:0]       wrap_advance;
 
   function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [2:0] last);
     logic [2:0] index;
@@ -93,19 +118,25 @@ module ofb_send_alloc
     end
   endfunction
 
-  // controller and source state, registered at the lane column
+  // source map, registered at the lane column and at the source
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       for (int source = 0; source < 8; source++) begin
         if (reset) begin
           mask_q[lane][source] <= 1'b0;
-          mirror_valid_q[lane][source] <= 1'b0;
-          mirror_resend_q[lane][source] <= 1'b0;
         end else begin
           mask_q[lane][source] <= source_mask[source][lane];
-          mirror_valid_q[lane][source] <= offer_valid[source];
-          mirror_resend_q[lane][source] <= offer_resend[source];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 8; source++) begin
+      if (reset) begin
+        moved_q[source] <= 1'b0;
+      end else begin
+        moved_q[source] <= |(source_mask[source] & ~(8'd1 << source));
       end
     end
   end
@@ -126,6 +157,143 @@ module ofb_send_alloc
     end
   end
 
+  // chain moves
+  // a stage takes a word only while it is empty or its word crosses now, so
+  // no hold ripples back along the chain
+  // a word stays at the column of the lane its source is mapped to, and
+  // otherwise moves on, so a word survives any change of the map
+  always_comb begin
+    for (int column = 0; column < 8; column++) begin
+      landed[column] = chain_valid_q[column] & mask_q[column][chain_source_q[column]];
+      chain_kill[column] = chain_valid_q[column] & source_reset[chain_source_q[column]];
+      chain_free[column] = ~chain_valid_q[column] | grant_moved_q[column];
+      relay_want[column] = chain_valid_q[column] & ~landed[column] & ~grant_moved_q[column] & ~chain_kill[column];
+      insert_want[column] = offer_valid[column] & moved_q[column] & ~source_reset[column] & ~grant_own_q[column];
+    end
+    for (int stage = 0; stage < 2; stage++) begin
+      wrap_kill[stage] = wrap_valid_q[stage] & source_reset[wrap_source_q[stage]];
+    end
+
+    // source c joins the chain at stage c + 1, source 7 at the wrap pipe
+    // A source joins only while the stage behind its entry is free too, so
+    // the ring through the wrap pipe never fills and cannot lock up.
+    for (int column = 0; column < 8; column++) begin
+      if (column == 7) begin
+        join_relay[column] = relay_want[7] & ~wrap_valid_q[0];
+        join_insert[column] = insert_want[7] & ~wrap_valid_q[0] & chain_free[7];
+      end else begin
+        join_relay[column] = relay_want[column] & chain_free[column + 1];
+        join_insert[column] = insert_want[column] & chain_free[column + 1] & chain_free[column];
+      end
+      if (join_relay[column] && join_insert[column]) begin
+        if (chain_resend_q[column] != offer_resend[column]) begin
+          relay_out[column] = chain_resend_q[column];
+        end else begin
+          relay_out[column] = ~join_turn_q[column];
+        end
+        inserted[column] = ~relay_out[column];
+      end else begin
+        relay_out[column] = join_relay[column];
+        inserted[column] = join_insert[column];
+      end
+    end
+
+    wrap_advance[0] = wrap_valid_q[0] & ~wrap_kill[0] & ~wrap_valid_q[1];
+    wrap_advance[1] = wrap_valid_q[1] & ~wrap_kill[1] & chain_free[0];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 8; column++) begin
+      if (reset) begin
+        join_turn_q[column] <= 1'b0;
+      end else if (join_relay[column] && join_insert[column]) begin
+        join_turn_q[column] <= relay_out[column];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 8; column++) begin
+      if (reset) begin
+        chain_valid_q[column] <= 1'b0;
+      end else if (column == 0 ? wrap_advance[1] : (relay_out[column - 1] | inserted[column - 1])) begin
+        chain_valid_q[column] <= 1'b1;
+      end else if (grant_moved_q[column] | relay_out[column] | chain_kill[column]) begin
+        chain_valid_q[column] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 8; column++) begin
+      if (column == 0) begin
+        if (wrap_advance[1]) begin
+          chain_resend_q[column] <= wrap_resend_q[1];
+          chain_source_q[column] <= wrap_source_q[1];
+          chain_word_q[column] <= wrap_word_q[1];
+        end
+      end else if (relay_out[column - 1]) begin
+        chain_resend_q[column] <= chain_resend_q[column - 1];
+        chain_source_q[column] <= chain_source_q[column - 1];
+        chain_word_q[column] <= chain_word_q[column - 1];
+      end else if (inserted[column - 1]) begin
+        chain_resend_q[column] <= offer_resend[column - 1];
+        chain_source_q[column] <= 3'(column - 1);
+        chain_word_q[column] <= offer_word[column - 1];
+      end
+    end
+  end
+
+  // wrap pipe, two stages over the width of the block
+  // Its hops are a third of the width, a little over two columns, but they
+  // carry no logic.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wrap_valid_q <= '0;
+    end else begin
+      wrap_valid_q[0] <= relay_out[7] | inserted[7] | (wrap_valid_q[0] & ~wrap_advance[0] & ~wrap_kill[0]);
+      wrap_valid_q[1] <= wrap_advance[0] | (wrap_valid_q[1] & ~wrap_advance[1] & ~wrap_kill[1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (relay_out[7]) begin
+      wrap_resend_q[0] <= chain_resend_q[7];
+      wrap_source_q[0] <= chain_source_q[7];
+      wrap_word_q[0] <= chain_word_q[7];
+    end else if (inserted[7]) begin
+      wrap_resend_q[0] <= offer_resend[7];
+      wrap_source_q[0] <= 3'd7;
+      wrap_word_q[0] <= offer_word[7];
+    end
+    for (int stage = 1; stage < 2; stage++) begin
+      if (wrap_advance[stage - 1]) begin
+        wrap_resend_q[stage] <= wrap_resend_q[stage - 1];
+        wrap_source_q[stage] <= wrap_source_q[stage - 1];
+        wrap_word_q[stage] <= wrap_word_q[stage - 1];
+      end
+    end
+  end
+
+  // detour turn
+  // requests reach the center and the turn reaches the lanes through a
+  // register at mid-span each way, so every lane sees the same turn
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      want_mid_q <= 8'd0;
+      turn_q <= 8'd0;
+      holder_mid_q <= 8'd0;
+      holder_q <= 8'd0;
+    end else begin
+      want_mid_q <= landed & ~grant_moved_q;
+      if (|want_mid_q) begin
+        turn_q <= round_robin(want_mid_q, encode(turn_q));
+      end
+      holder_mid_q <= turn_q;
+      holder_q <= holder_mid_q;
+    end
+  end
+
   // decision for the next cycle
   // the credit check counts the flit crossing now, so a credit is used in
   // the cycle it arrives and none is held back
@@ -141,64 +309,32 @@ module ofb_send_alloc
       control_ok[lane] = control_enable[lane] & ~send_hold[lane] & ~rewind[lane] & ~reset;
       data_ok[lane] = control_ok[lane] & send_enable[lane];
 
-      for (int source = 0; source < 8; source++) begin
-        if (source == lane) begin
-          candidate[lane][source] = mask_q[lane][source] & (port_ready[source] | (offer_valid[source] & ~grant_source_q[lane][source]));
-        end else begin
-          candidate[lane][source] = mask_q[lane][source] & mirror_valid_q[lane][source] & ~inflight_first_q[lane][source] & ~inflight_second_q[lane][source];
-        end
-      end
-
-      // a moved source crosses on the detour word, which only the detour lane may grant
-      remote_want[lane] = 1'b0;
-      for (int source = 0; source < 8; source++) begin
-        if (source != lane) begin
-          remote_want[lane] = remote_want[lane] | candidate[lane][source];
-        end
-        eligible[lane][source] = candidate[lane][source] & ((source == lane) | detour_lane_q[lane]);
-      end
+      own_candidate[lane] = mask_q[lane][lane] & (port_ready[lane] | (offer_valid[lane] & ~grant_own_q[lane]));
+      moved_candidate[lane] = landed[lane] & ~grant_moved_q[lane] & ~chain_kill[lane] & holder_q[lane] & (share_wait_q[lane] == 2'd0);
 
       decide_config[lane] = config_pending_q[lane] & control_ok[lane];
       decide_marker[lane] = ~decide_config[lane] & marker_pending[lane] & control_ok[lane];
       decide_resend[lane] = ~decide_config[lane] & ~marker_pending[lane] & data_ok[lane] & resend_want[lane] & credit_ok[lane];
       new_ok[lane] = ~decide_config[lane] & ~marker_pending[lane] & data_ok[lane] & ~resend_want[lane] & credit_ok[lane] & space_ok[lane];
 
-      // a down lane's resend goes before new flits
-      if (!new_ok[lane]) begin
-        pick[lane] = 8'd0;
-      end else if (|(eligible[lane] & mirror_resend_q[lane])) begin
-        pick[lane] = round_robin(eligible[lane] & mirror_resend_q[lane], last_source_q[lane]);
-      end else begin
-        pick[lane] = round_robin(eligible[lane], last_source_q[lane]);
-      end
-    end
-
-    for (int source = 0; source < 8; source++) begin
-      detour_pick[source] = 1'b0;
-      for (int lane = 0; lane < 8; lane++) begin
-        if (lane != source) begin
-          detour_pick[source] = detour_pick[source] | pick[lane][source];
-        end
-      end
+      // a moved word goes first when it may, which also puts a down lane's
+      // resend ahead of new flits
+      pick_moved[lane] = new_ok[lane] & moved_candidate[lane];
+      pick_own[lane] = new_ok[lane] & ~moved_candidate[lane] & own_candidate[lane];
     end
   end
 
-  // detour owner, round robin over the lanes with a moved source ready
-  // the owner stays while no lane asks, so a lone moved source loses no cycle
+  // a moved word is granted at most once in four cycles, so the lane's own
+  // source keeps three of four
   always_ff @(posedge clk) begin
-    if (reset) begin
-      detour_lane_q <= 8'd0;
-    end else if (|remote_want) begin
-      detour_lane_q <= round_robin(remote_want, encode(detour_lane_q));
-    end
-  end
-
-  // one moved-source grant a cycle over the block, so its select is one-hot
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      detour_select_q <= 8'd0;
-    end else begin
-      detour_select_q <= detour_pick;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (reset) begin
+        share_wait_q[lane] <= 2'd0;
+      end else if (pick_moved[lane]) begin
+        share_wait_q[lane] <= 2'd3;
+      end else if (share_wait_q[lane] != 2'd0) begin
+        share_wait_q[lane] <= share_wait_q[lane] - 2'd1;
+      end
     end
   end
 
@@ -208,57 +344,28 @@ module ofb_send_alloc
         grant_config_q[lane] <= 1'b0;
         grant_marker_q[lane] <= 1'b0;
         grant_resend_q[lane] <= 1'b0;
-        grant_source_q[lane] <= 8'd0;
-        last_source_q[lane] <= 3'(lane);
-        inflight_first_q[lane] <= 8'd0;
-        inflight_second_q[lane] <= 8'd0;
+        grant_own_q[lane] <= 1'b0;
+        grant_moved_q[lane] <= 1'b0;
       end else begin
         grant_config_q[lane] <= decide_config[lane];
         grant_marker_q[lane] <= decide_marker[lane];
         grant_resend_q[lane] <= decide_resend[lane];
-        grant_source_q[lane] <= pick[lane];
-        if (|pick[lane]) begin
-          last_source_q[lane] <= encode(pick[lane]);
-        end
-        inflight_first_q[lane] <= pick[lane];
-        inflight_second_q[lane] <= inflight_first_q[lane];
+        grant_own_q[lane] <= pick_own[lane];
+        grant_moved_q[lane] <= pick_moved[lane];
       end
     end
   end
 
   assign grant_resend = decide_resend;
   assign grant_marker = decide_marker;
+  assign local_grant = pick_own;
+  assign take = grant_own_q | inserted;
 
+  // transmit crossbar, own source or the word landed in this column
   always_comb begin
-    for (int source = 0; source < 8; source++) begin
-      local_grant[source] = pick[source][source];
-      take[source] = 1'b0;
-      for (int lane = 0; lane < 8; lane++) begin
-        take[source] = take[source] | grant_source_q[lane][source];
-      end
-    end
-  end
-
-  // transmit crossbar, own source or the detour word
-  // a remote source was granted on a registered copy of its offer, which
-  // only a grant can clear, so its offer is still valid when it crosses
-  always_comb begin
-    detour_word = 81'd0;
-    for (int source = 0; source < 8; source++) begin
-      detour_word = detour_word | ({81{detour_select_q[source]}} & offer_word[source]);
-    end
-
     for (int lane = 0; lane < 8; lane++) begin
-      cross_word[lane] = grant_source_q[lane][lane] ? offer_word[lane] : detour_word;
-
-      cross_new[lane] = 1'b0;
-      for (int source = 0; source < 8; source++) begin
-        if (source == lane) begin
-          cross_new[lane] = cross_new[lane] | (grant_source_q[lane][source] & offer_valid[source]);
-        end else begin
-          cross_new[lane] = cross_new[lane] | grant_source_q[lane][source];
-        end
-      end
+      cross_word[lane] = grant_own_q[lane] ? offer_word[lane] : chain_word_q[lane];
+      cross_new[lane] = (grant_own_q[lane] & offer_valid[lane]) | (grant_moved_q[lane] & chain_valid_q[lane]);
       cross_resend[lane] = grant_resend_q[lane];
 
       if (grant_config_q[lane]) begin

@@ -854,6 +854,7 @@ module ofb_top
     .local_grant   (local_grant),
     .take          (take),
     .source_mask   (source_mask),
+    .source_reset  (source_reset),
     .config_send   (config_send),
     .config_fields (config_fields)
   );

@@ -75,9 +75,12 @@ module ofb_recv_path_tb;
   longint      pushed_at [32][8];
   bit          woken_once [32];
 
-  // one duplicated slice at a time, with one other slice held back until the copy has passed
+  // one duplicated slice at a time, with one other slice held back until the
+  // second copy has been judged stale; a popped flit can still be on the
+  // receive detour chain, so its pop is not the point at which it is judged
   int          duplicate_state = 0;
   int          duplicate_slice;
+  int          duplicate_slot;
   entry_t      held_entry;
   int          held_lane;
 
@@ -212,9 +215,8 @@ module ofb_recv_path_tb;
       send_queue[$urandom_range(7)].push_back(entry);
       duplicate_state = 2;
     end else if (duplicate_state == 2 && entry.mark == MarkDuplicate) begin
-      held_entry.mark = MarkPlain;
-      send_queue[held_lane].push_back(held_entry);
-      duplicate_state = 0;
+      duplicate_slot = int'(entry.flit[71:67]);
+      duplicate_state = 3;
     end
   endtask
 
@@ -387,6 +389,13 @@ module ofb_recv_path_tb;
       staged_writes += $countones({dut.u_staging_3.write_enable, dut.u_staging_2.write_enable,
                                    dut.u_staging_1.write_enable, dut.u_staging_0.write_enable});
       stale_seen += $countones(dut.stale & (dut.deliver_valid | dut.stage_valid));
+      if (duplicate_state == 3 && dut.stale[duplicate_slice]
+          && (dut.deliver_valid[duplicate_slice] || dut.stage_valid[duplicate_slice])
+          && int'(dut.flit[duplicate_slice][71:67]) == duplicate_slot) begin
+        held_entry.mark = MarkPlain;
+        send_queue[held_lane].push_back(held_entry);
+        duplicate_state = 0;
+      end
       if (measure_on) begin
         measure_cycles++;
         measure_flits += $countones(col_valid);
@@ -629,7 +638,7 @@ module ofb_recv_path_tb;
     forced_stall = 8'b0011_0000;
     repeat (40) @(negedge clk);
     forced_stall = '0;
-    repeat (3) @(negedge clk);
+    repeat (4) @(negedge clk);
     pulse_clear();
     repeat (100) @(negedge clk);
 

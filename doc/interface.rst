@@ -162,6 +162,13 @@ A source transfer happens in a cycle in which ``src_valid_s`` and
 in the order in which they were taken, and are resent in that order after a
 rewind.
 
+A flit of a moved source reaches its shared lane at the earliest three
+cycles after its transfer when the lane is the next one above its source,
+and one cycle later for every further lane that it passes (specification,
+section "Lane mapping"). A flit for another collector port than the one
+above its lane reaches its collector one cycle later than a flit for its own
+port, and one more cycle for every further port that it passes.
+
 A collector receives at most one flit a cycle, and only while its credit
 counter is above zero. The flits of one slot reach their collectors in any
 order, and a port's staged flits drain in any order.
@@ -233,20 +240,22 @@ Collisions
    * - A flit whose slice is already received in its entry
      - Stale: dropped without using a collector credit.
    * - Several sources mapped to one lane
-     - The lane's own source gets three flits in four cycles and a moved
-       source one, taken in round robin when more than one is moved. A down
-       lane's resend goes before them, and source ``L``'s new flits wait
-       until lane ``L``'s entries are resent.
+     - The lane's own source gets three flits in four cycles and the moved
+       sources one, in the order in which their flits reach the lane on the
+       transmit detour chain. A down lane's resend goes before source ``L``'s
+       new flits, which wait until lane ``L``'s entries are resent.
    * - Moved sources ready on several lanes in one cycle
-     - Only the lane that holds the transmit detour grants a moved source in
-       that cycle. The detour passes in round-robin order among the lanes
-       with a moved source ready, so moved sources on ``k`` lanes share one
-       flit a cycle. Each lane still grants its own source in every cycle.
+     - Only the lane that holds the transmit detour turn grants a moved
+       flit in that cycle. The turn passes in round-robin order among the
+       lanes with a moved flit waiting, so moved sources on ``k`` lanes share
+       one flit a cycle. Each lane still grants its own source in every
+       cycle.
    * - Receive queue heads for other ports on several lanes in one cycle
-     - Only the queue that holds the receive detour offers its head to its
-       port. The detour passes in round-robin order among those queues, so
-       one such flit crosses a cycle; the others wait in their queues. A
-       head for the port above its own lane is offered in every cycle.
+     - Each head leaves its queue on the receive detour chain when the
+       chain has room, and the others wait in their queues. Only the port
+       that holds the receive detour turn takes a flit from the chain in a
+       cycle, so one such flit is given a cycle. A head for the port above its
+       own lane is offered in every cycle.
    * - A rewind after a NACK and new flits on one lane
      - The MARKER goes first, then the resend from the NACK's count, then
        new flits.

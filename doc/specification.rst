@@ -61,14 +61,65 @@ Flits of one slot can therefore cross on different lanes and arrive in any
 order.
 
 Only a moved source uses the width of the block. Each lane takes its own
-source directly, and every moved source, a down lane's resend included,
-crosses on one detour word shared by the whole block. At most one flit a
-cycle travels on it. The lanes that have a moved source ready hold the
-detour in turn, one a cycle in round-robin order, and only the holder may
-grant a moved source in that cycle. A holder keeps the detour while no other
-lane asks, so a single lane carrying moved sources never waits for it. The
-receive side has its own detour word in the same way (see `Receive order`_).
-While every lane is up no flit uses a detour.
+source directly. Every moved source, a down lane's resend included, travels
+on the transmit detour chain, a registered bus with one stage in every lane
+column that runs east from column 0 to column 7. A wrap pipe of two stages
+runs back west over the width of the block from column 7 into stage 0. Source
+``s`` joins the chain at stage ``s + 1`` (source 7 at the wrap pipe), and its
+port counts the flit as taken when it joins. A word stays in the stage of the
+lane that its source is mapped to and otherwise moves on one stage a cycle,
+so a word that was on its way when the map changed reaches the new lane. A
+stage takes a word only while it is empty or its word crosses in that cycle,
+and a source joins only while the stage behind its entry is free as well, so
+the ring never fills and no hold passes from stage to stage.
+
+A lane grants the word in its own stage only while it holds the transmit
+detour turn, and at most once in four cycles, so its own source keeps three
+flits in four. The turn is kept at the center of the strip and passes in
+round-robin order among the lanes with a landed word. The holder keeps it
+while no other lane asks, so a single lane carrying moved sources never waits
+for it. Exactly one lane holds the turn in a cycle, so at most one moved flit
+a cycle enters the lanes. The receive side has its own chain and turn in the
+same way (see `Receive order`_). While every lane is up no flit uses a
+detour.
+
+================================ ========== ======================================
+Register                         Bits       Placed
+================================ ========== ======================================
+transmit chain stage, one a lane 86         lane column: valid, resend, source,
+                                            flit with parity
+transmit wrap pipe, two          86         over the strip, column 7 to column 0
+receive chain stage, one a port  73         port column: valid, flit
+receive wrap pipe, two           73         over the strip, column 0 to column 7
+turn request, per direction      8          mid-span, one bit a lane or port
+turn, per direction              8          center
+turn notice, per direction       2 x 8      mid-span, then at the lane or port
+share wait, per lane             2          lane column
+================================ ========== ======================================
+
+No register-to-register path of the detours spans more than two lane columns
+(120 um) but the wrap pipes. A chain stage connects only its neighbours, and
+the turn crosses the half width in two steps. A wrap pipe crosses the full
+width in three steps of 2.3 columns (138 um), which carry no logic.
+
+============================================= ==================================
+Path of a moved flit                          Core cycles
+============================================= ==================================
+source input register to the chain, mapped    1, plus 1 for every lane further
+lane next above                               east
+source 7 to lane 0                            3, plus 1 for every lane further
+                                              east of lane 0
+grant to lane transmit register               1
+receive queue head to its port's stage,       1, plus 1 for every port further
+port next below                               west
+queue 0 to port 7                             3, plus 1 for every port further
+                                              west of port 7
+stage A to stage B                            1
+turn request to the turn seen at the lane     4
+============================================= ==================================
+
+A word that follows another on the chain can wait one cycle a stage, because
+a stage takes a word only once the one before has left it for the next stage.
 
 Receive order
 ~~~~~~~~~~~~~
@@ -76,11 +127,17 @@ Receive order
 On the receive side a flit leaves its lane's skid buffer, waits in a four-entry
 receive queue above its lane, and goes to the collector port named by its
 slice. A head whose slice is its own lane's index goes to the port above the
-same lane directly. A head for another port crosses on the receive detour
-word, which one queue holds at a time, chosen each cycle in round-robin order
-among the queues whose head is for another port, and kept while no other
-queue asks. The scoreboard has one entry per slot. Each entry keeps a received bit
-and a delivered bit for every slice.
+same lane directly. A head for another port leaves its queue on the receive
+detour chain, which runs west with one stage in every port column and wraps
+from column 0 to column 7 through two stages. Queue ``q`` joins at stage
+``q - 1`` (queue 0 at the wrap pipe) when that stage and the one behind it
+are free. The flit stops in the stage of its port. A port offers it to its
+stage A only while the port holds the receive detour turn, which passes in
+round-robin order among the ports with a landed flit and is kept while no
+other port asks. A port whose own queue and landed flit both ask takes them
+in turn. A flit on the chain has left its queue, so its order against the
+queue's other flits is free. The scoreboard has one entry per slot. Each
+entry keeps a received bit and a delivered bit for every slice.
 
 1. A flit whose slice is already marked received in its entry is stale and
    is dropped.
@@ -412,9 +469,8 @@ Gb/s of payload per direction. Past that point the rate is ``SKID_DEPTH``
 over the round trip. A repaired lane moves two flits in three cycles with
 both directions loaded (45.3 Gb/s), and a lane down moves its source's
 traffic onto a shared lane. There the moved source gets one flit in four
-cycles and the lane's own source the rest, because the arbiter works from
-registered copies of the moved source's offers, which cross the width of the
-block.
+cycles and the lane's own source the rest, because the lane grants its
+landed word at most once in four cycles.
 
 Every slot needs all eight slices, so with a lane down the sending die's
 payload falls to the moved source's rate on every source. With lanes down on
@@ -425,15 +481,21 @@ Lanes down                  Moved source     Sending to far   Far to sending
                             (near to far)    die              die
 =========================== ================ ================ ================
 one (lane 1)                0.25 a cycle     136.0 Gb/s       272.1 Gb/s
-two, on two lanes (1, 4)    0.20 a cycle     108.4 Gb/s       217.7 Gb/s
-three, on three lanes       0.20 a cycle     108.4 Gb/s       181.5 Gb/s
+two, on two lanes (1, 4)    0.17 a cycle     90.5 Gb/s        181.1 Gb/s
+three, on three lanes       0.17 a cycle     90.6 Gb/s        181.5 Gb/s
 =========================== ================ ================ ================
 
-With moved sources on more than one lane the detour turns cost each moved
-source a fifth of the cycles rather than a quarter. The far-to-sending
-figures depend on the far die's sharing rule, which the bench sets to one
-flit in two. A moved source is never held for more than 64 cycles, and the
-moved flits of the whole block never exceed one a cycle in either direction.
+With moved sources on more than one lane each gets one flit in six cycles in
+each direction. The turn reaches a lane four cycles after the lane's request
+changes, so a lane that has just granted its word still holds the turn for a
+few cycles in which it has nothing to grant. The far-to-sending figures depend on the far die's sharing
+rule, which the bench sets to one flit in two, and with three moved ports the
+receive detour is full at one flit a cycle. With every lane up no flit uses a
+detour, so the slot loop at full rate is not lengthened by the detour chains
+(17 cycles measured of the 32). A moved flit adds the cycles of its path in
+`Lane mapping`_. A moved source is never held for
+more than 64 cycles, and the moved flits of the whole block never exceed one
+a cycle in either direction.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~
@@ -547,13 +609,15 @@ Top
 Unit                                 Content
 ==================================== ======================================================
 source ports and allocator           input registers, registered ``src_ready``, one
-                                     round-robin arbiter a lane, transmit crossbar
-                                     (own source or the detour word)
+                                     arbiter a lane, transmit crossbar (own source
+                                     or the landed word), transmit detour chain
+                                     and turn
 replay controllers (8)               ``W``, ``S``, two fakeregfile_32x46 each, rewind,
                                      resend after initialization and after lane down
 receive queues (8)                   four entries of 72 bits and a void bit each
-receive crossbar                     one round-robin arbiter a collector port
-                                     (own queue or the detour word)
+receive crossbar                     one arbiter a collector port (own queue or
+                                     the landed flit), receive detour chain and
+                                     turn
 scoreboard                           32 entries of received and delivered bits, stale
                                      check, wakeup queue
 staging (4)                          one fakeregfile_128x64 each, two staged masks
@@ -572,12 +636,12 @@ crosses the transmit crossbar in the next cycle into its lane's send input,
 and is written to the lane's replay memory at entry ``W mod 32`` in the same
 cycle. Each lane's sender chooses, in this order: a CONFIG word from the
 lane-state controller, a marker after a rewind, a resend of its own replay
-entries, a resend of a down lane mapped to it, and new flits of its mapped
-sources in round-robin order. ``src_ready_s`` is registered. For a source on
-its own lane it is high only when that lane's sender will take a new flit
-from ``s`` in the next cycle. A moved source's port raises it whenever its
-input register is free, and the flit waits there until the shared lane takes
-it.
+entries, the word landed in its detour stage (a down lane's resend or a new
+flit of a moved source), and a new flit of its own source. ``src_ready_s`` is
+registered. For a source on its own lane it is high only when that lane's
+sender will take a new flit from ``s`` in the next cycle. A moved source's
+port raises it whenever its input register is free, and the flit waits there
+until it joins the detour chain.
 
 A replay word holds the flit, one even parity bit for each of its nine bytes
 and eleven zero bits (92 bits across the two memories). Parity is computed at
@@ -592,8 +656,9 @@ Receive path
 ======== ========================================================================
 Stage    Work
 ======== ========================================================================
-A        each collector port picks one receive queue head for it (round robin);
-         the pick pops the queue if the port admits the flit
+A        each collector port picks its own queue's head or its landed flit (in
+         turn); the pick pops the queue or frees the stage if the port admits
+         the flit
 B        stale check against the scoreboard; deliver into the collector register,
          or write to staging; update received and delivered bits
 C        collector output registers drive ``col_data_c`` and ``col_valid_c``

@@ -1,6 +1,14 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 read_constraints_after_tree
 
+# clock nets
+# Clock nets get twice the width and spacing on every layer, so that their
+# routed delay stays that of the clock stage.
+if {[info exists clock_ndr_scale]} {
+  create_ndr -name clock_wide -width $clock_ndr_scale -spacing $clock_ndr_scale
+  assign_ndr -ndr clock_wide -all_clocks
+}
+
 # global route
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

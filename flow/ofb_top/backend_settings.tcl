@@ -65,6 +65,10 @@ set scan_clock_tolerance 10
 set shift_hold_margin 12
 
 # routing
+# Clock nets at twice the width and spacing, routed first in detailed
+# routing: the replay region's latest arrival fell from 598.4 to 577.9 ps and
+# the block skew from 111.3 to 96.7 ps at the slow corner (run 012).
+set clock_ndr_scale *2
 # The strip's middle columns are full, so the router keeps most of M2 and M3
 # and may finish global routing over capacity, leaving the rest to detailed
 # routing (run 009).

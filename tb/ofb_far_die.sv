@@ -147,6 +147,8 @@ module ofb_far_die
   logic got_init [8];
   logic got_ack [8];
   logic far_abandon_seen [8];
+  logic entries_abandoned [8];
+  logic came_up [8];
   logic up_init_pending [8];
   logic [7:0] far_popped [8];
   logic [4:0] far_depth [8];
@@ -228,6 +230,8 @@ module ofb_far_die
       got_init[lane] = 1'b0;
       got_ack[lane] = 1'b0;
       far_abandon_seen[lane] = 1'b0;
+      entries_abandoned[lane] = 1'b1;
+      came_up[lane] = 1'b0;
       up_init_pending[lane] = 1'b0;
       far_popped[lane] = '0;
       far_depth[lane] = 5'(SKID_DEPTH);
@@ -357,7 +361,6 @@ module ofb_far_die
     init_timer[lane] = 0;
     got_init[lane] = 1'b0;
     got_ack[lane] = 1'b0;
-    far_abandon_seen[lane] = 1'b0;
     up_init_pending[lane] = 1'b0;
     nack_pending[lane] = 1'b0;
     send_count[lane] = 0;
@@ -365,7 +368,13 @@ module ofb_far_die
     popped_eligible[lane] = popped[lane];
     popped_returned[lane] = popped[lane];
     words_without_count[lane] = 0;
-    abandon_self[lane] = abandon_pending[lane];
+    // both abandon notices are kept through every new initialization until the lane has come up
+    if (came_up[lane]) begin
+      abandon_self[lane] = 1'b0;
+      far_abandon_seen[lane] = 1'b0;
+    end
+    came_up[lane] = 1'b0;
+    abandon_self[lane] = abandon_self[lane] || abandon_pending[lane];
     abandon_pending[lane] = 1'b0;
     init_popped[lane] <= popped[lane];
     init_read[lane] <= skid_read[lane];
@@ -379,17 +388,24 @@ module ofb_far_die
     far_depth[lane] = body[51:47];
     if (body[46])
       got_ack[lane] = 1'b1;
+    // only the first notice of a core reset clears the receive side, on a lane that has come up since
+    // the last clear. a late notice on a lane that was held in a reset would remove slices of new slots.
     if (body[44] && !far_abandon_seen[lane]) begin
       far_abandon_seen[lane] = 1'b1;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        received[slot] = '0;
-        delivered[slot] = 0;
+      if (!entries_abandoned[lane]) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          received[slot] = '0;
+          delivered[slot] = 0;
+        end
+        for (int other = 0; other < LANES; other++)
+          entries_abandoned[other] = 1'b1;
       end
     end
   endtask
 
   task automatic come_up(input int lane);
     lane_state[lane] = UP;
+    entries_abandoned[lane] = 1'b0;
     send_count[lane] = 0;
     up_init_pending[lane] = 1'b1;
     acked[lane] = far_popped[lane];
@@ -397,6 +413,7 @@ module ofb_far_die
     framed[lane] = far_popped[lane];
     if (abandon_self[lane] || far_abandon_seen[lane])
       written[lane] = far_popped[lane];
+    came_up[lane] = 1'b1;
   endtask
 
   task automatic write_word(input int lane, input logic valid, input logic [71:0] body, input logic carries_count,
@@ -581,7 +598,7 @@ module ofb_far_die
             fifo_write_next[lane] = 1'b1;
           end else if (lane_state[lane] == INIT && init_timer[lane] <= 0 || up_init_pending[lane]) begin
             write_word(lane, 1'b0,
-                       body_init(popped_eligible[lane], up_init_pending[lane] ? framed[lane] : 8'd0, 5'(SKID_DEPTH),
+                       body_init(popped_eligible[lane], framed[lane], 5'(SKID_DEPTH),
                                  got_init[lane], up_init_pending[lane], abandon_self[lane], 3'(lane)),
                        1'b1, fifo_word_next[lane]);
             fifo_write_next[lane] = 1'b1;

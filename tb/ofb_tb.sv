@@ -596,15 +596,18 @@ module ofb_tb;
 
   // sequence number of the next data flit on each unrepaired lane, from the near die's own
   // MARKER and up INIT words. the far end sets R from both, so an INIT with up set that follows
-  // another, or a MARKER, must carry the count that the data flits have reached since.
+  // another, or a MARKER, must carry the count that the data flits have reached since. an INIT
+  // with up clear carries it too, until a reset or a lane flush clears the count.
   logic [7:0] near_next_flit [8];
   logic near_next_known [8];
   int unsigned near_markers [8];
   int unsigned near_starts_checked [8];
   int unsigned near_up_inits [8];
+  int unsigned near_clear_up_starts [8];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : start_counts
     initial begin
+      near_clear_up_starts[lane] = 0;
       near_next_flit[lane] = '0;
       near_next_known[lane] = 1'b0;
       near_markers[lane] = 0;
@@ -615,7 +618,8 @@ module ofb_tb;
     always @(posedge clk_tx[lane]) begin
       logic [71:0] body;
       body = down_in[lane][71:0];
-      if (repaired_lanes[lane] || !rst_tx_n[lane] || !rst_core_n || !word_good(down_in[lane], REPAIR_NONE)) begin
+      if (repaired_lanes[lane] || !rst_tx_n[lane] || !rst_core_n || !far_rst_core_n || !far_lane_active[lane]
+          || !word_good(down_in[lane], REPAIR_NONE)) begin
         near_next_known[lane] = 1'b0;
       end else if (down_in[lane][WIRE_VALID]) begin
         near_next_flit[lane] = near_next_flit[lane] + 8'd1;
@@ -624,17 +628,46 @@ module ofb_tb;
         near_next_known[lane] = 1'b1;
         near_markers[lane] = near_markers[lane] + 1;
       end else if (body[71:68] == WORD_INIT) begin
-        if (body[45] && near_next_known[lane]) begin
+        if (near_next_known[lane]) begin
           near_starts_checked[lane] = near_starts_checked[lane] + 1;
           assert (body[59:52] == near_next_flit[lane])
-            else fail($sformatf("lane %0d: INIT with up set starts at %0d, but the next data flit is %0d", lane,
-                                body[59:52], near_next_flit[lane]));
+            else fail($sformatf("lane %0d: INIT with up %b starts at %0d, but the next data flit is %0d", lane,
+                                body[45], body[59:52], near_next_flit[lane]));
+          if (!body[45])
+            near_clear_up_starts[lane] = near_clear_up_starts[lane] + 1;
         end
         if (body[45]) begin
           near_next_flit[lane] = body[59:52];
           near_up_inits[lane] = near_up_inits[lane] + 1;
         end
         near_next_known[lane] = body[45];
+      end
+    end
+  end
+
+  // from a core reset of the near die until a lane has come up, every INIT of the lane carries
+  // abandon, through any other reset of the lane in between
+  logic [7:0] near_abandon_due;
+  int unsigned near_abandon_inits [8];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : abandon_notices
+    initial begin
+      near_abandon_due[lane] = 1'b1;
+      near_abandon_inits[lane] = 0;
+    end
+
+    always @(posedge clk_tx[lane]) begin
+      if (!rst_core_n) begin
+        near_abandon_due[lane] = 1'b1;
+      end else if (!repaired_lanes[lane] && word_good(down_in[lane], REPAIR_NONE) && !down_in[lane][WIRE_VALID]
+                   && down_in[lane][71:68] == WORD_INIT) begin
+        if (near_abandon_due[lane]) begin
+          near_abandon_inits[lane] = near_abandon_inits[lane] + 1;
+          assert (down_in[lane][44])
+            else fail($sformatf("lane %0d: INIT with abandon clear before the lane came up after the core reset", lane));
+        end
+        if (down_in[lane][45])
+          near_abandon_due[lane] = 1'b0;
       end
     end
   end
@@ -1758,6 +1791,38 @@ module ofb_tb;
     far_command(CONFIG_LANE_UP, 5, 7'd0);
     wait_lane_up(5, 1500);
     cycles_wait(200);
+    run_far_reset_held_lane();
+  endtask
+
+  // a far core reset while near lane 6 is held in its receive reset, until the other lanes are up and
+  // have given slices of new slots. the far die's INIT with abandon set then reaches lane 6 late, and it
+  // must not clear those slices, or their slots never wake.
+  task automatic run_far_reset_held_lane();
+    int unsigned delivered_base;
+    int waited;
+    tick();
+    near_enable = '0;
+    cycles_wait(4);
+    rst_rx_n[6] = 1'b0;
+    far_core_reset(16);
+    waited = 0;
+    while (far_link_up != 8'b1011_1111 && waited <= 1500) begin
+      tick();
+      waited = waited + 1;
+    end
+    assert (far_link_up == 8'b1011_1111)
+      else fail($sformatf("lanes %b up after the far core reset with lane 6 held", far_link_up));
+    purge_request = purge_request + 8'd1;
+    delivered_base = delivered_flits[1];
+    cycles_wait(200);
+    assert (delivered_flits[1] != delivered_base)
+      else fail("no far flit arrived while lane 6 was held in its receive reset");
+    rst_rx_n[6] = 1'b1;
+    wait_links(1500);
+    near_enable = 8'hff;
+    drain(2000);
+    start_traffic();
+    cycles_wait(200);
   endtask
 
   task automatic run_reset_tx();
@@ -1839,9 +1904,13 @@ module ofb_tb;
   endtask
 
   task automatic run_reset_rx();
+    int unsigned starts_base;
     cycles_wait(300);
+    starts_base = near_clear_up_starts[5];
     pulse_rx_reset(5, 10);
     cycles_wait(200);
+    assert (near_clear_up_starts[5] != starts_base)
+      else fail("lane 5 sent no INIT with up clear whose start count was checked after its receive reset");
     pulse_rx_reset(1, 10);
     cycles_wait(300);
     far_lane_reset(3, 1'b1);
@@ -1941,6 +2010,31 @@ module ofb_tb;
       recover_core_reset(1500);
       cycles_wait(40);
     end
+    reset_during_abandon();
+  endtask
+
+  // a transmit reset of one lane after its first INIT that follows a core reset, before it comes up.
+  // the new initialization must still carry the abandon notice.
+  task automatic reset_during_abandon();
+    int lane;
+    int unsigned inits_base;
+    int waited;
+    lane = random_below(LANES);
+    inits_base = near_abandon_inits[lane];
+    near_core_reset(16);
+    waited = 0;
+    while (near_abandon_inits[lane] == inits_base && waited <= 500) begin
+      tick();
+      waited = waited + 1;
+    end
+    assert (near_abandon_due[lane] && near_abandon_inits[lane] != inits_base)
+      else fail($sformatf("lane %0d: no INIT with abandon set before the lane came up", lane));
+    pulse_tx_reset(lane, 8);
+    inits_base = near_abandon_inits[lane];
+    recover_core_reset(1500);
+    assert (near_abandon_inits[lane] != inits_base)
+      else fail($sformatf("lane %0d: no INIT after its transmit reset during the initialization", lane));
+    cycles_wait(40);
   endtask
 
   task automatic run_reopen();

@@ -34,9 +34,12 @@ module ofb_lane_down_tb;
   logic [7:0]       source_flush;
   logic [7:0]       config_send;
   logic [21:0]      config_fields;
+  logic             receive_clear;
 
   logic             link_up_before = 1'b0;
   logic             init_done;
+  logic [7:0]       init_count = 8'd0;
+  logic             init_abandon = 1'b1;
   logic             cross_new = 1'b0;
   logic [80:0]      cross_word = '0;
   logic [7:0]       send_count;
@@ -80,7 +83,8 @@ module ofb_lane_down_tb;
     .down_abandon      (down_abandon),
     .source_flush      (source_flush),
     .config_send       (config_send),
-    .config_fields     (config_fields)
+    .config_fields     (config_fields),
+    .receive_clear     (receive_clear)
   );
 
   ofb_replay_ctrl u_replay (
@@ -91,8 +95,8 @@ module ofb_lane_down_tb;
     .nack_count        (8'd0),
     .link_up           (link_up[LANE]),
     .init_done         (init_done),
-    .init_count        (8'd0),
-    .init_abandon      (1'b1),
+    .init_count        (init_count),
+    .init_abandon      (init_abandon),
     .lane_down         (lane_down[LANE]),
     .down_start        (down_start[LANE]),
     .down_count        (down_count[LANE]),
@@ -350,6 +354,37 @@ module ofb_lane_down_tb;
     cases++;
     if (first_down[OTHER_LANE] < 0) begin
       fail("late notice", "a late INIT with abandon set held LANE_DOWN");
+    end
+
+    // a lane that finishes initializing around the cycle in which its LANE_DOWN takes effect
+    // must still resend entries 2 to 5, whichever comes first
+    take_resend = 1'b1;
+    for (int offset = 0; offset < 10; offset++) begin
+      core_reset();
+      init_abandon = 1'b1;
+      init_count = 8'd0;
+      up_allowed = '1;
+      wait_cycles(80);
+      write_flits(6);
+      up_allowed[LANE] = 1'b0;
+      wait_cycles(10);
+      init_abandon = 1'b0;
+      init_count = 8'd2;
+      loads_before = loads;
+      fork
+        config_word(1, CONFIG_LANE_DOWN, LANE, 8'd2);
+        begin
+          wait_cycles(offset);
+          @(negedge clk);
+          up_allowed[LANE] = 1'b1;
+        end
+      join
+      wait_cycles(80);
+      cases++;
+      if (loads - loads_before != 4 || send_count !== 8'd2 || write_count !== 8'd2 || lane_down_done !== 1'b1) begin
+        fail($sformatf("up at LANE_DOWN, offset %0d", offset),
+             $sformatf("%0d entries resent, S %0d, W %0d, resend done %b", loads - loads_before, send_count, write_count, lane_down_done));
+      end
     end
 
     if (errors == 0) begin

@@ -28,7 +28,8 @@ module ofb_lane_ctrl
   output logic [7:0]       down_abandon,
   output logic [7:0]       source_flush,
   output logic [7:0]       config_send,
-  output logic [21:0]      config_fields
+  output logic [21:0]      config_fields,
+  output logic             receive_clear
 );
 
   localparam logic [1:0] STATE_INIT = 2'd0;
@@ -205,6 +206,11 @@ module ofb_lane_ctrl
   end
 
   assign down_abandon = abandoned_q;
+
+  // receive clear
+  // a notice on a lane whose entries are already abandoned is late, and a
+  // clear then would remove slices of new slots that other lanes gave
+  assign receive_clear = |(far_abandon_q & ~abandoned_q);
 
   // next lane above each lane that is up, modulo 8
   always_comb begin

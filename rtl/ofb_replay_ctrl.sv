@@ -57,6 +57,7 @@ module ofb_replay_ctrl (
   logic [2:0]  down_settle_q;
   logic        down_reading_q;
   logic        nack_accept;
+  logic        init_take;
   logic        down_read;
   logic        down_finished;
   logic        read_enable;
@@ -88,12 +89,16 @@ module ofb_replay_ctrl (
   assign send_next = send_q + {7'd0, cross_new | cross_resend};
   assign write_next = write_q + {7'd0, cross_new};
 
+  // a lane marked down ignores the end of its initialization, so that the
+  // resend from the LANE_DOWN count runs to its end
+  assign init_take = init_done & ~lane_down_q;
+
   // a NACK counts only between K and S
   assign nack_accept = nack_valid & link_ready_q & ~down_mode_q & ((nack_count - ack_count) <= (send_q - ack_count));
 
   assign send_count = send_q;
   assign write_count = write_q;
-  assign rewind = nack_accept | init_done | down_start_q;
+  assign rewind = nack_accept | init_take | down_start_q;
   assign control_enable = link_ready_q & link_up;
   assign send_enable = control_enable & ~lane_down_q & ~down_mode_q & ~fault_q;
   assign marker_pending = marker_q;
@@ -103,7 +108,7 @@ module ofb_replay_ctrl (
   always_ff @(posedge clk) begin
     if (reset) begin
       link_ready_q <= 1'b0;
-    end else if (init_done) begin
+    end else if (init_take) begin
       link_ready_q <= 1'b1;
     end else if (~link_up) begin
       link_ready_q <= 1'b0;
@@ -115,7 +120,7 @@ module ofb_replay_ctrl (
     if (reset) begin
       send_q <= 8'd0;
       write_q <= 8'd0;
-    end else if (init_done) begin
+    end else if (init_take) begin
       send_q <= init_count;
       if (init_abandon) begin
         write_q <= init_count;
@@ -152,7 +157,7 @@ module ofb_replay_ctrl (
   always_ff @(posedge clk) begin
     if (reset) begin
       marker_q <= 1'b0;
-    end else if (init_done | down_start_q | ~link_ready_q) begin
+    end else if (init_take | down_start_q | ~link_ready_q) begin
       marker_q <= 1'b0;
     end else if (nack_accept) begin
       marker_q <= 1'b1;
@@ -178,7 +183,7 @@ module ofb_replay_ctrl (
       down_mode_q <= 1'b0;
       down_settle_q <= 3'd0;
       down_reading_q <= 1'b0;
-    end else if (init_done) begin
+    end else if (init_take) begin
       down_mode_q <= 1'b0;
       down_settle_q <= 3'd0;
       down_reading_q <= 1'b0;

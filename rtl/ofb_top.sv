@@ -234,6 +234,7 @@ module ofb_top
   logic [7:0]       source_reset;
   logic [7:0]       config_send;
   logic [21:0]      config_fields;
+  logic             receive_clear;
 
   // core reset and clock trunk
   ofb_reset_sync u_core_reset (
@@ -1165,7 +1166,8 @@ module ofb_top
     .down_abandon      (down_abandon),
     .source_flush      (source_flush),
     .config_send       (config_send),
-    .config_fields     (config_fields)
+    .config_fields     (config_fields),
+    .receive_clear     (receive_clear)
   );
 
   // abandon clear, registered at the center before its wide fanout
@@ -1175,7 +1177,7 @@ module ofb_top
     if (reset) begin
       abandon_clear_q <= 1'b0;
     end else begin
-      abandon_clear_q <= |far_abandon;
+      abandon_clear_q <= receive_clear;
     end
   end
 

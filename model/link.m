@@ -19,8 +19,11 @@ const
   ERROR_NEEDS_MARKER: true;
   DOWN_FROM_INIT: true;
   RESET_ENDS_DOWN: true;
-  INIT_EPOCH: true;
+  LATE_NOTICE: true;
+  DOWN_HOLD: true;
   DRAIN_ROUNDS: 48;
+  RESET_DIE_0: false;
+  RESET_OFFSETS: true;
 
 type
   die: 0..1;
@@ -38,8 +41,6 @@ type
     ack: boolean;
     up: boolean;
     abandon: boolean;
-    epoch: boolean;
-    echo: boolean;
   end;
   wire: record
     n: fill;
@@ -63,8 +64,6 @@ type
     state: lane_state;
     got_init: boolean;
     got_ack: boolean;
-    epoch: boolean;
-    far_epoch: boolean;
     far_p: count;
     far_abandon: boolean;
     own_abandon: boolean;
@@ -94,6 +93,12 @@ type
     resend: boolean;
     resend_ptr: count;
     spare_discard: boolean;
+
+    lost_lane: boolean;
+    lost_mapped: boolean;
+    hold: boolean;
+    down_held: boolean;
+    down_held_c: count;
   end;
 
 var
@@ -204,6 +209,7 @@ begin
     shift(n.marker_start, b);
     shift(n.resend_ptr, b);
     shift(n.far_p, b);
+    shift(n.down_held_c, b);
   endalias;
   alias m: nodes[other(d)] do
     shift(m.a, b);
@@ -256,6 +262,7 @@ begin
       if !n.marker then undefine n.marker_start; endif;
       if !n.nack then undefine n.nack_e; endif;
       if !n.resend then undefine n.resend_ptr; endif;
+      if !n.down_held then undefine n.down_held_c; endif;
       for i: 0..SKID-1 do
         if i >= n.held then undefine n.skid[i]; endif;
       endfor;
@@ -318,23 +325,24 @@ begin
   x.ack := false;
   x.up := false;
   x.abandon := false;
-  if k != INIT then
-    undefine x.epoch;
-    undefine x.echo;
-  endif;
   return x;
 end;
 
 -- link initialization
+-- Both abandon notices last through every new initialization until the lane
+-- has come up, and are cleared when it leaves up.
 procedure enter_init(d: die; abandon: boolean);
 begin
   alias n: nodes[d] do
+    if n.state = LINIT then
+      n.own_abandon := n.own_abandon | abandon;
+    else
+      n.own_abandon := abandon;
+      n.far_abandon := false;
+    endif;
     n.state := LINIT;
-    if INIT_EPOCH then n.epoch := !n.epoch; endif;
     n.got_init := false;
     n.got_ack := false;
-    n.far_abandon := false;
-    n.own_abandon := n.own_abandon | abandon;
     undefine n.far_p;
     n.send_up := false;
     n.reack := false;
@@ -369,8 +377,7 @@ begin
     endif;
     n.s := n.far_p;
     n.k := n.far_p;
-    n.own_abandon := false;
-    n.far_abandon := false;
+    n.lost_lane := false;
   endalias;
 end;
 
@@ -398,26 +405,48 @@ begin
   endif;
 end;
 
-function current(d: die; x: word): boolean;
+-- A core reset of the far die shows as the first INIT with abandon set in an
+-- initialization of lane L, or as the restart of the mapped lane. Only a
+-- notice on a lane whose entries were not yet abandoned is a first notice. It
+-- ends the lane-down episode, restarts lane L unless it is initializing, and
+-- holds lane down until both lanes have come up again.
+procedure far_notice(d: die; first: boolean);
 begin
-  return !INIT_EPOCH | x.echo = nodes[d].epoch;
+  alias n: nodes[d] do
+    if RESET_ENDS_DOWN & (first | !LATE_NOTICE) then
+      if n.resend then
+        n.resend := false;
+        n.w := n.k;
+        n.s := n.k;
+      endif;
+      n.down_start := false;
+      n.down_reply := false;
+      n.await_reply := false;
+      if n.state != LINIT then enter_init(d, false); endif;
+    endif;
+    if first then
+      n.lost_lane := true;
+      n.lost_mapped := DOWNS > 0;
+      if DOWN_HOLD then n.hold := true; endif;
+    endif;
+  endalias;
 end;
 
 procedure take_init(d: die; x: word);
 begin
   alias n: nodes[d] do
     n.far_p := x.p;
-    n.far_epoch := x.epoch;
     if x.abandon & !n.far_abandon then
       n.far_abandon := true;
       for q: count do
         if ledger[other(d)][q] = ABANDONED then ledger[other(d)][q] := FREE; endif;
         if moved[other(d)][q] = ABANDONED then moved[other(d)][q] := FREE; endif;
       endfor;
+      far_notice(d, !n.lost_lane);
     endif;
     n.got_init := true;
-    if x.ack & current(d, x) then n.got_ack := true; endif;
-    if x.up & current(d, x) then init_up(d, x.c); endif;
+    if x.ack then n.got_ack := true; endif;
+    if x.up then init_up(d, x.c); endif;
     if n.got_init & n.got_ack then come_up(d); endif;
   endalias;
 end;
@@ -493,10 +522,9 @@ begin
       elsif !x.ack then
         enter_init(d, false);
         take_init(d, x);
-      elsif current(d, x) then
+      else
         take_credit(d, x.p);
         n.far_p := x.p;
-        n.far_epoch := x.epoch;
         if x.up then
           init_up(d, x.c);
         else
@@ -519,6 +547,10 @@ begin
   endfor;
   alias n: nodes[d] do
     n.own_abandon := true;
+    n.lost_lane := true;
+    n.lost_mapped := DOWNS > 0;
+    n.hold := false;
+    n.down_held := false;
     n.w := send_base;
     n.s := send_base;
     n.k := send_base;
@@ -587,8 +619,7 @@ begin
       if INIT_START_IS_S then x.c := n.s; else x.c := n.far_p; endif;
       x.ack := true;
       x.up := true;
-      x.epoch := n.epoch;
-      x.echo := n.far_epoch;
+      x.abandon := n.own_abandon;
       n.send_up := false;
       n.reack := false;
       n.pending := 0;
@@ -627,8 +658,6 @@ begin
     x := control(INIT, n.p);
     x.ack := n.got_init;
     x.abandon := n.own_abandon;
-    x.epoch := n.epoch;
-    if n.got_init then x.echo := n.far_epoch; else x.echo := false; endif;
     n.pending := 0;
   endalias;
   send(d, x);
@@ -679,7 +708,7 @@ end;
 function may_send_down(d: die): boolean;
 begin
   return (nodes[d].down_start | nodes[d].down_reply) & nodes[d].held = 0
-    & mapped[d].n < SPARE_DEPTH;
+    & mapped[d].n < SPARE_DEPTH & !nodes[d].hold;
 end;
 
 procedure send_down(d: die);
@@ -687,6 +716,59 @@ begin
   spare_send(d, SDOWN, nodes[d].p);
   nodes[d].down_start := false;
   nodes[d].down_reply := false;
+end;
+
+procedure take_down(d: die; c: count);
+begin
+  alias n: nodes[d] do
+    n.await_reply := false;
+    if n.state = LUP | (DOWN_FROM_INIT & n.state = LINIT) then
+      n.state := LDOWN;
+      n.down_reply := true;
+      stop_sending(d);
+    endif;
+    if DOWN_FROM_INIT & n.lost_lane then
+      -- the entries are abandoned already, so they are dropped
+      for q: count do
+        if sub(q, n.k) < sub(n.w, n.k) & ledger[d][q] = INFLIGHT then
+          ledger[d][q] := FREE;
+        endif;
+      endfor;
+      n.w := c;
+      n.k := c;
+      n.s := c;
+    else
+      assert sub(n.w, c) <= sub(n.w, n.k) "LANE_DOWN count outside the replay window";
+      n.k := c;
+      n.s := c;
+      n.resend := true;
+      n.resend_ptr := c;
+    endif;
+  endalias;
+end;
+
+-- The hold ends when both lanes have come up again, or after its time limit,
+-- which is longer than any initialization. The limit is reached here only
+-- when lane L can no longer come up: the far end is not initializing and no
+-- INIT is on its way. The mapped lane always comes up, because it is
+-- reliable here.
+function may_end_hold(d: die): boolean;
+begin
+  if !nodes[d].hold then return false; endif;
+  if nodes[d].lost_mapped then return false; endif;
+  if !nodes[d].lost_lane then return true; endif;
+  return nodes[other(d)].state != LINIT & !lane_holds(other(d), INIT);
+end;
+
+procedure end_hold(d: die);
+begin
+  alias n: nodes[d] do
+    n.hold := false;
+    if n.down_held then
+      n.down_held := false;
+      take_down(d, n.down_held_c);
+    endif;
+  endalias;
 end;
 
 function may_take_spare(d: die): boolean;
@@ -711,40 +793,22 @@ begin
       case SDATA:
         deliver_moved(other(d), y.c);
       case SDOWN:
-        n.await_reply := false;
-        if n.state = LUP | (DOWN_FROM_INIT & n.state = LINIT) then
-          n.state := LDOWN;
-          n.down_reply := true;
-          stop_sending(d);
-        endif;
-        if DOWN_FROM_INIT & (n.own_abandon | n.far_abandon) then
-          -- the entries are abandoned already, so they are dropped
-          for q: count do
-            if sub(q, n.k) < sub(n.w, n.k) & ledger[d][q] = INFLIGHT then
-              ledger[d][q] := FREE;
-            endif;
-          endfor;
-          n.w := y.c;
-          n.k := y.c;
-          n.s := y.c;
+        if DOWN_HOLD & n.hold then
+          n.down_held := true;
+          n.down_held_c := y.c;
         else
-          assert sub(n.w, y.c) <= sub(n.w, n.k) "LANE_DOWN count outside the replay window";
-          n.k := y.c;
-          n.s := y.c;
-          n.resend := true;
-          n.resend_ptr := y.c;
+          take_down(d, y.c);
         endif;
       case SUP:
         if n.state = LDOWN then enter_init(d, false); endif;
       case SRESET:
         mapped[d].n := 0;
         spare_send(d, SRESET_ACK, 0);
-        if RESET_ENDS_DOWN then
-          n.resend := false;
-          if n.state != LINIT then enter_init(d, false); endif;
-        endif;
+        far_notice(d, !n.lost_mapped);
+        n.lost_mapped := false;
       case SRESET_ACK:
         n.spare_discard := false;
+        n.lost_mapped := false;
       endswitch;
     endif;
   endalias;
@@ -780,7 +844,8 @@ begin
     for q: count do
       if ledger[d][q] = INFLIGHT | moved[d][q] = INFLIGHT then return false; endif;
     endfor;
-    if nodes[d].resend | nodes[d].down_start | nodes[d].down_reply | nodes[d].await_reply then
+    if nodes[d].resend | nodes[d].down_start | nodes[d].down_reply | nodes[d].await_reply
+       | nodes[d].hold | nodes[d].down_held then
       return false;
     endif;
   endfor;
@@ -803,6 +868,7 @@ begin
     endif;
     if may_repeat_nack(d) then repeat_nack(d); endif;
     if may_take_spare(d) then take_spare(d); endif;
+    if may_end_hold(d) then end_hold(d); endif;
     if may_resend(d) then resend_step(d); endif;
     if may_send_down(d) then send_down(d); endif;
   endfor;
@@ -818,8 +884,6 @@ begin
       n.state := LUP;
       n.got_init := true;
       n.got_ack := true;
-      n.epoch := false;
-      n.far_epoch := false;
       n.far_abandon := false;
       n.own_abandon := false;
       n.far_p := 0;
@@ -842,6 +906,10 @@ begin
       n.await_reply := false;
       n.resend := false;
       n.spare_discard := false;
+      n.lost_lane := false;
+      n.lost_mapped := false;
+      n.hold := false;
+      n.down_held := false;
     endalias;
     lane[d].n := 0;
     mapped[d].n := 0;
@@ -967,7 +1035,7 @@ ruleset d: die do
   begin
     x := lane[other(d)].w[0];
     drop_head(other(d));
-    if x.kind = INIT & x.up & nodes[d].state != LDOWN & current(d, x) then
+    if x.kind = INIT & x.up & nodes[d].state != LDOWN then
       init_up(d, x.c);
     endif;
     faults := faults + 1;
@@ -977,7 +1045,8 @@ ruleset d: die do
   -- resets
   ruleset k: 0..WIRE; pop_base: count; send_base: count do
     rule "core reset"
-      core_resets < CORE_RESETS & k <= lane[d].n
+      core_resets < CORE_RESETS & k <= lane[d].n & (d = 0 | !RESET_DIE_0)
+      & (RESET_OFFSETS | pop_base = 0 & send_base = 0)
     ==>
     begin
       lane[d].n := lane[d].n - k;
@@ -1013,7 +1082,7 @@ ruleset d: die do
 
   -- lane down and lane up
   rule "lane goes down"
-    downs < DOWNS & nodes[d].state = LUP
+    downs < DOWNS & nodes[d].state = LUP & !nodes[d].hold
   ==>
   begin
     nodes[d].state := LDOWN;
@@ -1037,6 +1106,14 @@ ruleset d: die do
   ==>
   begin
     take_spare(d);
+    tidy();
+  end;
+
+  rule "lane-down hold ends"
+    may_end_hold(d)
+  ==>
+  begin
+    end_hold(d);
     tidy();
   end;
 

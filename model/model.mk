@@ -4,26 +4,24 @@ MODEL_LIMIT := 300
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
 # bounds of each link run, as constants of model/link.m
-LINK_RUNS := faults resets core down reset-down
+LINK_RUNS := faults resets core down reset-down core-down
 link-faults_BOUNDS := FAULTS=1 RESETS=0 CORE_RESETS=0 DOWNS=0 UPS=0
 link-resets_BOUNDS := FAULTS=1 RESETS=1 CORE_RESETS=0 DOWNS=0 UPS=0
 link-core_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=1 DOWNS=0 UPS=0
 link-down_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=0 DOWNS=1 UPS=1
 link-reset-down_BOUNDS := FAULTS=0 RESETS=1 CORE_RESETS=0 DOWNS=1 UPS=0
-link-core-down_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=1 DOWNS=1 UPS=0
+# the core reset of die 0 alone, which the symmetry of the model allows, and
+# at the far end's counts, to stay within the time limit
+link-core-down_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=1 DOWNS=1 UPS=0 RESET_DIE_0=true RESET_OFFSETS=false
 
 MODEL_RUNS := $(LINK_RUNS:%=link-%) receive
 
 model_bound = -e 's/^  $(word 1,$(subst =, ,$(1))): .*/  $(word 1,$(subst =, ,$(1))): $(word 2,$(subst =, ,$(1)));/'
 
-.PHONY: model model-open
-.SECONDARY: $(foreach r,$(MODEL_RUNS) link-core-down,$(MODEL_BUILD)/$(r).m $(MODEL_BUILD)/$(r).c $(MODEL_BUILD)/$(r).bin)
+.PHONY: model
+.SECONDARY: $(foreach r,$(MODEL_RUNS),$(MODEL_BUILD)/$(r).m $(MODEL_BUILD)/$(r).c $(MODEL_BUILD)/$(r).bin)
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
 	@grep -H "states, " $^
-
-# A core reset during lane down still has a counterexample, so this run
-# fails until the specification settles that case.
-model-open: $(MODEL_BUILD)/link-core-down.log
 
 $(MODEL_BUILD)/link-%.m: model/link.m
 	@mkdir -p $(MODEL_BUILD)

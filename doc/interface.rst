@@ -269,6 +269,15 @@ Collisions
        then an idle word carrying a credit.
    * - A collector credit returned while ``col_valid`` uses one
      - Both count; the counter does not change.
+   * - LANE_DOWN for a lane and the end of that lane's initialization in
+       the same few cycles
+     - The lane goes down, and its entries from the LANE_DOWN count are
+       resent on the mapped lane. The end of the initialization is ignored.
+   * - The far die's core reset and a lane held in its receive reset
+     - The scoreboard, staged masks and receive queues are cleared once, at
+       the first INIT with ``abandon`` set on a lane that was up. The held
+       lane's own notice comes later and clears nothing, so slots whose
+       slices the other lanes delivered in the meantime still wake.
 
 Resets
 ------

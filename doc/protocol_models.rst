@@ -55,6 +55,15 @@ are the following.
   down at both ends. This bounded check stands for deadlock freedom, and a
   state that fails it is reported as "no progress".
 
+A core reset restarts lane ``M`` as well. Every word on it in either
+direction is lost, and the restart reaches the far end as the first word on
+``M``, which is that lane's notice of the reset. Each end keeps, for lane
+``L`` and for lane ``M``, whether the lane's entries are abandoned, and the
+hold of lane down that a first notice starts (specification, section "Lane
+down after a far core reset"). The hold ends when both lanes have come up
+again. Its time limit is taken only where lane ``L`` can no longer come up,
+which is when the far end is not initializing and no INIT is on its way.
+
 Faults, resets and lane changes are limited by a count per run. A fault
 corrupts one word in flight, turns an idle word into a bad word, or drops a
 NACK or INIT at the far mailbox. A transmit or receive reset drops any
@@ -70,7 +79,15 @@ link-resets     1      1                     0           0
 link-core       0      0                     1           0
 link-down       0      0                     0           1 and 1
 link-reset-down 0      1                     0           1 and 0
+link-core-down  0      0                     1           1 and 0
 =============== ====== ===================== =========== ==================
+
+The run ``link-core-down`` resets only die 0 (``RESET_DIE_0``), which the
+symmetry of the model allows because either die may take the lane down,
+and the reset sets the counts of die 0 equal to those of the far end
+(``RESET_OFFSETS``). With every offset it explores more than 14 million
+states in five minutes without finishing. The wrap cases of a core reset
+are covered by ``link-core``.
 
 Receive model
 -------------
@@ -106,7 +123,12 @@ Rules found by the models
 
 Each rule below was shown necessary by a counterexample, and the model with
 the rule passes. The constant named in the table turns the rule off in the
-model, which brings back the counterexample. Each scenario is a bench test.
+model, which brings back the counterexample. Each scenario from L1 to L7
+and R1 and R2 is a bench test. L8 to L10 are tested on the lane-state and
+replay controllers by the lane-down unit test (the end of an episode, a held
+LANE_DOWN, the end of the hold and a late notice). The bench has no run for
+them, because its far die starts no lane down around a core reset of the
+near die and holds none after one.
 
 ========= ========================== =========================================
 Rule      Model constant             Change to the specification
@@ -128,6 +150,15 @@ L6        ``UP_AFTER_RESEND``        A lane acts on LANE_UP only after its
 L7        ``DOWN_FROM_INIT``         LANE_DOWN marks the lane down and is
                                      answered whenever the lane is not down
                                      already.
+L8        ``RESET_ENDS_DOWN``        The first notice of a far core reset
+                                     ends every lane-down episode and
+                                     restarts every lane that is up or down.
+L9        ``LATE_NOTICE``            A notice on a lane whose entries are
+                                     already abandoned is late and has no
+                                     effect.
+L10       ``DOWN_HOLD``              After a first notice, LANE_DOWN is held
+                                     until every lane has come up again, and
+                                     the die starts no lane down of its own.
 R1        ``READ_CREDIT_IN_FLIGHT``  The credit checks of stage A and of the
                                      staging read also count a staging read
                                      issued in the previous cycle.
@@ -205,6 +236,26 @@ L7, LANE_DOWN at an initializing lane
    while it is down. A lane initializing after an abandon has no entries to
    resend, so it drops its replay entries and resends nothing.
 
+L8, LANE_DOWN lost to a core reset
+   Die B takes lane ``L`` down, and die A's core is reset before A acts on
+   the LANE_DOWN. The LANE_DOWN is lost when lane ``M`` restarts, or it
+   reaches A's lane ``L`` while that lane initializes, and B waits for its
+   reply for good. Ending the episode at B's first notice of the reset, and
+   restarting lane ``L``, lets both ends of ``L`` come up again.
+
+L9, second restart on a late notice
+   Die A's core is reset. Die B's lane ``L`` takes the notice in A's INIT
+   with ``abandon`` set, and both ends come up. The restart of lane ``M``
+   then reaches B, which restarts ``L`` a second time, and the lane does not
+   settle ("no progress"). With L9 the notice on ``M`` is late, because the
+   first one marked the entries of both lanes abandoned.
+
+L10, LANE_DOWN during the restart of lane M
+   Die A's core is reset. Die B takes the notice on lane ``L``, both ends of
+   ``L`` come up, and B takes ``L`` down before the restart of lane ``M``
+   has reached it. Its LANE_DOWN is lost with that restart, and B waits for
+   the reply for good.
+
 R1, credit with a staging read in flight
    Collector 1 has two credits, and two flits for port 1 use both. A third
    flit (slot 0) is staged. The collector returns one credit and a staging
@@ -225,35 +276,14 @@ R2, wakeup one cycle early
 Core reset during lane down
 ---------------------------
 
-The run ``link-core-down`` (one core reset, one lane down) still fails, and
-``make model-open`` reproduces it. Three changes were needed to get as far
-as its last trace, and they are kept in the model.
-
-* If die A's core is reset while die B takes a lane down, the LANE_DOWN is
-  lost when lane ``M`` restarts, or reaches a lane of A that is
-  initializing, and B waits for its reply for good. A die that sees the far
-  die's core reset therefore ends any lane-down episode and takes every lane
-  that is not initializing through initialization (``RESET_ENDS_DOWN``).
-* A lane that initializes twice in quick succession can then come up on an
-  INIT with ``ack`` set that was left over from the first round, and take a
-  far ``P`` that the far end has since passed. An epoch bit in INIT,
-  toggled by each initialization and echoed by the far end with ``ack``,
-  lets a lane come up only on an INIT that answers its own round
-  (``INIT_EPOCH``).
-* A LANE_DOWN that reaches a lane initializing after an abandon finds a
-  count outside its replay window, because the entries were abandoned. The
-  lane drops them (part of L7).
-
-With all three changes the run still fails, after 225,000 states. The
-reset notice on lane ``M`` reaches die B after lane ``L`` has already
-restarted on A's INIT with ``abandon`` set and come up, so ``L`` initializes
-a second time while A accepts B's new flits, and an acknowledge passes
-``S``. Restarting only the lanes that have not yet seen that INIT gives a
-"no progress" trace instead, which has not been analyzed. The specification
-needs a rule for lane down around a core reset, for example that no
-lane-down episode is started or continued until every lane has completed
-the initialization that follows a far core reset. That rule is not yet
-checked.
+A first version of ``link-core-down`` failed with L7 and L8 in place. It
+restarted lane ``L`` on every notice, and an epoch bit in INIT, toggled by
+each initialization and echoed with ``ack``, was added so that a lane
+initializing twice in quick succession came up only on an answer to its own
+round. It still failed, because a notice on lane ``M`` could restart lane
+``L`` after ``L`` had come up again. L9 and L10, which the RTL had already
+taken as an interim rule, close it, and the epoch bit is no longer needed.
+The model has none, as the RTL has none.
 
 Decisions
 ---------
@@ -282,6 +312,11 @@ and the RTL must do the same or the models must be rerun.
   register.
 * Received and delivered bits set by both ports of a pair in one cycle are
   merged in the scoreboard entry.
+* The start count of an INIT with ``up`` clear is ignored on receipt. The
+  model leaves it undefined.
+* Both abandon notices last through every new initialization until the lane
+  has come up and then left up again, so an INIT with ``up`` set carries
+  ``abandon`` while the lane's own notice lasts.
 
 What the models leave out
 -------------------------
@@ -312,6 +347,16 @@ two faults, or a fault with a  the state count grows past the five-minute
 core reset or lane down        limit. Two faults alone (4.0 million states,
                                214 s) passed once, with L1 and the first form
                                of L2 in place, before L3 and L4 were found.
+third lane                     a notice on a lane whose entries this die's own
+                               core reset abandoned, while another lane is
+                               held in a reset across the far core reset. The
+                               model has one lane besides ``M``, and ``M``
+                               takes no transmit or receive reset. The
+                               specification leaves this case uncovered.
+order of ``init_done`` and     each word is taken whole, so the later of a
+LANE_DOWN in the replay        lane coming up and its LANE_DOWN wins. The
+controller                     order inside the replay controller is checked
+                               by the lane-down unit test.
 receive model: lanes, core     the lane side only pushes flits of slots in
 reset, duplicates              flight. No flit arrives twice, so the stale
                                check is expected never to fire.
@@ -323,19 +368,19 @@ receive model: sizes           one staging pair of the four, 2 of 32 slots,
 Results
 -------
 
-The figures are from ``make model`` with four threads per run and two runs
+The figures are from ``make model`` with four threads per run and one run
 at a time. Each run must finish within five minutes.
 
 =================== ============= =========== ========
 Run                 States        Rules fired Time (s)
 =================== ============= =========== ========
 link-faults               451,456   1,761,408       24
-link-resets             1,452,641   9,363,831      119
-link-core               1,408,096   9,933,510      134
-link-down               1,158,619   5,298,105       68
-link-reset-down         2,059,627   9,494,907      125
-receive                   146,880   1,067,216       22
-link-core-down      fails, see `Core reset during lane down`_
+link-resets             1,452,641   9,363,831      115
+link-core               1,474,240  10,218,732      140
+link-down               1,158,619   5,298,105       66
+link-reset-down         2,059,627   9,494,907      116
+link-core-down          2,581,350  13,062,886      173
+receive                   146,880   1,067,216       21
 =================== ============= =========== ========
 
 Running

@@ -326,7 +326,8 @@ restarted).
 2. It writes an INIT word when it enters and then every 16 cycles, with its
    skid depth, its ``P``, ``ack`` set once it has received an INIT from the
    far end, and ``abandon`` set when the initialization follows a core
-   reset.
+   reset. The start count is the lane's count of flits sent (step 4), and
+   it is ignored on receipt while ``up`` is clear.
 3. It records the skid depth, ``P`` and ``abandon`` of every INIT received
    whose lane index equals its own ``lane_id``. An INIT from another lane
    index is ignored, so crossed lanes never come up.
@@ -343,16 +344,33 @@ restarted).
    writes one INIT with ``ack`` and ``up`` set, because its earlier one was
    lost.
 
+The lane's count of flits sent is set to zero by a core reset and by a lane
+flush, to the far ``P`` when the lane comes up and to the start count of
+every MARKER written, and it steps with every data flit written. A transmit
+or receive reset leaves it unchanged.
+
+Both abandon notices last until the lane has come up and then left up
+again: the lane's own, which sets ``abandon`` in every INIT it writes, and
+the far one, recorded from the first INIT with ``abandon`` set. A transmit
+or receive reset, or a restart by the far end, during an initialization
+that follows a core reset therefore starts a new initialization that still
+carries the notice in both directions, and a second reset cannot hide the
+core reset from either end.
+
 ``P`` survives every reset but the core reset, so a transmit or receive
 reset in traffic loses no flit and delivers none twice. The credits of the
 far end are set to its skid depth by step 5, because ``S - K`` is then zero.
 
 A core reset abandons every slot in flight in both directions. The receiving
-die clears its scoreboard, staged masks and receive queues when a lane
-receives the first INIT with ``abandon`` set in an initialization. The far
-die's lanes start their initialization in the same cycle, and no new data
-can arrive before a handshake completes, so every lane's clear happens before
-new flits arrive.
+die clears its scoreboard, staged masks and receive queues at the first
+notice of the far die's core reset, which is the first INIT with
+``abandon`` set in an initialization of a lane whose entries are not yet
+abandoned (see `Lane down after a far core reset`_). No new data can arrive
+on a lane before its handshake completes, and that handshake carries the
+notice, so the clear comes before any new flit. A later notice on another
+lane clears nothing. It comes from a lane that was held in a reset while the
+others came up, and those lanes may already have delivered slices of new
+slots.
 
 Lane down, repair and lane up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,11 +410,12 @@ When lane ``L`` goes down in operation:
 
 LANE_UP that arrives while lane ``L``'s resend onto ``M`` is still running
 is ignored, because initializing ``L`` then would resend the same entries
-on ``L``. A core reset of either die during a lane down is not settled by
-the protocol models (see the protocol models, section "Core reset during
-lane down"). Until it is, no lane-down episode is started or continued
-before every lane has completed, or has failed, the initialization that
-follows a far core reset (see `Lane down after a far core reset`_).
+on ``L``. A lane that completes its initialization in the cycles in which
+its LANE_DOWN takes effect stays down. Once the lane is marked down, the
+replay controller ignores ``init_done`` until the lane has been flushed
+again, and the resend from the LANE_DOWN count runs to its end. A core reset
+of either die during a lane down is covered by `Lane down after a far core
+reset`_.
 
 A repair position ``r`` from 0 to 88 names the failed functional wire, and
 127 means no repair. The 89 functional wires are ``{valid, data[87:0]}``,
@@ -423,14 +442,16 @@ lane, up or not. A LANE_DOWN for a lane whose entries are abandoned resends
 nothing (step 2 of lane down), so a lane that has failed its initialization
 never resends abandoned entries.
 
-Such an INIT on a lane whose entries were not yet abandoned starts a hold of
-lane down in the lane-state controller. The hold lasts until every lane has
-come up again, or until 1,024 cycles have passed since the last INIT with
-``abandon`` set on any lane. A lane that is not up by then has failed its
-initialization. An INIT with ``abandon`` set on a lane whose entries are
-already abandoned starts no hold, because it is a late notice of a reset
-that is already known, from a lane that failed its initialization or from a
-core reset of this die.
+Such an INIT on a lane whose entries were not yet abandoned is the first
+notice of the reset. It clears the receive side (see `Link
+initialization`_) and starts a hold of lane down in the lane-state
+controller. The hold lasts until every lane has come up again, or until
+1,024 cycles have passed since the last INIT with ``abandon`` set on any
+lane. A lane that is not up by then has failed its initialization. An INIT
+with ``abandon`` set on a lane whose entries are already abandoned is a late
+notice of a reset that is already known, from a lane that failed its
+initialization or was held in a reset, or from a core reset of this die. It
+starts no hold and clears nothing.
 
 When the hold starts, every lane that is up or down is flushed and
 initializes, as after LANE_UP, so that no lane keeps abandoned entries while
@@ -458,7 +479,16 @@ While lane down is held no reply is sent, and LANE_UP and REPAIR have no
 effect because no lane is down.
 
 No hold follows the die's own core reset, because a LANE_DOWN that arrives
-then was sent before the far die saw that reset.
+then was sent before the far die saw that reset. A die whose lane-state
+controller starts lane downs starts none while its own hold lasts, because
+the LANE_DOWN would be lost if the mapped lane were still restarting.
+
+A notice on a lane whose entries a core reset of this die abandoned is also
+taken as late. If another lane that has come up since that reset is held in
+a reset across a far core reset, its own notice comes last and clears the
+slices of new slots that the first lane has delivered. This needs a core
+reset of each die within one initialization and a lane held in a reset
+across the second, and it is not covered.
 
 Rates
 ~~~~~

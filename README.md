@@ -66,30 +66,16 @@ corner arrives near 330 and 260 ps there (doc/clocking.rst, Known limits).
 
 Known weaknesses that no check shows yet:
 
-- A core reset of either die during a lane down still has a counterexample
-  in the link model (`make model-open`). The RTL holds lane downs after a
-  far core reset, as the specification's interim rule says, but that rule is
-  not model-checked.
 - A CONFIG word lost to a reset of the lane that carries it is not repeated,
-  and the link model does not lose CONFIG words that way.
-- If one near lane stays in receive reset across a far core reset, its
-  far-reset notice comes only after the other lanes are back up and have
-  delivered slices of new slots. The receive clear then removes those slices,
-  and the slots never wake. A scratch bench run on the RTL ended with four
-  far-to-near slots still in flight after 2,000 cycles. The specification's
-  rule that every lane's clear comes before new flits arrive holds only when
-  the lanes start their handshakes together.
-- Whether a reset during initialization starts a new initialization for the
-  abandon notice is open in the specification. The RTL keeps the notice
-  until the lane comes up, and the bench's far die drops it on any new
-  initialization, a path that no run takes.
-- In the replay controller `init_done` takes priority over a pending lane
-  down and clears its down mode, so a lane that completes initialization one
-  or two cycles before its LANE_DOWN takes effect would lose the resend.
-  This is from reading the RTL; no run produces it, because the bench's far
-  die stops sending INITs on a lane that it has marked down.
-- The start count of an INIT with up clear is not given by the
-  specification; the RTL sends its sent count there.
+  and the link model does not lose CONFIG words that way. Repeating
+  LANE_DOWN alone is not enough: a repeat still on its way when the reply
+  arrives can take the lane down again after LANE_UP, so the protocol needs
+  a reply that can be told from a command, or a count of episodes.
+- A notice of a far core reset on a lane whose entries this die's own core
+  reset abandoned is taken as late. If another lane that came up since then
+  is held in a reset across the far core reset, its notice comes last and
+  clears slices of new slots (specification, section "Lane down after a far
+  core reset"). No run or model covers this case.
 - Four mutants survive (top 8 and 24, lane 15 and 98), each shown not to
   reach the ports (runs/011_hold_cells_and_straps.rst).
 - The lock sets `cells = 40000` for each level, against the specification's

@@ -7,7 +7,7 @@ SIM_THREADS ?= 4
 STDCELL_MODELS = $(addprefix -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,\
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
-UNIT_TESTS = lane/ofb_lane_loopback recv/ofb_recv_path top/ofb_top_loopback lane_down/ofb_lane_down
+UNIT_TESTS = lane/ofb_lane_loopback recv/ofb_recv_path top/ofb_top_loopback lane_down/ofb_lane_down send/ofb_send_detour
 
 .PHONY: unit-tests $(addprefix unit-,$(notdir $(UNIT_TESTS)))
 unit-tests: $(addprefix unit-,$(notdir $(UNIT_TESTS)))

@@ -2110,6 +2110,154 @@ module ofb_tb;
       else fail("traffic below half a flit a cycle on every lane in scan mode");
   endtask
 
+  // detour chain runs
+
+  // the flits of each watched source must reach the link in the order of their transfers. a flit
+  // that is not on its source's list was taken before the watch began or is a repeat, and is
+  // not judged.
+  logic [7:0] order_watch;
+  logic [71:0] order_list [8][$];
+
+  initial order_watch = '0;
+
+  always @(posedge clk_core) begin
+    for (int source = 0; source < LANES; source++) begin
+      if (!order_watch[source])
+        order_list[source].delete();
+      else if (near_src_valid[source] && near_src_ready[source])
+        order_list[source].push_back(near_src_data[source]);
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : link_order
+    always @(posedge clk_tx[lane]) begin
+      int source;
+      int position;
+      if (far_rx_wires[lane][WIRE_VALID] && !repaired_lanes[lane]) begin
+        source = int'(far_rx_wires[lane][66:64]);
+        position = -1;
+        for (int index = order_list[source].size() - 1; index >= 0; index--) begin
+          if (order_list[source][index] == far_rx_wires[lane][71:0])
+            position = index;
+        end
+        if (position > 0)
+          fail($sformatf("source %0d: flit %h left on lane %0d ahead of %0d flits taken before it", source,
+                         far_rx_wires[lane][71:0], lane, position));
+        for (int index = 0; index <= position; index++)
+          void'(order_list[source].pop_front());
+      end
+    end
+  end
+
+  // adjacent lanes down, so that two or three moved sources share one lane and the later ones
+  // join the chain where the words of the earlier ones pass. every moved source is watched for
+  // its 64-cycle service, and every resend must finish.
+  task automatic run_adjacent_down();
+    cycles_wait(200);
+
+    shared_lane_down(2);
+    shared_lane_down(3);
+    measure_moved("lanes 2 and 3 down", 8'b0000_1100);
+    shared_lane_up(3);
+    shared_lane_up(2);
+    wait_links(1500);
+
+    // lane 4 goes down under source 3's words, which then leave on lane 5 with lane 4's resend
+    shared_lane_down(3);
+    shared_lane_down(4);
+    measure_moved("lanes 3 and 4 down", 8'b0001_1000);
+    shared_lane_up(4);
+    shared_lane_up(3);
+    wait_links(1500);
+
+    // source 7's words cross the wrap and pass source 0's entry
+    shared_lane_down(7);
+    shared_lane_down(0);
+    measure_moved("lanes 7 and 0 down", 8'b1000_0001);
+    shared_lane_up(0);
+    shared_lane_up(7);
+    wait_links(1500);
+
+    shared_lane_down(4);
+    shared_lane_down(5);
+    shared_lane_down(6);
+    measure_moved("lanes 4, 5 and 6 down", 8'b0111_0000);
+    shared_lane_up(6);
+    shared_lane_up(5);
+    shared_lane_up(4);
+    wait_links(1500);
+    cycles_wait(100);
+    check_rate("after the adjacent lanes came up", 0.97);
+  endtask
+
+  // lane 3 down and up again while source 3 has words on the chain. the second time far
+  // collector 4 is stalled, so that the words wait on the chain at lane 4 when the map changes.
+  task automatic run_detour_order();
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    cycles_wait(200);
+    for (int round = 0; round < 2; round++) begin
+      dropped_base = far_dropped_down[3];
+      moved_base = far_moved_in[3];
+      far_command(CONFIG_LANE_DOWN, 3, 7'd0);
+      wait_lane_down(3, 1500);
+      wait_moved(3, dropped_base, moved_base, 1500);
+      cycles_wait(60);
+      tick();
+      order_watch[3] = 1'b1;
+      if (round == 1)
+        far_stall[4] = 1'b1;
+      cycles_wait(40);
+      far_command(CONFIG_LANE_UP, 3, 7'd0);
+      cycles_wait(30);
+      far_stall[4] = 1'b0;
+      wait_lane_up(3, 1500);
+      cycles_wait(100);
+      tick();
+      order_watch[3] = 1'b0;
+    end
+    wait_links(1500);
+  endtask
+
+  // a far core reset while lane 3 initializes after LANE_UP and source 3 still crosses on lane
+  // 4. far collector 4 is stalled, so that source 3's words wait on the chain, and near collector
+  // 3 is stalled, so that far source 3's flits are staged at port 3. no flit from before the
+  // reset may be delivered after it, in either direction.
+  task automatic run_detour_far_reset();
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    cycles_wait(200);
+    dropped_base = far_dropped_down[3];
+    moved_base = far_moved_in[3];
+    far_command(CONFIG_LANE_DOWN, 3, 7'd0);
+    wait_lane_down(3, 1500);
+    wait_moved(3, dropped_base, moved_base, 1500);
+    cycles_wait(60);
+    tick();
+    far_stall[4] = 1'b1;
+    near_stall[3] = 1'b1;
+    cycles_wait(60);
+    far_command(CONFIG_LANE_UP, 3, 7'd0);
+    cycles_wait(20);
+    near_enable = '0;
+    cycles_wait(4);
+
+    // collector 3 takes credits again shortly before the near die clears its receive side, so
+    // that port 3 drains its staged flits while new ones wait on the chain
+    fork
+      far_core_reset(16);
+      begin
+        cycles_wait(30);
+        near_stall[3] = 1'b0;
+      end
+    join
+    far_stall = '0;
+    wait_links(1500);
+    purge_request = purge_request + 8'd1;
+    near_enable = 8'hff;
+    cycles_wait(400);
+  endtask
+
   // run
   initial begin
     int period_ps;
@@ -2190,8 +2338,19 @@ module ofb_tb;
       "reset_tx":      run_reset_tx();
       "reset_rx":      run_reset_rx();
       "reset_min":     run_reset_min();
-      "reopen":        run_reopen();
-      "early_lane_up": run_early_lane_up();
+      // the detour chain runs join the runs of the same kind, for the same reason
+      "reopen": begin
+        run_reopen();
+        run_detour_order();
+        run_detour_far_reset();
+      end
+      "early_lane_up": begin
+        run_early_lane_up();
+        run_adjacent_down();
+      end
+      "adjacent_down": run_adjacent_down();
+      "detour_order": run_detour_order();
+      "detour_far_reset": run_detour_far_reset();
       "lane_down_shared": run_lane_down_shared();
       "scan":          run_scan();
       default:         fail($sformatf("unknown test %s", test));

@@ -27,6 +27,7 @@ module ofb_lane_ctrl
   output logic [7:0][7:0]  down_count,
   output logic [7:0]       down_abandon,
   output logic [7:0]       source_flush,
+  output logic             hold_start,
   output logic [7:0]       config_send,
   output logic [21:0]      config_fields,
   output logic             receive_clear
@@ -180,6 +181,7 @@ module ofb_lane_ctrl
   assign far_start = |(far_abandon_q & ~abandoned_q) & (far_wait_q == 11'd0);
   assign far_notice = |far_abandon_q & (far_wait_q != 11'd0);
   assign down_hold = far_start | (far_wait_q != 11'd0);
+  assign hold_start = far_start;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -27,7 +27,6 @@ module ofb_send_alloc
 
   input  logic [7:0]       port_ready,
   input  logic [7:0]       offer_valid,
-  input  logic [7:0]       offer_resend,
   input  logic [7:0][80:0] offer_word,
   output logic [7:0]       local_grant,
   output logic [7:0]       take,
@@ -41,6 +40,7 @@ module ofb_send_alloc
   // lane column state, indexed by lane then source
   logic [7:0][7:0]  mask_q;
   logic [7:0]       moved_q;
+  logic [7:0]       mapped_q;
   logic [7:0]       config_pending_q;
   logic [7:0][21:0] config_fields_q;
   logic [7:0]       grant_config_q;
@@ -53,14 +53,18 @@ module ofb_send_alloc
   // detour chain, one stage a column, eastbound, with a wrap pipe from
   // column 7 back to column 0
   logic [7:0]       chain_valid_q;
-  logic [7:0]       chain_resend_q;
   logic [7:0][2:0]  chain_source_q;
   logic [7:0][80:0] chain_word_q;
   logic [1:0]       wrap_valid_q;
-  logic [1:0]       wrap_resend_q;
   logic [1:0][2:0]  wrap_source_q;
   logic [1:0][80:0] wrap_word_q;
   logic [7:0]       join_turn_q;
+
+  // words of each source on the chain, counted at the source
+  logic [7:0][3:0]  queued_q;
+  logic [7:0]       left_mid_q;
+  logic [7:0]       left_q;
+  logic [7:0]       left_now;
 
   // detour turn, decided at the center from registered requests
   logic [7:0]       want_mid_q;
@@ -135,8 +139,10 @@ module ofb_send_alloc
     for (int source = 0; source < 8; source++) begin
       if (reset) begin
         moved_q[source] <= 1'b0;
+        mapped_q[source] <= 1'b0;
       end else begin
         moved_q[source] <= |(source_mask[source] & ~(8'd1 << source));
+        mapped_q[source] <= |source_mask[source];
       end
     end
   end
@@ -162,12 +168,15 @@ module ofb_send_alloc
   // no hold ripples back along the chain
   // a word stays at the column of the lane its source is mapped to, and
   // otherwise moves on, so a word survives any change of the map
+  // While its source has no lane, in the map hold or while the lane is not
+  // up, a word stays where it is. Words left to circle then could lap each
+  // other and reach the new lane out of order.
   always_comb begin
     for (int column = 0; column < 8; column++) begin
       landed[column] = chain_valid_q[column] & mask_q[column][chain_source_q[column]];
       chain_kill[column] = chain_valid_q[column] & source_reset[chain_source_q[column]];
       chain_free[column] = ~chain_valid_q[column] | grant_moved_q[column];
-      relay_want[column] = chain_valid_q[column] & ~landed[column] & ~grant_moved_q[column] & ~chain_kill[column];
+      relay_want[column] = chain_valid_q[column] & mapped_q[chain_source_q[column]] & ~landed[column] & ~grant_moved_q[column] & ~chain_kill[column];
       insert_want[column] = offer_valid[column] & moved_q[column] & ~source_reset[column] & ~grant_own_q[column];
     end
     for (int stage = 0; stage < 2; stage++) begin
@@ -175,31 +184,29 @@ module ofb_send_alloc
     end
 
     // source c joins the chain at stage c + 1, source 7 at the wrap pipe
-    // A source joins only while the stage behind its entry is free too, so
-    // the ring through the wrap pipe never fills and cannot lock up.
+    // A source joins while the stage behind its entry is free or holds a word
+    // that wants the same stage. The two then take turns, and the word
+    // behind waits a cycle when the source goes first, so a source is never
+    // shut out by a stream of words from below.
     for (int column = 0; column < 8; column++) begin
       if (column == 7) begin
         join_relay[column] = relay_want[7] & ~wrap_valid_q[0];
-        join_insert[column] = insert_want[7] & ~wrap_valid_q[0] & chain_free[7];
+        join_insert[column] = insert_want[7] & ~wrap_valid_q[0] & (chain_free[7] | relay_want[7]);
       end else begin
         join_relay[column] = relay_want[column] & chain_free[column + 1];
-        join_insert[column] = insert_want[column] & chain_free[column + 1] & chain_free[column];
+        join_insert[column] = insert_want[column] & chain_free[column + 1] & (chain_free[column] | relay_want[column]);
       end
       if (join_relay[column] && join_insert[column]) begin
-        if (chain_resend_q[column] != offer_resend[column]) begin
-          relay_out[column] = chain_resend_q[column];
-        end else begin
-          relay_out[column] = ~join_turn_q[column];
-        end
-        inserted[column] = ~relay_out[column];
+        relay_out[column] = ~join_turn_q[column];
+        inserted[column] = join_turn_q[column];
       end else begin
         relay_out[column] = join_relay[column];
         inserted[column] = join_insert[column];
       end
     end
 
-    wrap_advance[0] = wrap_valid_q[0] & ~wrap_kill[0] & ~wrap_valid_q[1];
-    wrap_advance[1] = wrap_valid_q[1] & ~wrap_kill[1] & chain_free[0];
+    wrap_advance[0] = wrap_valid_q[0] & mapped_q[wrap_source_q[0]] & ~wrap_kill[0] & ~wrap_valid_q[1];
+    wrap_advance[1] = wrap_valid_q[1] & mapped_q[wrap_source_q[1]] & ~wrap_kill[1] & chain_free[0];
   end
 
   always_ff @(posedge clk) begin
@@ -208,6 +215,42 @@ module ofb_send_alloc
         join_turn_q[column] <= 1'b0;
       end else if (join_relay[column] && join_insert[column]) begin
         join_turn_q[column] <= relay_out[column];
+      end
+    end
+  end
+
+  // words on the chain per source
+  // A source goes back to its own lane only once none of its words is left on
+  // the chain, because such a word must go round the ring and would leave
+  // after newer flits. The count falls two cycles after the send, through
+  // the center, so it errs on the side of waiting.
+  always_comb begin
+    left_now = 8'd0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (grant_moved_q[lane] && chain_valid_q[lane]) begin
+        left_now[chain_source_q[lane]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      left_mid_q <= 8'd0;
+      left_q <= 8'd0;
+    end else begin
+      left_mid_q <= left_now;
+      left_q <= left_mid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 8; source++) begin
+      if (source_reset[source]) begin
+        queued_q[source] <= 4'd0;
+      end else if (inserted[source] && !(left_q[source] && queued_q[source] != 4'd0)) begin
+        queued_q[source] <= queued_q[source] + 4'd1;
+      end else if (!inserted[source] && left_q[source] && queued_q[source] != 4'd0) begin
+        queued_q[source] <= queued_q[source] - 4'd1;
       end
     end
   end
@@ -228,16 +271,13 @@ module ofb_send_alloc
     for (int column = 0; column < 8; column++) begin
       if (column == 0) begin
         if (wrap_advance[1]) begin
-          chain_resend_q[column] <= wrap_resend_q[1];
           chain_source_q[column] <= wrap_source_q[1];
           chain_word_q[column] <= wrap_word_q[1];
         end
       end else if (relay_out[column - 1]) begin
-        chain_resend_q[column] <= chain_resend_q[column - 1];
         chain_source_q[column] <= chain_source_q[column - 1];
         chain_word_q[column] <= chain_word_q[column - 1];
       end else if (inserted[column - 1]) begin
-        chain_resend_q[column] <= offer_resend[column - 1];
         chain_source_q[column] <= 3'(column - 1);
         chain_word_q[column] <= offer_word[column - 1];
       end
@@ -258,17 +298,14 @@ module ofb_send_alloc
 
   always_ff @(posedge clk) begin
     if (relay_out[7]) begin
-      wrap_resend_q[0] <= chain_resend_q[7];
       wrap_source_q[0] <= chain_source_q[7];
       wrap_word_q[0] <= chain_word_q[7];
     end else if (inserted[7]) begin
-      wrap_resend_q[0] <= offer_resend[7];
       wrap_source_q[0] <= 3'd7;
       wrap_word_q[0] <= offer_word[7];
     end
     for (int stage = 1; stage < 2; stage++) begin
       if (wrap_advance[stage - 1]) begin
-        wrap_resend_q[stage] <= wrap_resend_q[stage - 1];
         wrap_source_q[stage] <= wrap_source_q[stage - 1];
         wrap_word_q[stage] <= wrap_word_q[stage - 1];
       end
@@ -309,7 +346,7 @@ module ofb_send_alloc
       control_ok[lane] = control_enable[lane] & ~send_hold[lane] & ~rewind[lane] & ~reset;
       data_ok[lane] = control_ok[lane] & send_enable[lane];
 
-      own_candidate[lane] = mask_q[lane][lane] & (port_ready[lane] | (offer_valid[lane] & ~grant_own_q[lane]));
+      own_candidate[lane] = mask_q[lane][lane] & (queued_q[lane] == 4'd0) & (port_ready[lane] | (offer_valid[lane] & ~grant_own_q[lane]));
       moved_candidate[lane] = landed[lane] & ~grant_moved_q[lane] & ~chain_kill[lane] & holder_q[lane] & (share_wait_q[lane] == 2'd0);
 
       decide_config[lane] = config_pending_q[lane] & control_ok[lane];

@@ -231,6 +231,7 @@ module ofb_top
   logic [7:0]       down_abandon;
   logic [7:0]       source_flush;
   logic [7:0]       source_flush_q;
+  logic             hold_start;
   logic [7:0]       source_reset;
   logic [7:0]       config_send;
   logic [21:0]      config_fields;
@@ -671,11 +672,14 @@ module ofb_top
   // source ports
   // a port is flushed when a far core reset ends the lane-down episode of its
   // lane, so that a resend word of abandoned entries never crosses
+  // Every port is flushed when that reset starts the hold of lane down, which
+  // also drops every word on the transmit detour. A flit taken before the
+  // reset was seen must not be sent after it.
   always_ff @(posedge clk_root) begin
     if (reset) begin
       source_flush_q <= 8'd0;
     end else begin
-      source_flush_q <= source_flush;
+      source_flush_q <= source_flush | {8{hold_start}};
     end
   end
 
@@ -850,7 +854,6 @@ module ofb_top
     .cross_word    (cross_word),
     .port_ready    (port_ready),
     .offer_valid   (offer_valid),
-    .offer_resend  (offer_resend),
     .offer_word    (offer_word),
     .local_grant   (local_grant),
     .take          (take),
@@ -1165,6 +1168,7 @@ module ofb_top
     .down_count        (down_count),
     .down_abandon      (down_abandon),
     .source_flush      (source_flush),
+    .hold_start        (hold_start),
     .config_send       (config_send),
     .config_fields     (config_fields),
     .receive_clear     (receive_clear)

@@ -8,7 +8,8 @@ covers it. Rows 1 to 13 come from the first review of the plan and rows 14
 to 18 from a second one. Rows 19 to 22 come from the review of the shared
 detour words that replaced the full crossbars (specification, section "Lane
 mapping"), which was reviewed in the same way against the requirements and
-the plan. Where a covering run does not exist yet, the row names the run
+the plan. Rows 23 to 28 come from the review of the registered detour chains
+that replaced those words. Where a covering run does not exist yet, the row names the run
 that will cover it.
 
 .. list-table::
@@ -130,3 +131,33 @@ that will cover it.
      - low
      - Figure corrected. The center cut carries about 1,180 of the old 2,077 nets, and the staging memories moved over their pairs' channels take the payload buses off it.
      - Trial global route of the placed top (run 008)
+   * - 23
+     - Lanes 2 and 3 are down, so sources 2 and 3 share lane 4. Source 3 joins at stage 4 only while stage 3 is free, and source 2's words keep stage 3 busy in every cycle in which stage 4 has room, so source 3, and lane 3's resend, never join. The same holds for lanes 7 and 0, and for three down lanes in a row.
+     - high
+     - A source also joins when the stage behind its entry holds a word that wants the same stage. The two take turns, and the word behind waits a cycle when the source goes first. Each source of a run of ``k`` down lanes gets at least one flit in ``2^(k+1)`` cycles.
+     - Unit test ``ofb_send_detour`` (sources 2 and 3, 7 and 0, 4 to 6 on one lane, with a 64-cycle service check), bench run ``test=early_lane_up`` (the same cases on both dies)
+   * - 24
+     - Lane 3 is initializing after LANE_UP, source 3 still crosses on lane 4, and the far die's core reset stops lane 4's credits. Source 3's words stay on the chain through the hold of lane down and are sent as new flits once lane 4 is up, so old slot data reaches the far collectors.
+     - high
+     - The start of the hold flushes every source port and drops every word on the transmit chain and its wrap pipe. The receive chain was already cleared by the receive clear, which the specification now lists.
+     - Bench run ``test=reopen`` (far core reset during lane 3's LANE_UP, far collector 4 and near collector 3 stalled)
+   * - 25
+     - Lane 3 comes up while a word of source 3 waits at lane 4. The word must go round the ring, and source 3's next flit goes straight to lane 3 and leaves first. Words that circle in the map hold can also pass each other.
+     - medium
+     - Lane ``L`` grants its own source only once a count of source ``L``'s words on the chain is zero, and a word whose source has no lane stays where it is.
+     - Unit test ``ofb_send_detour`` (order check at every change of the map), bench run ``test=reopen`` (order check of source 3 while lane 3 comes up)
+   * - 26
+     - Lane 3 goes down and then lane 4. Flit A of source 3 is in lane 4's replay memory and flit B on the chain, and B leaves on lane 5 before A's resend.
+     - medium
+     - Accepted. The order of a moved source is free across a change from one shared lane to another (interface, section "Transfers"). A slot is reused only after its wakeup, so no flit is lost or delivered twice.
+     - Bench run ``test=early_lane_up`` (lanes 3 and 4 down in traffic, every slot delivered once)
+   * - 27
+     - The source map runs from the center to every column in one step (about 203 um), and the wrap steps (about 135 um each) carry logic, against the claim that no detour path spans more than 120 um.
+     - low
+     - Stated as exceptions with their lengths (specification, section "Lane mapping"). A mid-span map register took the top to 40,336 synthesized cells against the limit of 40,000, and a third wrap stage would add 158 flip-flops more.
+     - Synthesis of the top (39,740 cells). The placed and routed timing of these paths is not run yet.
+   * - 28
+     - A moved flit of source 7 reaches lane 0 five cycles after its transfer, not three as stated.
+     - low
+     - Latencies restated from the RTL, including the wrap pipes and the detour turn.
+     - Read from the RTL, not measured by a test

@@ -160,14 +160,25 @@ A source transfer happens in a cycle in which ``src_valid_s`` and
 ``src_ready_s`` are both high. ``src_ready_s`` does not depend on
 ``src_valid_s`` in the same cycle. The flits of one source leave on the link
 in the order in which they were taken, and are resent in that order after a
-rewind.
+rewind. This holds while the source stays on one lane and when it returns to
+its own lane after a lane down.
 
-A flit of a moved source reaches its shared lane at the earliest three
+The order is free for a moved source whose map changes from one shared lane
+to another, because its shared lane goes down or a lane between comes up.
+Its flits that wait in the old lane's replay memory come back through that
+lane's resend, after its later flits on the detour chain. No order is needed
+there, because the flits of a slot may arrive in any order and a slot is
+reused only after its wakeup. Nothing is lost or sent twice.
+
+A flit of a moved source crosses to its shared lane at the earliest three
 cycles after its transfer when the lane is the next one above its source,
-and one cycle later for every further lane that it passes (specification,
-section "Lane mapping"). A flit for another collector port than the one
-above its lane reaches its collector one cycle later than a flit for its own
-port, and one more cycle for every further port that it passes.
+and one cycle later for every further lane. Source 7's flits need five
+cycles to reach lane 0, because they cross the two stages of the wrap pipe.
+A flit for another collector port than the one above its lane reaches its
+collector one cycle later than a flit for its own port, and one more cycle
+for every further port. From queue 0 to port 7 it is three cycles later.
+Where the lane or port does not hold the detour turn, the flit waits 4 more
+cycles (specification, section "Lane mapping").
 
 A collector receives at most one flit a cycle, and only while its credit
 counter is above zero. The flits of one slot reach their collectors in any
@@ -199,7 +210,8 @@ from the far die (specification, section "Lane down, repair and lane up").
      - 3
      - identity
      - LANE_DOWN (next lane up above, modulo 8); back to the identity when
-       the lane is up again
+       the lane is up again. The lane then takes its own source's new flits
+       only once no word of the source is left on the transmit detour.
    * - repair position, per lane
      - 7
      - 127 (none)
@@ -244,6 +256,15 @@ Collisions
        sources one, in the order in which their flits reach the lane on the
        transmit detour chain. A down lane's resend goes before source ``L``'s
        new flits, which wait until lane ``L``'s entries are resent.
+   * - A moved source joins the transmit detour chain where the words of
+       moved sources from below pass
+     - The source and the word behind its entry take turns. In a run of
+       ``k`` down lanes next to each other, each source gets at least one
+       flit in ``2^(k+1)`` cycles.
+   * - A far core reset while flits of moved sources wait in their ports or
+       on either detour chain
+     - All of them are dropped when the hold of lane down starts (transmit)
+       or at the receive clear. None is sent or delivered after the reset.
    * - Moved sources ready on several lanes in one cycle
      - Only the lane that holds the transmit detour turn grants a moved
        flit in that cycle. The turn passes in round-robin order among the

@@ -53,8 +53,8 @@ Lane mapping
 Source port ``s`` normally uses lane ``s``. The lane-state controller holds a
 map from sources to lanes, which is the identity while every lane is up.
 When lane ``L`` is down, source ``L`` is mapped to the next lane above ``L``
-that is up, counting modulo 8. A lane serves its mapped sources in
-round-robin order. A source is granted only when its lane is up, has a credit
+that is up, counting modulo 8. A lane shares its cycles between its own
+source and the sources mapped to it, as described below. A source is granted only when its lane is up, has a credit
 for the far skid buffer and has a free replay entry.
 
 Flits of one slot can therefore cross on different lanes and arrive in any
@@ -70,8 +70,24 @@ port counts the flit as taken when it joins. A word stays in the stage of the
 lane that its source is mapped to and otherwise moves on one stage a cycle,
 so a word that was on its way when the map changed reaches the new lane. A
 stage takes a word only while it is empty or its word crosses in that cycle,
-and a source joins only while the stage behind its entry is free as well, so
-the ring never fills and no hold passes from stage to stage.
+so no hold passes from stage to stage. While its source is mapped to no lane
+(in the hold of a map change, or while the mapped lane is not up), a word
+stays where it is and the words behind it wait. Words of one source
+therefore never pass each other on the ring.
+
+A source joins while the stage behind its entry is free or holds a word that
+wants the same stage. When the two meet in one cycle they take turns, and the
+word behind waits a cycle when the source goes first, so a source whose entry
+lies in a stream of moved words from below still gets its share (see
+`Rates`_). A word passes stage ``c`` only while lane ``c - 1`` is down, so the
+stage beside a lane that stays up is always empty and the ring never fills.
+
+When lane ``L`` comes up and source ``L`` is mapped back to it, the words of
+source ``L`` still on the chain go round the ring to stage ``L``. Lane ``L``
+grants its own source only once none of them is left, so they are sent first
+and the source's flits leave in the order in which they were taken. The count
+of each source's words on the chain is kept at its column. It falls two
+cycles after a lane sends one of them, because the notice passes the center.
 
 A lane grants the word in its own stage only while it holds the transmit
 detour turn, and at most once in four cycles, so its own source keeps three
@@ -86,9 +102,13 @@ detour.
 ================================ ========== ======================================
 Register                         Bits       Placed
 ================================ ========== ======================================
-transmit chain stage, one a lane 86         lane column: valid, resend, source,
-                                            flit with parity
-transmit wrap pipe, two          86         over the strip, column 7 to column 0
+transmit chain stage, one a lane 85         lane column: valid, source, flit
+                                            with parity
+transmit wrap pipe, two          85         over the strip, column 7 to column 0
+join turn, per join point        1          lane column
+chain words, per source          4          source column
+send notice, per source          2 x 8      center, then at the source
+source moved and source mapped   2 x 8      center
 receive chain stage, one a port  73         port column: valid, flit
 receive wrap pipe, two           73         over the strip, column 0 to column 7
 turn request, per direction      8          mid-span, one bit a lane or port
@@ -97,29 +117,68 @@ turn notice, per direction       2 x 8      mid-span, then at the lane or port
 share wait, per lane             2          lane column
 ================================ ========== ======================================
 
-No register-to-register path of the detours spans more than two lane columns
-(120 um) but the wrap pipes. A chain stage connects only its neighbours, and
-the turn crosses the half width in two steps. A wrap pipe crosses the full
-width in three steps of 2.3 columns (138 um), which carry no logic.
+A chain stage connects only its neighbours, and the turn and the send notice
+cross the half width in two steps. Two groups of paths are longer than two
+lane columns (120 um). Each is a single-cycle path from a register to a
+register and is timed as such, with no exception in the constraints.
 
-============================================= ==================================
-Path of a moved flit                          Core cycles
-============================================= ==================================
-source input register to the chain, mapped    1, plus 1 for every lane further
-lane next above                               east
-source 7 to lane 0                            3, plus 1 for every lane further
-                                              east of lane 0
-grant to lane transmit register               1
-receive queue head to its port's stage,       1, plus 1 for every port further
-port next below                               west
-queue 0 to port 7                             3, plus 1 for every port further
-                                              west of port 7
-stage A to stage B                            1
-turn request to the turn seen at the lane     4
-============================================= ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
 
-A word that follows another on the chain can wait one cycle a stage, because
-a stage takes a word only once the one before has left it for the next stage.
+   * - Path
+     - Length
+     - Logic on it
+   * - source map from the lane-state controller to every lane column, and
+       the source moved and source mapped bits from the center to every
+       column and wrap stage
+     - up to 3.5 columns, about 203 um
+     - landing, join and grant decisions at the column
+   * - transmit wrap steps (column 7 to W0, W0 to W1, W1 to stage 0)
+     - three steps of about 2.3 columns, 135 um each
+     - the join of source 7 at W0, the mapped bit at W0 and W1, and at W1
+       the check that stage 0 is free, which depends on lane 0's grant
+   * - receive wrap steps (column 0 to W0, W0 to W1, W1 to stage 7)
+     - as above
+     - the join of queue 0 at W0, and at W1 the check that stage 7 is free,
+       which depends on port 7's admission
+
+A register at mid-span for the map, or a third stage in each wrap pipe, would
+bring these paths within 120 um. Both are left out because the top must stay
+below its limit of 40,000 synthesized cells. The top synthesizes to 39,740
+cells without them. The mid-span map registers alone (88 flip-flops, with a
+copy of the mapped bits for each half) took it to 40,336, and a third wrap
+stage in each direction would add another 158 flip-flops.
+
+The latencies below are the least a flit can take, counted from the cycle
+of its transfer at the source port, or from the cycle in which it is the head
+of its receive queue. A flit of a lane's own source crosses the transmit
+crossbar one cycle after its transfer, and an own queue head reaches stage B
+one cycle after it is the head.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Path of a moved flit
+     - Core cycles
+   * - transfer to the shared lane's crossbar output, lane next above the
+       source
+     - 3, plus 1 for every further lane
+   * - source 7 to lane 0, over the wrap pipe
+     - 5, plus 1 for every further lane
+   * - receive queue head to stage B of its port, port next below the queue
+     - 2, plus 1 for every further port
+   * - queue 0 to port 7, over the wrap pipe
+     - 4, plus 1 for every further port
+   * - turn request to the turn seen at the lane or port
+     - 4
+
+A lane or port that does not hold the turn when the flit lands adds the 4
+cycles of the turn. A word that follows another on the chain can wait one
+cycle a stage, because a stage takes a word only once the one before has left
+it for the next stage, and a word waits one more cycle wherever a source joins
+in front of it.
 
 Receive order
 ~~~~~~~~~~~~~
@@ -131,7 +190,8 @@ same lane directly. A head for another port leaves its queue on the receive
 detour chain, which runs west with one stage in every port column and wraps
 from column 0 to column 7 through two stages. Queue ``q`` joins at stage
 ``q - 1`` (queue 0 at the wrap pipe) when that stage and the one behind it
-are free. The flit stops in the stage of its port. A port offers it to its
+are free. Only the queue of the shared lane sends flits over the stages of a
+run of down lanes, so no queue joins in front of another queue's flits. The flit stops in the stage of its port. A port offers it to its
 stage A only while the port holds the receive detour turn, which passes in
 round-robin order among the ports with a landed flit and is kept while no
 other port asks. A port whose own queue and landed flit both ask takes them
@@ -362,7 +422,8 @@ reset in traffic loses no flit and delivers none twice. The credits of the
 far end are set to its skid depth by step 5, because ``S - K`` is then zero.
 
 A core reset abandons every slot in flight in both directions. The receiving
-die clears its scoreboard, staged masks and receive queues at the first
+die clears its scoreboard, staged masks, receive queues and every stage of
+the receive detour chain and its wrap pipe at the first
 notice of the far die's core reset, which is the first INIT with
 ``abandon`` set in an initialization of a lane whose entries are not yet
 abandoned (see `Lane down after a far core reset`_). No new data can arrive
@@ -426,9 +487,11 @@ credit bit, so its credit bit is zero in the CRC.
 
 LANE_UP opens lane ``L``'s gate, holds the lane in a flush for 16 cycles with
 all three clocks running, which resets both of its FIFOs as units, and then
-lets it initialize. The map returns to the identity for source ``L`` once
-the lane is up. A gated lane therefore never keeps pointers that a reset in
-another domain has moved.
+lets it initialize. A gated lane therefore never keeps pointers that a reset
+in another domain has moved. The map returns to the identity for source
+``L`` once the lane is up, and lane ``L`` takes new flits of its own source
+once no word of that source is left on the transmit detour chain (see `Lane
+mapping`_).
 
 Lane down after a far core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,7 +518,11 @@ starts no hold and clears nothing.
 
 When the hold starts, every lane that is up or down is flushed and
 initializes, as after LANE_UP, so that no lane keeps abandoned entries while
-it is up. The episode of a lane that was down ends:
+it is up. Every source port is flushed in the next cycle, and every word on
+the transmit detour chain and its wrap pipe is dropped, whatever the state of
+its source's lane. Those flits were taken before the reset was seen and
+belong to slots that it abandoned. A port's ``src_ready`` then stays low
+until its mapped lane is up again. The episode of a lane that was down ends:
 
 1. Its LANE_DOWN reply is not sent if it is still due.
 2. Its replay controller stops the resend and sets ``W`` and ``S`` to the
@@ -502,6 +569,13 @@ traffic onto a shared lane. There the moved source gets one flit in four
 cycles and the lane's own source the rest, because the lane grants its
 landed word at most once in four cycles.
 
+When ``k`` lanes next to each other are down, their sources share that one
+flit in four. Each join point alternates between the joining source and the
+words from below, so each source of the run gets at least one flit in
+``2^(k+1)`` cycles, and the source next to the shared lane at least one in
+eight. With the bench's traffic, two such sources get one flit in eight cycles
+each and three get one in twelve.
+
 Every slot needs all eight slices, so with a lane down the sending die's
 payload falls to the moved source's rate on every source. With lanes down on
 both dies at full load the bench measures:
@@ -513,7 +587,12 @@ Lanes down                  Moved source     Sending to far   Far to sending
 one (lane 1)                0.25 a cycle     136.0 Gb/s       272.1 Gb/s
 two, on two lanes (1, 4)    0.17 a cycle     90.5 Gb/s        181.1 Gb/s
 three, on three lanes       0.17 a cycle     90.6 Gb/s        181.5 Gb/s
+two, on one lane (2, 3)     0.125 a cycle    68.0 Gb/s        not measured
+three, on one lane (4 to 6) 0.084 a cycle    45.6 Gb/s        not measured
 =========================== ================ ================ ================
+
+The bench's far die moves only one source onto a lane, so the far-to-sending
+figure with down lanes next to each other is not measured.
 
 With moved sources on more than one lane each gets one flit in six cycles in
 each direction. The turn reaches a lane four cycles after the lane's request
@@ -524,8 +603,8 @@ receive detour is full at one flit a cycle. With every lane up no flit uses a
 detour, so the slot loop at full rate is not lengthened by the detour chains
 (17 cycles measured of the 32). A moved flit adds the cycles of its path in
 `Lane mapping`_. A moved source is never held for
-more than 64 cycles, and the moved flits of the whole block never exceed one
-a cycle in either direction.
+more than 64 cycles while its run has at most three down lanes, and the moved
+flits of the whole block never exceed one a cycle in either direction.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~

@@ -5,7 +5,8 @@ set channel_width 9.504
 # the lane east of each staging memory's channel, for memories 0 to 3, away
 # from the middle, where the most wires cross the strip
 set staging_channels {1 2 6 7}
-set strip_height 31.320
+# 124 rows: the retimed top starts at 52 to 53% (run 012)
+set strip_height 33.480
 set core_margin 0.27
 set site asap7sc7p5t
 set target_utilization 52
@@ -43,12 +44,23 @@ set m6_spacing 0.096
 # straps took the tracks that the strip's wires need over the lanes (run 009)
 set m6_pitch 10.8
 set m6_offset 0.513
+# The strip gets the M6 straps that the lanes leave out, 5.4 um above them.
+set strip_m6_offset [expr {$m6_offset + 5.4 + 9 * $m6_pitch}]
+set strip_m6_count 3
+# M7 to M9 at 5.4 um, M8 and M9 at their widest, the strip's M6 straps and
+# the memory straps took the drop of the run 011 layout from 8.4% to 2.7% on
+# VDD and from 10.3% to 3.1% on VSS (run 012).
 set m7_width 0.544
-set m7_pitch 10.8
-set m8_width 1.6
-set m8_pitch 21.6
-set m9_width 1.6
-set m9_pitch 21.6
+set m7_pitch 5.4
+set m8_width 2.0
+set m8_pitch 5.4
+set m9_width 2.0
+set m9_pitch 5.4
+# memory straps over the M4 rails
+set memory_strap_width 0.12
+set memory_strap_spacing 0.096
+set memory_strap_pitch 1.08
+set memory_strap_offset 0.3
 
 # scan
 set scan_enable_port scan_en

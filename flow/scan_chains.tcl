@@ -66,6 +66,39 @@ proc feeds_synchronizer {inst} {
   return 0
 }
 
+# whether a flop's output reaches, through logic, a register of another
+# clock, as the data word of a crossing does
+proc feeds_other_clock {inst port} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  set seen [dict create]
+  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        set clock_pin [$sink findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+          if {[clock_port [$clock_pin getNet]] ne $port} {
+            return 1
+          }
+          continue
+        }
+        if {[[$sink getMaster] isBlock]} continue
+        foreach output [$sink getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
 # order by location
 # Each chain runs in horizontal bands from the north edge, where the scan
 # ports are, alternating west to east and east to west. The band height gives
@@ -149,7 +182,9 @@ dict for {port count} $chain_counts {
 
     # The chain ends on the flop nearest its scan output pin, so that the
     # functional-mode path to the port stays short (run 012), but never on a
-    # flop that a synchronizer samples, which must feed that synchronizer alone.
+    # flop that a synchronizer samples, which must feed that synchronizer
+    # alone, nor on the data word of a crossing, whose output would then leave
+    # its domain at the scan output too.
     set out_box [[$block findBTerm "$scan_out_port\[[llength $chains]\]"] getBBox]
     set out_x [expr {([$out_box xMin] + [$out_box xMax]) / 2.0 / $dbu}]
     set out_y [expr {([$out_box yMin] + [$out_box yMax]) / 2.0 / $dbu}]
@@ -157,7 +192,7 @@ dict for {port count} $chain_counts {
     set end_distance 0
     for {set index 0} {$index < [llength $piece_units]} {incr index} {
       set last_flop [lindex $piece_units $index end]
-      if {[feeds_synchronizer $last_flop]} continue
+      if {[feeds_synchronizer $last_flop] || [feeds_other_clock $last_flop $port]} continue
       set box [$last_flop getBBox]
       set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $out_x) + abs(([$box yMin] + [$box yMax]) / 2.0 / $dbu - $out_y)}]
       if {$end_index < 0 || $distance < $end_distance} {

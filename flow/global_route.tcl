@@ -17,7 +17,9 @@ global_route -congestion_report_file $results/10_congestion.rpt -verbose {*}$glo
 
 # repair on routed wires
 estimate_parasitics -global_routing
-repair_design
+if {![info exists route_design_repair] || $route_design_repair} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental

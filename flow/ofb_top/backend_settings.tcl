@@ -65,6 +65,11 @@ set scan_clock_tolerance 10
 set shift_hold_margin 12
 
 # routing
+# No design repair on the global routes: on the retimed top it buffered
+# 16,500 nets for their length and for sharp edges into the lanes, filled
+# strip rows to 100% and left 265,867 router violations; without it the
+# router left about 1,000 (run 012). Slew is judged at sign-off.
+set route_design_repair 0
 # Clock nets at twice the width and spacing, routed first in detailed
 # routing: the replay region's latest arrival fell from 598.4 to 577.9 ps and
 # the block skew from 111.3 to 96.7 ps at the slow corner (run 012).

@@ -44,8 +44,9 @@ set m6_spacing 0.096
 # straps took the tracks that the strip's wires need over the lanes (run 009)
 set m6_pitch 10.8
 set m6_offset 0.513
-# The strip gets the M6 straps that the lanes leave out, 5.4 um above them.
-set strip_m6_offset [expr {$m6_offset + 5.4 + 9 * $m6_pitch}]
+# The strip gets the M6 straps that the lanes leave out, 5.4 um above the
+# tenth strap, the first over the strip (0.513 + 5.4 + 9 x 10.8).
+set strip_m6_offset 103.113
 set strip_m6_count 3
 # M7 to M9 at 5.4 um, M8 and M9 at their widest, the strip's M6 straps and
 # the memory straps took the drop of the run 011 layout from 8.4% to 2.7% on

@@ -183,7 +183,7 @@ while {1} {
   set loads [get_pins -of_objects [get_nets -of_objects $root_common] -filter "direction == input"]
   if {[llength $loads] != 1} break
   set cell [get_cells -of_objects [lindex $loads 0]]
-  if {![string match BUF* [get_property $cell ref_name]]} break
+  if {![regexp {^(BUF|HB)} [get_property $cell ref_name]]} break
   set root_common [get_pins -of_objects $cell -filter "direction == output"]
 }
 
@@ -240,13 +240,15 @@ check "gate spread" "" $gate_spread_limit [expr {[llength $gate_pins] == 10 ? [s
 # scan enable
 # Each gate's test enable must come from scan_en through buffers alone. The
 # functional constraints hold scan_en still, so the walk crosses every arc.
+# Hold repair may put the kit's delay buffers (HB) on the scan_en tree; they
+# count as buffers.
 dict for {name gate} $gate_names {
   set pin [get_pins [get_full_name $gate]/SE]
   set starts [lmap start [get_fanin -to $pin -startpoints_only -flat -trace_arcs all] {get_full_name $start}]
   set forced [expr {$starts eq "scan_en"}]
   foreach cell [get_fanin -to $pin -only_cells -flat -trace_arcs all] {
     set cell_name [get_full_name $cell]
-    if {$cell_name ne "" && $cell_name ne [get_full_name $gate] && ![string match BUF* [get_property $cell ref_name]]} {
+    if {$cell_name ne "" && $cell_name ne [get_full_name $gate] && ![regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
       set forced 0
     }
   }

@@ -183,6 +183,36 @@ extracted wires.
      - 1,196 tracks
      - 14,294 router markers, 1,637 DRC
      - 7,879
+   * - 012
+     - 5214364
+     - ofb_top
+     - global route (scratch trials, 4 threads)
+     - -151.5
+     - -3,382
+     - 
+     - 84 tracks
+     - 
+     - 
+   * - 012
+     - 5214364
+     - ofb_lane
+     - sign-off
+     - +48.8
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 3,168
+   * - 012
+     - 5214364
+     - ofb_top
+     - sign-off
+     - -627.5
+     - -126,300
+     - -1.7
+     - 84 tracks
+     - 3,094 router markers, 398 DRC
+     - 8,531
 
 Records
 -------
@@ -191,5 +221,5 @@ Each run that decided something has a record beside this file:
 001_first_synthesis.rst, 002_first_placement.rst,
 003_reset_during_initialization.rst, 004_skid_depth.rst, 005_mutants.rst,
 006_lane_routed.rst, 007_top_routability.rst, 008_detour_crossbars.rst,
-009_top_first_route.rst, 010_complete_pass.rst and
-011_hold_cells_and_straps.rst.
+009_top_first_route.rst, 010_complete_pass.rst,
+011_hold_cells_and_straps.rst and 012_retimed_chains.rst.

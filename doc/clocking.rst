@@ -257,59 +257,63 @@ moved 150 um west. It reported a gate spread of 33.5 ps, lane 5 at 699.1 to
 Routed top
 ~~~~~~~~~~
 
-The run is the routed top of commit 66e7e16 (run 011), timed flat with the
+The run is the routed top of commit 5214364 (run 012), timed flat with the
 routed lanes by ``make clock-report``, with extracted wires at both levels.
-Its detailed routing left 12,329 violations, so some clock wires take
-detours that a clean route would not.
+Clock nets are routed at twice the width and spacing and go first in
+detailed routing. Detailed routing still left 2,998 violations, so some
+clock wires take detours that a clean route would not.
 
 =========================================== ============ ============ ============
 Figure (ps)                                 slow         typical      fast
 =========================================== ============ ============ ============
-``clk_core`` arrival, 24,828 sinks          470.0 to     337.0 to     261.1 to
-                                            598.4        455.4        374.0
-``clk_core`` skew, block                    111.3        106.7        104.3
-``clk_core`` skew, worst lane               38.4         29.2         23.8
-gate spread                                 27.5         24.1         22.0
-worst enable setup slack, functional        100.8        307.0        427.0
-worst enable hold slack, functional         402.8        277.1        204.2
-``clk_tx_<i>`` arrival, highest             120.6        85.4         65.7
-``clk_tx_<i>`` skew, worst                  20.3         14.6         11.7
-``clk_rx_<i>`` arrival, highest             239.8        170.8        131.9
-``clk_rx_<i>`` skew, worst                  38.9         27.9         22.3
+``clk_core`` arrival, 26,176 sinks          453.8 to     324.9 to     251.0 to
+                                            672.7        521.8        435.5
+``clk_core`` skew, block                    201.4        185.2        175.9
+``clk_core`` skew, worst lane               38.3         27.5         21.5
+gate spread                                 24.9         21.3         19.3
+worst enable setup slack, functional        177.9        406.1        533.7
+worst enable hold slack, functional         366.9        245.8        174.0
+``clk_tx_<i>`` arrival, highest             162.8        115.5        88.8
+``clk_tx_<i>`` skew, worst                  28.0         20.3         16.0
+``clk_rx_<i>`` arrival, highest             245.4        173.6        133.1
+``clk_rx_<i>`` skew, worst                  40.3         28.7         22.5
 =========================================== ============ ============ ============
 
 ==================== ========= ================ ================ ================
 Region or gate       Sinks     slow             typical          fast
 ==================== ========= ================ ================ ================
-lane 0               2,111     470.0 to 549.9   337.0 to 396.7   261.6 to 309.6
-lane 1               2,111     472.2 to 552.4   339.1 to 399.0   263.3 to 311.6
-lane 2               2,111     472.3 to 552.5   338.6 to 398.3   262.6 to 310.6
-lane 3               2,111     472.0 to 552.1   338.2 to 397.9   262.2 to 310.2
-lane 4               2,111     474.0 to 553.4   338.2 to 397.1   261.1 to 308.2
-lane 5               2,111     475.2 to 554.7   339.0 to 398.0   261.7 to 308.9
-lane 6               2,111     473.6 to 553.0   338.0 to 397.1   261.2 to 308.3
-lane 7               2,111     473.1 to 552.4   337.9 to 397.1   261.3 to 308.4
-replay region        376       489.8 to 598.4   362.9 to 455.4   290.7 to 374.0
-staging region       878       485.6 to 579.7   355.4 to 434.6   281.0 to 352.0
-ungated registers    6,686     478.6 to 575.6   345.0 to 416.4   267.1 to 326.2
-gate, lane 0                   230.8 to 264.1   170.9 to 195.9   137.3 to 157.6
-gate, lane 1                   232.2 to 265.6   172.2 to 197.3   138.5 to 159.0
-gate, lane 2                   231.7 to 265.0   171.3 to 196.3   137.5 to 157.7
-gate, lane 3                   231.3 to 264.5   170.9 to 195.8   137.1 to 157.3
-gate, lane 4                   221.8 to 252.9   162.0 to 185.0   128.5 to 146.9
-gate, lane 5                   222.0 to 253.1   162.2 to 185.2   128.8 to 147.1
-gate, lane 6                   221.0 to 251.9   161.6 to 184.6   128.4 to 146.7
-gate, lane 7                   221.7 to 252.8   162.3 to 185.5   129.1 to 147.5
-gate, replay                   225.6 to 258.2   168.1 to 192.9   136.1 to 156.5
-gate, staging                  225.6 to 258.3   168.1 to 192.9   136.2 to 156.5
+lane 0               2,111     453.8 to 532.7   325.5 to 382.5   252.7 to 297.4
+lane 1               2,111     456.3 to 535.6   327.8 to 385.1   254.7 to 299.6
+lane 2               2,111     455.3 to 534.5   326.7 to 383.8   253.6 to 298.3
+lane 3               2,111     456.5 to 535.7   327.4 to 384.6   254.1 to 298.8
+lane 4               2,111     455.2 to 532.6   324.9 to 380.6   251.0 to 294.3
+lane 5               2,111     456.6 to 534.1   325.9 to 381.7   251.8 to 295.2
+lane 6               2,111     456.0 to 533.4   325.4 to 381.1   251.2 to 294.5
+lane 7               2,111     456.9 to 534.4   326.3 to 382.1   252.0 to 295.5
+replay region        376       464.7 to 672.7   342.8 to 521.8   274.2 to 435.5
+staging region       878       465.3 to 568.7   345.6 to 425.0   273.2 to 346.4
+ungated registers    8,034     462.8 to 574.6   330.3 to 414.3   255.2 to 324.2
+gate, lane 0                   221.6 to 254.4   162.5 to 186.8   129.5 to 149.1
+gate, lane 1                   223.1 to 256.1   163.9 to 188.4   130.8 to 150.6
+gate, lane 2                   222.0 to 254.9   162.8 to 187.1   129.8 to 149.4
+gate, lane 3                   222.1 to 255.0   162.8 to 187.2   129.8 to 149.5
+gate, lane 4                   213.6 to 244.6   155.2 to 177.9   122.8 to 140.7
+gate, lane 5                   214.0 to 245.0   155.6 to 178.3   123.1 to 141.1
+gate, lane 6                   214.2 to 245.2   155.6 to 178.2   122.9 to 140.9
+gate, lane 7                   215.0 to 246.1   156.3 to 179.1   123.6 to 141.7
+gate, replay                   215.9 to 248.1   159.6 to 183.7   128.2 to 148.0
+gate, staging                  216.0 to 248.2   159.7 to 183.8   128.3 to 148.1
 ==================== ========= ================ ================ ================
 
-Against the placed estimate the gates arrive about 20 ps later and the lanes
-about 15 ps later, and the replay, staging and ungated groups end 30 to 60 ps
-later, so the slow corner misses the window's top and the block skew. Every
-gate enable meets setup and hold at all three corners. In run 010, on a
-layout with 27,746 routing violations, the enables of lanes 0, 1 and 2 had
-missed functional setup by up to 152.1 ps at the slow corner.
+The lanes and their gates sit inside the window at the slow corner. The
+replay region ends 122.7 ps past its top at one memory's clock pins, which
+set the block skew of 201.4 ps. On run 011's netlist the same clock rules
+gave 577.9 ps there and a block skew of 96.7 ps, against 598.4 ps and 111.3
+ps without them (run 012), so the late pins follow the detours of this
+layout's routing rather than the tree. Every gate enable meets setup and
+hold at all three corners in both modes, and every gate is forced on by
+``scan_en`` (the path from ``scan_en`` holds buffers and one delay cell of
+hold repair).
 
 Known limits
 ------------

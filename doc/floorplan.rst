@@ -34,9 +34,9 @@ cell (1.08 um to 1.35 um wide at drive 1).
 ============================== ============ ==========================
 Figure                         Lane         Top
 ============================== ============ ==========================
-cells after synthesis          16,523       36,399 and 8 lanes
-flops                          4,499        7,900
-cell area after the scan swap  2,774 um2    5,659 um2
+cells after synthesis          16,523       40,284 and 8 lanes
+flops                          4,499        9,248
+cell area after the scan swap  2,774 um2    6,298 um2
 memories                       none         16 fakeregfile_32x46,
                                             4 fakeregfile_128x64
 ============================== ============ ==========================
@@ -56,8 +56,9 @@ strip 0.27 um. With ``c`` the channel width, the outline follows from
 The lane was sized first, with the top's first netlist (6,002 um2), which
 gave a lane of 49.63 by 96.9 um and a strip of 33.0 um at ``c`` = 8.2 um.
 The lane has been routed in that outline and is kept. The strip then follows
-from the present top at the lane's width, 31.47 um, and is rounded down to
-whole rows. The lane width and the channel are then rounded to multiples of
+from the present top at the lane's width. The retimed top (run 012) gives
+33.4 um, rounded to 124 rows; the netlist before it gave 31.32 um (116
+rows), in which the retimed top started at 56.1%. The lane width and the channel are then rounded to multiples of
 0.432 um, which is a whole number of sites (0.054 um) and of M5 tracks
 (0.048 um), so that a lane placed at any multiple of its pitch keeps its
 rows on the top's sites and its pins on the top's tracks. Heights are whole
@@ -69,10 +70,10 @@ Size                Value                Derivation
 lane                49.680 x 96.930 um   115 steps of 0.432 um by 359 rows
 channel             9.504 um             22 steps of 0.432 um
 lane pitch          59.184 um            lane and channel
-strip               31.320 um            116 rows
-die                 463.968 x 128.250 um aspect 3.62
+strip               33.480 um            124 rows
+die                 463.968 x 130.410 um aspect 3.56, 60,506 um2 against the goal of 61,000
 lane utilization    57.9%                4,789 um2 of rows
-strip utilization   51.2%                11,052 um2 of rows, halos cut out
+strip utilization   52.6%                11,973 um2 of rows, halos cut out
 =================== ==================== =====================================
 
 With ``SKID_DEPTH`` at 26 the lane's cell area is 2,869 um2, which starts at
@@ -145,12 +146,16 @@ own north-edge pins and to the lane's core-side pins.
 
 Staging memory ``p`` holds the payloads of collectors ``2p`` and ``2p + 1``
 only, so it stands near the two collector ports it serves, in a channel. It
-is 33.6 um tall, more than the 31.3 um strip, so it stands upright from the
-north edge into the top 2.3 um of the channel, mirrored so that its lowest
-pin is only 0.8 um below the lanes' top. Those pins leave on M5 through the
-gap between the memory and the lane. A memory turned on its side would fit
-in the strip, but then its pins lie in a row along M4, and the router finds
-no access point for a quarter of them.
+is 33.6 um tall, more than the 33.48 um strip, so it stands upright from the
+north edge into the top 0.4 um of the channel, mirrored so that its lowest
+pins leave on M5 through the gap between the memory and the lane. A memory
+turned on its side would fit in the strip, but then its pins lie in a row
+along M4 at its edge, and a quarter of them stand in line with the end of
+one of its own M4 supply rails, 0.024 um away. M1 to M3 are obstructed over
+the whole memory, so such a pin can only be reached by a via to M5, whose M4
+enclosure breaks the spacing to the rail end, and the router finds no access
+point for those pins (run 012). Upright, every pin is reached by an M4 wire
+leaving the memory.
 
 Upright, each memory is a wall across the strip for M2 to M5, so only M6 and
 M7 cross it. The walls stand in the channels west of lanes 1, 2, 6 and 7,
@@ -239,10 +244,12 @@ lane         M1, M2  rails                 0.018    0.54     each other
 lane         M5      straps, lane pins     0.12     5.4      M2
 top          M1, M2  rails                 0.018    0.54     each other
 top          M5      straps in the strip   0.312    5.4      M2, upright memories
-top          M6      straps                0.288    10.8     M5, lane pins, turned memories
-top          M7      straps                0.544    10.8     M6
-top          M8      straps                1.6      21.6     M7
-top          M9      straps, top pins      1.6      21.6     M8
+top          M5      straps over memories  0.12     1.08     memory rails, M6
+top          M6      straps over the lanes 0.288    10.8     M5, lane pins, turned memories
+top          M6      straps over the strip 0.288    5.4      M5, memory straps
+top          M7      straps                0.544    5.4      M6
+top          M8      straps                2.0      5.4      M7
+top          M9      straps, top pins      2.0      5.4      M8
 ============ ======= ===================== ======== ======== ==================
 
 The lane's M5 straps are its supply pins, and the top lands its M6 straps on
@@ -253,12 +260,21 @@ arrays between M6 and M7 are spaced at 0.078 um and those between M8 and M9
 at 0.114 um, because the tool's own spacing breaks the cut spacing rules of
 those layers.
 
-Over the top every other M6 strap of the lane grid's 5.4 um pitch is left
+Over the lanes every other M6 strap of the lane grid's 5.4 um pitch is left
 out, because at 5.4 um the straps took the tracks that the strip's wires need
-over the lanes (run 009). The strip's M5 straps are 0.312 um wide, because
-each replay memory reaches the M6 straps only through them; at 0.12 um the
-static drop at the memories was 14.5%, and at 0.312 um it is 10.4% (runs 010
-and 011), still over the 2.0% limit of the top.
+over the lanes (run 009). Over the strip the other straps are kept. The
+strip's M5 straps are 0.312 um wide, and each memory has M5 straps of its own,
+0.12 um wide every 1.08 um, over its M4 rails, tied to the M6 straps above,
+so that its current does not run along its rails to the strip's straps. M7
+to M9 carry only supply above the top's signal layers, at 5.4 um, and M8 and
+M9 at the widest strap the rules allow. Each memory is counted at its
+Liberty power in the workload (5.8 mW an instance), which is above the 1.5
+and 3 mW that the requirements give for the analysis, so nothing is added to
+it. On the layout of run 011 these straps took the static drop from 8.4% to
+2.7% on ``VDD`` and from 10.3% to 3.1% on ``VSS``. The worst point is then at
+the lanes' supply pins, which M6 reaches every 10.8 um only; M6 at 5.4 um over
+the lanes too gave 1.9% and 2.0%, but overflowed global routing by 947
+tracks (run 012).
 
 Taps
 ----
@@ -312,6 +328,13 @@ routed mean. The lane keeps the platform's values.
 The top is not repaired inside global placement. Repair there buffered a
 placement that was still half spread, and the top ended 1 to 3 points
 higher than when design and setup repair run once on the final placement.
+For the same reason the top runs no design repair on its global routes, only
+setup and hold repair: on the retimed top that repair buffered 16,533 nets
+for their length and for their edges into the lanes, filled strip rows to
+100% and left the router 265,867 violations, against about 1,000 without it
+(run 012). Global placement is timing driven only. The placer already swells
+cells in crowded places, and adding its routability mode gave the same
+placement (run 012).
 The global
 placement stage stops on an endpoint without a constraint, other than the
 unstitched scan outputs, and on a supply pin without a net. The detailed

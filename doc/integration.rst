@@ -125,31 +125,32 @@ to M5. The top uses every layer up to M9, so no chip signal can cross it.
 Supply
 ------
 
-The top's grid ends in M8 and M9 straps, 1.6 um wide at a pitch of 21.6 um,
-alternating ``VDD`` and ``VSS``. The M9 straps are the top's supply pins. The
-grid below them is in the floorplan (doc/floorplan.rst, section "Layers and
-power grid").
+The top's grid ends in M8 and M9 straps, 2.0 um wide at a pitch of 5.4 um
+for each rail, ``VSS`` and ``VDD`` alternating every 2.7 um. The M9 straps
+are the top's supply pins. The grid below them is in the floorplan
+(doc/floorplan.rst, section "Layers and power grid").
 
 The static drop was analysed with the bump plan of
 ``scripts/bump_sources.py``, which writes ``signoff/ofb_top.bumps.toml``:
 rows of bumps 44 um apart at y = 20, 64 and 108 um, each rail's bumps 43.2 um
-apart along a row on every other M9 strap of its net, so that the rails
-alternate every 21.6 um. Each 16 um pad lands on its strap at three points
-6 um apart. A chip bump plan coarser than this one must be analysed again.
+apart along a row, the two rails alternating every 21.6 um. Each 16 um pad
+lands on every M9 strap of its rail under it, at three points 6 um apart. A
+chip bump plan coarser than this one must be analysed again.
 
 The requirements allow 3% of static drop per rail, shared between the levels
 because their drops add.
 
 ============== ======== ===========================================
-Level          Share    Measured (run 011)
+Level          Share    Measured (run 012)
 ============== ======== ===========================================
-``ofb_lane``   1.0%     0.25%
-``ofb_top``    2.0%     10.4% on ``VDD``, 12.8% on ``VSS`` (open)
+``ofb_lane``   1.0%     0.21%
+``ofb_top``    2.0%     2.73% on ``VDD``, 3.08% on ``VSS`` (open)
 ============== ======== ===========================================
 
-Each register-file macro is counted at its Liberty power plus 1.5 mW
-(``fakeregfile_32x46``) or 3 mW (``fakeregfile_128x64``). The top's figure is
-an estimate for that reason, and it is an open miss in ``signoff/pending``.
+Each register-file macro is counted at its Liberty power in the workload,
+5.8 mW an instance, which is above the 1.5 mW (``fakeregfile_32x46``) and
+3 mW (``fakeregfile_128x64``) that the requirements give for the analysis.
+The memories' views are the kit's, so the top's figure is an estimate.
 
 Clocks
 ------
@@ -168,21 +169,21 @@ with a window of 450 to 550 ps, because the shader clusters on both sides run
 at the same insertion and their boundary paths to the bridge are
 synchronous. A chip that clocks the clusters at another insertion moves the
 bridge's ports by the difference. The arrivals below are from the routed top
-of run 011, timed flat with the routed lanes by ``make clock-report``
+of run 012, timed flat with the routed lanes by ``make clock-report``
 (doc/clocking.rst, section "Routed top"). The typical and fast corners are
 given without a target (doc/clocking.rst, section "Known limits").
 
 =========================================== ============ ============ ============
-Figure (ps), run 011                        slow         typical      fast
+Figure (ps), run 012                        slow         typical      fast
 =========================================== ============ ============ ============
-``clk_core`` arrival, every sink            470.0 to     337.0 to     261.1 to
-                                            598.4        455.4        374.0
-``clk_core`` skew, block                    111.3        106.7        104.3
-``clk_core`` skew, worst lane               38.4         29.2         23.8
-``clk_tx_<i>`` arrival, highest             120.6        85.4         65.7
-``clk_tx_<i>`` skew, worst                  20.3         14.6         11.7
-``clk_rx_<i>`` arrival, highest             239.8        170.8        131.9
-``clk_rx_<i>`` skew, worst                  38.9         27.9         22.3
+``clk_core`` arrival, every sink            453.8 to     324.9 to     251.0 to
+                                            672.7        521.8        435.5
+``clk_core`` skew, block                    201.4        185.2        175.9
+``clk_core`` skew, worst lane               38.3         27.5         21.5
+``clk_tx_<i>`` arrival, highest             162.8        115.5        88.8
+``clk_tx_<i>`` skew, worst                  28.0         20.3         16.0
+``clk_rx_<i>`` arrival, highest             245.4        173.6        133.1
+``clk_rx_<i>`` skew, worst                  40.3         28.7         22.5
 =========================================== ============ ============ ============
 
 The block skew and the highest ``clk_core`` arrival at the slow corner are

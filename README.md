@@ -14,51 +14,53 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 ![Routed top level](doc/layout_top_routed.png)
 
 The lane is signed off (SIGNOFF PASS). The top is routed and streamed to GDS,
-but it is not signed off: detailed routing leaves 12,329 violations, setup
-misses by 613.7 ps at the slow corner and the static IR drop is 10.4% on
-VDD. Every miss stands in `signoff/pending` with its figure, and runs 010
-and 011 (runs/) give the causes.
+but it is not signed off: detailed routing leaves 2,998 violations, setup
+misses by 627.5 ps at the slow corner and the static IR drop is 3.08% on
+VSS against 2.0%. Every miss stands in `signoff/pending` with its figure,
+and run 012 (runs/) gives the causes and the next steps.
 
-The RTL is frozen at commit 1b3633c, the last change to `rtl/`, which only
-changed assertions. After the freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+The RTL was frozen at commit 1b3633c. Since then it has changed only with a
+reason named in each commit: the detour words became registered chains for
+the width-spanning paths of runs 010 and 011, three faults that the review
+of that change found were fixed with the tests that show them, and two
+protocol faults were fixed with the tests that show them (runs/012).
 
 ## Targets
 
-Figures come from run 011 (runs/runs.rst): the layout of commit 66e7e16,
-signed off at commit 1b3633c with the sign-off of each level in
-`build/signoff/<level>/report.json`, and the project's own checks of `make
-signoff` on the same layout. Commit 1b3633c changed only assertions, and both
-netlists and layouts built from it are the same as from 66e7e16.
+Figures come from run 012 (runs/runs.rst): both levels built from the
+RTL and flow of commit 5214364 with 8 threads and signed off there, with the
+sign-off of each level in `build/signoff/<level>/report.json`, and the
+project's own checks of `make signoff` on the same layouts, each run on its
+own.
 
 | Target | Required | Measured | Met |
 |---|---|---|---|
-| Clock, lane | 941 ps | setup +51.9 ps, hold +3.9 ps (sign-off, all corners and both modes) | yes |
-| Clock, top | 941 ps | setup -613.7 ps at the slow corner, -286.4 ps typical, -100.0 ps fast; hold -1.4 ps in shift mode at the fast corner (sign-off, lanes by their timing views) | no |
-| Clock, flat across both levels | 941 ps | functional setup -623.7 ps at the slow corner, -102.3 ps at the fast one; hold +2.2 and -1.7 ps; shift hold -37.1 and -48.4 ps | no |
+| Clock, lane | 941 ps | setup +48.8 ps, hold +11.4 ps (sign-off, all corners and both modes) | yes |
+| Clock, top | 941 ps | setup -627.5 ps at the slow corner (1,443 endpoints), -233.9 ps typical, -29.2 ps fast; output setup -474.1 ps at `scan_out[14]`; hold -1.7 ps at the fast corner (sign-off, lanes by their timing views) | no |
+| Clock, flat across both levels | 941 ps | functional setup -862.0 ps at the slow corner, -130.4 ps at the fast one; hold +27.5 and +2.7 ps; shift hold -51.0 and -74.6 ps | no |
 | Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded (bench `test=workload`) | yes |
 | Credit round trip | within `SKID_DEPTH` (26) | 24 cycles (bench `test=workload`) | yes |
 | Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles (bench `test=workload`) | yes |
 | Lane cells | about 20,000 | 17,264 after synthesis | yes |
-| Top cells, own | about 20,000 | 37,053 after synthesis, twice the plan (transmit crossbar and receive queues) | no |
+| Top cells, own | about 20,000 | 40,284 after synthesis, twice the plan, and 284 over the ceiling of 40,000 that the architecture plan takes for the synthesized count | no |
 | Macros | 20 | 16 fakeregfile_32x46, 4 fakeregfile_128x64 | yes |
-| Utilization at start | lane 58%, top 52% | 59.9%, 51.2% (`make check-layout`) | yes |
-| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 60.8% (`make check-layout`) | yes |
+| Utilization at start | lane 58%, top 52% | 59.9%, 52.6% (`make check-layout`) | yes |
+| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 58.9% (`make check-layout`) | yes |
 | Channels between lanes | at most 12 um | 9.504 um | yes |
-| Aspect ratio | about 3.5:1 | 463.968 x 128.25 um, 3.62:1 | yes |
-| SLVT share | at most 28% of cells | lane 0.2%, top 15.6% after placement (`make check-layout`) | yes |
-| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 12,329 violations left by the router | lane yes, top no |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.25%; top 10.4% (VDD) and 12.8% (VSS), at the replay memories, with each memory counted at its Liberty power plus the specified 1.5 or 3 mW | lane yes, top no |
-| clk_core insertion | 450 to 550 ps at every flop and macro pin | 470.0 to 598.4 ps at the slow corner (flat, routed) | no |
-| clk_core skew | 100 ps across the block, 80 ps in a lane | 111.3 ps across the block, 38.4 ps in the worst lane (slow corner) | block no, lane yes |
-| Gate clock-pin arrivals | within 30 ps | 27.5 ps at the slow corner, 24.1 typical, 22.0 fast | yes |
-| Gate enables | setup and hold in both modes | worst setup +100.8 ps, worst hold +204.2 ps, over all corners and both modes | yes |
-| clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 120.6 and 20.3 ps, clk_rx 239.8 and 38.9 ps (slow corner) | yes |
-| Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.8% and 98.0% | yes |
-| Mutants | at their bars | lane 96.7% (bar 85%) and 95.0% in control (bar 70%); top 93.3% and 100.0% | yes |
+| Aspect ratio | about 3.5:1 | 463.968 x 130.41 um, 3.56:1 (60,506 um2 against the goal of 61,000) | yes |
+| SLVT share | at most 28% of cells | lane 0.2%, top 4.2% after placement (`make check-layout`) | yes |
+| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,998 violations left by the router (3,094 markers and 802 shorts at sign-off) | lane yes, top no |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.73% (VDD) and 3.08% (VSS), at the lanes' supply pins, each memory counted at its Liberty power of 5.8 mW | lane yes, top no |
+| clk_core insertion | 450 to 550 ps at every flop and macro pin | 453.8 to 672.7 ps at the slow corner (flat, routed); lanes 453.8 to 535.7 ps, replay region up to 672.7 ps | no |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 201.4 ps across the block, 38.3 ps in the worst lane (slow corner) | block no, lane yes |
+| Gate clock-pin arrivals | within 30 ps | 24.9 ps at the slow corner, 21.3 typical, 19.3 fast | yes |
+| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +177.9 ps, worst hold +174.0 ps, over all corners and both modes; every gate forced on | yes |
+| clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 162.8 and 28.0 ps, clk_rx 245.4 and 40.3 ps (slow corner) | yes |
+| Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.3% and 97.6% | yes |
+| Mutants | at their bars | lane 96.7% (bar 85%) and 95.0% in control (bar 70%); top 96.7% and 100.0% | yes |
 | Scan shift | every chain at both levels | 3 chains a lane and 28 at the top flushed (`make scan-sim-ofb_lane scan-sim-ofb_top`) | yes |
 | Four-state run after reset | no control output unknown | lane and top gate netlists pass (`make xprop-ofb_lane xprop-ofb_top`) | yes |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN, every failing group in `signoff/pending` (routing, drc, lvs, parasitics, slack, electrical, ir) | no |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL, 22 groups passing, every open group in `signoff/pending` (routing, drc, lvs, parasitics, slack, electrical, ir), and record failing because `runs/signoff.csv` held run 011's figures (now run 012's) | no |
 
 The clock window is judged at the slow corner. The typical and fast corners
 are reported without a verdict, because a tree centered on 500 ps at the slow
@@ -67,7 +69,10 @@ corner arrives near 330 and 260 ps there (doc/clocking.rst, Known limits).
 Known weaknesses that no check shows yet:
 
 - A CONFIG word lost to a reset of the lane that carries it is not repeated,
-  and the link model does not lose CONFIG words that way. Repeating
+  and the link model does not lose CONFIG words that way. A scratch bench run
+  (not in the bench) with a near receive reset of lane 3 while the far
+  die's LANE_DOWN for lane 2 was on it ended with lane 2 not down after
+  1,500 cycles and 34 slots in flight. Repeating
   LANE_DOWN alone is not enough: a repeat still on its way when the reply
   arrives can take the lane down again after LANE_UP, so the protocol needs
   a reply that can be told from a command, or a count of episodes.
@@ -76,10 +81,29 @@ Known weaknesses that no check shows yet:
   is held in a reset across the far core reset, its notice comes last and
   clears slices of new slots (specification, section "Lane down after a far
   core reset"). No run or model covers this case.
-- Four mutants survive (top 8 and 24, lane 15 and 98), each shown not to
-  reach the ports (runs/011_hold_cells_and_straps.rst).
+- Three mutants survive. Lane 15 and 98 are shown not to reach the ports in
+  runs/011_hold_cells_and_straps.rst. Top 24 of run 012 holds the read
+  enable of one replay memory at 1, which only adds reads whose data no
+  register takes; that is argued from the RTL, not proved.
 - The lock sets `cells = 40000` for each level, against the specification's
-  20,000 a level, so the size check passes the top at twice the plan.
+  20,000 a level, so the size check passes the top at twice the plan. The
+  retimed top synthesizes to 40,284 cells, 284 over the 40,000 that the
+  architecture plan takes as the ceiling of the synthesized count; the
+  sign-off's size check allows 1.5 times the locked figure.
+- The detour chains keep a moved source within 64 cycles only for runs of up
+  to three adjacent down lanes; in a longer run of k lanes a source is sure
+  of one flit in 2^(k+1) cycles. That the ring of a chain never fills rests
+  on a written argument (specification, section "Lane mapping"), not on a
+  model. The lock-out of review row 23 is shown by the unit test
+  `tests/send`; the bench's far die moves only one source onto a lane, so no
+  bench run reproduces it.
+- The source map reaches every chain stage from the center in one cycle
+  (about 203 um), and each wrap step spans about 135 um; both are stated
+  exceptions to the two-column rule in the specification. The scoreboard's
+  inputs and the lane-state controller's outputs also still cross half the
+  die in one cycle.
+- The latencies across the wrap in the specification are read from the RTL;
+  no test measures them.
 
 ## Use
 
@@ -104,7 +128,12 @@ lane's PHY ports against their clock pins), `xprop-ofb_lane` and
 (doc/clocking.rst), `flat-timing` (both netlists with the lanes' own wires)
 and `port-contact`. The last one stands in for the sign-off's parasitics check
 on the 1,472 PHY port nets, whose top port lies on its lane's pin with no
-wire between them (`signoff/pending`).
+wire between them (`signoff/pending`). In run 012 the steps of `make
+signoff` were run one at a time at the same commit (the back end of both
+levels, the two sign-off runs, then each own check), not as one command.
+`scripts/channel_cuts.tcl` and `scripts/hold_cells.tcl` give the cut and
+hold-cell tables of the run records, and `scripts/record_figures.py` writes
+`runs/signoff.csv` from the sign-off reports.
 
 ## Documents
 

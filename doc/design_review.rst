@@ -154,8 +154,8 @@ that will cover it.
    * - 27
      - The source map runs from the center to every column in one step (about 203 um), and the wrap steps (about 135 um each) carry logic, against the claim that no detour path spans more than 120 um.
      - low
-     - Stated as exceptions with their lengths (specification, section "Lane mapping"). A mid-span map register took the top to 40,336 synthesized cells against the limit of 40,000, and a third wrap stage would add 158 flip-flops more.
-     - Synthesis of the top (39,740 cells). The placed and routed timing of these paths is not run yet.
+     - Stated as exceptions with their lengths (specification, section "Lane mapping"). A mid-span map register took the top to 40,336 synthesized cells against the architecture plan's ceiling of 40,000, and a third wrap stage would add 158 flip-flops more.
+     - Synthesis of the top (39,740 cells; 40,284 with the protocol fixes of run 012). The paths were not timed on their own in run 012.
    * - 28
      - A moved flit of source 7 reaches lane 0 five cycles after its transfer, not three as stated.
      - low

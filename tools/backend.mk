@@ -4,7 +4,7 @@
 KLAYOUT ?= klayout
 
 BACKEND_LEVELS := ofb_lane ofb_top
-BACKEND_STAGES := 8_scan_chains 9_clock_tree 10_global_route 11_shift_hold 12_detail_route 13_final
+BACKEND_STAGES := 8_scan_chains 9_clock_tree 10_global_route 11_shift_hold 12_detail_route 12_routed_repair 13_final
 BACKEND_LANE := $(PNR_BUILD)/ofb_lane
 BACKEND_TOP := $(PNR_BUILD)/ofb_top
 
@@ -13,6 +13,7 @@ backend_script_9_clock_tree := flow/clock_tree.tcl
 backend_script_10_global_route := flow/global_route.tcl
 backend_script_11_shift_hold := flow/shift_hold.tcl
 backend_script_12_detail_route := flow/detail_route.tcl
+backend_script_12_routed_repair := flow/routed_repair.tcl
 backend_script_13_final := flow/final.tcl
 # the top's trunk and regional gates are built by its own script
 backend_script_ofb_top_9_clock_tree := flow/ofb_top/clock_trunk.tcl
@@ -21,13 +22,16 @@ backend_script = $(or $(backend_script_$(1)_$(2)),$(backend_script_$(2)))
 # files that a stage script sources besides its loader and settings
 backend_sourced_8_scan_chains := flow/clock_domain.tcl
 backend_sourced_11_shift_hold := flow/clock_domain.tcl
+# the router's own repair on extracted wires
+backend_sourced_12_routed_repair := tools/routed_repair.tcl
 
 backend_before_8_scan_chains := 7_detail_place
 backend_before_9_clock_tree := 8_scan_chains
 backend_before_10_global_route := 9_clock_tree
 backend_before_11_shift_hold := 10_global_route
 backend_before_12_detail_route := 11_shift_hold
-backend_before_13_final := 12_detail_route
+backend_before_12_routed_repair := 12_detail_route
+backend_before_13_final := 12_routed_repair
 
 # the scan stitch reads one corner; the later stages repair at the slow and
 # fast corners, and the last one reports the typical corner too
@@ -47,6 +51,7 @@ $(PNR_BUILD)/$(1)/$(2).stamp: FORCE $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb
 
 $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).stamp
 	STAGE_INPUT=$(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb CORNERS="$(call backend_corners,$(2))" \
+	  ROUTED_REPAIR_HOOK=tools/routed_repair.tcl \
 	  $(call pnr_env,$(1)) SDC_FILE=$(call backend_sdc,$(1),$(2)) \
 	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(call backend_script,$(1),$(2)) \
 	  > $(PNR_BUILD)/$(1)/$(2).log 2>&1 || { tail -n 30 $(PNR_BUILD)/$(1)/$(2).log; exit 1; }
@@ -194,7 +199,7 @@ clock-report: $(BACKEND_TOP)/13_final.odb $(BACKEND_LANE)/13_final.odb
 .PHONY: $(foreach level,$(BACKEND_LEVELS),scan-$(level) clock-tree-$(level) route-$(level) final-$(level) backend-$(level)) lane-views
 $(foreach level,$(BACKEND_LEVELS),scan-$(level)): scan-%: $(PNR_BUILD)/%/8_scan_chains.odb
 $(foreach level,$(BACKEND_LEVELS),clock-tree-$(level)): clock-tree-%: $(PNR_BUILD)/%/9_clock_tree.odb
-$(foreach level,$(BACKEND_LEVELS),route-$(level)): route-%: $(PNR_BUILD)/%/12_detail_route.odb
+$(foreach level,$(BACKEND_LEVELS),route-$(level)): route-%: $(PNR_BUILD)/%/12_routed_repair.odb
 $(foreach level,$(BACKEND_LEVELS),final-$(level)): final-%: $(PNR_BUILD)/%/13_final.odb $(PNR_BUILD)/%/final.gds
 lane-views: $(BACKEND_VIEWS)
 backend-ofb_lane: final-ofb_lane lane-views scan-sim-ofb_lane

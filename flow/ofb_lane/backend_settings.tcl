@@ -36,5 +36,9 @@ set shift_hold_margin 12
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2}
 set global_route_options {}
 
+# repair on the routed database
+# The lane's route closes with its timing met, so it is left as routed.
+set routed_repair_rounds 0
+
 # fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

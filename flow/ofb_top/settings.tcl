@@ -53,9 +53,12 @@ set strip_m6_count 3
 # VDD and from 10.3% to 3.1% on VSS (run 012).
 set m7_width 0.544
 set m7_pitch 5.4
-set m8_width 2.0
+# M8 and M9 straps of 1.0 um and wider need 1.0 um to their neighbours over
+# a run of 1.8 um, so at 5.4 um for each pair they are 1.7 um wide. At 2.0 um
+# they left 216 spacing markers (run 012).
+set m8_width 1.7
 set m8_pitch 5.4
-set m9_width 2.0
+set m9_width 1.7
 set m9_pitch 5.4
 # memory straps over the M4 rails
 set memory_strap_width 0.12

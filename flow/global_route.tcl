@@ -20,11 +20,7 @@ estimate_parasitics -global_routing
 if {![info exists route_design_repair] || $route_design_repair} {
   repair_design
 }
-set setup_options {}
-if {[info exists route_setup_repair_options]} {
-  set setup_options $route_setup_repair_options
-}
-repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

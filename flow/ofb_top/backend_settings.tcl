@@ -79,11 +79,6 @@ set clock_ndr_scale *2
 # routing (run 009).
 set layer_adjustments {M2 0.2 M3 0.1}
 set global_route_options {-allow_congestion}
-# Setup repair on the global routes runs without its buffering and cloning
-# moves. With them, on a placement that left the strip 485 ps behind, it
-# added 9,300 buffers, and their crowding left the router 131,650 violations
-# (run 013).
-set route_setup_repair_options {-skip_buffering -skip_gate_cloning}
 
 # repair on the routed database
 set routed_repair_rounds 3

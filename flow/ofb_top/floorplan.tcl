@@ -137,6 +137,11 @@ foreach inst [$block getInsts] {
   face_pins $inst west {MX R0}
   place_block $inst [snap [expr {$channel_middle - $staging_width / 2}] $track] $staging_y
   align_pins $inst
+
+  # room for the pins
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - round($staging_pin_room * $dbu)}] [$box yMin] [$box xMin] [$box yMax]]
+  $blockage setSoft
   incr staging_count
 }
 

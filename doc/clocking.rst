@@ -257,22 +257,23 @@ moved 150 um west. It reported a gate spread of 33.5 ps, lane 5 at 699.1 to
 Routed top
 ~~~~~~~~~~
 
-The run is the routed top of commit 5214364 (run 012), timed flat with the
-routed lanes by ``make clock-report``, with extracted wires at both levels.
-Clock nets are routed at twice the width and spacing and go first in
-detailed routing. Detailed routing still left 2,998 violations, so some
-clock wires take detours that a clean route would not.
+The run is the routed top of commit f6be090 (run 013, the build of release
+1.0), timed flat with the routed lanes by ``make clock-report``, with
+extracted wires at both levels. Clock nets are routed at twice the width and
+spacing and go first in detailed routing. Detailed routing still left 2,211
+violations, and the repair on the routed database left 2,060, so some clock
+wires take detours that a clean route would not.
 
 =========================================== ============ ============ ============
 Figure (ps)                                 slow         typical      fast
 =========================================== ============ ============ ============
-``clk_core`` arrival, 26,176 sinks          453.8 to     324.9 to     251.0 to
-                                            672.7        521.8        435.5
-``clk_core`` skew, block                    201.4        185.2        175.9
-``clk_core`` skew, worst lane               38.3         27.5         21.5
-gate spread                                 24.9         21.3         19.3
-worst enable setup slack, functional        177.9        406.1        533.7
-worst enable hold slack, functional         366.9        245.8        174.0
+``clk_core`` arrival, 26,176 sinks          452.8 to     324.7 to     251.5 to
+                                            602.5        445.6        367.9
+``clk_core`` skew, block                    133.2        109.7        108.1
+``clk_core`` skew, worst lane               38.7         27.7         21.6
+gate spread                                 31.5         28.1         25.8
+worst enable setup slack, functional        29.8         305.8        468.4
+worst enable hold slack, functional         371.6        248.9        175.2
 ``clk_tx_<i>`` arrival, highest             162.8        115.5        88.8
 ``clk_tx_<i>`` skew, worst                  28.0         20.3         16.0
 ``clk_rx_<i>`` arrival, highest             245.4        173.6        133.1
@@ -282,38 +283,46 @@ worst enable hold slack, functional         366.9        245.8        174.0
 ==================== ========= ================ ================ ================
 Region or gate       Sinks     slow             typical          fast
 ==================== ========= ================ ================ ================
-lane 0               2,111     453.8 to 532.7   325.5 to 382.5   252.7 to 297.4
-lane 1               2,111     456.3 to 535.6   327.8 to 385.1   254.7 to 299.6
-lane 2               2,111     455.3 to 534.5   326.7 to 383.8   253.6 to 298.3
-lane 3               2,111     456.5 to 535.7   327.4 to 384.6   254.1 to 298.8
-lane 4               2,111     455.2 to 532.6   324.9 to 380.6   251.0 to 294.3
-lane 5               2,111     456.6 to 534.1   325.9 to 381.7   251.8 to 295.2
-lane 6               2,111     456.0 to 533.4   325.4 to 381.1   251.2 to 294.5
-lane 7               2,111     456.9 to 534.4   326.3 to 382.1   252.0 to 295.5
-replay region        376       464.7 to 672.7   342.8 to 521.8   274.2 to 435.5
-staging region       878       465.3 to 568.7   345.6 to 425.0   273.2 to 346.4
-ungated registers    8,034     462.8 to 574.6   330.3 to 414.3   255.2 to 324.2
-gate, lane 0                   221.6 to 254.4   162.5 to 186.8   129.5 to 149.1
-gate, lane 1                   223.1 to 256.1   163.9 to 188.4   130.8 to 150.6
-gate, lane 2                   222.0 to 254.9   162.8 to 187.1   129.8 to 149.4
-gate, lane 3                   222.1 to 255.0   162.8 to 187.2   129.8 to 149.5
-gate, lane 4                   213.6 to 244.6   155.2 to 177.9   122.8 to 140.7
-gate, lane 5                   214.0 to 245.0   155.6 to 178.3   123.1 to 141.1
-gate, lane 6                   214.2 to 245.2   155.6 to 178.2   122.9 to 140.9
-gate, lane 7                   215.0 to 246.1   156.3 to 179.1   123.6 to 141.7
-gate, replay                   215.9 to 248.1   159.6 to 183.7   128.2 to 148.0
-gate, staging                  216.0 to 248.2   159.7 to 183.8   128.3 to 148.1
+lane 0               2,111     458.4 to 538.0   332.5 to 390.5   261.1 to 306.7
+lane 1               2,111     459.6 to 540.6   332.4 to 391.1   260.2 to 306.2
+lane 2               2,111     460.7 to 541.3   333.5 to 391.9   261.2 to 307.1
+lane 3               2,111     460.7 to 541.2   333.4 to 391.9   261.2 to 307.1
+lane 4               2,111     453.6 to 532.0   324.7 to 380.8   251.5 to 295.2
+lane 5               2,111     455.4 to 533.8   325.9 to 382.1   252.5 to 296.1
+lane 6               2,111     452.8 to 530.8   324.7 to 380.9   252.1 to 295.9
+lane 7               2,111     454.6 to 533.0   326.0 to 382.5   253.2 to 297.1
+replay region        376       467.4 to 583.9   348.4 to 444.4   279.3 to 367.9
+staging region       878       465.8 to 602.5   347.6 to 445.6   275.6 to 355.6
+ungated registers    8,034     461.9 to 564.3   329.3 to 408.1   254.5 to 319.3
+gate, lane 0                   208.4 to 240.7   155.2 to 179.4   125.7 to 145.3
+gate, lane 1                   209.3 to 241.7   156.1 to 180.4   126.5 to 146.2
+gate, lane 2                   210.4 to 243.0   157.2 to 181.6   127.5 to 147.4
+gate, lane 3                   210.4 to 243.0   157.2 to 181.7   127.6 to 147.4
+gate, lane 4                   195.0 to 224.8   142.4 to 164.1   113.3 to 130.5
+gate, lane 5                   195.2 to 225.0   142.7 to 164.3   113.6 to 130.7
+gate, lane 6                   196.9 to 226.8   144.3 to 166.3   115.2 to 132.7
+gate, lane 7                   197.1 to 227.2   144.5 to 166.6   115.5 to 133.0
+gate, replay                   202.3 to 233.9   152.0 to 175.8   124.0 to 143.6
+gate, staging                  202.4 to 234.0   152.0 to 175.9   124.1 to 143.7
 ==================== ========= ================ ================ ================
 
-The lanes and their gates sit inside the window at the slow corner. The
-replay region ends 122.7 ps past its top at one memory's clock pins, which
-set the block skew of 201.4 ps. On run 011's netlist the same clock rules
-gave 577.9 ps there and a block skew of 96.7 ps, against 598.4 ps and 111.3
-ps without them (run 012), so the late pins follow the detours of this
-layout's routing rather than the tree. Every gate enable meets setup and
-hold at all three corners in both modes, and every gate is forced on by
-``scan_en`` (the path from ``scan_en`` holds buffers and one delay cell of
-hold repair).
+At the slow corner the report names three misses: the highest arrival, the
+block skew and the gate spread. Every lane lies inside the window, and so
+does the low end of every top region. The staging region ends at 602.5 ps,
+52.5 ps past the top of the window, and sets the highest arrival. The replay
+region ends at 583.9 ps and the ungated registers at 564.3 ps. Measured from
+the earliest lane pin (452.8 ps in lane 6), the staging region's late end
+gives the block skew of 133.2 ps. The gates of lanes 4 to 7 arrive about
+14 ps before those of lanes 0 to 3, which puts the gate spread at 31.5 ps,
+1.5 ps over its limit.
+
+At the typical and fast corners the block skew, 109.7 and 108.1 ps, is the
+only miss, and the gate spread meets its limit. The arrivals there are given
+without a verdict (see `Known limits`_). Every gate enable meets setup and
+hold at all three corners in both modes. The smallest margin is the
+functional setup slack of the lane 7 gate, 29.8 ps at the slow corner. Every
+gate is forced on by ``scan_en`` through buffers alone, with the kit's hold
+delay cells counted as buffers.
 
 Known limits
 ------------

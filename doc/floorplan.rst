@@ -168,6 +168,13 @@ stay at the center beside the lane-state controller and the ``clk_core``
 pin, so no payload bus runs to the center. The staging and scoreboard gate's
 sinks then span the width as the replay gate's do (see the clocking plan).
 
+Every net that crosses a wall climbs to M6 at the memory's west edge, where
+all 212 of its pins leave on M4. The router left most of its violations
+there, so a soft blockage keeps the placer's logic 2 um clear of that edge
+over the memory's height (``staging_pin_room``). Repeaters and hold cells may
+still stand in it. With it, and with the M8 and M9 straps below, the router
+left 2,211 violations on the same netlist, against 2,998 (run 013).
+
 Every memory and lane is found by query: lanes by their master, replay halves
 by the master and the lane index and half in the instance name, staging
 memories by the master and the pair index. The orientation is chosen by
@@ -248,8 +255,8 @@ top          M5      straps over memories  0.12     1.08     memory rails, M6
 top          M6      straps over the lanes 0.288    10.8     M5, lane pins, turned memories
 top          M6      straps over the strip 0.288    5.4      M5, memory straps
 top          M7      straps                0.544    5.4      M6
-top          M8      straps                2.0      5.4      M7
-top          M9      straps, top pins      2.0      5.4      M8
+top          M8      straps                1.7      5.4      M7
+top          M9      straps, top pins      1.7      5.4      M8
 ============ ======= ===================== ======== ======== ==================
 
 The lane's M5 straps are its supply pins, and the top lands its M6 straps on
@@ -266,8 +273,11 @@ over the lanes (run 009). Over the strip the other straps are kept. The
 strip's M5 straps are 0.312 um wide, and each memory has M5 straps of its own,
 0.12 um wide every 1.08 um, over its M4 rails, tied to the M6 straps above,
 so that its current does not run along its rails to the strip's straps. M7
-to M9 carry only supply above the top's signal layers, at 5.4 um, and M8 and
-M9 at the widest strap the rules allow. Each memory is counted at its
+to M9 carry only supply above the top's signal layers, at 5.4 um. M8 and M9
+straps of 1.0 um and wider must stand 1.0 um from their neighbours over a
+parallel run of 1.8 um, so with a ``VDD`` and a ``VSS`` strap every 5.4 um
+they are 1.7 um wide. At 2.0 um they left 216 spacing markers (run 012).
+Each memory is counted at its
 Liberty power in the workload (5.8 mW an instance), which is above the 1.5
 and 3 mW that the requirements give for the analysis, so nothing is added to
 it. On the layout of run 011 these straps took the static drop from 8.4% to

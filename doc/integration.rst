@@ -125,7 +125,7 @@ to M5. The top uses every layer up to M9, so no chip signal can cross it.
 Supply
 ------
 
-The top's grid ends in M8 and M9 straps, 2.0 um wide at a pitch of 5.4 um
+The top's grid ends in M8 and M9 straps, 1.7 um wide at a pitch of 5.4 um
 for each rail, ``VSS`` and ``VDD`` alternating every 2.7 um. The M9 straps
 are the top's supply pins. The grid below them is in the floorplan
 (doc/floorplan.rst, section "Layers and power grid").
@@ -141,10 +141,10 @@ The requirements allow 3% of static drop per rail, shared between the levels
 because their drops add.
 
 ============== ======== ===========================================
-Level          Share    Measured (run 012)
+Level          Share    Measured (run 013)
 ============== ======== ===========================================
 ``ofb_lane``   1.0%     0.21%
-``ofb_top``    2.0%     2.73% on ``VDD``, 3.08% on ``VSS`` (open)
+``ofb_top``    2.0%     2.80% on ``VDD``, 3.22% on ``VSS`` (open)
 ============== ======== ===========================================
 
 Each register-file macro is counted at its Liberty power in the workload,
@@ -169,25 +169,25 @@ with a window of 450 to 550 ps, because the shader clusters on both sides run
 at the same insertion and their boundary paths to the bridge are
 synchronous. A chip that clocks the clusters at another insertion moves the
 bridge's ports by the difference. The arrivals below are from the routed top
-of run 012, timed flat with the routed lanes by ``make clock-report``
+of run 013, timed flat with the routed lanes by ``make clock-report``
 (doc/clocking.rst, section "Routed top"). The typical and fast corners are
 given without a target (doc/clocking.rst, section "Known limits").
 
 =========================================== ============ ============ ============
-Figure (ps), run 012                        slow         typical      fast
+Figure (ps), run 013                        slow         typical      fast
 =========================================== ============ ============ ============
-``clk_core`` arrival, every sink            453.8 to     324.9 to     251.0 to
-                                            672.7        521.8        435.5
-``clk_core`` skew, block                    201.4        185.2        175.9
-``clk_core`` skew, worst lane               38.3         27.5         21.5
+``clk_core`` arrival, every sink            452.8 to     324.7 to     251.5 to
+                                            602.5        445.6        367.9
+``clk_core`` skew, block                    133.2        109.7        108.1
+``clk_core`` skew, worst lane               38.7         27.7         21.6
 ``clk_tx_<i>`` arrival, highest             162.8        115.5        88.8
 ``clk_tx_<i>`` skew, worst                  28.0         20.3         16.0
 ``clk_rx_<i>`` arrival, highest             245.4        173.6        133.1
 ``clk_rx_<i>`` skew, worst                  40.3         28.7         22.5
 =========================================== ============ ============ ============
 
-The block skew and the highest ``clk_core`` arrival at the slow corner are
-open misses in ``signoff/pending``.
+The block skew, the highest ``clk_core`` arrival and the gate spread at the
+slow corner are open misses in ``signoff/pending``.
 
 Modes
 -----
@@ -214,20 +214,20 @@ Scan chains
 shifted together on ``clk_scan`` at 100 MHz, all from the same edge, so a
 full flush takes as many shifts as the longest chain. Every scan flop stores
 ``SI`` and drives ``QN``, so a chain of odd length returns its pattern
-inverted. The lengths are those of the stitch of run 011
+inverted. The lengths are those of the stitch of run 013
 (``build/<level>/8_scan_chains.txt``).
 
 ================================ ============== ============== ==============
 Chains                           Ports          Domain         Flops
 ================================ ============== ============== ==============
-top 0 to 3                       bits 0 to 3    ``clk_core``   1,974, 1,976,
-                                                               1,975, 1,975
+top 0 to 3                       bits 0 to 3    ``clk_core``   2,311, 2,312,
+                                                               2,313, 2,312
 lane ``i``, core                 bit 4 + 3i     ``clk_core``   2,111
 lane ``i``, transmit             bit 5 + 3i     ``clk_tx``     306
 lane ``i``, receive              bit 6 + 3i     ``clk_rx``     2,225
 ================================ ============== ============== ==============
 
-A flush therefore needs 2,225 shifts, 22.3 us at 100 MHz. Every chain is
+A flush therefore needs 2,313 shifts, 23.1 us at 100 MHz. Every chain is
 flushed by ``make scan-sim-ofb_top`` on the routed netlists of both levels.
 
 Resets
@@ -315,17 +315,17 @@ The lane's core-side ports have 600 ps each way against the lane's
 crossbars. The resets are asynchronous, with ``set_max_delay`` of one period
 into their synchronizers and no hold check.
 
-The references of the final databases of run 011, in ps from the clock pin:
+The references of the final databases of run 013, in ps from the clock pin:
 
 ================================= ============ ============ ============
-Reference (mean), run 011         slow         typical      fast
+Reference (mean), run 013         slow         typical      fast
 ================================= ============ ============ ============
-``ofb_top``, ``clk_core``         525.4        378.8        295.4
-``ofb_top``, ``clk_scan``         551.8        396.9        308.8
-``ofb_lane``, ``clk_core``        209.4        147.2        111.7
-``ofb_lane``, ``clk_tx``          110.3        77.8         59.6
-``ofb_lane``, ``clk_rx``          219.8        156.2        120.2
-``ofb_lane``, ``clk_scan``        207.9        149.3        116.5
+``ofb_top``, ``clk_core``         513.5        369.2        287.6
+``ofb_top``, ``clk_scan``         559.5        399.3        309.1
+``ofb_lane``, ``clk_core``        210.3        148.6        113.3
+``ofb_lane``, ``clk_tx``          148.5        105.1        80.6
+``ofb_lane``, ``clk_rx``          224.6        158.5        121.3
+``ofb_lane``, ``clk_scan``        224.0        160.4        124.2
 ================================= ============ ============ ============
 
 A literal number takes the reference register's late arrival into a
@@ -346,15 +346,15 @@ hand-off SDC is pessimistic there by up to the early-to-late spread of the
 reference register. No port times better under the hand-off SDC.
 
 Largest difference of any port slack, hand-off SDC less project SDC, in ps
-(``build/handoff/<level>/check_<mode>_<corner>.txt``, run 011):
+(``build/handoff/<level>/check_<mode>_<corner>.txt``, run 013):
 
 ============== ====== ============ ============ ============
 Level          Mode   slow         typical      fast
 ============== ====== ============ ============ ============
-``ofb_lane``   func   -22.0        -12.3        -9.4
-``ofb_lane``   shift  -15.0        -10.4        -7.1
-``ofb_top``    func   -60.0        -38.5        -30.4
-``ofb_top``    shift  -65.1        -41.8        -32.7
+``ofb_lane``   func   -24.6        -16.8        -8.4
+``ofb_lane``   shift  -15.7        -11.0        -8.4
+``ofb_top``    func   -63.3        -42.2        -33.3
+``ofb_top``    shift  -72.0        -47.6        -37.0
 ============== ====== ============ ============ ============
 
 PHY abutment
@@ -372,12 +372,12 @@ must reach the pins within 561 ps of the pin edge, and receive data may
 change right after the pin edge.
 
 =============================== ============ ============
-PHY pin timing (ps), run 011    slow         fast
+PHY pin timing (ps), run 013    slow         fast
 =============================== ============ ============
-transmit setup slack            209.2        374.2
-transmit hold slack             228.4        110.2
-receive setup slack             289.5        466.8
-receive hold slack              100.0        36.3
+transmit setup slack            145.5        345.4
+transmit hold slack             264.3        129.8
+receive setup slack             294.5        468.1
+receive hold slack              96.0         38.0
 =============================== ============ ============
 
 Memories
@@ -396,6 +396,7 @@ Open items
 
 ``signoff/pending`` lists every miss that stands, with its figure and the run
 that measured it, for both levels. At the time of this hand-off it holds the
-top's routing, DRC, LVS, parasitics, slack, electrical and IR-drop groups,
-and the clock insertion, clock skew and flat timing figures of the project's
-own checks. The lane has none.
+top's routing, DRC, LVS, parasitics, slack, electrical, IR-drop and clock
+(port skew) groups, and the clock insertion, clock skew, gate spread and
+flat timing figures of the project's own checks (run 013). The lane has
+none.

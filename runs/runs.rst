@@ -213,6 +213,36 @@ extracted wires.
      - 84 tracks
      - 3,094 router markers, 398 DRC
      - 8,531
+   * - 013
+     - ee52694, edited
+     - ofb_top
+     - routed repair (scratch trials, 8 threads)
+     - -355.9 to -943.1
+     - 
+     - 
+     - 41 to 44 tracks
+     - 1,471 to 2,097 router violations
+     - 
+   * - 013
+     - f6be090
+     - ofb_lane
+     - sign-off (release 1.0)
+     - +48.8
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 3,168
+   * - 013
+     - f6be090
+     - ofb_top
+     - sign-off (release 1.0)
+     - -324.4
+     - -155,300
+     - +3.9
+     - 41 tracks
+     - 2,275 router markers, 253 DRC
+     - 8,184
 
 Records
 -------
@@ -222,4 +252,5 @@ Each run that decided something has a record beside this file:
 003_reset_during_initialization.rst, 004_skid_depth.rst, 005_mutants.rst,
 006_lane_routed.rst, 007_top_routability.rst, 008_detour_crossbars.rst,
 009_top_first_route.rst, 010_complete_pass.rst,
-011_hold_cells_and_straps.rst and 012_retimed_chains.rst.
+011_hold_cells_and_straps.rst, 012_retimed_chains.rst and
+013_release.rst.

@@ -18,16 +18,16 @@ ofb_lane,wire_length_um,97407.7
 ofb_top,bench_payload_gbps,544.1
 ofb_top,bench_round_trip_cycles,24
 ofb_top,bench_slot_loop_cycles,17
-ofb_top,cell_area_um2,8531.36
+ofb_top,cell_area_um2,8183.94
 ofb_top,core_area_um2,60255.5
 ofb_top,die_area_um2,60506.1
 ofb_top,excepted_endpoints,36
 ofb_top,exceptions,8
-ofb_top,hold_slack_ns,-0.001687
+ofb_top,hold_slack_ns,0.003879
 ofb_top,max_delays_ns,0.941
 ofb_top,period_ns,0.941
-ofb_top,power_mw,238.866
-ofb_top,setup_slack_ns,-0.627477
+ofb_top,power_mw,238.394
+ofb_top,setup_slack_ns,-0.324421
 ofb_top,synth_cells,40256
 ofb_top,timed_endpoints,43365
-ofb_top,wire_length_um,796776
+ofb_top,wire_length_um,792101

@@ -13,31 +13,35 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Routed top level](doc/layout_top_routed.png)
 
-The lane is signed off (SIGNOFF PASS). The top is routed and streamed to GDS,
-but it is not signed off: detailed routing leaves 2,998 violations, setup
-misses by 627.5 ps at the slow corner and the static IR drop is 3.08% on
-VSS against 2.0%. Every miss stands in `signoff/pending` with its figure,
-and run 012 (runs/) gives the causes and the next steps.
+This is release 1.0, built as run 013 from a clean checkout of commit
+f6be090 with `make signoff` and `make handoff` (runs/013_release.rst). The
+lane is signed off (SIGNOFF PASS). The top is routed and streamed to GDS,
+but **the top is not signed off**: its routing leaves 2,275 markers at
+sign-off, setup misses by 324.4 ps at the slow corner and the static IR drop
+is 3.22% on VSS against 2.0%. Every miss stands in `signoff/pending` with
+its figure and cause, and run 013 gives the trials and the next steps. The
+hand-off views and the notes for chip integration are in
+doc/integration.rst.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for
 the width-spanning paths of runs 010 and 011, three faults that the review
 of that change found were fixed with the tests that show them, and two
-protocol faults were fixed with the tests that show them (runs/012).
+protocol faults were fixed with the tests that show them (runs/012). Run
+013 changed no RTL.
 
 ## Targets
 
-Figures come from run 012 (runs/runs.rst): both levels built from the
-RTL and flow of commit 5214364 with 8 threads and signed off there, with the
-sign-off of each level in `build/signoff/<level>/report.json`, and the
-project's own checks of `make signoff` on the same layouts, each run on its
-own.
+Figures come from run 013 (runs/runs.rst): `make signoff` from a clean
+checkout of commit f6be090 with 8 threads, which built both levels, signed
+them off (`build/signoff/<level>/report.json`) and ran the project's own
+checks on the same layouts.
 
 | Target | Required | Measured | Met |
 |---|---|---|---|
 | Clock, lane | 941 ps | setup +48.8 ps, hold +11.4 ps (sign-off, all corners and both modes) | yes |
-| Clock, top | 941 ps | setup -627.5 ps at the slow corner (1,443 endpoints), -233.9 ps typical, -29.2 ps fast; output setup -474.1 ps at `scan_out[14]`; hold -1.7 ps at the fast corner (sign-off, lanes by their timing views) | no |
-| Clock, flat across both levels | 941 ps | functional setup -862.0 ps at the slow corner, -130.4 ps at the fast one; hold +27.5 and +2.7 ps; shift hold -51.0 and -74.6 ps | no |
+| Clock, top | 941 ps | setup -324.4 ps at the slow corner (3,002 endpoints), -67.1 ps typical, +69.0 ps fast; output setup -43.5 ps at `src_ready_1`; hold +3.9 ps at the fast corner (sign-off, lanes by their timing views) | no |
+| Clock, flat across both levels | 941 ps | functional setup -386.0 ps at the slow corner, +70.0 ps at the fast one; hold +31.8 and +6.6 ps; shift hold -34.0 and -30.6 ps | no |
 | Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded (bench `test=workload`) | yes |
 | Credit round trip | within `SKID_DEPTH` (26) | 24 cycles (bench `test=workload`) | yes |
 | Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles (bench `test=workload`) | yes |
@@ -45,22 +49,22 @@ own.
 | Top cells, own | about 20,000 | 40,284 after synthesis, twice the plan, and 284 over the ceiling of 40,000 that the architecture plan takes for the synthesized count | no |
 | Macros | 20 | 16 fakeregfile_32x46, 4 fakeregfile_128x64 | yes |
 | Utilization at start | lane 58%, top 52% | 59.9%, 52.6% (`make check-layout`) | yes |
-| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 58.9% (`make check-layout`) | yes |
+| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 60.9% (`make check-layout`) | yes |
 | Channels between lanes | at most 12 um | 9.504 um | yes |
 | Aspect ratio | about 3.5:1 | 463.968 x 130.41 um, 3.56:1 (60,506 um2 against the goal of 61,000) | yes |
-| SLVT share | at most 28% of cells | lane 0.2%, top 4.2% after placement (`make check-layout`) | yes |
-| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,998 violations left by the router (3,094 markers and 802 shorts at sign-off) | lane yes, top no |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.73% (VDD) and 3.08% (VSS), at the lanes' supply pins, each memory counted at its Liberty power of 5.8 mW | lane yes, top no |
-| clk_core insertion | 450 to 550 ps at every flop and macro pin | 453.8 to 672.7 ps at the slow corner (flat, routed); lanes 453.8 to 535.7 ps, replay region up to 672.7 ps | no |
-| clk_core skew | 100 ps across the block, 80 ps in a lane | 201.4 ps across the block, 38.3 ps in the worst lane (slow corner) | block no, lane yes |
-| Gate clock-pin arrivals | within 30 ps | 24.9 ps at the slow corner, 21.3 typical, 19.3 fast | yes |
-| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +177.9 ps, worst hold +174.0 ps, over all corners and both modes; every gate forced on | yes |
+| SLVT share | at most 28% of cells | lane 0.2%, top 5.7% after placement (`make check-layout`) | yes |
+| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,060 violations left by the router (2,275 markers and 616 shorts at sign-off) | lane yes, top no |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.80% (VDD) and 3.22% (VSS), at lane 7's supply pins, each memory counted at its Liberty power of 5.8 mW | lane yes, top no |
+| clk_core insertion | 450 to 550 ps at every flop and macro pin | 452.8 to 602.5 ps at the slow corner (flat, routed); lanes 452.8 to 541.3 ps, staging region up to 602.5 ps | no |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 133.2 ps across the block, 38.7 ps in the worst lane (slow corner); the sign-off's port skew of `clk_core` 49.6 ps against 47.05 | block no, lane yes |
+| Gate clock-pin arrivals | within 30 ps | 31.5 ps at the slow corner, 28.1 typical, 25.8 fast | no |
+| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +29.8 ps, worst hold +175.2 ps, over all corners and both modes; every gate forced on | yes |
 | clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 162.8 and 28.0 ps, clk_rx 245.4 and 40.3 ps (slow corner) | yes |
 | Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.3% and 97.6% | yes |
 | Mutants | at their bars | lane 96.7% (bar 85%) and 95.0% in control (bar 70%); top 96.7% and 100.0% | yes |
 | Scan shift | every chain at both levels | 3 chains a lane and 28 at the top flushed (`make scan-sim-ofb_lane scan-sim-ofb_top`) | yes |
 | Four-state run after reset | no control output unknown | lane and top gate netlists pass (`make xprop-ofb_lane xprop-ofb_top`) | yes |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL, 22 groups passing, every open group in `signoff/pending` (routing, drc, lvs, parasitics, slack, electrical, ir), and record failing because `runs/signoff.csv` held run 011's figures (now run 012's) | no |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL, 20 groups passing, routing, drc, lvs, parasitics, slack, electrical and ir open, clocks failing on the port skew (now in `signoff/pending`) and record failing on run 012's figures (see run 013) | no |
 
 The clock window is judged at the slow corner. The typical and fast corners
 are reported without a verdict, because a tree centered on 500 ps at the slow
@@ -75,16 +79,30 @@ Known weaknesses that no check shows yet:
   1,500 cycles and 34 slots in flight. Repeating
   LANE_DOWN alone is not enough: a repeat still on its way when the reply
   arrives can take the lane down again after LANE_UP, so the protocol needs
-  a reply that can be told from a command, or a count of episodes.
+  a reply that can be told from a command, or a count of episodes. A scratch
+  change with an episode bit in each CONFIG word, a reply opcode and
+  repeats from the far die passed every bench run and unit test, but with it
+  the link model's core-reset-during-lane-down run did not finish within
+  five minutes, and a repeat sent before the reply was not model-checked,
+  so it was not taken into the RTL.
 - A notice of a far core reset on a lane whose entries this die's own core
   reset abandoned is taken as late. If another lane that came up since then
   is held in a reset across the far core reset, its notice comes last and
   clears slices of new slots (specification, section "Lane down after a far
   core reset"). No run or model covers this case.
 - Three mutants survive. Lane 15 and 98 are shown not to reach the ports in
-  runs/011_hold_cells_and_straps.rst. Top 24 of run 012 holds the read
+  runs/011_hold_cells_and_straps.rst. Top 24 (runs 012 and 013) holds the read
   enable of one replay memory at 1, which only adds reads whose data no
   register takes; that is argued from the RTL, not proved.
+- Hold repair after global routing and in the shift stage pads paths into
+  the memories' write data, whose clock pins arrive later than the
+  registers that launch it. The shift stage sees the shift constraints
+  only, so its hold cells can lengthen paths that are late in functional
+  mode; on one trial placement eleven hold cells put 969 ps on a path into a
+  replay memory (runs/013_release.rst).
+- Any change to the top's grid or floorplan gives the placer a new start,
+  and the routed setup slack of the trials ranged from -356 to -943 ps
+  (run 013), so a single trial does not show whether a change helps.
 - The lock sets `cells = 40000` for each level, against the specification's
   20,000 a level, so the size check passes the top at twice the plan. The
   retimed top synthesizes to 40,284 cells, 284 over the 40,000 that the
@@ -128,9 +146,8 @@ lane's PHY ports against their clock pins), `xprop-ofb_lane` and
 (doc/clocking.rst), `flat-timing` (both netlists with the lanes' own wires)
 and `port-contact`. The last one stands in for the sign-off's parasitics check
 on the 1,472 PHY port nets, whose top port lies on its lane's pin with no
-wire between them (`signoff/pending`). In run 012 the steps of `make
-signoff` were run one at a time at the same commit (the back end of both
-levels, the two sign-off runs, then each own check), not as one command.
+wire between them (`signoff/pending`). Run 013 ran `make signoff` as one
+command from a clean checkout, in 1 h 57 min with 8 threads.
 `scripts/channel_cuts.tcl` and `scripts/hold_cells.tcl` give the cut and
 hold-cell tables of the run records, and `scripts/record_figures.py` writes
 `runs/signoff.csv` from the sign-off reports.

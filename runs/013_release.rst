@@ -134,9 +134,13 @@ electrical and ir are open. Two groups failed off the list::
 The port skew is a new miss of this layout, which run 012 met; it was put
 in ``signoff/pending`` unworked, with the gate spread of the clock report.
 Record failed because ``runs/signoff.csv`` held run 012's figures; the file
-now holds this run's, and the top's sign-off was run again on the same
-build once they were committed (see runs.rst). Of the own checks,
-check-layout, phy-pin-timing, both four-state runs, both scan runs and
+now holds this run's (commit 3f6250e). The top's sign-off was then run again
+at 3f6250e on the same build, with nothing rebuilt, and gave SIGNOFF OPEN
+with record passing::
+
+  SIGNOFF OPEN ofb_top (not signed off): 21 passed; open: routing, ir, drc, lvs, parasitics, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Of the own checks, check-layout, phy-pin-timing, both four-state runs, both scan runs and
 port-contact passed, and clock-report and flat-timing failed as listed in
 ``signoff/pending``.
 

@@ -236,7 +236,7 @@ extracted wires.
    * - 013
      - f6be090
      - ofb_top
-     - sign-off (release 1.0)
+     - sign-off (release 1.0; OPEN at 3f6250e)
      - -324.4
      - -155,300
      - +3.9

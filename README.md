@@ -13,8 +13,11 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Routed top level](doc/layout_top_routed.png)
 
-This is release 1.0, built as run 013 from a clean checkout of commit
-f6be090 with `make signoff` and `make handoff` (runs/013_release.rst). The
+This is release 1.0: commit f6be090, from whose clean checkout `make
+signoff` and `make handoff` ran as run 013 (runs/013_release.rst). Commit
+3f6250e records that run's figures, and the top's sign-off, run again there
+on the same build with nothing rebuilt, gave SIGNOFF OPEN with record
+passing. The
 lane is signed off (SIGNOFF PASS). The top is routed and streamed to GDS,
 but **the top is not signed off**: its routing leaves 2,275 markers at
 sign-off, setup misses by 324.4 ps at the slow corner and the static IR drop
@@ -64,7 +67,7 @@ checks on the same layouts.
 | Mutants | at their bars | lane 96.7% (bar 85%) and 95.0% in control (bar 70%); top 96.7% and 100.0% | yes |
 | Scan shift | every chain at both levels | 3 chains a lane and 28 at the top flushed (`make scan-sim-ofb_lane scan-sim-ofb_top`) | yes |
 | Four-state run after reset | no control output unknown | lane and top gate netlists pass (`make xprop-ofb_lane xprop-ofb_top`) | yes |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL, 20 groups passing, routing, drc, lvs, parasitics, slack, electrical and ir open, clocks failing on the port skew (now in `signoff/pending`) and record failing on run 012's figures (see run 013) | no |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL in `make signoff` (clocks on the port skew, record on run 012's figures), then SIGNOFF OPEN at 3f6250e with those recorded: 21 groups passing, routing, ir, drc, lvs, parasitics, slack, clocks and electrical open, each in `signoff/pending` | no |
 
 The clock window is judged at the slow corner. The typical and fast corners
 are reported without a verdict, because a tree centered on 500 ps at the slow

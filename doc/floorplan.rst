@@ -375,7 +375,7 @@ any of these, or on an input that it cannot read:
    * - pins/lanes
      - every PHY port of the top on the position of the lane pin it connects to, on a net with no cell between them
    * - macros/placement
-     - every replay half in its lane's column at the north edge, the low half MY west of the high half R0 with the pins facing, and staging memory ``p`` upright at the north edge in the channel that the settings give it, pins facing west
+     - every replay half in its lane's column at the north edge, the low half MY west of the high half R0 with the pins facing, and staging memory ``p`` upright in the channel that the settings give it, under the strip with its top at the lanes' north edge, pins facing west
    * - lanes, channels
      - eight upright lanes flush with the south edge, channels wider than zero and at most 12 um
    * - taps

@@ -579,13 +579,14 @@ def check_top(report, design, macros, settings, lanes):
         faults.append(f"{len(staging)} staging memories")
     channels_of_pairs = [int(word) for word in setting(settings, "staging_channels").split()]
     channel = setting(settings, "channel_width", float)
+    lanes_top = die[1] + macros[lanes[0]["master"]]["height"]
     for component in staging:
         left, bottom, right, top = box(component, macros)
         side = pin_side(component, macros)
         if component["orient"] not in ("N", "FS"):
             faults.append(f"{component['name']} not upright")
-        if die[3] - top > 0.5:
-            faults.append(f"{component['name']} off the north edge")
+        if top > lanes_top + 0.001 or lanes_top - top > 0.5:
+            faults.append(f"{component['name']} not under the strip with its top at the lanes' north edge")
         if side != "west":
             faults.append(f"{component['name']} pins {side}, not west")
         match = re.search(r"staging_(\d+)", component["name"])

@@ -115,18 +115,18 @@ proc align_pins {inst} {
 }
 
 # staging memories
-# One a collector pair, upright in a channel near the pair's lanes, from the
-# north edge down past the top of the lanes, pins facing west. Each is a wall
-# for M2 to M5 across the strip, so they stand in the outer channels. A
-# memory on its side would not do: a quarter of its pins, turned onto the
-# edge along M4, have no access point for the router. Mirrored top to bottom,
-# its lowest pins stand only 0.8 um below the lanes' top, where they leave on
-# M5 through the gap between the memory and the lane.
+# One a collector pair, upright in the channel between the pair's two lanes,
+# under the strip, with its top at the lanes' north edge and its pins facing
+# west. Standing in the strip, each was a wall for M2 to M5 that left only M6
+# to the nets crossing it (run 013). Mirrored top to bottom, its read data
+# pins come nearest the strip. A memory on its side would not do: a quarter
+# of its pins, turned onto the edge along M4, have no access point for the
+# router (run 012).
 set staging [$db findMaster $staging_master]
 set staging_width [expr {[$staging getWidth] / double($dbu)}]
 set staging_height [expr {[$staging getHeight] / double($dbu)}]
 set track 0.048
-set staging_y [snap [expr {$die_height - $core_margin - $staging_height}] $track]
+set staging_y [snap [expr {$lane_height - $staging_height}] $track]
 set staging_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $staging_master} continue
@@ -137,11 +137,6 @@ foreach inst [$block getInsts] {
   face_pins $inst west {MX R0}
   place_block $inst [snap [expr {$channel_middle - $staging_width / 2}] $track] $staging_y
   align_pins $inst
-
-  # room for the pins
-  set box [$inst getBBox]
-  set blockage [odb::dbBlockage_create $block [expr {[$box xMin] - round($staging_pin_room * $dbu)}] [$box yMin] [$box xMin] [$box yMax]]
-  $blockage setSoft
   incr staging_count
 }
 

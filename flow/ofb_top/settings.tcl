@@ -2,13 +2,9 @@
 set lane_master ofb_lane
 set lane_count 8
 set channel_width 9.504
-# the lane east of each staging memory's channel, for memories 0 to 3, away
-# from the middle, where the most wires cross the strip
-set staging_channels {1 2 6 7}
-# The placer keeps its logic 2 um clear of each staging memory's pin edge,
-# where every net that crosses the memory climbs to M6 beside the 212 pins
-# that leave on M4 (run 013).
-set staging_pin_room 2.0
+# the lane east of each staging memory's channel, for memories 0 to 3: the
+# channel between the two lanes of the memory's collector pair
+set staging_channels {1 3 5 7}
 # 124 rows: the retimed top starts at 52 to 53% (run 012)
 set strip_height 33.480
 set core_margin 0.27

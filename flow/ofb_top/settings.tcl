@@ -5,8 +5,9 @@ set channel_width 9.504
 # the lane east of each staging memory's channel, for memories 0 to 3: the
 # channel between the two lanes of the memory's collector pair
 set staging_channels {1 3 5 7}
-# 124 rows: the retimed top starts at 52 to 53% (run 012)
-set strip_height 33.480
+# 115 rows: with the staging memories out of the strip, the retimed top
+# starts at 52.1% (124 rows gave 47.7%, run 014)
+set strip_height 31.050
 set core_margin 0.27
 set site asap7sc7p5t
 set target_utilization 52
@@ -74,8 +75,10 @@ set unstitched_outputs {scan_out\[*\]}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 set min_routing_layer M2
 set max_routing_layer M7
-# the strip's logic spreads into the outer columns (run 009)
-set place_density 0.65
+# Free of the staging memories, the strip's middle ran short of horizontal
+# tracks at 0.65 (x = 240 to 280 um, 52 gcell edges over capacity after
+# repair, run 014).
+set place_density 0.60
 # estimates on the layers that global routing gives the top's long nets
 set signal_wire_layers {M4 M5}
 # repair waits for the final placement, because buffering a half-spread one cost 3 points

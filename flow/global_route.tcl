@@ -21,7 +21,17 @@ if {![info exists route_design_repair] || $route_design_repair} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# settling pass
+# Hold cells and the rerouted nets around them leave a few late paths that
+# the first setup repair never saw (six source-port inputs at up to -72.7 ps
+# in run 014), so setup is repaired once more on the final routes.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

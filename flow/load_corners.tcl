@@ -6,25 +6,34 @@ source $::env(FLOW_DIR)/$design/backend_settings.tcl
 
 # libraries of every corner
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
-define_corners {*}$corners
-foreach corner $corners {
+proc corner_libraries {corner} {
+  global platform
   set corner_code [dict get {slow SS typical TT fast FF} $corner]
+  set files {}
   foreach vt {RVT LVT SLVT} {
     foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_code}_nldm_$date.lib.gz
+      lappend files $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_code}_nldm_$date.lib.gz
     }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
   }
 
   # the register files have one view, read at every corner
   foreach macro {fakeregfile_32x46 fakeregfile_128x64} {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    lappend files $platform/lib/NLDM/$macro.lib
   }
 
   # hardened lanes, one view a corner
   set block_lib BLOCK_LIB_[string toupper $corner]
   if {[info exists ::env($block_lib)]} {
-    read_liberty -corner $corner $::env($block_lib)
+    lappend files $::env($block_lib)
+  }
+  return $files
+}
+
+define_corners {*}$corners
+foreach corner $corners {
+  foreach file [corner_libraries $corner] {
+    read_liberty -corner $corner $file
   }
 }
 

@@ -128,12 +128,38 @@ if {[info exists scan_balance_master]} {
 }
 detailed_placement
 
+# functional mode beside the shift mode
+# Hold cells on the shift paths must not lengthen paths that are late in the
+# functional mode (eleven of them put 969 ps on one path into a replay memory
+# in run 013), so the functional constraints are loaded as a second mode and
+# the repair keeps to the setup slack of both.
+# The functional hold checks were repaired at global routing and are left out
+# here, so that the shift margin does not pad them again.
+if {[info exists ::env(FUNC_SDC)]} {
+  set_mode shift
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_mode func
+  foreach corner $corners {
+    define_scene func_$corner -mode func -liberty [corner_libraries $corner]
+  }
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  set_false_path -hold -to [all_clocks]
+  set_mode shift
+}
+
 # hold repair on global routes
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route {*}$global_route_options
 estimate_parasitics -global_routing
+if {[info exists ::env(FUNC_SDC)]} {
+  foreach corner $corners {
+    report_checks -path_delay max -scenes func_$corner -group_path_count 1 -format end
+  }
+}
 repair_timing -hold -hold_margin $shift_hold_margin
 global_route -start_incremental
 detailed_placement
@@ -145,6 +171,9 @@ estimate_parasitics -global_routing
 foreach corner $corners {
   puts "corner $corner"
   report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+  if {[info exists ::env(FUNC_SDC)]} {
+    report_checks -path_delay max -scenes func_$corner -group_path_count 1 -format end
+  }
 }
 report_tns -min
 report_design_area

@@ -40,19 +40,21 @@ backend_corners_13_final := slow typical fast
 backend_loader = $(or $(backend_loader_$(1)),flow/load_corners.tcl)
 backend_corners = $(or $(backend_corners_$(1)),slow fast)
 
-# hold between the clock domains is repaired against the shift constraints
+# hold between the clock domains is repaired against the shift constraints,
+# with the functional ones loaded beside them for setup
 backend_sdc = $(if $(filter 11_shift_hold,$(2)),constraints/$(1).shift.sdc,$(PNR_SDC_$(1)))
+backend_func_sdc = $(if $(filter 11_shift_hold,$(2)),$(PNR_SDC_$(1)))
 
 backend_settings = $(PNR_SETTINGS_$(1)) flow/$(1)/backend_settings.tcl
 
 define backend_stage_rule
 $(PNR_BUILD)/$(1)/$(2).stamp: FORCE $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(PNR_BLOCKS_$(1))
-	$$(call pnr_stamp,$$@,$(call backend_loader,$(2)) $(call backend_settings,$(1)) $(call backend_script,$(1),$(2)) $(backend_sourced_$(2)) $(call backend_sdc,$(1),$(2)) $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(PNR_BLOCKS_$(1)))
+	$$(call pnr_stamp,$$@,$(call backend_loader,$(2)) $(call backend_settings,$(1)) $(call backend_script,$(1),$(2)) $(backend_sourced_$(2)) $(call backend_sdc,$(1),$(2)) $(call backend_func_sdc,$(1),$(2)) $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(PNR_BLOCKS_$(1)))
 
 $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).stamp
 	STAGE_INPUT=$(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb CORNERS="$(call backend_corners,$(2))" \
 	  ROUTED_REPAIR_HOOK=tools/routed_repair.tcl \
-	  $(call pnr_env,$(1)) SDC_FILE=$(call backend_sdc,$(1),$(2)) \
+	  $(call pnr_env,$(1)) SDC_FILE=$(call backend_sdc,$(1),$(2)) $(if $(call backend_func_sdc,$(1),$(2)),FUNC_SDC=$(call backend_func_sdc,$(1),$(2))) \
 	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(call backend_script,$(1),$(2)) \
 	  > $(PNR_BUILD)/$(1)/$(2).log 2>&1 || { tail -n 30 $(PNR_BUILD)/$(1)/$(2).log; exit 1; }
 endef

@@ -11,8 +11,8 @@ receive pins, the staging FIFO above them and the skid buffer and link
 control toward the north edge. The netlist is flat, so the halves cannot be
 fenced by module. The
 strip holds, above each lane, that lane's two replay memories, its replay
-controller, source port, collector port and receive queue, and over each
-fourth channel from the middle a staging memory.
+controller, source port, collector port and receive queue. A staging memory stands in the channel
+between the two lanes of each collector pair, under the strip.
 The scoreboard, the lane-state controller and the ``clk_core`` pin are at the
 center of the strip.
 
@@ -42,23 +42,26 @@ memories                       none         16 fakeregfile_32x46,
 ============================== ============ ==========================
 
 The lane's row area is its cell area over 0.58, and the strip's row area is
-the top's cell area over 0.52. The strip must also hold the memories with
-their 0.5 um halos (3,312 um2). The core of either level stops one row short
+the top's cell area over 0.52. The strip must also hold the replay memories
+with their 0.5 um halos. The staging memories stand in channels and take no
+strip rows. The core of either level stops one row short
 of the north and south edges, so that the rails, which straddle the row
 edges, stay inside the die. That costs the lane 0.54 um of height and the
 strip 0.27 um. With ``c`` the channel width, the outline follows from
 
 * die width ``W = 8 W_lane + 7 c``
 * lane rows ``W_lane (H_lane - 0.54) = 2,774 / 0.58 = 4,783 um2``
-* strip ``W (H_strip - 0.27) = 5,659 / 0.52 + 3,312 = 14,195 um2``
+* strip ``W (H_strip - 0.27) = 6,298 / 0.52 + replay memories and halos``
 * aspect ``W = 3.5 (H_lane + H_strip)``
 
 The lane was sized first, with the top's first netlist (6,002 um2), which
 gave a lane of 49.63 by 96.9 um and a strip of 33.0 um at ``c`` = 8.2 um.
 The lane has been routed in that outline and is kept. The strip then follows
-from the present top at the lane's width. The retimed top (run 012) gives
-33.4 um, rounded to 124 rows; the netlist before it gave 31.32 um (116
-rows), in which the retimed top started at 56.1%. The lane width and the channel are then rounded to multiples of
+from the present top at the lane's width, as the least whole number of rows
+whose area outside the replay memories' halos holds the top at 52%: 115 rows
+(31.05 um), 12,073 um2 of rows, in which the top starts at 52.1%. With the
+staging memories in the strip too, it took 124 rows (run 012); at 124 rows
+with the memories in the channels the top started at 47.7% (run 014). The lane width and the channel are then rounded to multiples of
 0.432 um, which is a whole number of sites (0.054 um) and of M5 tracks
 (0.048 um), so that a lane placed at any multiple of its pitch keeps its
 rows on the top's sites and its pins on the top's tracks. Heights are whole
@@ -70,10 +73,10 @@ Size                Value                Derivation
 lane                49.680 x 96.930 um   115 steps of 0.432 um by 359 rows
 channel             9.504 um             22 steps of 0.432 um
 lane pitch          59.184 um            lane and channel
-strip               33.480 um            124 rows
-die                 463.968 x 130.410 um aspect 3.56, 60,506 um2 against the goal of 61,000
+strip               31.050 um            115 rows
+die                 463.968 x 127.980 um aspect 3.63, 59,379 um2 against the goal of 61,000
 lane utilization    57.9%                4,789 um2 of rows
-strip utilization   52.6%                11,973 um2 of rows, halos cut out
+strip utilization   52.1%                12,073 um2 of rows, halos cut out
 =================== ==================== =====================================
 
 With ``SKID_DEPTH`` at 26 the lane's cell area is 2,869 um2, which starts at
@@ -136,8 +139,8 @@ Top strip
    * - staging ``p`` (``u_recv/u_staging_<p>/u_ram/u_ram``)
      - 4
      - MX, pins west
-     - upright from the north edge, in the channel west of lane 1, 2, 6 and 7
-       for ``p`` = 0 to 3
+     - upright under the strip, its top at the lanes' north edge, in the
+       channel west of lane 1, 3, 5 and 7 for ``p`` = 0 to 3
 
 The two halves of a replay memory face each other across the middle of their
 column, 8 um apart, so the replay controller, the source port and the
@@ -145,35 +148,31 @@ collector port of that lane sit between them and under them, next to their
 own north-edge pins and to the lane's core-side pins.
 
 Staging memory ``p`` holds the payloads of collectors ``2p`` and ``2p + 1``
-only, so it stands near the two collector ports it serves, in a channel. It
-is 33.6 um tall, more than the 33.48 um strip, so it stands upright from the
-north edge into the top 0.4 um of the channel, mirrored so that its lowest
-pins leave on M5 through the gap between the memory and the lane. A memory
-turned on its side would fit in the strip, but then its pins lie in a row
-along M4 at its edge, and a quarter of them stand in line with the end of
-one of its own M4 supply rails, 0.024 um away. M1 to M3 are obstructed over
-the whole memory, so such a pin can only be reached by a via to M5, whose M4
-enclosure breaks the spacing to the rail end, and the router finds no access
-point for those pins (run 012). Upright, every pin is reached by an M4 wire
-leaving the memory.
+only, so it stands in the channel between those two lanes, under the strip,
+with its top at the lanes' north edge. It is mirrored so that its read data
+pins come nearest the strip, and its 212 pins leave on M4 into the 0.57 um
+gap beside lane ``2p`` and climb to M6 over that lane. The strip above is
+free of it, so every layer crosses the strip at every column. Only the
+staged masks, the scoreboard and the wakeup queue, which are logic, stay at
+the center beside the lane-state controller and the ``clk_core`` pin, so no
+payload bus runs to the center.
 
-Upright, each memory is a wall across the strip for M2 to M5, so only M6 and
-M7 cross it. The walls stand in the channels west of lanes 1, 2, 6 and 7,
-away from the middle, where most wires cross the strip. Staging memories 1
-and 2 therefore stand one column away from collectors 3 and 4. In the
-channels west of lanes 3 and 5 instead, a global route of the placed top
-overflowed by 7,672 tracks, against 288 in the outer channels (run 009).
-Only the staged masks, the scoreboard and the wakeup queue, which are logic,
-stay at the center beside the lane-state controller and the ``clk_core``
-pin, so no payload bus runs to the center. The staging and scoreboard gate's
-sinks then span the width as the replay gate's do (see the clocking plan).
+Standing upright in the strip, as up to run 013, each memory was a wall for
+M2 to M5 across the strip that left only M6 to the nets crossing it, and
+detailed routing then left about 2,000 violations. With the memories in the
+channels, a global route of run 013's netlist ended with its worst slack at
+-65.6 ps, against -297.9 ps (run 014). A memory turned on its side would fit
+in the strip, but then its pins lie in a row along M4 at its edge, and the
+router finds no access point for a quarter of them (run 012).
 
-Every net that crosses a wall climbs to M6 at the memory's west edge, where
-all 212 of its pins leave on M4. The router left most of its violations
-there, so a soft blockage keeps the placer's logic 2 um clear of that edge
-over the memory's height (``staging_pin_room``). Repeaters and hold cells may
-still stand in it. With it, and with the M8 and M9 straps below, the router
-left 2,211 violations on the same netlist, against 2,998 (run 013).
+The memory's own M4 supply rails end 0.048 um inside its west edge, 0.024 um
+beyond its pins, and a quarter of its pins lie in line with a rail end. The
+router reaches 513 of the 848 staging pins with a via whose M4 enclosure
+stands out of the pin toward the rail ends, and leaves spacing faults and
+shorts against the rails there, about 1,250 of its markers (run 014). The
+same markers stood at the pins in the strip (978 in run 013), and they do
+not depend on the gap: with the gap widened to 1.4 um the count was the same
+(run 014).
 
 Every memory and lane is found by query: lanes by their master, replay halves
 by the master and the lane index and half in the instance name, staging
@@ -322,9 +321,11 @@ Placement
 ---------
 
 Global placement is timing driven, at a target density of 0.68 in the lane
-and 0.65 in the top, with ideal clocks and the slow-corner libraries. The top
+and 0.60 in the top, with ideal clocks and the slow-corner libraries. The top
 was first placed at 0.80, which packed the strip's logic tighter and
-shortened its wires, but left too little room for routing (run 009). Global
+shortened its wires, but left too little room for routing (run 009). Free of
+the staging memories, the strip's middle still ran short of horizontal
+tracks at 0.65 (52 gcell edges over capacity after repair, run 014). Global
 placement is followed by design repair, setup repair and legalization.
 
 The top estimates its signal wires with the resistance and capacitance of
@@ -344,7 +345,7 @@ for their length and for their edges into the lanes, filled strip rows to
 100% and left the router 265,867 violations, against about 1,000 without it
 (run 012). Global placement is timing driven only. The placer already swells
 cells in crowded places, and adding its routability mode gave the same
-placement (run 012).
+placement (runs 012 and 014).
 The global
 placement stage stops on an endpoint without a constraint, other than the
 unstitched scan outputs, and on a supply pin without a net. The detailed
@@ -405,8 +406,7 @@ The cause was the full crossbars, which carried every source and every lane
 across the width (2,077 nets at the center cut), together with the staging
 payloads that met at the center, where the memories blocked M2 to M4. The
 crossbars now share one detour word per direction (specification, section
-"Lane mapping"), and the staging memories stand in the outer channels. A
-global route of the placed top with no layer adjustment then overflows by
-288 tracks (run 009). The upright staging memories cost that overflow: with
-them on their side over the pairs' channels, which the router cannot reach,
-it was 5 (run 008).
+"Lane mapping"), and the staging memories stand in the channels under the
+strip (run 014). The router's markers at the staging memories' pins, which
+the memory's own rails cause, are not cured by any place of the memory tried
+so far.

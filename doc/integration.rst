@@ -67,7 +67,7 @@ Outline and pins
      - Outline
      - Placement
    * - ``ofb_top``
-     - 463.968 x 128.250 um
+     - 463.968 x 127.980 um
      - placed upright (R0), with its south edge against the PHY row and
        lane 0 at the west end
    * - ``ofb_lane``

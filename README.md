@@ -54,7 +54,7 @@ checks on the same layouts.
 | Utilization at start | lane 58%, top 52% | 59.9%, 52.6% (`make check-layout`) | yes |
 | Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 60.9% (`make check-layout`) | yes |
 | Channels between lanes | at most 12 um | 9.504 um | yes |
-| Aspect ratio | about 3.5:1 | 463.968 x 130.41 um, 3.56:1 (60,506 um2 against the goal of 61,000) | yes |
+| Aspect ratio | about 3.5:1 | 463.968 x 127.98 um, 3.63:1 (59,379 um2 against the goal of 61,000) | yes |
 | SLVT share | at most 28% of cells | lane 0.2%, top 5.7% after placement (`make check-layout`) | yes |
 | Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,060 violations left by the router (2,275 markers and 616 shorts at sign-off) | lane yes, top no |
 | Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.80% (VDD) and 3.22% (VSS), at lane 7's supply pins, each memory counted at its Liberty power of 5.8 mW | lane yes, top no |

@@ -9,8 +9,9 @@ to 18 from a second one. Rows 19 to 22 come from the review of the shared
 detour words that replaced the full crossbars (specification, section "Lane
 mapping"), which was reviewed in the same way against the requirements and
 the plan. Rows 23 to 28 come from the review of the registered detour chains
-that replaced those words. Where a covering run does not exist yet, the row names the run
-that will cover it.
+that replaced those words. Row 29 is a protocol fault found after release
+1.0, kept here in the same form. Where a covering run does not exist yet,
+the row names the run that will cover it.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,8 @@ that will cover it.
      - low
      - Latencies restated from the RTL, including the wrap pipes and the detour turn.
      - Read from the RTL, not measured by a test
+   * - 29
+     - The far die's LANE_DOWN for lane 2 travels on lane 3, and a receive reset of lane 3 drops it. CONFIG words are not replayed or repeated, so lane 2 never goes down and 34 slots stay in flight. The reply and LANE_UP are lost in the same way. A repeat alone is not enough, because a LANE_DOWN repeat still on its way when the reply arrives takes the lane down again after LANE_UP.
+     - high
+     - Every CONFIG word carries an episode bit (``[51]``) and the reply has its own opcode (4). The far die repeats LANE_DOWN every 128 cycles until the reply arrives and LANE_UP until the lane is up, and LANE_UP carries the repair position. A repeat at a down lane only brings the reply again, and a LANE_DOWN of the episode whose LANE_UP opened the lane is ignored.
+     - Unit test ``ofb_lane_down`` (6 of 23 cases fail on the RTL of release 1.0), bench run ``test=reset_rx`` (LANE_DOWN, the reply and LANE_UP each lost to a receive reset of lane 3, then a LANE_DOWN of the ended episode), link model runs ``link-down-loss``, ``link-up-loss`` and ``link-down-repeat`` (rules L11 and L12)

@@ -215,7 +215,14 @@ from the far die (specification, section "Lane down, repair and lane up").
    * - repair position, per lane
      - 7
      - 127 (none)
-     - REPAIR while the lane is down; applied from the next LANE_UP
+     - REPAIR while the lane is down, and LANE_UP, which carries it again;
+       applied from that LANE_UP
+   * - episode bit and opened flag, per lane
+     - 2
+     - 0, not opened
+     - episode bit from the LANE_DOWN that starts an episode; opened by that
+       episode's LANE_UP, and no longer opened after the next LANE_DOWN or
+       the first notice of a far core reset
    * - gate enables
      - 10
      - all on
@@ -283,6 +290,11 @@ Collisions
    * - A CONFIG word from the lane-state controller and other traffic on
        one lane
      - The CONFIG word goes first.
+   * - A repeat of the current LANE_DOWN at a lane that is down
+     - The reply is sent again once the first has gone, with the same count.
+       The resend is not started again.
+   * - A repeat of LANE_DOWN that arrives after the LANE_UP of its episode
+     - Ignored; the lane stays up or initializing.
    * - CONFIG words from several lanes in one cycle
      - The lowest lane is taken first; the others wait one cycle each.
    * - A NACK, an INIT and a data flit ready in one lane in one cycle

@@ -26,7 +26,7 @@ run with an error, as does any of the checks below.
 Size                           Value
 ============================== =============================================
 counts                         3 bits, wrapping
-far skid depth ``D``           2
+far skid depth ``D``           2, or 1 in two runs
 replay entries                 4
 words in flight per direction  2
 mapped lane queue              4 words
@@ -64,30 +64,71 @@ down after a far core reset"). The hold ends when both lanes have come up
 again. Its time limit is taken only where lane ``L`` can no longer come up,
 which is when the far end is not initializing and no INIT is on its way.
 
+Lane ``M`` carries the CONFIG words of lane ``L`` (LANE_DOWN, its reply and
+LANE_UP), each with its episode bit. Its data flits are never lost, because
+lane ``M``'s own replay covers them, but a CONFIG word is not replayed, and a
+transmit or receive reset of lane ``M`` can lose it. In the runs that lose
+CONFIG words the initiator repeats LANE_DOWN until the reply arrives and
+LANE_UP until its end of lane ``L`` is up. A repeat is sent at any time, but
+only while neither a copy of it nor a reply is on lane ``M``, which stands
+for a repeat period longer than the round trip.
+
+The far die may send a repeat on any working lane, so in the design a
+repeat can pass the reply and LANE_UP. In ``link-down-repeat`` the repeated
+LANE_DOWN therefore goes on a third lane, which holds one word and delivers
+it before or after any word on lane ``M``. A core reset empties it with the
+other lanes.
+
 Faults, resets and lane changes are limited by a count per run. A fault
 corrupts one word in flight, turns an idle word into a bad word, or drops a
 NACK or INIT at the far mailbox. A transmit or receive reset drops any
-number of words at its own end. The runs of ``make model`` use these
-bounds.
+number of words at its own end. A CONFIG loss drops the CONFIG word at the
+head of lane ``M``. The runs of ``make model`` use these bounds.
 
-=============== ====== ===================== =========== ==================
-Run             Faults Transmit or receive   Core resets Lane down and up
-                       resets
-=============== ====== ===================== =========== ==================
-link-faults     1      0                     0           0
-link-resets     1      1                     0           0
-link-core       0      0                     1           0
-link-down       0      0                     0           1 and 1
-link-reset-down 0      1                     0           1 and 0
-link-core-down  0      0                     1           1 and 0
-=============== ====== ===================== =========== ==================
+================ ====== =================== =========== ================ =========== =====
+Run              Faults Transmit or receive Core resets Lane down and up CONFIG      ``D``
+                        resets                                           losses
+================ ====== =================== =========== ================ =========== =====
+link-faults      1      0                   0           0                0           2
+link-resets      1      1                   0           0                0           2
+link-core        0      0                   1           0                0           2
+link-down        0      0                   0           1 and 1          0           2
+link-reset-down  0      1                   0           1 and 0          0           2
+link-core-down   0      0                   1           1 and 0          0           1
+link-down-loss   0      0                   0           1 and 0          1           2
+link-up-loss     0      0                   0           1 and 1          1 (LANE_UP) 2
+link-down-repeat 0      0                   0           1 and 1          0           1
+================ ====== =================== =========== ================ =========== =====
+
+``link-down-loss`` can lose LANE_DOWN or its reply, and ``link-up-loss``
+only LANE_UP (``LOSE_DOWN``). Both repeat a word outside the drain only
+after the loss (``REPEAT_AFTER_LOSS``), once each (``CONFIG_REPEATS``).
+
+``link-down-repeat`` loses nothing and repeats LANE_DOWN once, on the third
+lane (``REPEAT_LANE``), at any time while the far end owes the reply. The
+repeat can therefore reach the far end before the reply has left, while the
+reply is on its way back, or after LANE_UP. The run is cut down in two ways
+to finish in time:
+
+* Only die 0 takes the lane down (``DOWN_DIE_0``). Die 1 only answers, and
+  the symmetry of the model gives the other case.
+* The far skid depth is 1 (``SKID``), so each direction has at most one
+  unacknowledged flit. A resend onto lane ``M`` moves at most one entry.
+  With a depth of 2 the run explored more than 1.65 million states in 165 s
+  with its queue still growing.
+
+A run that loses any of the three words and repeats at any time is in no
+run of ``make model`` (more than 2.8 million states in five minutes), and
+rests on the bench and the lane-down unit test.
 
 The run ``link-core-down`` resets only die 0 (``RESET_DIE_0``), which the
 symmetry of the model allows because either die may take the lane down,
 and the reset sets the counts of die 0 equal to those of the far end
 (``RESET_OFFSETS``). With every offset it explores more than 14 million
 states in five minutes without finishing. The wrap cases of a core reset
-are covered by ``link-core``.
+are covered by ``link-core``. Its far skid depth is 1 as well. At a depth
+of 2 the episode fields took it past the time limit (more than 2.47 million
+states in 274 s, against 2,581,350 states in 173 s without them).
 
 Receive model
 -------------
@@ -124,9 +165,12 @@ Rules found by the models
 Each rule below was shown necessary by a counterexample, and the model with
 the rule passes. The constant named in the table turns the rule off in the
 model, which brings back the counterexample. Each scenario from L1 to L7
-and R1 and R2 is a bench test. L8 to L10 are tested on the lane-state and
-replay controllers by the lane-down unit test (the end of an episode, a held
-LANE_DOWN, the end of the hold and a late notice). The bench has no run for
+and R1 and R2 is a bench test. L11 and L12 are tested by the bench run
+``test=reset_rx``, which loses LANE_DOWN, the reply and LANE_UP in turn and
+then sends a LANE_DOWN of the ended episode, and by the lane-down unit
+test. L8 to L10 are tested on the lane-state and replay controllers by the
+lane-down unit test (the end of an episode, a held LANE_DOWN, the end of
+the hold and a late notice). The bench has no run for
 them, because its far die starts no lane down around a core reset of the
 near die and holds none after one.
 
@@ -159,6 +203,13 @@ L9        ``LATE_NOTICE``            A notice on a lane whose entries are
 L10       ``DOWN_HOLD``              After a first notice, LANE_DOWN is held
                                      until every lane has come up again, and
                                      the die starts no lane down of its own.
+L11       ``CONFIG_EPISODES``        The reply has its own opcode, and every
+                                     CONFIG word carries the episode bit. A
+                                     receiver acts on LANE_DOWN, LANE_UP and
+                                     the reply once per episode.
+L12       ``LATE_DOWN_IGNORED``      A LANE_DOWN for a lane that is not down
+                                     is ignored when the lane was opened by
+                                     the LANE_UP of the same episode bit.
 R1        ``READ_CREDIT_IN_FLIGHT``  The credit checks of stage A and of the
                                      staging read also count a staging read
                                      issued in the previous cycle.
@@ -256,6 +307,30 @@ L10, LANE_DOWN during the restart of lane M
    has reached it. Its LANE_DOWN is lost with that restart, and B waits for
    the reply for good.
 
+L11, repeated LANE_DOWN taken as a new one
+   Die B takes lane ``L`` down. A takes the LANE_DOWN, marks the lane down,
+   starts its resend onto lane ``M`` and owes the reply. B repeats LANE_DOWN
+   before the reply has left A, as it must in case the first was lost. A
+   takes the repeat as a LANE_DOWN for a lane that is down, which the rule
+   before the repeats answered with a resend from its count, so A resends
+   flit 0 a second time and B receives it twice ("stale flit delivered",
+   found after 1,240 states by ``link-down`` with ``CONFIG_REPEATS`` set to
+   1, and after 215 states by ``link-down-repeat``). A second reply that
+   reaches an end whose lane is initializing after LANE_UP would take the
+   lane down again as well. With L11 a repeat at a down lane only brings
+   the reply again, and the reply is never taken for a LANE_DOWN.
+
+L12, late repeat after LANE_UP
+   Die A takes lane ``L`` down, and B takes the LANE_DOWN but has not yet
+   sent its reply. A repeats LANE_DOWN on another lane. The reply reaches
+   A, A has nothing to resend and sends LANE_UP, and B takes LANE_UP before
+   the repeat. The repeat then reaches B while its end of ``L``
+   initializes. Its episode bit is B's current one, so L11 does not reject
+   it, and B takes the lane down again. A, no longer waiting, ignores the
+   new reply, and its end of ``L`` never comes up ("no progress", found
+   after 728 states by ``link-down-repeat``). With L12 the repeat is
+   ignored, because LANE_UP of the same episode has opened the lane.
+
 R1, credit with a staging read in flight
    Collector 1 has two credits, and two flits for port 1 use both. A third
    flit (slot 0) is staged. The collector returns one credit and a staging
@@ -305,7 +380,13 @@ and the RTL must do the same or the models must be rerun.
 * A NACK is repeated only after the previous NACK and its marker are gone,
   since the 64-cycle period is longer than the round trip.
 * The initiator of a lane down sends LANE_UP only after the reply to its
-  LANE_DOWN has arrived (step 4 of lane down).
+  LANE_DOWN has arrived (step 4 of lane down), and only the initiator sends
+  it. An earlier version of the episode model let the other end send LANE_UP
+  as well, and its LANE_UP, carrying that end's own episode bit, opened the
+  initiator's lane before the lost reply had been repeated.
+* A repeated LANE_DOWN at a lane that is down brings the reply again with
+  the same count, but never a second resend. The count cannot have changed,
+  because the down lane takes no flit.
 * The write port of a staging memory alternates between its two ports, as
   its read port does.
 * A collector credit counter falls at the edge that loads the collector
@@ -334,12 +415,29 @@ Gray crossing of ``K``         ``K`` follows its target at once. The crossing
 cycle timing of the link       INIT repeats at any time. The NACK repeat waits
                                for the last NACK and marker, as its period
                                does.
-lane ``M``                     a reliable queue, since its own protocol is the
-                               one checked on lane ``L``. It loses words only
-                               when the far die's core reset restarts it.
-                               LANE_DOWN lost to a transmit or receive reset
-                               of lane ``M`` is not checked, and LANE_DOWN is
-                               not repeated by the specification.
+lane ``M``                     a queue in order, since its own protocol is the
+                               one checked on lane ``L``. It loses data flits
+                               only when the far die's core reset restarts
+                               it, and CONFIG words also to its transmit or
+                               receive reset. Only ``link-down-repeat`` has a
+                               third lane, and only for a repeated LANE_DOWN,
+                               so no other CONFIG word passes one on lane
+                               ``M``.
+CONFIG losses and repeats      only ``link-down-loss`` and ``link-up-loss``
+                               lose a CONFIG word, and only one, so a lost
+                               LANE_DOWN or reply is not followed by LANE_UP.
+                               Outside its drain each of LANE_DOWN and
+                               LANE_UP is repeated at most once a run, and
+                               only those two runs and ``link-down-repeat``
+                               send repeats, so repeats meet no core reset
+                               or fault. REPAIR is left out with the repair
+                               positions.
+skid depth 1 in                at most one unacknowledged flit per direction,
+``link-down-repeat`` and       so a resend moves one entry, and a core reset
+``link-core-down``             or a late repeat never meets two flits in
+                               flight. ``link-core`` covers a core reset with
+                               two, and ``link-down`` and ``link-reset-down``
+                               a lane down with two.
 new flits of a down lane's     the source stalls while its lane is down,
 source                         because order among slices is free and lane
                                ``M`` is reliable
@@ -369,19 +467,33 @@ Results
 -------
 
 The figures are from ``make model`` with four threads per run and one run
-at a time. Each run must finish within five minutes.
+at a time. Each run must finish within five minutes. The machine was shared
+with other work (load average 12 to 16), so the times are about 1.5 times
+those of an idle machine (``link-core`` explored the same states in 210 s
+here against 140 s before the CONFIG episodes).
 
 =================== ============= =========== ========
 Run                 States        Rules fired Time (s)
 =================== ============= =========== ========
-link-faults               451,456   1,761,408       24
-link-resets             1,452,641   9,363,831      115
-link-core               1,474,240  10,218,732      140
-link-down               1,158,619   5,298,105       66
-link-reset-down         2,059,627   9,494,907      116
-link-core-down          2,581,350  13,062,886      173
-receive                   146,880   1,067,216       21
+link-faults               451,456   1,761,408       34
+link-resets             1,452,641   9,363,831      189
+link-core               1,474,240  10,218,732      210
+link-down               1,354,720   6,102,802      117
+link-reset-down         2,501,769  11,560,495      225
+link-core-down            270,052   1,174,893       22
+link-down-loss          2,155,840   9,510,976      179
+link-up-loss            1,742,144   7,891,620      164
+link-down-repeat          285,171   1,229,779       29
+receive                   146,880   1,067,216       35
 =================== ============= =========== ========
+
+The flag that lets the initiator send LANE_UP is cleared once the run's lane
+up has been used, because no rule reads it after that. This merges states
+that differ only in it and changes no check.
+
+With ``LATE_DOWN_IGNORED`` set to false, ``link-down-repeat`` fails after
+728 states with "no progress" (L12), and with ``CONFIG_EPISODES`` set to
+false after 215 states with "stale flit delivered" (L11).
 
 Running
 -------

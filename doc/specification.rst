@@ -288,8 +288,9 @@ INIT     3      ``[67:60]`` P, ``[59:52]`` start count, ``[51:47]`` skid depth,
                 ``[46]`` ack, ``[45]`` up, ``[44]`` abandon, ``[43:41]``
                 sender's lane index
 CREDIT   4      ``[67:60]`` P
-CONFIG   5      ``[67:60]`` P, ``[51:48]`` opcode, ``[47:45]`` lane,
-                ``[44:37]`` count, ``[36:30]`` repair position
+CONFIG   5      ``[67:60]`` P, ``[51]`` episode, ``[50:48]`` opcode,
+                ``[47:45]`` lane, ``[44:37]`` count, ``[36:30]`` repair
+                position
 ======== ====== ===============================================================
 
 Fields that a type does not use are sent as zero and ignored on receipt.
@@ -437,18 +438,57 @@ Lane down, repair and lane up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lane state is set by CONFIG words, which arrive on any working lane. The far
-die's lane-state controller starts each change.
+die's lane-state controller starts each change, and this die only answers.
+Every change of one lane is an episode, which starts with LANE_DOWN and ends
+when the lane is up again. The initiator toggles the lane's episode bit when
+it starts an episode and sends it in every LANE_DOWN, REPAIR and LANE_UP of
+that episode. The reply carries the episode bit of the LANE_DOWN that it
+answers.
 
 ======= =========== ===========================================================
 Opcode  Name        Action on receipt
 ======= =========== ===========================================================
-1       LANE_DOWN   if lane ``L`` is not down (up or initializing): mark it
-                    down and reply; in all cases resend lane ``L``'s replay
-                    entries from ``count``
-2       LANE_UP     if lane ``L`` is down and its resend is done: open its
-                    gate, flush and initialize
-3       REPAIR      if lane ``L`` is down: store the repair position
+1       LANE_DOWN   if lane ``L`` is not down (up or initializing) and the
+                    word is not a late repeat: mark it down, store the episode
+                    bit, resend lane ``L``'s replay entries from ``count`` and
+                    reply. If the lane is down and the episode bit is the
+                    stored one: send the reply again once the first has gone.
+                    Otherwise ignore it.
+2       LANE_UP     if lane ``L`` is down, its reply has gone, its resend is
+                    done and the episode bit is the stored one: store the
+                    repair position, open its gate, flush and initialize
+3       REPAIR      if lane ``L`` is down and the episode bit is the stored
+                    one: store the repair position
+4       reply       the LANE_DOWN reply, with this die's ``P`` of lane ``L``
+                    as ``count``. The initiator acts on the first reply whose
+                    episode bit is that of its own episode and that arrives
+                    while it waits for one: it resends lane ``L``'s entries
+                    from ``count``. It ignores every other reply.
 ======= =========== ===========================================================
+
+A CONFIG word is not replayed, so a transmit or receive reset of the lane
+that carries it can lose it, as can a mailbox that still holds an INIT. The
+initiator therefore repeats LANE_DOWN every 128 cycles until the reply
+arrives, and LANE_UP every 128 cycles until its own end of lane ``L`` is up.
+LANE_UP carries the repair position as well, so REPAIR needs no repeat. A
+receiver tells the words apart as follows:
+
+* A reply has its own opcode, so it can never take a lane down.
+* A LANE_DOWN whose lane is not down is a late repeat when the lane was
+  opened by the LANE_UP of the same episode bit. Such a repeat left the
+  initiator before the reply arrived there, and it can reach this die after
+  LANE_UP when the two words travel on different lanes. Taking the lane down
+  again would resend entries that the initiator has already taken.
+* Any other LANE_DOWN for a lane that is not down starts a new episode.
+  After a core reset of this die, and at the first notice of a far core
+  reset, no lane counts as opened, so the first LANE_DOWN of the restarted
+  far die is always taken.
+* A repeated LANE_DOWN at a down lane only brings the reply again. The
+  resend is never started twice.
+
+One bit suffices because the initiator starts a new episode only after the
+lane is up again, which takes longer than a word's flight on any lane, so
+words of two episodes ago are never in flight.
 
 When lane ``L`` goes down in operation:
 
@@ -463,7 +503,7 @@ When lane ``L`` goes down in operation:
    reset abandoned its entries. Its ``W`` and ``S`` are set to ``count``
    instead, and nothing is resent.
 3. After 32 cycles, once lane ``L``'s skid buffer and receive queue are
-   empty, the controller sends LANE_DOWN with lane ``L``'s ``P`` as its count
+   empty, the controller sends the reply with lane ``L``'s ``P`` as its count
    on lane ``M``, so that the far end resends the rest.
 4. When the resend is done, lane ``L``'s ``W`` and ``S`` are set to the
    LANE_DOWN count, so that a later initialization resends nothing twice.
@@ -471,8 +511,9 @@ When lane ``L`` goes down in operation:
 
 LANE_UP that arrives while lane ``L``'s resend onto ``M`` is still running
 is ignored, because initializing ``L`` then would resend the same entries
-on ``L``. A lane that completes its initialization in the cycles in which
-its LANE_DOWN takes effect stays down. Once the lane is marked down, the
+on ``L``. The initiator's next repeat opens the lane once the resend is
+done. A lane that completes its initialization in the cycles in which its
+LANE_DOWN takes effect stays down. Once the lane is marked down, the
 replay controller ignores ``init_done`` until the lane has been flushed
 again, and the resend from the LANE_DOWN count runs to its end. A core reset
 of either die during a lane down is covered by `Lane down after a far core
@@ -535,9 +576,9 @@ until its mapped lane is up again. The episode of a lane that was down ends:
    until the lane comes up.
 
 A LANE_DOWN received while lane down is held is kept, one for each lane with
-its latest count, and is acted on when the hold ends. It is not dropped,
-because LANE_DOWN is not repeated and a far die that has restarted and takes
-a lane down waits for the reply (rule L7). A LANE_DOWN that the far die sent
+its latest count and episode bit, and is acted on when the hold ends. It is
+kept rather than left to the next repeat, so that the lane goes down as
+soon as the hold ends. A LANE_DOWN that the far die sent
 before its reset arrives before the hold starts, because the reset (at least
 16 cycles), the 16 cycles of ``lane_reset`` after it and the 8-cycle skid
 flush precede the far die's first INIT, which is far longer than the skew
@@ -659,8 +700,8 @@ The receive capture passes control words to the core clock through three
 mailboxes, each a held word with a toggle handshake: NACKs received, NACK
 requests of its own, and INIT and CONFIG words. A mailbox takes a new word
 only after the core clock has acknowledged the last one, and drops it
-otherwise. NACKs and INITs are repeated by their senders, and the far die
-spaces CONFIG words at least 32 cycles apart.
+otherwise. NACKs, INITs, LANE_DOWN and LANE_UP are repeated by their
+senders, and the far die spaces CONFIG words at least 32 cycles apart.
 
 A good data flit that would be accepted but finds the skid buffer full is
 treated as a bad word. This cannot happen while the far end keeps to its

@@ -11,6 +11,13 @@ const
   CORE_RESETS: 1;
   DOWNS: 1;
   UPS: 1;
+  CONFIG_LOSSES: 0;
+  LOSE_DOWN: true;
+  LOSE_UP: true;
+  CONFIG_REPEATS: 0;
+  REPEAT_AFTER_LOSS: false;
+  REPEAT_LANE: false;
+  DOWN_DIE_0: false;
   INIT_START_IS_S: true;
   NACK_ONCE: true;
   RELEASE_MOVED: true;
@@ -21,6 +28,8 @@ const
   RESET_ENDS_DOWN: true;
   LATE_NOTICE: true;
   DOWN_HOLD: true;
+  CONFIG_EPISODES: true;
+  LATE_DOWN_IGNORED: true;
   DRAIN_ROUNDS: 48;
   RESET_DIE_0: false;
   RESET_OFFSETS: true;
@@ -47,14 +56,22 @@ type
     w: array [0..WIRE-1] of word;
   end;
 
-  spare_kind: enum { SDATA, SDOWN, SUP, SRESET, SRESET_ACK };
+  -- e is the episode bit of a CONFIG word
+  spare_kind: enum { SDATA, SDOWN, SREPLY, SUP, SRESET, SRESET_ACK };
   spare_word: record
     kind: spare_kind;
     c: count;
+    e: boolean;
   end;
   spare: record
     n: 0..SPARE_DEPTH;
     w: array [0..SPARE_DEPTH-1] of spare_word;
+  end;
+  -- a third lane, which holds one repeated LANE_DOWN and can pass every
+  -- word on lane M
+  other_lane: record
+    full: boolean;
+    w: spare_word;
   end;
 
   lane_state: enum { LINIT, LUP, LDOWN };
@@ -99,12 +116,19 @@ type
     hold: boolean;
     down_held: boolean;
     down_held_c: count;
+
+    episode: boolean;
+    far_episode: boolean;
+    opened: boolean;
+    up_wait: boolean;
+    started: boolean;
   end;
 
 var
   nodes: array [die] of node;
   lane: array [die] of wire;
   mapped: array [die] of spare;
+  repeated: array [die] of other_lane;
   ledger: array [die] of array [count] of status;
   moved: array [die] of array [count] of status;
   faults: 0..FAULTS;
@@ -112,6 +136,9 @@ var
   core_resets: 0..CORE_RESETS;
   downs: 0..DOWNS;
   ups: 0..UPS;
+  losses: 0..CONFIG_LOSSES;
+  down_repeats: 0..CONFIG_REPEATS;
+  up_repeats: 0..CONFIG_REPEATS;
   draining: boolean;
 
 function sub(a: count; b: count): count;
@@ -234,9 +261,14 @@ begin
       if mapped[d].w[i].kind = SDATA then shift(mapped[d].w[i].c, b); endif;
     endif;
     if i < mapped[other(d)].n then
-      if mapped[other(d)].w[i].kind = SDOWN then shift(mapped[other(d)].w[i].c, b); endif;
+      if mapped[other(d)].w[i].kind = SDOWN | mapped[other(d)].w[i].kind = SREPLY then
+        shift(mapped[other(d)].w[i].c, b);
+      endif;
     endif;
   endfor;
+  if repeated[other(d)].full then
+    shift(repeated[other(d)].w.c, b);
+  endif;
   old := ledger[d];
   for q: count do
     ledger[d][(q + N - b) % N] := old[q];
@@ -263,6 +295,8 @@ begin
       if !n.nack then undefine n.nack_e; endif;
       if !n.resend then undefine n.resend_ptr; endif;
       if !n.down_held then undefine n.down_held_c; endif;
+      -- only a lane up still in the budget reads started
+      if ups = UPS then n.started := false; endif;
       for i: 0..SKID-1 do
         if i >= n.held then undefine n.skid[i]; endif;
       endfor;
@@ -273,6 +307,7 @@ begin
     for i: 0..SPARE_DEPTH-1 do
       if i >= mapped[d].n then undefine mapped[d].w[i]; endif;
     endfor;
+    if !repeated[d].full then undefine repeated[d].w; endif;
   endfor;
   rebase(0);
   rebase(1);
@@ -300,11 +335,32 @@ begin
   assert mapped[d].n < SPARE_DEPTH "mapped lane queue overflow";
   undefine mapped[d].w[mapped[d].n];
   mapped[d].w[mapped[d].n].kind := k;
-  if k = SDATA | k = SDOWN then
+  if k = SDATA | k = SDOWN | k = SREPLY then
     mapped[d].w[mapped[d].n].c := c;
+  endif;
+  if k = SDOWN | k = SUP then
+    mapped[d].w[mapped[d].n].e := nodes[d].episode;
+  elsif k = SREPLY then
+    mapped[d].w[mapped[d].n].e := nodes[d].far_episode;
   endif;
   mapped[d].n := mapped[d].n + 1;
 end;
+
+function may_lose(k: spare_kind): boolean;
+begin
+  return (k = SDOWN | k = SREPLY) & LOSE_DOWN | k = SUP & LOSE_UP;
+end;
+
+function config_in_flight(d: die; k: spare_kind): boolean;
+begin
+  for i: 0..SPARE_DEPTH-1 do
+    if i < mapped[d].n then
+      if mapped[d].w[i].kind = k then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 
 procedure spare_drop_head(d: die);
 begin
@@ -378,6 +434,7 @@ begin
     n.s := n.far_p;
     n.k := n.far_p;
     n.lost_lane := false;
+    n.up_wait := false;
   endalias;
 end;
 
@@ -422,9 +479,12 @@ begin
       n.down_start := false;
       n.down_reply := false;
       n.await_reply := false;
+      n.up_wait := false;
+      n.started := false;
       if n.state != LINIT then enter_init(d, false); endif;
     endif;
     if first then
+      n.opened := false;
       n.lost_lane := true;
       n.lost_mapped := DOWNS > 0;
       if DOWN_HOLD then n.hold := true; endif;
@@ -551,6 +611,11 @@ begin
     n.lost_mapped := DOWNS > 0;
     n.hold := false;
     n.down_held := false;
+    n.episode := false;
+    n.far_episode := false;
+    n.opened := false;
+    n.up_wait := false;
+    n.started := false;
     n.w := send_base;
     n.s := send_base;
     n.k := send_base;
@@ -560,6 +625,8 @@ begin
   endalias;
   mapped[0].n := 0;
   mapped[1].n := 0;
+  repeated[0].full := false;
+  repeated[1].full := false;
   if DOWNS > 0 then
     nodes[d].spare_discard := true;
     spare_send(d, SRESET, 0);
@@ -675,7 +742,7 @@ procedure pop_skid(d: die);
 begin
   alias n: nodes[d] do
     deliver(other(d), n.skid[0]);
-    for i: 0..SKID-2 do
+    for i: 0..SKID-1 do
       if i + 1 < n.held then
         n.skid[i] := n.skid[i + 1];
       else
@@ -713,9 +780,37 @@ end;
 
 procedure send_down(d: die);
 begin
-  spare_send(d, SDOWN, nodes[d].p);
+  if nodes[d].down_reply & CONFIG_EPISODES then
+    spare_send(d, SREPLY, nodes[d].p);
+  else
+    spare_send(d, SDOWN, nodes[d].p);
+  endif;
   nodes[d].down_start := false;
   nodes[d].down_reply := false;
+end;
+
+-- Repeats of LANE_DOWN and LANE_UP. A repeat is sent only while neither a
+-- copy nor a reply is on the mapped lanes, because the repeat period is
+-- longer than the round trip. It can still arrive before a reply that the
+-- far end has not yet sent.
+function may_repeat_down(d: die): boolean;
+begin
+  return nodes[d].await_reply & !nodes[d].down_start
+    & !config_in_flight(d, SDOWN) & !config_in_flight(other(d), SREPLY)
+    & mapped[d].n < SPARE_DEPTH & !repeated[d].full;
+end;
+
+function may_repeat_up(d: die): boolean;
+begin
+  return nodes[d].up_wait & nodes[d].state = LINIT
+    & !config_in_flight(d, SUP) & mapped[d].n < SPARE_DEPTH;
+end;
+
+-- outside the drain, repeats are limited by a count, and in some runs come
+-- only after a loss
+function may_repeat(made: 0..CONFIG_REPEATS): boolean;
+begin
+  return made < CONFIG_REPEATS & (!REPEAT_AFTER_LOSS | losses > 0);
 end;
 
 procedure take_down(d: die; c: count);
@@ -780,11 +875,8 @@ begin
   return true;
 end;
 
-procedure take_spare(d: die);
-var y: spare_word;
+procedure take_config(d: die; y: spare_word);
 begin
-  y := mapped[other(d)].w[0];
-  spare_drop_head(other(d));
   alias n: nodes[d] do
     if n.spare_discard & y.kind != SRESET & y.kind != SRESET_ACK then
       -- words from before this end's core reset
@@ -793,14 +885,37 @@ begin
       case SDATA:
         deliver_moved(other(d), y.c);
       case SDOWN:
-        if DOWN_HOLD & n.hold then
-          n.down_held := true;
-          n.down_held_c := y.c;
-        else
+        if !CONFIG_EPISODES then
+          if DOWN_HOLD & n.hold then
+            n.down_held := true;
+            n.down_held_c := y.c;
+          else
+            take_down(d, y.c);
+          endif;
+        elsif n.state = LDOWN then
+          -- a repeat of the current episode asks for the reply again
+          if y.e = n.far_episode & !n.await_reply & !n.down_reply then
+            n.down_reply := true;
+          endif;
+        elsif !(LATE_DOWN_IGNORED & n.opened & y.e = n.far_episode) then
+          n.far_episode := y.e;
+          n.opened := false;
+          if DOWN_HOLD & n.hold then
+            n.down_held := true;
+            n.down_held_c := y.c;
+          else
+            take_down(d, y.c);
+          endif;
+        endif;
+      case SREPLY:
+        if n.await_reply & y.e = n.episode then
           take_down(d, y.c);
         endif;
       case SUP:
-        if n.state = LDOWN then enter_init(d, false); endif;
+        if n.state = LDOWN & (!CONFIG_EPISODES | y.e = n.far_episode) then
+          enter_init(d, false);
+          n.opened := true;
+        endif;
       case SRESET:
         mapped[d].n := 0;
         spare_send(d, SRESET_ACK, 0);
@@ -811,6 +926,35 @@ begin
         n.lost_mapped := false;
       endswitch;
     endif;
+  endalias;
+end;
+
+procedure take_spare(d: die);
+var y: spare_word;
+begin
+  y := mapped[other(d)].w[0];
+  spare_drop_head(other(d));
+  take_config(d, y);
+end;
+
+procedure take_repeat(d: die);
+var y: spare_word;
+begin
+  y := repeated[other(d)].w;
+  repeated[other(d)].full := false;
+  undefine repeated[other(d)].w;
+  take_config(d, y);
+end;
+
+-- a repeated LANE_DOWN on the third lane
+procedure send_repeat(d: die);
+begin
+  alias r: repeated[d] do
+    undefine r.w;
+    r.full := true;
+    r.w.kind := SDOWN;
+    r.w.c := nodes[d].p;
+    r.w.e := nodes[d].episode;
   endalias;
 end;
 
@@ -845,7 +989,7 @@ begin
       if ledger[d][q] = INFLIGHT | moved[d][q] = INFLIGHT then return false; endif;
     endfor;
     if nodes[d].resend | nodes[d].down_start | nodes[d].down_reply | nodes[d].await_reply
-       | nodes[d].hold | nodes[d].down_held then
+       | nodes[d].hold | nodes[d].down_held | repeated[d].full then
       return false;
     endif;
   endfor;
@@ -868,9 +1012,12 @@ begin
     endif;
     if may_repeat_nack(d) then repeat_nack(d); endif;
     if may_take_spare(d) then take_spare(d); endif;
+    if repeated[other(d)].full then take_repeat(d); endif;
     if may_end_hold(d) then end_hold(d); endif;
     if may_resend(d) then resend_step(d); endif;
     if may_send_down(d) then send_down(d); endif;
+    if CONFIG_LOSSES > 0 & may_repeat_down(d) then spare_send(d, SDOWN, nodes[d].p); endif;
+    if CONFIG_LOSSES > 0 & may_repeat_up(d) then spare_send(d, SUP, 0); endif;
   endfor;
 end;
 
@@ -879,6 +1026,7 @@ begin
   undefine nodes;
   undefine lane;
   undefine mapped;
+  undefine repeated;
   for d: die do
     alias n: nodes[d] do
       n.state := LUP;
@@ -910,9 +1058,15 @@ begin
       n.lost_mapped := false;
       n.hold := false;
       n.down_held := false;
+      n.episode := false;
+      n.far_episode := false;
+      n.opened := false;
+      n.up_wait := false;
+      n.started := false;
     endalias;
     lane[d].n := 0;
     mapped[d].n := 0;
+    repeated[d].full := false;
     for q: count do
       ledger[d][q] := FREE;
       moved[d][q] := FREE;
@@ -923,6 +1077,9 @@ begin
   core_resets := 0;
   downs := 0;
   ups := 0;
+  losses := 0;
+  down_repeats := 0;
+  up_repeats := 0;
   draining := false;
 end;
 
@@ -934,6 +1091,7 @@ rule "state drains to quiet"
 var saved_nodes: array [die] of node;
 var saved_lane: array [die] of wire;
 var saved_mapped: array [die] of spare;
+var saved_repeated: array [die] of other_lane;
 var saved_ledger: array [die] of array [count] of status;
 var saved_moved: array [die] of array [count] of status;
 var rounds: 0..DRAIN_ROUNDS;
@@ -941,6 +1099,7 @@ begin
   saved_nodes := nodes;
   saved_lane := lane;
   saved_mapped := mapped;
+  saved_repeated := repeated;
   saved_ledger := ledger;
   saved_moved := moved;
   draining := true;
@@ -954,6 +1113,7 @@ begin
   nodes := saved_nodes;
   lane := saved_lane;
   mapped := saved_mapped;
+  repeated := saved_repeated;
   ledger := saved_ledger;
   moved := saved_moved;
 end;
@@ -1082,9 +1242,11 @@ ruleset d: die do
 
   -- lane down and lane up
   rule "lane goes down"
-    downs < DOWNS & nodes[d].state = LUP & !nodes[d].hold
+    downs < DOWNS & nodes[d].state = LUP & !nodes[d].hold & (d = 0 | !DOWN_DIE_0)
   ==>
   begin
+    nodes[d].episode := !nodes[d].episode;
+    nodes[d].started := true;
     nodes[d].state := LDOWN;
     nodes[d].down_start := true;
     nodes[d].await_reply := true;
@@ -1101,11 +1263,53 @@ ruleset d: die do
     tidy();
   end;
 
+  rule "LANE_DOWN is repeated"
+    may_repeat(down_repeats) & may_repeat_down(d)
+  ==>
+  begin
+    if REPEAT_LANE then
+      send_repeat(d);
+    else
+      spare_send(d, SDOWN, nodes[d].p);
+    endif;
+    down_repeats := down_repeats + 1;
+    tidy();
+  end;
+
+  rule "LANE_UP is repeated"
+    may_repeat(up_repeats) & may_repeat_up(d)
+  ==>
+  begin
+    spare_send(d, SUP, 0);
+    up_repeats := up_repeats + 1;
+    tidy();
+  end;
+
+  -- A transmit or receive reset of the mapped lane loses a CONFIG word. Words
+  -- reach the far end only from the head, so a loss there stands for a loss
+  -- anywhere in the queue.
+  rule "a CONFIG word is lost to a reset of the mapped lane"
+    losses < CONFIG_LOSSES & mapped[d].n > 0 & may_lose(mapped[d].w[0].kind)
+  ==>
+  begin
+    spare_drop_head(d);
+    losses := losses + 1;
+    tidy();
+  end;
+
   rule "mapped lane delivers a word"
     may_take_spare(d)
   ==>
   begin
     take_spare(d);
+    tidy();
+  end;
+
+  rule "third lane delivers a repeat"
+    repeated[other(d)].full
+  ==>
+  begin
+    take_repeat(d);
     tidy();
   end;
 
@@ -1125,13 +1329,16 @@ ruleset d: die do
     tidy();
   end;
 
+  -- only the die that took the lane down brings it up
   rule "lane comes back up"
-    ups < UPS & nodes[d].state = LDOWN & !nodes[d].down_start & !nodes[d].down_reply
+    ups < UPS & nodes[d].started & nodes[d].state = LDOWN & !nodes[d].down_start & !nodes[d].down_reply
     & !nodes[d].await_reply & !nodes[d].resend & mapped[d].n < SPARE_DEPTH
   ==>
   begin
     spare_send(d, SUP, 0);
     enter_init(d, false);
+    nodes[d].up_wait := true;
+    nodes[d].started := false;
     ups := ups + 1;
     tidy();
   end;

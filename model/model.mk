@@ -4,15 +4,23 @@ MODEL_LIMIT := 300
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
 # bounds of each link run, as constants of model/link.m
-LINK_RUNS := faults resets core down reset-down core-down
+LINK_RUNS := faults resets core down reset-down core-down down-loss up-loss down-repeat
 link-faults_BOUNDS := FAULTS=1 RESETS=0 CORE_RESETS=0 DOWNS=0 UPS=0
 link-resets_BOUNDS := FAULTS=1 RESETS=1 CORE_RESETS=0 DOWNS=0 UPS=0
 link-core_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=1 DOWNS=0 UPS=0
 link-down_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=0 DOWNS=1 UPS=1
 link-reset-down_BOUNDS := FAULTS=0 RESETS=1 CORE_RESETS=0 DOWNS=1 UPS=0
-# the core reset of die 0 alone, which the symmetry of the model allows, and
-# at the far end's counts, to stay within the time limit
-link-core-down_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=1 DOWNS=1 UPS=0 RESET_DIE_0=true RESET_OFFSETS=false
+# a CONFIG word lost to a reset of lane M: LANE_DOWN or its reply, then
+# LANE_UP after a lane down that completes
+link-down-loss_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=0 DOWNS=1 UPS=0 CONFIG_LOSSES=1 CONFIG_REPEATS=1 REPEAT_AFTER_LOSS=true
+link-up-loss_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=0 DOWNS=1 UPS=1 CONFIG_LOSSES=1 LOSE_DOWN=false CONFIG_REPEATS=1 REPEAT_AFTER_LOSS=true
+# a LANE_DOWN repeated on a third lane, which can reach the far end before the
+# reply has left it, or after LANE_UP
+link-down-repeat_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=0 DOWNS=1 UPS=1 CONFIG_REPEATS=1 REPEAT_LANE=true DOWN_DIE_0=true SKID=1
+# the core reset of die 0 alone, which the symmetry of the model allows, at
+# the far end's counts and with a far skid depth of 1, to stay within the time
+# limit
+link-core-down_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=1 DOWNS=1 UPS=0 RESET_DIE_0=true RESET_OFFSETS=false SKID=1
 
 MODEL_RUNS := $(LINK_RUNS:%=link-%) receive
 
@@ -23,7 +31,7 @@ model_bound = -e 's/^  $(word 1,$(subst =, ,$(1))): .*/  $(word 1,$(subst =, ,$(
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
 	@grep -H "states, " $^
 
-$(MODEL_BUILD)/link-%.m: model/link.m
+$(MODEL_BUILD)/link-%.m: model/link.m model/model.mk
 	@mkdir -p $(MODEL_BUILD)
 	sed $(foreach b,$(link-$*_BOUNDS),$(call model_bound,$(b))) $< > $@
 

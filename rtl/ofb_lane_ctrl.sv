@@ -60,7 +60,8 @@ module ofb_lane_ctrl
   logic [7:0]       intake_pick;
 
   logic             command_valid_q;
-  logic [3:0]       command_opcode_q;
+  logic             command_episode_q;
+  logic [2:0]       command_opcode_q;
   logic [2:0]       command_lane_q;
   logic [7:0]       command_count_q;
   logic [6:0]       command_repair_q;
@@ -82,10 +83,15 @@ module ofb_lane_ctrl
   logic [10:0]      far_wait_q;
   logic [7:0]       abandoned_q;
   logic [7:0]       held_q;
+  logic [7:0]       episode_q;
+  logic [7:0]       opened_q;
   logic [7:0][1:0]  source_flush_q;
   logic [7:0]       comes_up;
   logic [7:0]       restart;
   logic [7:0]       down_now;
+  logic [7:0]       command_new;
+  logic [7:0]       command_repeat;
+  logic [7:0]       command_current;
 
   logic [7:0][2:0]  map_q;
   logic [7:0][3:0]  hold_count_q;
@@ -120,7 +126,7 @@ module ofb_lane_ctrl
     end
   end
 
-  // opcode, lane, count and repair position of body[51:30]
+  // episode, opcode, lane, count and repair position of body[51:30]
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       cfg_fields_q[lane] <= cfg_word[lane][23:2];
@@ -165,7 +171,7 @@ module ofb_lane_ctrl
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       if (intake_pick[lane]) begin
-        {command_opcode_q, command_lane_q, command_count_q, command_repair_q} <= intake_fields_q[lane];
+        {command_episode_q, command_opcode_q, command_lane_q, command_count_q, command_repair_q} <= intake_fields_q[lane];
       end
     end
   end
@@ -221,7 +227,14 @@ module ofb_lane_ctrl
       lane_is_down[lane] = state_q[lane] == STATE_DOWN;
       comes_up[lane] = (state_q[lane] == STATE_INIT) && link_up_q[lane] && (flush_count_q[lane] == 5'd0) && (core_flush_count_q == 5'd0);
       restart[lane] = far_start & (lane_is_up[lane] | lane_is_down[lane]);
-      down_now[lane] = ~down_hold & ((command_down & (command_lane_q == 3'(lane))) | held_q[lane]);
+
+      // episodes
+      // a LANE_DOWN of the episode that LANE_UP has ended is a late repeat and is ignored, and one
+      // of the current episode at a down lane asks for the reply again
+      command_current[lane] = (command_lane_q == 3'(lane)) & (command_episode_q == episode_q[lane]);
+      command_new[lane] = command_down & (command_lane_q == 3'(lane)) & ~lane_is_down[lane] & ~(command_current[lane] & opened_q[lane]);
+      command_repeat[lane] = command_down & command_current[lane] & lane_is_down[lane];
+      down_now[lane] = ~down_hold & (command_new[lane] | held_q[lane]);
     end
     for (int lane = 0; lane < 8; lane++) begin
       next_up[lane] = 3'(lane);
@@ -265,7 +278,7 @@ module ofb_lane_ctrl
 
   always_ff @(posedge clk) begin
     if (|reply_pick) begin
-      config_fields <= {CONFIG_LANE_DOWN, reply_lane, popped_q[reply_lane], 7'd0};
+      config_fields <= {episode_q[reply_lane], CONFIG_DOWN_REPLY, reply_lane, popped_q[reply_lane], 7'd0};
     end
   end
 
@@ -287,6 +300,8 @@ module ofb_lane_ctrl
         drain_count_q[lane] <= 6'd0;
         reply_due_q[lane] <= 1'b0;
         held_q[lane] <= 1'b0;
+        episode_q[lane] <= 1'b0;
+        opened_q[lane] <= 1'b0;
         closing_q[lane] <= 1'b0;
         close_count_q[lane] <= 4'd0;
         flush_count_q[lane] <= 5'd0;
@@ -334,27 +349,37 @@ module ofb_lane_ctrl
           closing_q[lane] <= 1'b0;
         end
 
-        if (command_down && command_lane_q == 3'(lane) && down_hold) begin
-          held_q[lane] <= 1'b1;
+        if (command_new[lane]) begin
+          episode_q[lane] <= command_episode_q;
+          opened_q[lane] <= 1'b0;
+          if (down_hold) begin
+            held_q[lane] <= 1'b1;
+          end
         end
 
         if (down_now[lane]) begin
           held_q[lane] <= 1'b0;
           down_start[lane] <= 1'b1;
-          if (!lane_is_down[lane]) begin
-            state_q[lane] <= STATE_DOWN;
-            displaced_q[lane] <= 1'b1;
-            lane_down[lane] <= 1'b1;
-            drain_count_q[lane] <= 6'(REPLY_WAIT);
-            reply_due_q[lane] <= 1'b1;
-          end
+          state_q[lane] <= STATE_DOWN;
+          displaced_q[lane] <= 1'b1;
+          lane_down[lane] <= 1'b1;
+          drain_count_q[lane] <= 6'(REPLY_WAIT);
+          reply_due_q[lane] <= 1'b1;
         end
 
-        if (command_lane_q == 3'(lane)) begin
+        // the reply again, with the same count, once the first has gone
+        if (command_repeat[lane] && !reply_due_q[lane]) begin
+          reply_due_q[lane] <= 1'b1;
+        end
+
+        // LANE_UP carries the repair position as well, so a lost REPAIR changes nothing
+        if (command_current[lane]) begin
           if (command_up && lane_is_down[lane] && !reply_due_q[lane] && down_done_q[lane]) begin
             state_q[lane] <= STATE_INIT;
+            opened_q[lane] <= 1'b1;
             closing_q[lane] <= 1'b0;
             flush_count_q[lane] <= 5'(LANE_FLUSH);
+            repair_pos[lane] <= command_repair_q;
           end
           if (command_repair && lane_is_down[lane]) begin
             repair_pos[lane] <= command_repair_q;
@@ -362,6 +387,10 @@ module ofb_lane_ctrl
         end
 
         // a far core reset ends every lane-down episode and restarts every lane that is up
+        // the far die counts its episodes from zero again, so no LANE_DOWN is taken as late
+        if (far_start) begin
+          opened_q[lane] <= 1'b0;
+        end
         if (restart[lane]) begin
           state_q[lane] <= STATE_INIT;
           reply_due_q[lane] <= 1'b0;
@@ -378,7 +407,7 @@ module ofb_lane_ctrl
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (command_down && command_lane_q == 3'(lane)) begin
+      if (command_new[lane]) begin
         down_count[lane] <= command_count_q;
       end
     end
@@ -407,7 +436,7 @@ module ofb_lane_ctrl
       if (closing_q[lane] && close_count_q[lane] == 4'd0 && down_done_q[lane] && lane_is_down[lane]) begin
         gate_next[lane] = 1'b0;
       end
-      if (command_up && command_lane_q == 3'(lane) && lane_is_down[lane] && !reply_due_q[lane] && down_done_q[lane]) begin
+      if (command_up && command_current[lane] && lane_is_down[lane] && !reply_due_q[lane] && down_done_q[lane]) begin
         gate_next[lane] = 1'b1;
       end
       if (restart[lane] && lane_is_down[lane]) begin

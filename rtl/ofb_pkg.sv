@@ -17,9 +17,10 @@ package ofb_pkg;
   localparam logic [3:0] WORD_CREDIT = 4'd4;
   localparam logic [3:0] WORD_CONFIG = 4'd5;
 
-  localparam logic [3:0] CONFIG_LANE_DOWN = 4'd1;
-  localparam logic [3:0] CONFIG_LANE_UP = 4'd2;
-  localparam logic [3:0] CONFIG_REPAIR = 4'd3;
+  localparam logic [2:0] CONFIG_LANE_DOWN = 3'd1;
+  localparam logic [2:0] CONFIG_LANE_UP = 3'd2;
+  localparam logic [2:0] CONFIG_REPAIR = 3'd3;
+  localparam logic [2:0] CONFIG_DOWN_REPLY = 3'd4;
 
   localparam logic [1:0] SEND_NONE = 2'd0;
   localparam logic [1:0] SEND_FLIT = 2'd1;

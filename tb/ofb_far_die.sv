@@ -186,6 +186,9 @@ module ofb_far_die
   logic [7:0] resend_end [8];
   logic [6:0] repair_stored [8];
   logic [24:0] config_queue [8];
+  logic episode [8];
+  logic reply_wait [8];
+  int repeat_timer [8];
   int config_head;
   int config_count;
   int config_timer;
@@ -253,6 +256,9 @@ module ofb_far_die
       framed[lane] = '0;
       control_state[lane] = ACTIVE;
       down_timer[lane] = 0;
+      episode[lane] = 1'b0;
+      reply_wait[lane] = 1'b0;
+      repeat_timer[lane] = 0;
       source_map[lane] = 3'(lane);
       resend_active[lane] = 1'b0;
       resend_done[lane] = 1'b0;
@@ -351,8 +357,10 @@ module ofb_far_die
     send_count[lane] = send_count[lane] + 1;
   endtask
 
-  task automatic queue_config(input logic [3:0] opcode, input int lane, input logic [7:0] count, input logic [6:0] repair);
-    config_queue[(config_head + config_count) % 8] = {opcode, 3'(lane), count, repair, 3'd0};
+  task automatic queue_config(input logic [2:0] opcode, input int lane, input logic [7:0] count, input logic [6:0] repair);
+    if (config_count >= 8)
+      fail("far die: CONFIG queue overflow");
+    config_queue[(config_head + config_count) % 8] = {episode[lane], opcode, 3'(lane), count, repair, 3'd0};
     config_count = config_count + 1;
   endtask
 
@@ -451,7 +459,6 @@ module ofb_far_die
     logic [71:0] body;
     logic [73:0] entry;
     logic [7:0] expected;
-    logic [3:0] opcode;
     int lane;
     int mapped;
     int slot;
@@ -526,29 +533,19 @@ module ofb_far_die
                 end
               end
               WORD_CONFIG: begin
-                opcode = body[51:48];
                 mapped = int'(body[47:45]);
-                case (opcode)
-                  CONFIG_LANE_DOWN: begin
-                    abandoned = lane_state[mapped] == INIT && (abandon_self[mapped] || far_abandon_seen[mapped]);
-                    if (control_state[mapped] == ACTIVE || control_state[mapped] == REOPEN)
-                      take_down(mapped);
-                    resend_start[mapped] = body[44:37];
-                    resend_next[mapped] = body[44:37];
-                    resend_end[mapped] = abandoned ? body[44:37] : written[mapped];
-                    resend_active[mapped] = 1'b1;
-                    resend_done[mapped] = 1'b0;
-                  end
-                  CONFIG_LANE_UP: begin
-                    if (control_state[mapped] == DOWN && resend_done[mapped] && !resend_active[mapped])
-                      reopen(mapped);
-                  end
-                  CONFIG_REPAIR: begin
-                    if (control_state[mapped] == DOWN || control_state[mapped] == GOING_DOWN)
-                      repair_stored[mapped] = body[36:30];
-                  end
-                  default: ;
-                endcase
+                // the first reply of the current episode starts the resend, and a later copy of it
+                // changes nothing
+                if (body[50:48] == CONFIG_DOWN_REPLY && control_state[mapped] == DOWN && reply_wait[mapped]
+                    && body[51] == episode[mapped]) begin
+                  reply_wait[mapped] = 1'b0;
+                  abandoned = lane_state[mapped] == INIT && (abandon_self[mapped] || far_abandon_seen[mapped]);
+                  resend_start[mapped] = body[44:37];
+                  resend_next[mapped] = body[44:37];
+                  resend_end[mapped] = abandoned ? body[44:37] : written[mapped];
+                  resend_active[mapped] = 1'b1;
+                  resend_done[mapped] = 1'b0;
+                end
               end
               default: ;
             endcase
@@ -724,6 +721,21 @@ module ofb_far_die
           if (down_timer[lane] == 0 && skid_written_sync[lane] == skid_read[lane]) begin
             queue_config(CONFIG_LANE_DOWN, lane, popped[lane], 7'd0);
             control_state[lane] = DOWN;
+            reply_wait[lane] = 1'b1;
+            repeat_timer[lane] = CONFIG_REPEAT;
+          end
+        end
+
+        // LANE_DOWN is repeated until its reply arrives, and LANE_UP until the lane is up
+        if (control_state[lane] == DOWN && reply_wait[lane] || control_state[lane] == REOPEN && lane_state[lane] != UP) begin
+          if (repeat_timer[lane] > 0) begin
+            repeat_timer[lane] = repeat_timer[lane] - 1;
+          end else if (config_count == 0) begin
+            if (control_state[lane] == DOWN)
+              queue_config(CONFIG_LANE_DOWN, lane, popped[lane], 7'd0);
+            else
+              queue_config(CONFIG_LANE_UP, lane, 8'd0, repair_stored[lane]);
+            repeat_timer[lane] = CONFIG_REPEAT;
           end
         end
         if (control_state[lane] == REOPEN && lane_state[lane] == UP) begin
@@ -739,7 +751,7 @@ module ofb_far_die
           if (config_count > 0 && config_timer == 0 && config_lane(config_queue[config_head]) == lane
               && control_state[lane] == ACTIVE) begin
             entry = config_queue[config_head];
-            push_send(lane, SEND_CONFIG, body_config(8'd0, entry[24:21], entry[20:18], entry[17:10], entry[9:3]));
+            push_send(lane, SEND_CONFIG, body_config(8'd0, entry[24], entry[23:21], entry[20:18], entry[17:10], entry[9:3]));
             config_head = (config_head + 1) % 8;
             config_count = config_count - 1;
             config_timer = CONFIG_SPACING;
@@ -823,7 +835,7 @@ module ofb_far_die
   function automatic int config_lane(input logic [24:0] entry);
     int lane;
     lane = int'(entry[20:18]);
-    if (entry[24:21] == CONFIG_LANE_DOWN)
+    if (entry[23:21] == CONFIG_LANE_DOWN)
       return int'(source_map[lane]);
     return next_lane_up(lane);
   endfunction
@@ -847,12 +859,14 @@ module ofb_far_die
   task automatic take_down(input int lane);
     control_state[lane] = GOING_DOWN;
     down_timer[lane] = DOWN_WAIT;
+    episode[lane] = !episode[lane];
     resend_done[lane] = 1'b0;
     source_map[lane] = 3'(next_lane_up(lane));
   endtask
 
   task automatic reopen(input int lane);
     control_state[lane] = REOPEN;
+    repeat_timer[lane] = CONFIG_REPEAT;
     repair_active[lane] = repair_stored[lane];
     flush_timer[lane] = FLUSH_CYCLES;
     lane_state[lane] = HOLD;
@@ -862,9 +876,10 @@ module ofb_far_die
   task automatic run_command();
     int lane;
     lane = int'(command_lane);
-    // a raw command is sent as given, whatever the state of its lane, and changes nothing here
+    // a raw command is sent as given, with the lane's current episode, whatever the state of its
+    // lane, and changes nothing here
     if (command_raw) begin
-      queue_config(command_opcode, lane, 8'd0, command_repair);
+      queue_config(command_opcode[2:0], lane, 8'd0, command_repair);
       return;
     end
     case (command_opcode)
@@ -881,7 +896,7 @@ module ofb_far_die
       // only once the reply has come and the resend onto the shared lane is done
       CONFIG_LANE_UP: begin
         if (control_state[lane] == DOWN && resend_done[lane] && !resend_active[lane]) begin
-          queue_config(CONFIG_LANE_UP, lane, 8'd0, 7'd0);
+          queue_config(CONFIG_LANE_UP, lane, 8'd0, repair_stored[lane]);
           reopen(lane);
         end
       end

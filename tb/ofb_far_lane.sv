@@ -281,8 +281,8 @@ module ofb_far_lane
           end
           WORD_CREDIT: target = body[67:60];
           WORD_CONFIG: begin
-            if (strict && (body[51:48] < CONFIG_LANE_DOWN || body[51:48] > CONFIG_REPAIR))
-              fail($sformatf("lane %0d: CONFIG with opcode %0d", lane_id, body[51:48]));
+            if (strict && body[50:48] != CONFIG_DOWN_REPLY)
+              fail($sformatf("lane %0d: CONFIG with opcode %0d from the near die, which only replies", lane_id, body[50:48]));
             target = body[67:60];
             push_control(body);
           end

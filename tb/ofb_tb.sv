@@ -853,6 +853,55 @@ module ofb_tb;
     end
   end
 
+  // a receive reset of the lane that carries the next CONFIG word: the near receive side for a word
+  // of the far die, the far receive side for a word of the near die. the reset is asserted at the
+  // transmit register, so that it holds the receiving capture before the word reaches it.
+  localparam int CUT_CYCLES = 10;
+
+  logic [7:0] cut_far_config;
+  logic [7:0] cut_near_config;
+  int unsigned configs_cut;
+  int unsigned near_configs [8];
+
+  initial begin
+    cut_far_config = '0;
+    cut_near_config = '0;
+    configs_cut = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      near_configs[lane] = 0;
+  end
+
+  function automatic logic carries_config(input logic [89:0] wires);
+    return word_good(wires, REPAIR_NONE) && !wires[WIRE_VALID] && wires[71:68] == WORD_CONFIG;
+  endfunction
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : config_cuts
+    always @(posedge clk_tx[lane]) begin
+      if (!repaired_lanes[lane] && carries_config(down_in[lane]))
+        near_configs[lane] = near_configs[lane] + 1;
+    end
+
+    always @(posedge clk_rx[lane]) begin
+      if (cut_far_config[lane] && !repaired_lanes[lane] && carries_config(far_tx_wires[lane])) begin
+        cut_far_config[lane] = 1'b0;
+        configs_cut = configs_cut + 1;
+        rst_rx_n[lane] = 1'b0;
+        repeat (CUT_CYCLES) @(posedge clk_rx[lane]);
+        rst_rx_n[lane] = 1'b1;
+      end
+    end
+
+    always @(posedge clk_tx[lane]) begin
+      if (cut_near_config[lane] && !repaired_lanes[lane] && carries_config(down_in[lane])) begin
+        cut_near_config[lane] = 1'b0;
+        configs_cut = configs_cut + 1;
+        far_rst_rx_n[lane] = 1'b0;
+        repeat (CUT_CYCLES) @(posedge clk_tx[lane]);
+        far_rst_rx_n[lane] = 1'b1;
+      end
+    end
+  end
+
   // run control: the program drives its signals a tenth of a period after the core edge
   task automatic tick();
     @(posedge clk_core);
@@ -1397,7 +1446,7 @@ module ofb_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       far_raw_command(CONFIG_REPAIR, lane, 7'(random_below(89)));
       cycles_wait(40);
-      far_raw_command(CONFIG_LANE_UP, lane, 7'd0);
+      far_raw_command(CONFIG_LANE_UP, lane, REPAIR_NONE);
       cycles_wait(40);
     end
     cycles_wait(100);
@@ -2093,10 +2142,71 @@ module ofb_tb;
     far_stall[3] = 1'b0;
     wait_moved(2, dropped_base, moved_base, 1500);
     cycles_wait(40);
-    far_raw_command(CONFIG_LANE_UP, 2, 7'd0);
+    far_raw_command(CONFIG_LANE_UP, 2, REPAIR_NONE);
     wait_lane_up(2, 1500);
     wait_links(1500);
     cycles_wait(200);
+  endtask
+
+  function automatic int unsigned near_config_count();
+    int unsigned count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      count = count + near_configs[lane];
+    return count;
+  endfunction
+
+  // lane 2 down and up three times while lane 3 carries its CONFIG words. each time one word is
+  // lost to a receive reset of lane 3: the far die's LANE_DOWN, the near die's reply, and the far
+  // die's LANE_UP. the lane must still go down and come up, with every slot delivered. a late
+  // LANE_DOWN of the last episode then reaches the near die after LANE_UP and must change nothing.
+  task automatic run_config_loss();
+    string lost [3] = '{"LANE_DOWN", "reply", "LANE_UP"};
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    int unsigned cut_base;
+    int unsigned configs_base;
+    real start;
+    real down_cycles;
+    cycles_wait(200);
+    for (int step = 0; step < 3; step++) begin
+      dropped_base = far_dropped_down[2];
+      moved_base = far_moved_in[2];
+      cut_base = configs_cut;
+      tick();
+      cut_far_config[3] = step == 0;
+      cut_near_config[3] = step == 1;
+      start = $realtime;
+      far_command(CONFIG_LANE_DOWN, 2, 7'd0);
+      wait_lane_down(2, 1500);
+      down_cycles = ($realtime - start) / period_ns;
+      if (!far_lane_down[2]) begin
+        fail($sformatf("%s lost on lane 3: lane 2 is not down", lost[step]));
+        return;
+      end
+      wait_moved(2, dropped_base, moved_base, 1500);
+      cycles_wait(40);
+      tick();
+      cut_far_config[3] = step == 2;
+      start = $realtime;
+      far_command(CONFIG_LANE_UP, 2, 7'd0);
+      wait_lane_up(2, 1500);
+      $display("%s lost on lane 3: lane 2 down %0d cycles after LANE_DOWN, up %0d cycles after LANE_UP", lost[step],
+               $rtoi(down_cycles), $rtoi(($realtime - start) / period_ns));
+      assert (configs_cut == cut_base + 1)
+        else fail($sformatf("%s on lane 3 was not cut by a receive reset", lost[step]));
+      if (!far_link_up[2]) begin
+        fail($sformatf("%s lost on lane 3: lane 2 is not up", lost[step]));
+        return;
+      end
+      cycles_wait(100);
+    end
+
+    configs_base = near_config_count();
+    far_raw_command(CONFIG_LANE_DOWN, 2, 7'd0);
+    cycles_wait(200);
+    assert (near_config_count() == configs_base && far_link_up[2])
+      else fail("a LANE_DOWN of an episode that had ended took lane 2 down again");
   endtask
 
   // every register of the near die on clk_scan in scan mode with scan_en low
@@ -2336,7 +2446,10 @@ module ofb_tb;
       "repair":        run_repair();
       "reset_core":    run_reset_core();
       "reset_tx":      run_reset_tx();
-      "reset_rx":      run_reset_rx();
+      "reset_rx": begin
+        run_reset_rx();
+        run_config_loss();
+      end
       "reset_min":     run_reset_min();
       // the detour chain runs join the runs of the same kind, for the same reason
       "reopen": begin
@@ -2352,6 +2465,7 @@ module ofb_tb;
       "detour_order": run_detour_order();
       "detour_far_reset": run_detour_far_reset();
       "lane_down_shared": run_lane_down_shared();
+      "config_loss":   run_config_loss();
       "scan":          run_scan();
       default:         fail($sformatf("unknown test %s", test));
     endcase

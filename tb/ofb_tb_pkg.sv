@@ -11,6 +11,7 @@ package ofb_tb_pkg;
   localparam int FLUSH_CYCLES = 16;
   localparam int DOWN_WAIT = 32;
   localparam int CONFIG_SPACING = 32;
+  localparam int CONFIG_REPEAT = 128;
 
   localparam logic [6:0] REPAIR_NONE = 7'd127;
 
@@ -29,9 +30,10 @@ package ofb_tb_pkg;
   localparam logic [3:0] WORD_CREDIT = 4'd4;
   localparam logic [3:0] WORD_CONFIG = 4'd5;
 
-  localparam logic [3:0] CONFIG_LANE_DOWN = 4'd1;
-  localparam logic [3:0] CONFIG_LANE_UP = 4'd2;
-  localparam logic [3:0] CONFIG_REPAIR = 4'd3;
+  localparam logic [2:0] CONFIG_LANE_DOWN = 3'd1;
+  localparam logic [2:0] CONFIG_LANE_UP = 3'd2;
+  localparam logic [2:0] CONFIG_REPAIR = 3'd3;
+  localparam logic [2:0] CONFIG_DOWN_REPLY = 3'd4;
 
   // x^16 + x^12 + x^5 + 1 over {valid, credit, body}, msb first, zero start
   function automatic logic [15:0] crc16(input logic valid, input logic credit, input logic [71:0] body);
@@ -133,13 +135,14 @@ package ofb_tb_pkg;
     return body;
   endfunction
 
-  function automatic logic [71:0] body_config(input logic [7:0] popped, input logic [3:0] opcode, input logic [2:0] lane,
-                                              input logic [7:0] count, input logic [6:0] repair);
+  function automatic logic [71:0] body_config(input logic [7:0] popped, input logic episode, input logic [2:0] opcode,
+                                              input logic [2:0] lane, input logic [7:0] count, input logic [6:0] repair);
     logic [71:0] body;
     body = '0;
     body[71:68] = WORD_CONFIG;
     body[67:60] = popped;
-    body[51:48] = opcode;
+    body[51] = episode;
+    body[50:48] = opcode;
     body[47:45] = lane;
     body[44:37] = count;
     body[36:30] = repair;

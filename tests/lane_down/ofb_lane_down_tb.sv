@@ -7,7 +7,11 @@ module ofb_lane_down_tb;
   localparam int LANE = 3;
   localparam int OTHER_LANE = 5;
   localparam int FAR_RESET_WAIT = 1024;
-  localparam int WATCHDOG_CYCLES = 5000;
+  localparam int WATCHDOG_CYCLES = 6000;
+
+  // the reply opcode of the specification, not the package's, so that the test also builds
+  // against a design from before the reply had one
+  localparam logic [2:0] DOWN_REPLY = 3'd4;
 
   logic             clk = 1'b0;
   logic             reset = 1'b1;
@@ -159,6 +163,7 @@ module ofb_lane_down_tb;
   int cycle = 0;
   int loads = 0;
   int replies = 0;
+  logic [21:0] last_reply = '0;
   int flushes = 0;
   int cases = 0;
   int errors = 0;
@@ -171,6 +176,7 @@ module ofb_lane_down_tb;
     end
     if (config_send !== 8'd0) begin
       replies++;
+      last_reply <= config_fields;
     end
     if (source_flush[LANE] === 1'b1) begin
       flushes++;
@@ -202,9 +208,10 @@ module ofb_lane_down_tb;
     reset = 1'b0;
   endtask
 
-  task automatic config_word(input int on_lane, input logic [3:0] opcode, input int lane, input logic [7:0] count);
+  task automatic config_word(input int on_lane, input logic [3:0] opcode, input int lane, input logic [7:0] count,
+                             input logic [6:0] repair = 7'd0);
     @(negedge clk);
-    cfg_word[on_lane] = {16'd0, opcode, 3'(lane), count, 7'd0, 2'd0};
+    cfg_word[on_lane] = {16'd0, opcode, 3'(lane), count, repair, 2'd0};
     cfg_valid[on_lane] = 1'b1;
     @(negedge clk);
     cfg_valid[on_lane] = 1'b0;
@@ -385,6 +392,84 @@ module ofb_lane_down_tb;
         fail($sformatf("up at LANE_DOWN, offset %0d", offset),
              $sformatf("%0d entries resent, S %0d, W %0d, resend done %b", loads - loads_before, send_count, write_count, lane_down_done));
       end
+    end
+
+    // episodes: a repeated LANE_DOWN brings the reply again without a second resend, a LANE_UP of
+    // another episode is ignored, LANE_UP carries the repair position, and a late repeat after
+    // LANE_UP leaves the lane up
+    core_reset();
+    init_abandon = 1'b0;
+    init_count = 8'd0;
+    up_allowed = '1;
+    wait_cycles(80);
+    write_flits(6);
+    loads_before = loads;
+    replies = 0;
+    config_word(1, {1'b1, CONFIG_LANE_DOWN}, LANE, 8'd2);
+    wait_cycles(80);
+    cases++;
+    if (lane_down[LANE] !== 1'b1 || replies != 1 || last_reply !== {1'b1, DOWN_REPLY, 3'(LANE), 8'd0, 7'd0}) begin
+      fail("episode reply", $sformatf("down %b, %0d replies, last %h", lane_down[LANE], replies, last_reply));
+    end
+    if (loads - loads_before != 4) begin
+      fail("episode reply", $sformatf("%0d entries resent, not 4", loads - loads_before));
+    end
+    config_word(2, {1'b1, CONFIG_LANE_DOWN}, LANE, 8'd2);
+    config_word(1, {1'b0, CONFIG_LANE_DOWN}, LANE, 8'd1);
+    wait_cycles(60);
+    cases++;
+    if (replies != 2 || loads - loads_before != 4 || down_count[LANE] !== 8'd2) begin
+      fail("repeated LANE_DOWN", $sformatf("%0d replies, %0d entries resent, count %0d", replies, loads - loads_before, down_count[LANE]));
+    end
+    config_word(1, {1'b0, CONFIG_LANE_UP}, LANE, 8'd0, 7'd5);
+    config_word(1, {1'b0, CONFIG_REPAIR}, LANE, 8'd0, 7'd6);
+    wait_cycles(40);
+    cases++;
+    if (lane_down[LANE] !== 1'b1 || repair_pos[LANE] !== REPAIR_NONE) begin
+      fail("other episode", $sformatf("LANE_UP or REPAIR of another episode acted on: down %b, repair %0d", lane_down[LANE], repair_pos[LANE]));
+    end
+    config_word(1, {1'b1, CONFIG_REPAIR}, LANE, 8'd0, 7'd9);
+    wait_cycles(4);
+    cases++;
+    if (repair_pos[LANE] !== 7'd9) begin
+      fail("repair", $sformatf("repair position %0d, not 9", repair_pos[LANE]));
+    end
+    config_word(1, {1'b1, CONFIG_LANE_UP}, LANE, 8'd0, 7'd11);
+    wait_cycles(60);
+    cases++;
+    if (lane_down[LANE] !== 1'b0 || link_up[LANE] !== 1'b1 || repair_pos[LANE] !== 7'd11) begin
+      fail("lane up", $sformatf("down %b, up %b, repair %0d; LANE_UP must open the lane with its own position", lane_down[LANE], link_up[LANE], repair_pos[LANE]));
+    end
+    replies = 0;
+    loads_before = loads;
+    config_word(2, {1'b1, CONFIG_LANE_DOWN}, LANE, 8'd2);
+    wait_cycles(60);
+    cases++;
+    if (lane_down[LANE] !== 1'b0 || replies != 0 || loads != loads_before) begin
+      fail("late repeat", $sformatf("a LANE_DOWN of the ended episode acted on: down %b, %0d replies", lane_down[LANE], replies));
+    end
+    config_word(2, {1'b0, CONFIG_LANE_DOWN}, LANE, 8'd8);
+    wait_cycles(60);
+    cases++;
+    if (lane_down[LANE] !== 1'b1 || replies != 1 || last_reply[21] !== 1'b0) begin
+      fail("next episode", $sformatf("down %b, %0d replies, episode bit %b", lane_down[LANE], replies, last_reply[21]));
+    end
+
+    // a far core reset clears the opened flag, so the restarted far die's first LANE_DOWN is taken
+    // even with the episode bit of the LANE_UP before
+    config_word(1, {1'b0, CONFIG_LANE_UP}, LANE, 8'd0, REPAIR_NONE);
+    wait_cycles(60);
+    @(negedge clk);
+    far_abandon[0] = 1'b1;
+    @(negedge clk);
+    far_abandon[0] = 1'b0;
+    wait_cycles(80);
+    clear_down();
+    config_word(1, {1'b0, CONFIG_LANE_DOWN}, LANE, 8'd8);
+    wait_cycles(60);
+    cases++;
+    if (first_down[LANE] < 0) begin
+      fail("after far reset", "the first LANE_DOWN after the far core reset was taken as late");
     end
 
     if (errors == 0) begin

@@ -31,7 +31,8 @@ reason named in each commit: the detour words became registered chains for
 the width-spanning paths of runs 010 and 011, three faults that the review
 of that change found were fixed with the tests that show them, and two
 protocol faults were fixed with the tests that show them (runs/012). Run
-013 changed no RTL.
+013 changed no RTL. After it, the CONFIG words gained an episode bit and a
+reply opcode for the fault of design review row 29.
 
 ## Targets
 
@@ -75,19 +76,23 @@ corner arrives near 330 and 260 ps there (doc/clocking.rst, Known limits).
 
 Known weaknesses that no check shows yet:
 
-- A CONFIG word lost to a reset of the lane that carries it is not repeated,
-  and the link model does not lose CONFIG words that way. A scratch bench run
-  (not in the bench) with a near receive reset of lane 3 while the far
-  die's LANE_DOWN for lane 2 was on it ended with lane 2 not down after
-  1,500 cycles and 34 slots in flight. Repeating
-  LANE_DOWN alone is not enough: a repeat still on its way when the reply
-  arrives can take the lane down again after LANE_UP, so the protocol needs
-  a reply that can be told from a command, or a count of episodes. A scratch
-  change with an episode bit in each CONFIG word, a reply opcode and
-  repeats from the far die passed every bench run and unit test, but with it
-  the link model's core-reset-during-lane-down run did not finish within
-  five minutes, and a repeat sent before the reply was not model-checked,
-  so it was not taken into the RTL.
+- A CONFIG word lost to a reset of the lane that carries it was not
+  repeated, so a lost LANE_DOWN, reply or LANE_UP left the lane in its old
+  state (lane 2 not down after 1,500 cycles with 34 slots in flight, design
+  review row 29). This is fixed. Every CONFIG word carries an episode bit,
+  the reply has its own opcode, the far die repeats LANE_DOWN and LANE_UP
+  every 128 cycles until they take effect, and a LANE_DOWN of an episode
+  that LANE_UP has ended is ignored (specification, section "Lane down,
+  repair and lane up"). The lane-down unit test fails in 6 of its 23 cases
+  on the RTL of release 1.0 and passes now. The bench run `test=reset_rx`
+  loses LANE_DOWN, the reply and LANE_UP in turn to a receive reset of
+  lane 3. The link model loses one word (`link-down-loss`, `link-up-loss`)
+  and repeats LANE_DOWN on a third lane, so that the repeat arrives before
+  the reply has left or after LANE_UP (`link-down-repeat`, rule L12). Those
+  runs are cut down to finish within five minutes. `link-down-repeat` and
+  `link-core-down` have a far skid depth of 1, and no run both loses a word
+  and repeats at any time, or repeats across a core reset or a fault
+  (doc/protocol_models.rst).
 - A notice of a far core reset on a lane whose entries this die's own core
   reset abandoned is taken as late. If another lane that came up since then
   is held in a reset across the far core reset, its notice comes last and
@@ -96,7 +101,13 @@ Known weaknesses that no check shows yet:
 - Three mutants survive. Lane 15 and 98 are shown not to reach the ports in
   runs/011_hold_cells_and_straps.rst. Top 24 (runs 012 and 013) holds the read
   enable of one replay memory at 1, which only adds reads whose data no
-  register takes; that is argued from the RTL, not proved.
+  register takes; that is argued from the RTL, not proved. Lane 5, which
+  drops the `!choose_nack` term from `choose_credit` in the transmit
+  framing, is equivalent because every use of `choose_credit` already waits
+  for `choose_nack` to be low. The sign-off proves it so only when its proof
+  ends within its limit. On a loaded machine that failed in two of three
+  runs with the CONFIG episodes, which leave the transmit framing unchanged, and the
+  lane's figure then fell from 96.7% to 93.3% (28 of 30).
 - Hold repair after global routing and in the shift stage pads paths into
   the memories' write data, whose clock pins arrive later than the
   registers that launch it. The shift stage sees the shift constraints

@@ -25,9 +25,18 @@ $(foreach t,$(UNIT_TESTS),$(eval $(call unit_test_rule,$(t))))
 
 # the testbench: every run of design.json, each judged by its exit code and
 # its last line
+# BENCH_MISSES holds runs that fail for a known fault and stay out of
+# design.json until it is fixed. Each is run and reported as a listed miss
+# without failing the target, and one that passes fails it, so that it is
+# moved into design.json.
 BENCH_PERIOD_NS ?= 0.941
+BENCH_MISSES :=
 json_list = $(shell python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join($(1)))')
 BENCH_SOURCES = $(call json_list,d["files"]) models/fakeregfile_32x46.v models/fakeregfile_128x64.v $(call json_list,d["bench"]["files"])
+
+bench_run = $(POPPY) sim --timescale 1ns/1ps $(STDCELL_MODELS) $(BENCH_SOURCES) --top ofb_tb --seed $(SIM_SEED) \
+  --threads $(SIM_THREADS) $$args +period_ns=$(BENCH_PERIOD_NS) > build/bench_runs/$$name.log 2>&1; \
+  rc=$$?; last=$$(tail -n 1 build/bench_runs/$$name.log)
 
 .PHONY: bench
 bench:
@@ -35,11 +44,15 @@ bench:
 	@status=0; \
 	while read -r args; do \
 	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
-	  $(POPPY) sim --timescale 1ns/1ps $(STDCELL_MODELS) $(BENCH_SOURCES) --top ofb_tb --seed $(SIM_SEED) \
-	    --threads $(SIM_THREADS) $$args +period_ns=$(BENCH_PERIOD_NS) > build/bench_runs/$$name.log 2>&1; \
-	  rc=$$?; last=$$(tail -n 1 build/bench_runs/$$name.log); \
+	  $(bench_run); \
 	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass $$args"; else echo "FAIL $$args (exit $$rc)"; status=1; fi; \
 	done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	for args in $(BENCH_MISSES); do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
+	  $(bench_run); \
+	  if [ $$rc -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "FAIL $$args passes but is a listed miss"; status=1; \
+	  else echo "miss $$args (listed)"; fi; \
+	done; \
 	exit $$status
 
 # four-state runs of each gate netlist after reset, with the kit's cell

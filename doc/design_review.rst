@@ -9,9 +9,9 @@ to 18 from a second one. Rows 19 to 22 come from the review of the shared
 detour words that replaced the full crossbars (specification, section "Lane
 mapping"), which was reviewed in the same way against the requirements and
 the plan. Rows 23 to 28 come from the review of the registered detour chains
-that replaced those words. Row 29 is a protocol fault found after release
-1.0, kept here in the same form. Where a covering run does not exist yet,
-the row names the run that will cover it.
+that replaced those words. Rows 29 and 30 are protocol faults found after
+release 1.0, kept here in the same form. Where a covering run does not exist
+yet, the row names the run that will cover it.
 
 .. list-table::
    :header-rows: 1
@@ -167,3 +167,8 @@ the row names the run that will cover it.
      - high
      - Every CONFIG word carries an episode bit (``[51]``) and the reply has its own opcode (4). The far die repeats LANE_DOWN every 128 cycles until the reply arrives and LANE_UP until the lane is up, and LANE_UP carries the repair position. A repeat at a down lane only brings the reply again, and a LANE_DOWN of the episode whose LANE_UP opened the lane is ignored.
      - Unit test ``ofb_lane_down`` (6 of 23 cases fail on the RTL of release 1.0), bench run ``test=reset_rx`` (LANE_DOWN, the reply and LANE_UP each lost to a receive reset of lane 3, then a LANE_DOWN of the ended episode), link model runs ``link-down-loss``, ``link-up-loss`` and ``link-down-repeat`` (rules L11 and L12)
+   * - 30
+     - The near die's core reset is followed within one initialization by the far die's. Lane 2 came up in between and is held in its receive reset across the far reset. The other lanes take the far notice on entries that the near reset abandoned, count it as late and come up, and lane 2's notice, which comes last, clears the slices of new slots. Four far-to-near slots never wake.
+     - high
+     - A noticed bit for each lane decides between a first and a late notice. The first notice sets it for every lane, and a lane's coming up clears it. The die's own core reset is no notice (specification, section "Lane down after a far core reset").
+     - Bench run ``test=reset_core`` (``far_reset_after_core``), lane-down unit test (first and late notice after a core reset), link model run ``link-core-each`` (rule L13)

@@ -308,9 +308,11 @@ Collisions
        resent on the mapped lane. The end of the initialization is ignored.
    * - The far die's core reset and a lane held in its receive reset
      - The scoreboard, staged masks and receive queues are cleared once, at
-       the first INIT with ``abandon`` set on a lane that was up. The held
-       lane's own notice comes later and clears nothing, so slots whose
-       slices the other lanes delivered in the meantime still wake.
+       the first INIT with ``abandon`` set on a lane that has taken no
+       notice since it was last up, also where this die's own core reset
+       came shortly before. The held lane's own notice comes later and
+       clears nothing, so slots whose slices the other lanes delivered in
+       the meantime still wake.
 
 Resets
 ------

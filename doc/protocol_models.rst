@@ -58,11 +58,30 @@ are the following.
 A core reset restarts lane ``M`` as well. Every word on it in either
 direction is lost, and the restart reaches the far end as the first word on
 ``M``, which is that lane's notice of the reset. Each end keeps, for lane
-``L`` and for lane ``M``, whether the lane's entries are abandoned, and the
-hold of lane down that a first notice starts (specification, section "Lane
-down after a far core reset"). The hold ends when both lanes have come up
-again. Its time limit is taken only where lane ``L`` can no longer come up,
-which is when the far end is not initializing and no INIT is on its way.
+``L`` and for lane ``M``, whether the lane's entries are abandoned, whether
+the lane has taken a notice since it last came up, and the hold of lane down
+that a first notice starts (specification, section "Lane down after a far
+core reset"). The hold ends when both lanes have come up again. Its time
+limit is taken only where lane ``L`` can no longer come up, which is when the
+far end is not initializing and no INIT is on its way. The model has no
+timing, so a restart of ``M`` that arrives late stands for a lane held in a
+reset across a far core reset.
+
+The run ``link-core-each`` resets die 0 and then die 1
+(``RESET_EACH_DIE``), with lane ``M`` but no lane down (``MAPPED_LANE``).
+It also checks the receive clear (``CLEAR_CHECK``). A flit delivered before
+the receiving die has seen the far core reset that abandoned its slot is
+stale, and a flit written after the last core reset of its sender is new.
+A new flit must not be delivered while a stale one is kept, and the receive
+clear must not remove a new flit. In this run a core reset drops every word
+on lane ``L`` in both directions, and the reset end takes no word from the
+other end until that end has taken one from it (``RESET_FLUSH``). This
+stands for the flush after a core reset, which outlasts the flight of a
+word and of the far end's answer to it. Without it the reset end could come
+up on an answer to an INIT that it sent before its reset, which the flush
+excludes in the RTL. At a first notice, lane ``M`` counts as up again
+unless the far die's restart is still on its way on ``M``, because the
+hold's own restart of ``M`` is taken as immediate.
 
 Lane ``M`` carries the CONFIG words of lane ``L`` (LANE_DOWN, its reply and
 LANE_UP), each with its episode bit. Its data flits are never lost, because
@@ -98,6 +117,8 @@ link-core-down   0      0                   1           1 and 0          0      
 link-down-loss   0      0                   0           1 and 0          1           2
 link-up-loss     0      0                   0           1 and 1          1 (LANE_UP) 2
 link-down-repeat 0      0                   0           1 and 1          0           1
+link-core-each   0      0                   2, one a    0                0           2
+                                            die
 ================ ====== =================== =========== ================ =========== =====
 
 ``link-down-loss`` can lose LANE_DOWN or its reply, and ``link-up-loss``
@@ -165,7 +186,10 @@ Rules found by the models
 Each rule below was shown necessary by a counterexample, and the model with
 the rule passes. The constant named in the table turns the rule off in the
 model, which brings back the counterexample. Each scenario from L1 to L7
-and R1 and R2 is a bench test. L11 and L12 are tested by the bench run
+and R1 and R2 is a bench test. L13 is tested by the bench run
+``test=reset_core``, which holds near lane 2 in its receive reset across a
+far core reset that follows a near one, and by the lane-down unit test. L11
+and L12 are tested by the bench run
 ``test=reset_rx``, which loses LANE_DOWN, the reply and LANE_UP in turn and
 then sends a LANE_DOWN of the ended episode, and by the lane-down unit
 test. L8 to L10 are tested on the lane-state and replay controllers by the
@@ -210,6 +234,10 @@ L11       ``CONFIG_EPISODES``        The reply has its own opcode, and every
 L12       ``LATE_DOWN_IGNORED``      A LANE_DOWN for a lane that is not down
                                      is ignored when the lane was opened by
                                      the LANE_UP of the same episode bit.
+L13       ``NOTICE_MATCH``           A notice is first only on a lane that
+                                     has taken no notice since it last came
+                                     up. The die's own core reset is no
+                                     notice.
 R1        ``READ_CREDIT_IN_FLIGHT``  The credit checks of stage A and of the
                                      staging read also count a staging read
                                      issued in the previous cycle.
@@ -299,7 +327,8 @@ L9, second restart on a late notice
    with ``abandon`` set, and both ends come up. The restart of lane ``M``
    then reaches B, which restarts ``L`` a second time, and the lane does not
    settle ("no progress"). With L9 the notice on ``M`` is late, because the
-   first one marked the entries of both lanes abandoned.
+   first one marked the entries of both lanes abandoned. L13 keeps this with
+   a noticed bit for each lane in place of the abandoned entries.
 
 L10, LANE_DOWN during the restart of lane M
    Die A's core is reset. Die B takes the notice on lane ``L``, both ends of
@@ -330,6 +359,24 @@ L12, late repeat after LANE_UP
    new reply, and its end of ``L`` never comes up ("no progress", found
    after 728 states by ``link-down-repeat``). With L12 the repeat is
    ignored, because LANE_UP of the same episode has opened the lane.
+
+L13, late notice after a core reset of each die
+   Die 0's core is reset, and lane ``M`` comes up at both ends after die
+   0's restart. Die 1's core is then reset, and its restart on ``M`` waits.
+   Die 0's lane ``L`` has not come up since its own reset, so with the
+   notice matched by abandoned entries the INIT from die 1 is late and
+   clears nothing. Lane ``L`` comes up at both ends, and die 0 sends a new
+   flit. The restart of ``M`` then reaches die 0 as a first notice, because
+   ``M`` came up after die 0's reset. It restarts lane ``L``, which comes up
+   again with die 1's abandon and drops the new flit from die 0's replay
+   entries, although die 1 has taken it ("stale flit delivered", after
+   6,754 states with one thread and ``NOTICE_MATCH`` set to false). With
+   four threads the run can stop first at the other side of the same fault:
+   a new flit of die 1 delivered at die 0 before the restart of ``M``
+   arrives, whose clear then removes it ("receive clear removes a new
+   flit", after 11,526 states). In the RTL the slot of such a flit never
+   wakes. With L13 the INIT on ``L`` is the first notice, since die 0's own
+   reset is none, and the restart of ``M`` is late.
 
 R1, credit with a staging read in flight
    Collector 1 has two credits, and two flits for port 1 use both. A third
@@ -445,12 +492,15 @@ two faults, or a fault with a  the state count grows past the five-minute
 core reset or lane down        limit. Two faults alone (4.0 million states,
                                214 s) passed once, with L1 and the first form
                                of L2 in place, before L3 and L4 were found.
-third lane                     a notice on a lane whose entries this die's own
-                               core reset abandoned, while another lane is
-                               held in a reset across the far core reset. The
-                               model has one lane besides ``M``, and ``M``
-                               takes no transmit or receive reset. The
-                               specification leaves this case uncovered.
+third lane and second far      the model has one lane besides ``M``, which
+reset                          stands for every other lane, and no run resets
+                               one die twice. The two cases in which the
+                               specification matches a notice to the wrong
+                               reset (section "Lane down after a far core
+                               reset") are not modelled.
+receive clear in other runs    only ``link-core-each`` checks it, because the
+                               runs with one core reset do not reach a late
+                               notice that clears
 order of ``init_done`` and     each word is taken whole, so the later of a
 LANE_DOWN in the replay        lane coming up and its LANE_DOWN wins. The
 controller                     order inside the replay controller is checked
@@ -484,16 +534,13 @@ link-core-down            270,052   1,174,893       22
 link-down-loss          2,155,840   9,510,976      179
 link-up-loss            1,742,144   7,891,620      164
 link-down-repeat          285,171   1,229,779       29
+link-core-each          1,214,626   6,070,849      116
 receive                   146,880   1,067,216       35
-=================== ============= =========== ========
-
-The flag that lets the initiator send LANE_UP is cleared once the run's lane
-up has been used, because no rule reads it after that. This merges states
-that differ only in it and changes no check.
-
-With ``LATE_DOWN_IGNORED`` set to false, ``link-down-repeat`` fails after
-728 states with "no progress" (L12), and with ``CONFIG_EPISODES`` set to
-false after 215 states with "stale flit delivered" (L11).
+=================== ============= =========== =
+``link-core-each`` was added with rule L13 and its figures come from a later
+run of ``make model``, in which every other run reached the state counts
+above. It fails with ``NOTICE_MATCH`` set to false, after 6,754 states with
+"stale flit delivered" (L13).
 
 Running
 -------

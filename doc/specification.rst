@@ -426,8 +426,8 @@ A core reset abandons every slot in flight in both directions. The receiving
 die clears its scoreboard, staged masks, receive queues and every stage of
 the receive detour chain and its wrap pipe at the first
 notice of the far die's core reset, which is the first INIT with
-``abandon`` set in an initialization of a lane whose entries are not yet
-abandoned (see `Lane down after a far core reset`_). No new data can arrive
+``abandon`` set in an initialization of a lane that has taken no notice
+since it last came up (see `Lane down after a far core reset`_). No new data can arrive
 on a lane before its handshake completes, and that handshake carries the
 notice, so the clear comes before any new flit. A later notice on another
 lane clears nothing. It comes from a lane that was held in a reset while the
@@ -546,16 +546,21 @@ lane, up or not. A LANE_DOWN for a lane whose entries are abandoned resends
 nothing (step 2 of lane down), so a lane that has failed its initialization
 never resends abandoned entries.
 
-Such an INIT on a lane whose entries were not yet abandoned is the first
-notice of the reset. It clears the receive side (see `Link
-initialization`_) and starts a hold of lane down in the lane-state
+The lane-state controller keeps a noticed bit for each lane. The first
+notice of a far core reset sets it for every lane, a notice on a lane sets
+it for that lane, and the lane's coming up clears it. The die's own core
+reset clears every noticed bit, because it is no notice of a far reset. Such
+an INIT on a lane whose noticed bit is clear is the first notice of the
+reset, on whichever lane it arrives, also while the entries of that lane are
+still abandoned by a core reset of this die. It clears the receive side (see
+`Link initialization`_) and starts a hold of lane down in the lane-state
 controller. The hold lasts until every lane has come up again, or until
 1,024 cycles have passed since the last INIT with ``abandon`` set on any
 lane. A lane that is not up by then has failed its initialization. An INIT
-with ``abandon`` set on a lane whose entries are already abandoned is a late
-notice of a reset that is already known, from a lane that failed its
-initialization or was held in a reset, or from a core reset of this die. It
-starts no hold and clears nothing.
+with ``abandon`` set on a lane whose noticed bit is set is a late notice of
+the same reset, from a lane that failed its initialization or was held in a
+reset while others came up. It starts no hold and clears nothing, so it
+never clears slices of slots allocated after the first notice.
 
 When the hold starts, every lane that is up or down is flushed and
 initializes, as after LANE_UP, so that no lane keeps abandoned entries while
@@ -587,16 +592,29 @@ While lane down is held no reply is sent, and LANE_UP and REPAIR have no
 effect because no lane is down.
 
 No hold follows the die's own core reset, because a LANE_DOWN that arrives
-then was sent before the far die saw that reset. A die whose lane-state
+then was sent before the far die saw that reset. A far core reset that
+follows it within one initialization starts the hold at its first notice as
+above. A die whose lane-state
 controller starts lane downs starts none while its own hold lasts, because
 the LANE_DOWN would be lost if the mapped lane were still restarting.
 
-A notice on a lane whose entries a core reset of this die abandoned is also
-taken as late. If another lane that has come up since that reset is held in
-a reset across a far core reset, its own notice comes last and clears the
-slices of new slots that the first lane has delivered. This needs a core
-reset of each die within one initialization and a lane held in a reset
-across the second, and it is not covered.
+For example, the near die's core reset is followed by lane 2 alone coming
+up while the other lanes are held in their receive resets. Lane 2 is then
+held in its own receive reset, and the far die's core reset follows. Once
+the other lanes are released, the first INIT with ``abandon`` set on any of
+them is the first notice, although their entries are still abandoned by the
+near reset. It clears the slices that lane 2 gave before the far reset. The other lanes
+come up and give slices of new slots, and lane 2's notice, which comes last,
+is late and leaves them in place.
+
+A notice is matched to its reset by the lane that carries it, since INIT
+carries no count of core resets. Two cases are therefore not covered. In
+the first, the far die is reset twice within one initialization of a lane
+held in a reset across the first, and every lane that came up between the
+two resets is held in a reset across the second. In the second, a lane is
+restarted at this end after it came up there and before the far end of the
+lane came up, while the far end still sends its notice. In both cases a
+late notice is taken as a first one and clears slices of new slots.
 
 Rates
 ~~~~~

@@ -27,12 +27,17 @@ const
   DOWN_FROM_INIT: true;
   RESET_ENDS_DOWN: true;
   LATE_NOTICE: true;
+  NOTICE_MATCH: true;
   DOWN_HOLD: true;
   CONFIG_EPISODES: true;
   LATE_DOWN_IGNORED: true;
   DRAIN_ROUNDS: 48;
   RESET_DIE_0: false;
   RESET_OFFSETS: true;
+  MAPPED_LANE: false;
+  RESET_EACH_DIE: false;
+  CLEAR_CHECK: false;
+  RESET_FLUSH: false;
 
 type
   die: 0..1;
@@ -113,6 +118,8 @@ type
 
     lost_lane: boolean;
     lost_mapped: boolean;
+    noticed_lane: boolean;
+    noticed_mapped: boolean;
     hold: boolean;
     down_held: boolean;
     down_held_c: count;
@@ -140,6 +147,11 @@ var
   down_repeats: 0..CONFIG_REPEATS;
   up_repeats: 0..CONFIG_REPEATS;
   draining: boolean;
+  kept: array [die] of boolean;
+  owed: array [die] of boolean;
+  stale: array [die] of boolean;
+  fresh: array [die] of boolean;
+  flushing: array [die] of boolean;
 
 function sub(a: count; b: count): count;
 begin
@@ -159,6 +171,23 @@ end;
 function other(d: die): die;
 begin
   return 1 - d;
+end;
+
+function has_mapped(): boolean;
+begin
+  return DOWNS > 0 | MAPPED_LANE;
+end;
+
+-- The restart of the far die's core reset is still on its way on lane M.
+-- The hold's own restart of lane M is taken as immediate and loses no word.
+function restart_pending(d: die): boolean;
+begin
+  for i: 0..SPARE_DEPTH-1 do
+    if i < mapped[other(d)].n then
+      if mapped[other(d)].w[i].kind = SRESET then return true; endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 -- ledgers of the flits that d sends, by sequence number on the down lane,
@@ -195,10 +224,37 @@ begin
   return false;
 end;
 
+-- scoreboard of the die that takes a flit: a flit of a slot that a far core
+-- reset abandoned is stale until the receive clear, and a new flit must not
+-- meet stale ones nor be removed by that clear
+procedure score(from: die; new: boolean);
+begin
+  if CLEAR_CHECK then
+    kept[other(from)] := true;
+    if new then
+      assert !stale[other(from)] "new flit delivered before the receive clear";
+      fresh[other(from)] := true;
+    elsif owed[other(from)] then
+      stale[other(from)] := true;
+    endif;
+  endif;
+end;
+
+procedure receive_clear(d: die);
+begin
+  if CLEAR_CHECK then
+    assert !fresh[d] "receive clear removes a new flit";
+    kept[d] := false;
+    owed[d] := false;
+    stale[d] := false;
+  endif;
+end;
+
 procedure deliver(from: die; q: count);
 begin
   assert ledger[from][q] != DONE "flit delivered twice";
   assert ledger[from][q] != FREE "stale flit delivered";
+  score(from, ledger[from][q] = INFLIGHT);
   if ledger[from][q] = INFLIGHT then
     ledger[from][q] := DONE;
   endif;
@@ -208,6 +264,7 @@ procedure deliver_moved(from: die; q: count);
 begin
   assert moved[from][q] != DONE "flit delivered twice";
   assert moved[from][q] != FREE "stale flit delivered";
+  score(from, moved[from][q] = INFLIGHT);
   if moved[from][q] = INFLIGHT then
     moved[from][q] := DONE;
   endif;
@@ -434,6 +491,7 @@ begin
     n.s := n.far_p;
     n.k := n.far_p;
     n.lost_lane := false;
+    n.noticed_lane := false;
     n.up_wait := false;
   endalias;
 end;
@@ -464,7 +522,8 @@ end;
 
 -- A core reset of the far die shows as the first INIT with abandon set in an
 -- initialization of lane L, or as the restart of the mapped lane. Only a
--- notice on a lane whose entries were not yet abandoned is a first notice. It
+-- notice on a lane that has taken none since it last came up is a first
+-- notice, and this end's own core reset is none. It clears the receive side,
 -- ends the lane-down episode, restarts lane L unless it is initializing, and
 -- holds lane down until both lanes have come up again.
 procedure far_notice(d: die; first: boolean);
@@ -486,8 +545,11 @@ begin
     if first then
       n.opened := false;
       n.lost_lane := true;
-      n.lost_mapped := DOWNS > 0;
+      n.lost_mapped := has_mapped() & restart_pending(d);
+      n.noticed_lane := true;
+      n.noticed_mapped := n.lost_mapped;
       if DOWN_HOLD then n.hold := true; endif;
+      receive_clear(d);
     endif;
   endalias;
 end;
@@ -502,7 +564,11 @@ begin
         if ledger[other(d)][q] = ABANDONED then ledger[other(d)][q] := FREE; endif;
         if moved[other(d)][q] = ABANDONED then moved[other(d)][q] := FREE; endif;
       endfor;
-      far_notice(d, !n.lost_lane);
+      if NOTICE_MATCH then
+        far_notice(d, !n.noticed_lane);
+      else
+        far_notice(d, !n.lost_lane);
+      endif;
     endif;
     n.got_init := true;
     if x.ack then n.got_ack := true; endif;
@@ -608,7 +674,9 @@ begin
   alias n: nodes[d] do
     n.own_abandon := true;
     n.lost_lane := true;
-    n.lost_mapped := DOWNS > 0;
+    n.lost_mapped := has_mapped();
+    n.noticed_lane := false;
+    n.noticed_mapped := false;
     n.hold := false;
     n.down_held := false;
     n.episode := false;
@@ -627,7 +695,16 @@ begin
   mapped[1].n := 0;
   repeated[0].full := false;
   repeated[1].full := false;
-  if DOWNS > 0 then
+  if CLEAR_CHECK then
+    kept[d] := false;
+    owed[d] := false;
+    stale[d] := false;
+    fresh[d] := false;
+    owed[other(d)] := true;
+    stale[other(d)] := kept[other(d)];
+    fresh[other(d)] := false;
+  endif;
+  if has_mapped() then
     nodes[d].spare_discard := true;
     spare_send(d, SRESET, 0);
   endif;
@@ -730,12 +807,21 @@ begin
   send(d, x);
 end;
 
+-- After a core reset of the far end, this end's words up to the first one
+-- taken from the reset end are dropped. With the lane's timing, the reset end
+-- flushes the early ones and discards the rest while it initializes.
 procedure take_word(d: die);
 var x: word;
 begin
   x := lane[other(d)].w[0];
   drop_head(other(d));
-  receive(d, x);
+  if flushing[other(d)] then
+    flushing[other(d)] := false;
+    lane[d].n := 0;
+  endif;
+  if !flushing[d] then
+    receive(d, x);
+  endif;
 end;
 
 procedure pop_skid(d: die);
@@ -919,11 +1005,17 @@ begin
       case SRESET:
         mapped[d].n := 0;
         spare_send(d, SRESET_ACK, 0);
-        far_notice(d, !n.lost_mapped);
+        if NOTICE_MATCH then
+          far_notice(d, !n.noticed_mapped);
+        else
+          far_notice(d, !n.lost_mapped);
+        endif;
         n.lost_mapped := false;
+        n.noticed_mapped := false;
       case SRESET_ACK:
         n.spare_discard := false;
         n.lost_mapped := false;
+        n.noticed_mapped := false;
       endswitch;
     endif;
   endalias;
@@ -1056,6 +1148,8 @@ begin
       n.spare_discard := false;
       n.lost_lane := false;
       n.lost_mapped := false;
+      n.noticed_lane := false;
+      n.noticed_mapped := false;
       n.hold := false;
       n.down_held := false;
       n.episode := false;
@@ -1067,6 +1161,11 @@ begin
     lane[d].n := 0;
     mapped[d].n := 0;
     repeated[d].full := false;
+    kept[d] := false;
+    owed[d] := false;
+    stale[d] := false;
+    fresh[d] := false;
+    flushing[d] := false;
     for q: count do
       ledger[d][q] := FREE;
       moved[d][q] := FREE;
@@ -1094,6 +1193,11 @@ var saved_mapped: array [die] of spare;
 var saved_repeated: array [die] of other_lane;
 var saved_ledger: array [die] of array [count] of status;
 var saved_moved: array [die] of array [count] of status;
+var saved_kept: array [die] of boolean;
+var saved_owed: array [die] of boolean;
+var saved_stale: array [die] of boolean;
+var saved_fresh: array [die] of boolean;
+var saved_flushing: array [die] of boolean;
 var rounds: 0..DRAIN_ROUNDS;
 begin
   saved_nodes := nodes;
@@ -1102,6 +1206,11 @@ begin
   saved_repeated := repeated;
   saved_ledger := ledger;
   saved_moved := moved;
+  saved_kept := kept;
+  saved_owed := owed;
+  saved_stale := stale;
+  saved_fresh := fresh;
+  saved_flushing := flushing;
   draining := true;
   rounds := 0;
   while !quiet() & rounds < DRAIN_ROUNDS do
@@ -1116,6 +1225,11 @@ begin
   repeated := saved_repeated;
   ledger := saved_ledger;
   moved := saved_moved;
+  kept := saved_kept;
+  owed := saved_owed;
+  stale := saved_stale;
+  fresh := saved_fresh;
+  flushing := saved_flushing;
 end;
 
 ruleset d: die do
@@ -1206,10 +1320,16 @@ ruleset d: die do
   ruleset k: 0..WIRE; pop_base: count; send_base: count do
     rule "core reset"
       core_resets < CORE_RESETS & k <= lane[d].n & (d = 0 | !RESET_DIE_0)
+      & (!RESET_FLUSH | k = lane[d].n)
+      & (!RESET_EACH_DIE | core_resets = d)
       & (RESET_OFFSETS | pop_base = 0 & send_base = 0)
     ==>
     begin
       lane[d].n := lane[d].n - k;
+      if RESET_FLUSH then
+        lane[other(d)].n := 0;
+        flushing[d] := true;
+      endif;
       core_reset(d, pop_base, send_base);
       core_resets := core_resets + 1;
       tidy();

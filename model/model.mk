@@ -21,6 +21,11 @@ link-down-repeat_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=0 DOWNS=1 UPS=1 CONFIG_
 # the far end's counts and with a far skid depth of 1, to stay within the time
 # limit
 link-core-down_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=1 DOWNS=1 UPS=0 RESET_DIE_0=true RESET_OFFSETS=false SKID=1
+# a core reset of each die, die 0 first, with lane M and no lane down, so that
+# a notice of the far reset can arrive on either lane; the receive clear is
+# checked against the flits of both resets
+LINK_RUNS += core-each
+link-core-each_BOUNDS := FAULTS=0 RESETS=0 CORE_RESETS=2 DOWNS=0 UPS=0 MAPPED_LANE=true RESET_EACH_DIE=true RESET_OFFSETS=false RESET_FLUSH=true CLEAR_CHECK=true
 
 MODEL_RUNS := $(LINK_RUNS:%=link-%) receive
 

@@ -78,10 +78,12 @@ module ofb_lane_ctrl
   logic [7:0]       gate_next;
 
   logic             far_notice;
+  logic             far_first;
   logic             far_start;
   logic             down_hold;
   logic [10:0]      far_wait_q;
   logic [7:0]       abandoned_q;
+  logic [7:0]       noticed_q;
   logic [7:0]       held_q;
   logic [7:0]       episode_q;
   logic [7:0]       opened_q;
@@ -181,10 +183,12 @@ module ofb_lane_ctrl
   assign command_repair = command_valid_q & (command_opcode_q == CONFIG_REPAIR);
 
   // far core reset
-  // lane down waits from the first INIT with abandon set on a lane whose
-  // entries were not yet abandoned, until every lane has come up again or
-  // FAR_RESET_WAIT cycles have passed since the last such INIT
-  assign far_start = |(far_abandon_q & ~abandoned_q) & (far_wait_q == 11'd0);
+  // the first notice is an INIT with abandon set on a lane that has taken no
+  // notice since it last came up. lane down waits from it until every lane
+  // has come up again or FAR_RESET_WAIT cycles have passed since the last
+  // such INIT.
+  assign far_first = |(far_abandon_q & ~noticed_q);
+  assign far_start = far_first & (far_wait_q == 11'd0);
   assign far_notice = |far_abandon_q & (far_wait_q != 11'd0);
   assign down_hold = far_start | (far_wait_q != 11'd0);
   assign hold_start = far_start;
@@ -215,10 +219,25 @@ module ofb_lane_ctrl
 
   assign down_abandon = abandoned_q;
 
+  // lanes that have taken a notice since they last came up
+  // the die's own core reset is no notice, so a far core reset that follows
+  // it is still seen at its first notice, on whichever lane that arrives
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (reset) begin
+        noticed_q[lane] <= 1'b0;
+      end else if (far_first || far_abandon_q[lane]) begin
+        noticed_q[lane] <= 1'b1;
+      end else if (comes_up[lane]) begin
+        noticed_q[lane] <= 1'b0;
+      end
+    end
+  end
+
   // receive clear
-  // a notice on a lane whose entries are already abandoned is late, and a
-  // clear then would remove slices of new slots that other lanes gave
-  assign receive_clear = |(far_abandon_q & ~abandoned_q);
+  // a later notice of the same reset would remove slices of new slots that
+  // the lanes already up have given
+  assign receive_clear = far_first;
 
   // next lane above each lane that is up, modulo 8
   always_comb begin

@@ -1872,6 +1872,59 @@ module ofb_tb;
     drain(2000);
     start_traffic();
     cycles_wait(200);
+    run_far_reset_after_core();
+  endtask
+
+  // a core reset of the near die after which lane 2 alone comes up, the other near lanes being held
+  // in their receive resets. lane 2 is then held in its own receive reset across a core reset of the
+  // far die, while the other lanes take the far die's notice on entries that the near reset abandoned
+  // and come up. lane 2's notice comes last. it must not clear the slices of new slots that the other
+  // lanes gave, and the slices that lane 2 gave before the far reset must not count for new slots.
+  task automatic run_far_reset_after_core();
+    int unsigned delivered_base;
+    int waited;
+    cycles_wait(300);
+    near_enable = '0;
+    cycles_wait(4);
+    rst_rx_n = 8'b0000_0100;
+    near_core_reset(20);
+    waited = 0;
+    while (!(reinitialized[2] && far_link_up[2] && far_lane_active[2]) && waited <= 1500) begin
+      tick();
+      waited = waited + 1;
+    end
+    assert (reinitialized[2] && far_link_up[2])
+      else fail("lane 2 not up again after the near core reset");
+    cycles_wait(8);
+    purge_request = purge_request + 8'd1;
+    far_enable = 8'hff;
+    delivered_base = delivered_flits[1];
+    cycles_wait(150);
+    assert (delivered_flits[1] != delivered_base)
+      else fail("lane 2 gave no flit between the core resets");
+
+    rst_rx_n[2] = 1'b0;
+    far_core_reset(16);
+    cycles_wait(60);
+    rst_rx_n = 8'b1111_1011;
+    waited = 0;
+    while (far_link_up != 8'b1111_1011 && waited <= 1500) begin
+      tick();
+      waited = waited + 1;
+    end
+    assert (far_link_up == 8'b1111_1011)
+      else fail($sformatf("lanes %b up after the far core reset with lane 2 held", far_link_up));
+    purge_request = purge_request + 8'd1;
+    delivered_base = delivered_flits[1];
+    cycles_wait(200);
+    assert (delivered_flits[1] != delivered_base)
+      else fail("no far flit arrived while lane 2 was held in its receive reset");
+    rst_rx_n[2] = 1'b1;
+    wait_links(1500);
+    near_enable = 8'hff;
+    drain(2000);
+    start_traffic();
+    cycles_wait(200);
   endtask
 
   task automatic run_reset_tx();
@@ -2444,7 +2497,9 @@ module ofb_tb;
         run_overrun();
       end
       "repair":        run_repair();
+      // the far core reset runs chain inside reset_core, because the bench is limited to twelve runs
       "reset_core":    run_reset_core();
+      "far_reset_after_core": run_far_reset_after_core();
       "reset_tx":      run_reset_tx();
       "reset_rx": begin
         run_reset_rx();

@@ -165,6 +165,7 @@ module ofb_lane_down_tb;
   int replies = 0;
   logic [21:0] last_reply = '0;
   int flushes = 0;
+  int clears = 0;
   int cases = 0;
   int errors = 0;
   int first_down [8];
@@ -180,6 +181,9 @@ module ofb_lane_down_tb;
     end
     if (source_flush[LANE] === 1'b1) begin
       flushes++;
+    end
+    if (receive_clear === 1'b1) begin
+      clears++;
     end
     for (int lane = 0; lane < 8; lane++) begin
       if (lane_down[lane] === 1'b1 && first_down[lane] < 0) begin
@@ -345,21 +349,46 @@ module ofb_lane_down_tb;
       fail("hold end", $sformatf("lane %0d went down at cycle %0d, before the lanes restarted after cycle %0d", OTHER_LANE, first_down[OTHER_LANE], notice));
     end
 
-    // an INIT with abandon set on lanes that are already abandoned starts no hold
-    up_allowed = '0;
+    // after a core reset of this die, lane 2 alone comes up and then leaves up again. the first
+    // notice of a far core reset, on lane 0 whose entries that reset abandoned, clears the receive
+    // side and holds lane down. lane 2's notice then comes late and does neither.
+    up_allowed = 8'b0000_0100;
     core_reset();
-    wait_cycles(40);
+    wait_cycles(80);
+    up_allowed[2] = 1'b0;
+    wait_cycles(10);
     clear_down();
+    clears = 0;
     @(negedge clk);
-    far_abandon = 8'hff;
+    far_abandon[0] = 1'b1;
     notice = cycle;
     @(negedge clk);
-    far_abandon = '0;
+    far_abandon[0] = 1'b0;
     wait_cycles(10);
     config_word(1, CONFIG_LANE_DOWN, OTHER_LANE, 8'd0);
     wait_cycles(40);
     cases++;
-    if (first_down[OTHER_LANE] < 0) begin
+    if (clears != 1) begin
+      fail("first notice", $sformatf("%0d receive clears at a notice on a lane abandoned by this die's core reset", clears));
+    end
+    if (first_down[OTHER_LANE] >= 0) begin
+      fail("first notice", "LANE_DOWN was not held after the first notice");
+    end
+
+    wait_cycles(notice + FAR_RESET_WAIT + 40 - cycle);
+    clear_down();
+    @(negedge clk);
+    far_abandon[2] = 1'b1;
+    @(negedge clk);
+    far_abandon[2] = 1'b0;
+    wait_cycles(10);
+    config_word(1, CONFIG_LANE_DOWN, LANE, 8'd0);
+    wait_cycles(40);
+    cases++;
+    if (clears != 1) begin
+      fail("late notice", "a late INIT with abandon set cleared the receive side");
+    end
+    if (first_down[LANE] < 0) begin
       fail("late notice", "a late INIT with abandon set held LANE_DOWN");
     end
 

@@ -93,11 +93,19 @@ Known weaknesses that no check shows yet:
   `link-core-down` have a far skid depth of 1, and no run both loses a word
   and repeats at any time, or repeats across a core reset or a fault
   (doc/protocol_models.rst).
-- A notice of a far core reset on a lane whose entries this die's own core
-  reset abandoned is taken as late. If another lane that came up since then
-  is held in a reset across the far core reset, its notice comes last and
-  clears slices of new slots (specification, section "Lane down after a far
-  core reset"). No run or model covers this case.
+- A notice of a far core reset was taken as late on a lane whose entries
+  this die's own core reset had abandoned, so a lane held in a reset across
+  the far core reset could give the first notice last and clear slices of
+  new slots. This is fixed: a noticed bit for each lane, which the die's own
+  core reset does not set, decides between a first and a late notice
+  (specification, section "Lane down after a far core reset"). The bench
+  run `test=reset_core` (four slots left in flight before the fix), the
+  lane-down unit test and the link model's run `link-core-each` (rule L13) show
+  it (design review row 30).
+  A notice is still matched to its reset by its lane alone, so two cases
+  stay open and are covered by no run: two far core resets within one
+  initialization with lanes held in resets across each, and a lane
+  restarted at this end after it came up and before its far end came up.
 - Three mutants survive. Lane 15 and 98 are shown not to reach the ports in
   runs/011_hold_cells_and_straps.rst. Top 24 (runs 012 and 013) holds the read
   enable of one replay memory at 1, which only adds reads whose data no

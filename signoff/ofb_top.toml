@@ -1,6 +1,9 @@
 # the bump plan and macro powers come from scripts/bump_sources.py
 include = ["signoff/ofb_top.limits.toml", "signoff/ofb_top.bumps.toml"]
 design = "design.json"
+# The timing audit of the top walks every port twice and took 48 of its 60
+# minutes in run 013; on a loaded machine it ran out (run 014).
+patience = 6
 
 [files]
 synth = "build/ofb_top/synth.v"

@@ -62,18 +62,22 @@ root mux                 AO22x2, as synthesized     where placement put it, near
 root delay               1 buffer                   beside the trunk root
 trunk                    7 BUFx16f, LVT             root at x = 224.1 um, two at 108.3
                                                     and 339.9 um, four halfway between
-                                                    lane pairs, all at y = 101.8 um
+                                                    lane pairs, on one row; in run 014
+                                                    the strip's first row and the
+                                                    channels (Known limits)
 lane gates               8 ICGx1                    over each lane's ``clk_core`` pin
 ungated taps             8 BUFx16f                  beside each lane gate
 central branch           2 BUFx16f, LVT             on the places of the branch to
                                                     lane 3's gate
 replay and staging gates 2 ICGx4                    at the middle, beside the trunk root
-replay spine             7 BUFx16f, LVT             built like the trunk, y = 106.7 um
+replay spine             7 BUFx16f, LVT             built like the trunk, in the
+                                                    channels in run 014 (Known limits)
 replay leaves            8 BUFx24, LVT              between each column's two replay
                                                     halves, at their clock pins
 replay taps              8 BUFx16f                  at the middle of each column's
                                                     replay registers
-staging spine            3 BUFx16f, LVT             built like the trunk, y = 104.2 um
+staging spine            3 BUFx16f, LVT             built like the trunk, in the
+                                                    channels in run 014 (Known limits)
 staging leaves           4 BUFx24, LVT              at each staging memory's clock pins
 staging tap              1 BUFx16f                  beside the staging gate
 trees below taps         494 buffers                by the tree builder
@@ -101,9 +105,9 @@ The replay memories span the whole width, so their gate feeds a spine of the
 trunk's shape, with one leaf in each lane column that drives that column's
 four memory clock pins alone. The replay registers of a column get a tree
 from a tap one spine level above the memory leaf, because the tree builder's
-tree is one level deeper than a leaf. The staging memories stand over the
-channels of their collector pairs, so they get a leaf each on a spine of
-their own. Their registers take one tree from a tap beside the gate.
+tree is one level deeper than a leaf. The staging memories stand in the
+channels of their collector pairs, under the strip, so they get a leaf each
+on a spine of their own. Their registers take one tree from a tap beside the gate.
 
 Every other top register is taken off the mux output and moved to the
 ungated tap of its lane column. The taps stand beside the lane gates on the
@@ -257,72 +261,70 @@ moved 150 um west. It reported a gate spread of 33.5 ps, lane 5 at 699.1 to
 Routed top
 ~~~~~~~~~~
 
-The run is the routed top of commit f6be090 (run 013, the build of release
-1.0), timed flat with the routed lanes by ``make clock-report``, with
-extracted wires at both levels. Clock nets are routed at twice the width and
-spacing and go first in detailed routing. Detailed routing still left 2,211
-violations, and the repair on the routed database left 2,060, so some clock
-wires take detours that a clean route would not.
+The run is the routed top of commit acb5657 (run 014), timed flat with the
+routed lanes by ``make clock-report``, with extracted wires at both levels.
+Clock nets are routed at twice the width and spacing and go first in
+detailed routing. Detailed routing still left 3,305 violations, and the
+repair on the routed database left 2,892, so some clock wires take detours
+that a clean route would not.
 
 =========================================== ============ ============ ============
 Figure (ps)                                 slow         typical      fast
 =========================================== ============ ============ ============
-``clk_core`` arrival, 26,176 sinks          452.8 to     324.7 to     251.5 to
-                                            602.5        445.6        367.9
-``clk_core`` skew, block                    133.2        109.7        108.1
-``clk_core`` skew, worst lane               38.7         27.7         21.6
-gate spread                                 31.5         28.1         25.8
-worst enable setup slack, functional        29.8         305.8        468.4
-worst enable hold slack, functional         371.6        248.9        175.2
-``clk_tx_<i>`` arrival, highest             162.8        115.5        88.8
-``clk_tx_<i>`` skew, worst                  28.0         20.3         16.0
-``clk_rx_<i>`` arrival, highest             245.4        173.6        133.1
-``clk_rx_<i>`` skew, worst                  40.3         28.7         22.5
+``clk_core`` arrival, 26,200 sinks          432.0 to     318.5 to     247.7 to
+                                            565.1        405.6        316.5
+``clk_core`` skew, block                    117.7        76.9         61.2
+``clk_core`` skew, worst lane               38.4         27.5         21.4
+gate spread                                 22.0         16.4         13.5
+worst enable setup slack, functional        111.4        337.2        460.9
+worst enable hold slack, functional         406.1        274.9        201.1
+``clk_tx_<i>`` arrival, highest             163.2        115.7        88.9
+``clk_tx_<i>`` skew, worst                  28.1         20.4         16.1
+``clk_rx_<i>`` arrival, highest             244.1        172.3        132.7
+``clk_rx_<i>`` skew, worst                  39.1         27.6         22.1
 =========================================== ============ ============ ============
 
 ==================== ========= ================ ================ ================
 Region or gate       Sinks     slow             typical          fast
 ==================== ========= ================ ================ ================
-lane 0               2,111     458.4 to 538.0   332.5 to 390.5   261.1 to 306.7
-lane 1               2,111     459.6 to 540.6   332.4 to 391.1   260.2 to 306.2
-lane 2               2,111     460.7 to 541.3   333.5 to 391.9   261.2 to 307.1
-lane 3               2,111     460.7 to 541.2   333.4 to 391.9   261.2 to 307.1
-lane 4               2,111     453.6 to 532.0   324.7 to 380.8   251.5 to 295.2
-lane 5               2,111     455.4 to 533.8   325.9 to 382.1   252.5 to 296.1
-lane 6               2,111     452.8 to 530.8   324.7 to 380.9   252.1 to 295.9
-lane 7               2,111     454.6 to 533.0   326.0 to 382.5   253.2 to 297.1
-replay region        376       467.4 to 583.9   348.4 to 444.4   279.3 to 367.9
-staging region       878       465.8 to 602.5   347.6 to 445.6   275.6 to 355.6
-ungated registers    8,034     461.9 to 564.3   329.3 to 408.1   254.5 to 319.3
-gate, lane 0                   208.4 to 240.7   155.2 to 179.4   125.7 to 145.3
-gate, lane 1                   209.3 to 241.7   156.1 to 180.4   126.5 to 146.2
-gate, lane 2                   210.4 to 243.0   157.2 to 181.6   127.5 to 147.4
-gate, lane 3                   210.4 to 243.0   157.2 to 181.7   127.6 to 147.4
-gate, lane 4                   195.0 to 224.8   142.4 to 164.1   113.3 to 130.5
-gate, lane 5                   195.2 to 225.0   142.7 to 164.3   113.6 to 130.7
-gate, lane 6                   196.9 to 226.8   144.3 to 166.3   115.2 to 132.7
-gate, lane 7                   197.1 to 227.2   144.5 to 166.6   115.5 to 133.0
-gate, replay                   202.3 to 233.9   152.0 to 175.8   124.0 to 143.6
-gate, staging                  202.4 to 234.0   152.0 to 175.9   124.1 to 143.7
+lane 0               2,111     443.8 to 521.9   318.5 to 374.9   247.7 to 292.0
+lane 1               2,111     446.8 to 525.2   320.6 to 377.2   249.3 to 293.8
+lane 2               2,111     447.1 to 525.6   320.8 to 377.3   249.3 to 293.8
+lane 3               2,111     444.8 to 522.9   319.2 to 375.5   248.2 to 292.5
+lane 4               2,111     451.5 to 529.8   323.5 to 379.5   250.5 to 294.3
+lane 5               2,111     452.2 to 530.5   324.0 to 379.9   250.8 to 294.6
+lane 6               2,111     447.6 to 525.4   320.6 to 376.3   248.2 to 291.8
+lane 7               2,111     447.3 to 525.0   320.2 to 375.8   247.9 to 291.3
+replay region        376       433.7 to 527.2   324.3 to 388.1   260.4 to 313.3
+staging region       878       432.0 to 548.9   319.8 to 399.9   256.7 to 315.8
+ungated registers    8,058     450.5 to 565.1   322.8 to 405.6   250.8 to 316.5
+gate, lane 0                   186.7 to 216.3   137.2 to 159.2   110.2 to 128.1
+gate, lane 1                   187.3 to 217.1   137.8 to 159.9   110.8 to 128.7
+gate, lane 2                   187.4 to 217.1   137.7 to 159.8   110.7 to 128.6
+gate, lane 3                   187.3 to 216.9   137.6 to 159.6   110.6 to 128.4
+gate, lane 4                   188.6 to 217.5   138.5 to 159.6   110.8 to 127.9
+gate, lane 5                   188.8 to 217.7   138.6 to 159.8   111.0 to 128.0
+gate, lane 6                   187.1 to 215.8   137.2 to 158.1   109.6 to 126.6
+gate, lane 7                   186.8 to 215.3   136.9 to 157.7   109.3 to 126.2
+gate, replay                   180.3 to 209.2   133.2 to 154.7   107.5 to 125.2
+gate, staging                  180.3 to 209.2   133.2 to 154.7   107.6 to 125.3
 ==================== ========= ================ ================ ================
 
-At the slow corner the report names three misses: the highest arrival, the
-block skew and the gate spread. Every lane lies inside the window, and so
-does the low end of every top region. The staging region ends at 602.5 ps,
-52.5 ps past the top of the window, and sets the highest arrival. The replay
-region ends at 583.9 ps and the ungated registers at 564.3 ps. Measured from
-the earliest lane pin (452.8 ps in lane 6), the staging region's late end
-gives the block skew of 133.2 ps. The gates of lanes 4 to 7 arrive about
-14 ps before those of lanes 0 to 3, which puts the gate spread at 31.5 ps,
-1.5 ps over its limit.
+At the slow corner the report names three misses: the lowest arrival, the
+highest arrival and the block skew. The replay and staging regions start at
+433.7 and 432.0 ps, and the lanes' registers of lanes 0 to 3, 6 and 7 at
+443.8 to 447.6 ps, below the window. The ungated registers end at 565.1 ps
+and set the highest arrival, and the staging region's early end against
+that gives the block skew of 117.7 ps. With the staging memories in the
+channels, the staging region's late end fell from 602.5 ps (run 013) to
+548.9 ps, and the gate spread from 31.5 to 22.0 ps.
 
-At the typical and fast corners the block skew, 109.7 and 108.1 ps, is the
-only miss, and the gate spread meets its limit. The arrivals there are given
-without a verdict (see `Known limits`_). Every gate enable meets setup and
-hold at all three corners in both modes. The smallest margin is the
-functional setup slack of the lane 7 gate, 29.8 ps at the slow corner. Every
-gate is forced on by ``scan_en`` through buffers alone, with the kit's hold
-delay cells counted as buffers.
+At the typical and fast corners every target with a verdict is met; the
+arrivals there are given without one (see `Known limits`_). Every gate
+enable meets setup and hold at all three corners in both modes. The
+smallest margin is a functional setup slack of 111.4 ps at the slow corner.
+Every gate is forced on by ``scan_en`` through buffers alone, with the kit's
+hold delay cells counted as buffers.
 
 Known limits
 ------------
@@ -350,6 +352,15 @@ derates of their clock paths below the common point, about 270 ps each at
 the slow corner, and the stage ended at a worst setup slack of -50.4 ps
 (total -1,755 ps) where the stitched top had -24.8 ps with ideal clocks.
 Hold repair added 6,624 buffers.
+
+The trunk stage sets the rows of the gates, the trunk and the spines from
+the band between the lanes' top and the lowest memory edge. With the staging
+memories in the channels that edge lies 33.6 um below the lanes' top, so in
+run 014 the rows fell over the lanes, and legalization moved the spine and
+trunk buffers into the channels (the replay spine at y = 62.4 um, the
+staging spine at 80.2 um) and the gates to the strip's first row. The
+routed figures above come from that tree. The band should be taken from the
+replay memories alone, and no run has done so yet.
 
 Not checked:
 

@@ -243,6 +243,26 @@ extracted wires.
      - 41 tracks
      - 2,275 router markers, 253 DRC
      - 8,184
+   * - 014
+     - acb5657
+     - ofb_lane
+     - sign-off
+     - +52.2
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 3,168
+   * - 014
+     - acb5657
+     - ofb_top
+     - sign-off (FAIL, setup and hold met)
+     - +5.9
+     - 0
+     - +8.1
+     - 189 tracks
+     - 3,174 router markers, 468 DRC
+     - 8,362
 
 Records
 -------
@@ -252,5 +272,5 @@ Each run that decided something has a record beside this file:
 003_reset_during_initialization.rst, 004_skid_depth.rst, 005_mutants.rst,
 006_lane_routed.rst, 007_top_routability.rst, 008_detour_crossbars.rst,
 009_top_first_route.rst, 010_complete_pass.rst,
-011_hold_cells_and_straps.rst, 012_retimed_chains.rst and
-013_release.rst.
+011_hold_cells_and_straps.rst, 012_retimed_chains.rst,
+013_release.rst and 014_staging_channels.rst.

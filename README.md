@@ -13,18 +13,19 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Routed top level](doc/layout_top_routed.png)
 
-This is release 1.0: commit f6be090, from whose clean checkout `make
-signoff` and `make handoff` ran as run 013 (runs/013_release.rst). Commit
-3f6250e records that run's figures, and the top's sign-off, run again there
-on the same build with nothing rebuilt, gave SIGNOFF OPEN with record
-passing. The
-lane is signed off (SIGNOFF PASS). The top is routed and streamed to GDS,
-but **the top is not signed off**: its routing leaves 2,275 markers at
-sign-off, setup misses by 324.4 ps at the slow corner and the static IR drop
-is 3.22% on VSS against 2.0%. Every miss stands in `signoff/pending` with
-its figure and cause, and run 013 gives the trials and the next steps. The
-hand-off views and the notes for chip integration are in
-doc/integration.rst.
+The routed top of run 014, drawn by OpenROAD from its final DEF.
+
+Release 1.0 is commit f6be090 (run 013, runs/013_release.rst). The figures
+below come from run 014: `make signoff` from a clean checkout of commit
+acb5657, after the staging memories moved from the strip into the channels
+between the lanes (runs/014_staging_channels.rst). The lane is signed off
+(SIGNOFF PASS). The top meets setup and hold at every corner in both modes
+at sign-off (setup +5.9 ps at the slow corner, hold +8.1 ps at the fast
+one), but **the top is not signed off**: its routing leaves 3,174 markers
+at sign-off, 1,320 of them at the staging memories' pins, and the static IR
+drop is 3.24% on VSS against 2.0%. Every miss stands in `signoff/pending`
+with its figure and cause. The hand-off views and the notes for chip
+integration are in doc/integration.rst.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for
@@ -32,43 +33,45 @@ the width-spanning paths of runs 010 and 011, three faults that the review
 of that change found were fixed with the tests that show them, and two
 protocol faults were fixed with the tests that show them (runs/012). Run
 013 changed no RTL. After it, the CONFIG words gained an episode bit and a
-reply opcode for the fault of design review row 29.
+reply opcode (design review row 29), and the lane-state controller a
+noticed bit for each lane (row 30), each for the fault that its failing
+test shows.
 
 ## Targets
 
-Figures come from run 013 (runs/runs.rst): `make signoff` from a clean
-checkout of commit f6be090 with 8 threads, which built both levels, signed
+Figures come from run 014 (runs/runs.rst): `make signoff` from a clean
+checkout of commit acb5657 with 8 threads, which built both levels, signed
 them off (`build/signoff/<level>/report.json`) and ran the project's own
 checks on the same layouts.
 
 | Target | Required | Measured | Met |
 |---|---|---|---|
-| Clock, lane | 941 ps | setup +48.8 ps, hold +11.4 ps (sign-off, all corners and both modes) | yes |
-| Clock, top | 941 ps | setup -324.4 ps at the slow corner (3,002 endpoints), -67.1 ps typical, +69.0 ps fast; output setup -43.5 ps at `src_ready_1`; hold +3.9 ps at the fast corner (sign-off, lanes by their timing views) | no |
-| Clock, flat across both levels | 941 ps | functional setup -386.0 ps at the slow corner, +70.0 ps at the fast one; hold +31.8 and +6.6 ps; shift hold -34.0 and -30.6 ps | no |
+| Clock, lane | 941 ps | setup +52.2 ps, hold +11.3 ps (sign-off, all corners and both modes) | yes |
+| Clock, top | 941 ps | setup +5.9 ps at the slow corner, +136.9 ps typical, +195.8 ps fast, outputs included; hold +8.1 ps at the fast corner (sign-off, both modes, lanes by their timing views) | yes |
+| Clock, flat across both levels | 941 ps | functional setup -274.7 ps at the slow corner, at the lanes' chain ends on `scan_out`, +122.5 ps at the fast one; hold +33.5 and +10.3 ps; shift hold -38.2 and -32.6 ps | no |
 | Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded (bench `test=workload`) | yes |
 | Credit round trip | within `SKID_DEPTH` (26) | 24 cycles (bench `test=workload`) | yes |
 | Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles (bench `test=workload`) | yes |
 | Lane cells | about 20,000 | 17,264 after synthesis | yes |
-| Top cells, own | about 20,000 | 40,284 after synthesis, twice the plan, and 284 over the ceiling of 40,000 that the architecture plan takes for the synthesized count | no |
+| Top cells, own | about 20,000 | 40,052 after synthesis, twice the plan, and 52 over the ceiling of 40,000 that the architecture plan takes for the synthesized count | no |
 | Macros | 20 | 16 fakeregfile_32x46, 4 fakeregfile_128x64 | yes |
-| Utilization at start | lane 58%, top 52% | 59.9%, 52.6% (`make check-layout`) | yes |
-| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 60.9% (`make check-layout`) | yes |
+| Utilization at start | lane 58%, top 52% | 59.9%, 52.0% (`make check-layout`) | yes |
+| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 58.6% (`make check-layout`) | yes |
 | Channels between lanes | at most 12 um | 9.504 um | yes |
 | Aspect ratio | about 3.5:1 | 463.968 x 127.98 um, 3.63:1 (59,379 um2 against the goal of 61,000) | yes |
-| SLVT share | at most 28% of cells | lane 0.2%, top 5.7% after placement (`make check-layout`) | yes |
-| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,060 violations left by the router (2,275 markers and 616 shorts at sign-off) | lane yes, top no |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.80% (VDD) and 3.22% (VSS), at lane 7's supply pins, each memory counted at its Liberty power of 5.8 mW | lane yes, top no |
-| clk_core insertion | 450 to 550 ps at every flop and macro pin | 452.8 to 602.5 ps at the slow corner (flat, routed); lanes 452.8 to 541.3 ps, staging region up to 602.5 ps | no |
-| clk_core skew | 100 ps across the block, 80 ps in a lane | 133.2 ps across the block, 38.7 ps in the worst lane (slow corner); the sign-off's port skew of `clk_core` 49.6 ps against 47.05 | block no, lane yes |
-| Gate clock-pin arrivals | within 30 ps | 31.5 ps at the slow corner, 28.1 typical, 25.8 fast | no |
-| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +29.8 ps, worst hold +175.2 ps, over all corners and both modes; every gate forced on | yes |
-| clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 162.8 and 28.0 ps, clk_rx 245.4 and 40.3 ps (slow corner) | yes |
-| Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.3% and 97.6% | yes |
+| SLVT share | at most 28% of cells | lane 0.2%, top 5.8% after placement (`make check-layout`) | yes |
+| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,892 violations left by the router (3,174 markers and 722 shorts at sign-off, 1,320 of them at the staging memories' pins) | lane yes, top no |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.80% (VDD) and 3.24% (VSS), at lane 7's supply pins, each memory counted at its Liberty power of 5.8 mW | lane yes, top no |
+| clk_core insertion | 450 to 550 ps at every flop and macro pin | 432.0 to 565.1 ps at the slow corner (flat, routed); replay and staging regions from 433.7 and 432.0 ps, ungated taps up to 565.1 ps | no |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 117.7 ps across the block, 38.4 ps in the worst lane (slow corner); the sign-off's port skew was not measured (its timing audit ran out of time) | block no, lane yes |
+| Gate clock-pin arrivals | within 30 ps | 22.0 ps at the slow corner, 16.4 typical, 13.5 fast | yes |
+| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +111.4 ps, worst hold +201.1 ps, over all corners and both modes; every gate forced on | yes |
+| clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 163.2 and 28.1 ps, clk_rx 244.1 and 39.1 ps (slow corner) | yes |
+| Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.4% and 97.8% | yes |
 | Mutants | at their bars | lane 96.7% (bar 85%) and 95.0% in control (bar 70%); top 96.7% and 100.0% | yes |
 | Scan shift | every chain at both levels | 3 chains a lane and 28 at the top flushed (`make scan-sim-ofb_lane scan-sim-ofb_top`) | yes |
 | Four-state run after reset | no control output unknown | lane and top gate netlists pass (`make xprop-ofb_lane xprop-ofb_top`) | yes |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL in `make signoff` (clocks on the port skew, record on run 012's figures), then SIGNOFF OPEN at 3f6250e with those recorded: 21 groups passing, routing, ir, drc, lvs, parasitics, slack, clocks and electrical open, each in `signoff/pending` | no |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL in `make signoff`: slack on its pending row, which nothing failed under any more, record on run 013's figures, and sdc, constrained and exceptions because the timing audit ran past its 60 minutes on the loaded machine; those four and clocks are listed as not measured, and `patience` is now 6 for the next run; routing, ir, drc, lvs, parasitics, clocks and electrical open, each in `signoff/pending` | no |
 
 The clock window is judged at the slow corner. The typical and fast corners
 are reported without a verdict, because a tree centered on 500 ps at the slow
@@ -118,13 +121,15 @@ Known weaknesses that no check shows yet:
   lane's figure then fell from 96.7% to 93.3% (28 of 30).
 - Hold repair after global routing and in the shift stage pads paths into
   the memories' write data, whose clock pins arrive later than the
-  registers that launch it. The shift stage sees the shift constraints
-  only, so its hold cells can lengthen paths that are late in functional
-  mode; on one trial placement eleven hold cells put 969 ps on a path into a
-  replay memory (runs/013_release.rst).
-- Any change to the top's grid or floorplan gives the placer a new start,
-  and the routed setup slack of the trials ranged from -356 to -943 ps
-  (run 013), so a single trial does not show whether a change helps.
+  registers that launch it; the worst hold path of run 014 ends at a replay
+  memory's write data (+8.1 ps). The shift stage now loads the functional
+  mode beside the shift mode for setup, but that it never lengthens a late
+  functional path is shown only by the slack before and after its repair on
+  three layouts (runs/014_staging_channels.rst).
+- Any change to the top's grid, floorplan or netlist gives the placer a new
+  start. In run 014 two full runs on netlists that differ by a few registers
+  of the lane-state controller gave -192.6 and +5.9 ps of setup at
+  sign-off, so a single run does not show whether a change helps.
 - The lock sets `cells = 40000` for each level, against the specification's
   20,000 a level, so the size check passes the top at twice the plan. The
   retimed top synthesizes to 40,284 cells, 284 over the 40,000 that the
@@ -144,6 +149,16 @@ Known weaknesses that no check shows yet:
   die in one cycle.
 - The latencies across the wrap in the specification are read from the RTL;
   no test measures them.
+- The clock trunk stage places its gates, trunk and spines on rows taken
+  from the lowest memory edge. With the staging memories in the channels
+  that edge lies under the lanes' top, so in run 014 legalization moved the
+  trunk and spine buffers into the channels (doc/clocking.rst, Known
+  limits). The routed clock figures come from that tree; the rows should
+  be taken from the replay memories alone.
+- Run 014's sign-off of the top did not finish its timing audit within 60
+  minutes while another run shared the machine, so sdc, constrained,
+  exceptions and the clocks group's port skew were not measured, and
+  `runs/signoff.csv` still holds run 013's figures.
 
 ## Use
 
@@ -168,8 +183,9 @@ lane's PHY ports against their clock pins), `xprop-ofb_lane` and
 (doc/clocking.rst), `flat-timing` (both netlists with the lanes' own wires)
 and `port-contact`. The last one stands in for the sign-off's parasitics check
 on the 1,472 PHY port nets, whose top port lies on its lane's pin with no
-wire between them (`signoff/pending`). Run 013 ran `make signoff` as one
-command from a clean checkout, in 1 h 57 min with 8 threads.
+wire between them (`signoff/pending`). Run 014 ran `make signoff` as one
+command from a clean checkout, in 2 h 7 min with 8 threads, an hour of it
+beside another run.
 `scripts/channel_cuts.tcl` and `scripts/hold_cells.tcl` give the cut and
 hold-cell tables of the run records, and `scripts/record_figures.py` writes
 `runs/signoff.csv` from the sign-off reports.

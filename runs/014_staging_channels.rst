@@ -155,11 +155,18 @@ alone)::
 
   error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see build/signoff/ofb_top/timing/func/SS/audit.log
 
-so those four were not measured; ``patience`` is now 6 in
-``signoff/ofb_top.toml``. Record failed on run 013's figures, and
-``runs/signoff.csv`` was not rewritten, because the four figures of the
-audit are missing from the report (``scripts/record_figures.py`` stops on
-them, and now takes ``--extra`` reports of a later run of those checks).
+so those four were not measured in the full run. Record failed on run 013's
+figures. ``patience`` is now 6 in ``signoff/ofb_top.toml``, and
+``signoff run --only sdc,constrained,exceptions,clocks`` on the same build
+at acb5657 with it took 88 minutes: sdc, constrained and exceptions passed,
+the port skew of ``clk_core`` passed, and clocks stayed open on clock slew::
+
+  fail slew/func/TT: 64.863 ps (at most 60), u_src_4.input_word_q[61]$_DFFE_PP_/CLK; 6 of 9272 pins over
+
+``scripts/record_figures.py`` stops on a report that lacks a figure, as it
+did on the full run's, so it now takes ``--extra`` reports of such a later
+run, and ``runs/signoff.csv`` holds run 014's figures with the four audit
+figures from it.
 
 Of the own checks at acb5657, check-layout, phy-pin-timing, both four-state
 runs, both scan runs and port-contact passed. The clock report missed the

@@ -63,7 +63,7 @@ checks on the same layouts.
 | Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,892 violations left by the router (3,174 markers and 722 shorts at sign-off, 1,320 of them at the staging memories' pins) | lane yes, top no |
 | Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.80% (VDD) and 3.24% (VSS), at lane 7's supply pins, each memory counted at its Liberty power of 5.8 mW | lane yes, top no |
 | clk_core insertion | 450 to 550 ps at every flop and macro pin | 432.0 to 565.1 ps at the slow corner (flat, routed); replay and staging regions from 433.7 and 432.0 ps, ungated taps up to 565.1 ps | no |
-| clk_core skew | 100 ps across the block, 80 ps in a lane | 117.7 ps across the block, 38.4 ps in the worst lane (slow corner); the sign-off's port skew was not measured (its timing audit ran out of time) | block no, lane yes |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 117.7 ps across the block, 38.4 ps in the worst lane (slow corner); the sign-off's port skew passes | block no, lane yes |
 | Gate clock-pin arrivals | within 30 ps | 22.0 ps at the slow corner, 16.4 typical, 13.5 fast | yes |
 | Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +111.4 ps, worst hold +201.1 ps, over all corners and both modes; every gate forced on | yes |
 | clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 163.2 and 28.1 ps, clk_rx 244.1 and 39.1 ps (slow corner) | yes |
@@ -71,7 +71,7 @@ checks on the same layouts.
 | Mutants | at their bars | lane 96.7% (bar 85%) and 95.0% in control (bar 70%); top 96.7% and 100.0% | yes |
 | Scan shift | every chain at both levels | 3 chains a lane and 28 at the top flushed (`make scan-sim-ofb_lane scan-sim-ofb_top`) | yes |
 | Four-state run after reset | no control output unknown | lane and top gate netlists pass (`make xprop-ofb_lane xprop-ofb_top`) | yes |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL in `make signoff`: slack on its pending row, which nothing failed under any more, record on run 013's figures, and sdc, constrained and exceptions because the timing audit ran past its 60 minutes on the loaded machine; those four and clocks are listed as not measured, and `patience` is now 6 for the next run; routing, ir, drc, lvs, parasitics, clocks and electrical open, each in `signoff/pending` | no |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL in `make signoff`: slack on its pending row, which nothing failed under any more, record on run 013's figures, and sdc, constrained and exceptions because the timing audit ran past its 60 minutes on the loaded machine; a later run of those four checks with `patience` 6 on the same build passed sdc, constrained and exceptions and left clocks open on clock slew (64.9 ps against 60 at the typical corner, 6 pins); routing, ir, drc, lvs, parasitics, clocks and electrical open, each in `signoff/pending` | no |
 
 The clock window is judged at the slow corner. The typical and fast corners
 are reported without a verdict, because a tree centered on 500 ps at the slow
@@ -156,9 +156,10 @@ Known weaknesses that no check shows yet:
   limits). The routed clock figures come from that tree; the rows should
   be taken from the replay memories alone.
 - Run 014's sign-off of the top did not finish its timing audit within 60
-  minutes while another run shared the machine, so sdc, constrained,
-  exceptions and the clocks group's port skew were not measured, and
-  `runs/signoff.csv` still holds run 013's figures.
+  minutes while another run shared the machine. Those checks (sdc,
+  constrained, exceptions, clocks) were run again on the same build with
+  `patience` 6, in 88 minutes, and `runs/signoff.csv` takes its four audit
+  figures from that run (`scripts/record_figures.py --extra`).
 
 ## Use
 

@@ -865,7 +865,14 @@ Clock           Port            Period    Domain
 The modes are ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (``scan_mode`` = 1, ``scan_en`` = 1). In shift mode a clock mux at the trunk
 root, and one each for ``clk_tx`` and ``clk_rx`` inside the lane, select
-``clk_scan``. ``scan_en`` drives the test enable of every clock gate.
+``clk_scan``. ``scan_en`` drives the test enable of every clock gate. At the
+top, a lane's ``clk_scan`` pin takes the lane's gated core clock, the net of
+its ``clk_core`` pin, so that in shift mode the lane's three trees start from
+one net: the root mux has put ``clk_scan`` on that net and ``scan_en`` holds
+the gate open. In functional mode the lane's muxes pass ``clk_tx`` and
+``clk_rx`` and the pin clocks nothing; in capture (``scan_mode`` = 1,
+``scan_en`` = 0) the lane's transmit and receive registers follow the lane
+gate's enable, as its core registers do.
 
 Each domain has its own active-low reset (``rst_core_n``, ``rst_tx_n_<i>``,
 ``rst_rx_n_<i>``). Its assertion and its release both pass through a

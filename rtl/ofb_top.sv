@@ -325,11 +325,17 @@ module ofb_top
   assign col_credit[7] = col_credit_7;
 
   // lanes, west to east
+  // A lane's scan clock pin takes the same gated branch as its core clock
+  // pin. In the shift mode the root mux puts clk_scan on that branch and
+  // scan_en opens the gate, so the lane's transmit and receive registers,
+  // which its muxes then clock from the scan pin, and its core registers
+  // start from one net at every corner. In the functional mode the lane's
+  // muxes pass clk_tx and clk_rx, and the scan pin clocks nothing.
   ofb_lane u_lane_0 (
     .clk_core    (clk_lane[0]),
     .clk_tx      (clk_tx_0),
     .clk_rx      (clk_rx_0),
-    .clk_scan    (clk_scan),
+    .clk_scan    (clk_lane[0]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[6:4]),
@@ -372,7 +378,7 @@ module ofb_top
     .clk_core    (clk_lane[1]),
     .clk_tx      (clk_tx_1),
     .clk_rx      (clk_rx_1),
-    .clk_scan    (clk_scan),
+    .clk_scan    (clk_lane[1]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[9:7]),
@@ -415,7 +421,7 @@ module ofb_top
     .clk_core    (clk_lane[2]),
     .clk_tx      (clk_tx_2),
     .clk_rx      (clk_rx_2),
-    .clk_scan    (clk_scan),
+    .clk_scan    (clk_lane[2]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[12:10]),
@@ -458,7 +464,7 @@ module ofb_top
     .clk_core    (clk_lane[3]),
     .clk_tx      (clk_tx_3),
     .clk_rx      (clk_rx_3),
-    .clk_scan    (clk_scan),
+    .clk_scan    (clk_lane[3]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[15:13]),
@@ -501,7 +507,7 @@ module ofb_top
     .clk_core    (clk_lane[4]),
     .clk_tx      (clk_tx_4),
     .clk_rx      (clk_rx_4),
-    .clk_scan    (clk_scan),
+    .clk_scan    (clk_lane[4]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[18:16]),
@@ -544,7 +550,7 @@ module ofb_top
     .clk_core    (clk_lane[5]),
     .clk_tx      (clk_tx_5),
     .clk_rx      (clk_rx_5),
-    .clk_scan    (clk_scan),
+    .clk_scan    (clk_lane[5]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[21:19]),
@@ -587,7 +593,7 @@ module ofb_top
     .clk_core    (clk_lane[6]),
     .clk_tx      (clk_tx_6),
     .clk_rx      (clk_rx_6),
-    .clk_scan    (clk_scan),
+    .clk_scan    (clk_lane[6]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[24:22]),
@@ -630,7 +636,7 @@ module ofb_top
     .clk_core    (clk_lane[7]),
     .clk_tx      (clk_tx_7),
     .clk_rx      (clk_rx_7),
-    .clk_scan    (clk_scan),
+    .clk_scan    (clk_lane[7]),
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[27:25]),

@@ -153,8 +153,20 @@ Shift mode
 In shift mode the root mux selects ``clk_scan``, and the whole trunk, the
 gates and the trees carry it to every top register and to every lane's
 ``clk_core`` pin. ``scan_en`` drives the test enable of every gate and holds
-them all open. As in the lane, the buffers from the ``clk_scan`` port to the
-lanes' clock muxes are made clock buffers and kept from repair.
+them all open. Each lane's ``clk_scan`` pin lies on the net of its
+``clk_core`` pin, behind the lane gate and its delay buffers, and the trunk
+stage moves both pins behind every delay buffer that it adds, so the lane's
+transmit and receive trees (through its muxes) and its core tree start from
+one net at every corner. Until run 014 the ``clk_scan`` pins hung on the
+``clk_scan`` port's own buffers, and the shift stage could only add delay
+buffers to that branch, matched on a mean of the slow corner's late and the
+fast corner's early arrival: at lane 4 the pin came 70 ps before the
+``clk_core`` pin at the slow corner and 25 ps at the fast one, and flat
+timing missed shift hold by 38.2 and 32.6 ps at the lanes' synchronizer
+first stages (run 014). The shift stage still compares the two pins and adds
+no buffer where they are within its tolerance. The buffers from the
+``clk_scan`` port to the root mux are made clock buffers and kept from
+repair.
 
 Measurement
 -----------
@@ -354,19 +366,17 @@ the slow corner, and the stage ended at a worst setup slack of -50.4 ps
 Hold repair added 6,624 buffers.
 
 The trunk stage sets the rows of the gates, the trunk and the spines from
-the band between the lanes' top and the lowest memory edge. With the staging
-memories in the channels that edge lies 33.6 um below the lanes' top, so in
-run 014 the rows fell over the lanes, and legalization moved the spine and
-trunk buffers into the channels (the replay spine at y = 62.4 um, the
-staging spine at 80.2 um) and the gates to the strip's first row. The
-routed figures above come from that tree. The band should be taken from the
-replay memories alone, and no run has done so yet.
+the band between the lanes' top and the replay memories' lower edge. Up to
+run 014 it took the lowest edge of any memory, which with the staging
+memories in the channels lies 33.6 um below the lanes' top, so in run 014
+the rows fell over the lanes, and legalization moved the spine and trunk
+buffers into the channels (the replay spine at y = 62.4 um, the staging
+spine at 80.2 um) and the gates to the strip's first row. Run 014's routed
+figures above come from that tree. The stage now takes the band from the
+replay memories alone and stops when it finds no band.
 
 Not checked:
 
-* the shift-mode balance between each lane's ``clk_scan`` pin and its
-  ``clk_core`` pin, which arrives about 130 ps later through the trunk at the
-  slow corner (371 against 243 ps at lane 0)
 * the layout check on the stage's output
 
 The clock slew at the memory pins, highest at a replay memory driven with

@@ -40,7 +40,10 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 50
-set clock_max_sink_slew 70
+# The tree builder works at the slow corner; run 014 built to 70 ps there and
+# routed to 64.9 ps at the typical corner, against the 60 ps that sign-off
+# allows at that corner.
+set clock_max_sink_slew 55
 set scan_clock_port clk_scan
 set scan_clock_buffer BUFx12f_ASAP7_75t_R
 

@@ -197,7 +197,12 @@ set staging_net [output_net $staging_gate]
 $replay_gate swapMaster [$db findMaster $replay_gate_cell]
 $staging_gate swapMaster [$db findMaster $staging_gate_cell]
 
-# heights between the lanes and the memories
+# heights between the lanes and the replay memories
+# The band is the strip between the lanes' north edge and the replay memories'
+# south edge. The staging memories stand in the channels below the lanes'
+# north edge and do not bound it: counted, they made the band negative and put
+# the trunk and the spines inside the lanes' rows, from where legalization
+# pushed them into the channels.
 set lane_top 0
 foreach inst [dict values $lane_blocks] {
   set lane_top [expr {max($lane_top, [[$inst getBBox] yMax] / double($dbu))}]
@@ -205,10 +210,16 @@ foreach inst [dict values $lane_blocks] {
 set macro_bottom [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in [list $replay_master $staging_master]} {
+  set master [[$inst getMaster] getName]
+  if {$master in [list $replay_master $staging_master]} {
     lappend macros $inst
+  }
+  if {$master eq $replay_master} {
     set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin] / double($dbu))}]
   }
+}
+if {$macro_bottom <= $lane_top} {
+  error "no strip between the lanes' north edge ($lane_top um) and the replay memories ($macro_bottom um)"
 }
 set band [expr {$macro_bottom - $lane_top}]
 set gate_y [expr {$lane_top + 0.1 * $band}]
@@ -431,7 +442,16 @@ proc slow_arrival {pin} {
 set groups {}
 dict for {index lane} $lane_blocks {
   set pin [get_pins [$lane getName]/clk_core]
-  lappend groups [dict create name lane_$index input [$lane findITerm clk_core] \
+  # The lane's scan clock pin shares the core clock pin's net, so that the
+  # two start together in the shift mode, and is moved behind every delay
+  # buffer with it.
+  set inputs [list [$lane findITerm clk_core]]
+  set scan_pin [$lane findITerm clk_scan]
+  if {[$scan_pin getNet] ne [[lindex $inputs 0] getNet]} {
+    error "[$lane getName]: clk_scan is not on the net of clk_core"
+  }
+  lappend inputs $scan_pin
+  lappend groups [dict create name lane_$index inputs $inputs \
     early_pin $pin late_pin $pin offsets $lane_core_tree]
 }
 foreach buffer [concat [lmap index [dict keys $lane_x] {$block findInst clock_tap_$index}] $replay_taps $replay_leaves $staging_taps $staging_leaves] {
@@ -448,7 +468,7 @@ foreach buffer [concat [lmap index [dict keys $lane_x] {$block findInst clock_ta
       set late_pin $pin
     }
   }
-  lappend groups [dict create name [$buffer getName] input [$buffer findITerm A] \
+  lappend groups [dict create name [$buffer getName] inputs [list [$buffer findITerm A]] \
     early_pin $early_pin late_pin $late_pin offsets {0 0}]
 }
 
@@ -471,9 +491,10 @@ proc shortfall {groups} {
   return $least
 }
 
-# Adds delay buffers in front of an input, one at a time, each of the size
-# that leaves the groups nearest the target.
-proc pad {input groups name} {
+# Adds delay buffers in front of inputs on one net, one at a time, each of
+# the size that leaves the groups nearest the target.
+proc pad {inputs groups name} {
+  set input [lindex $inputs 0]
   set kept [list [get_nets [[$input getNet] getName]]]
   set at [$input getInst]
   if {[[$at getMaster] getType] eq "BLOCK"} {
@@ -490,8 +511,8 @@ proc pad {input groups name} {
   set chain {}
   set before [shortfall $groups]
   while {$before > $::clock_tolerance} {
-    set net [$input getNet]
-    set inst [add_buffer [lindex $::clock_delay_buffers 0] ${name}_$added $x $y [list $input] PLACED]
+    set net [[lindex $inputs 0] getNet]
+    set inst [add_buffer [lindex $::clock_delay_buffers 0] ${name}_$added $x $y $inputs PLACED]
     [$inst findITerm A] connect $net
     set best ""
     foreach master $::clock_delay_buffers {
@@ -508,8 +529,10 @@ proc pad {input groups name} {
     # a buffer that overshoots by more than it closes is taken out again
     if {abs($best_missing) >= abs($before)} {
       set padded [output_net $inst]
-      $input disconnect
-      $input connect $net
+      foreach input $inputs {
+        $input disconnect
+        $input connect $net
+      }
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $padded
       set ::built_cells [lrange $::built_cells 0 end-1]
@@ -519,7 +542,7 @@ proc pad {input groups name} {
     place_cell $inst $x $y
     lappend chain $inst
     set before $best_missing
-    set input [$inst findITerm A]
+    set inputs [list [$inst findITerm A]]
     incr added
   }
 
@@ -558,10 +581,10 @@ proc report_groups {groups} {
 # early and latest late arrival as far either side. The root takes the least
 # that any group lacks, and each group the rest.
 report_groups $groups
-set root_pads [pad [$trunk_root findITerm A] $groups clock_root_delay]
+set root_pads [pad [list [$trunk_root findITerm A]] $groups clock_root_delay]
 puts "root delay buffers: $root_pads"
 foreach group $groups {
-  set added [pad [dict get $group input] [list $group] clock_delay_[dict get $group name]]
+  set added [pad [dict get $group inputs] [list $group] clock_delay_[dict get $group name]]
   puts "[dict get $group name]: $added delay buffers"
 }
 report_groups $groups
@@ -613,7 +636,7 @@ detailed_placement
 # Repair shifts some groups by a few ps, so the early ones are padded again
 # and hold is repaired once more.
 foreach group $groups {
-  set added [pad [dict get $group input] [list $group] clock_trim_[dict get $group name]]
+  set added [pad [dict get $group inputs] [list $group] clock_trim_[dict get $group name]]
   if {$added > 0} {
     puts "[dict get $group name]: $added more delay buffers"
   }

@@ -60,6 +60,22 @@ foreach lane $lanes {
   set_input_delay {*}$rx -min 0 $rx_inputs
 }
 
+# crossings through the lanes
+# Inside a lane the core clock and each link clock are asynchronous: the lane's own
+# constraints bound every path between them by one period with no hold check. The lane's
+# timing view keeps the arcs from its link clock pins to the ends of its transmit and
+# receive chains, so a scan_out port is a link clock to core clock path here too, and it
+# gets the same bound. Timed as synchronous, its hold check against the core clock's far
+# later arrival asked for about 460 ps of delay cells (run 014).
+foreach lane $lanes {
+  foreach link [list clk_tx_$lane clk_rx_$lane] {
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks $link]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $link]
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks $link] -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks $link] -to [get_clocks clk_core]
+  }
+}
+
 # resets
 # every reset port is asynchronous and meets a two-flop synchronizer in its own clock, the
 # link resets inside their lanes, so the path is bounded to one period and has no hold check

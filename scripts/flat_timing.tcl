@@ -58,10 +58,21 @@ if {$::clock_tree_built} {
 }
 
 # lane crossings
-# The top's functional constraints bound the crossings between the core clock
-# and each link clock by one period with no hold check, as the lanes' own
-# constraints do, so that the paths inside the lanes, timed here flat, get
-# the same bound.
+# The lanes' own constraints bound their crossings between the core clock
+# and each link clock by one period from the launching register, with no
+# hold check. The top's constraints leave those paths without a hold check
+# but cannot bound them from the register, since a lane's timing view counts
+# the lane's own clock tree into its arcs; flat, the bound is set here for
+# every link clock of the top. The shift mode has one clock.
+if {$mode eq "func"} {
+  set period [get_property [get_clocks clk_core] period]
+  foreach link [get_clocks {clk_tx_* clk_rx_*}] {
+    set_max_delay $period -ignore_clock_latency -from [get_clocks clk_core] -to $link
+    set_false_path -hold -from [get_clocks clk_core] -to $link
+    set_max_delay $period -ignore_clock_latency -from $link -to [get_clocks clk_core]
+    set_false_path -hold -from $link -to [get_clocks clk_core]
+  }
+}
 read_parasitics
 puts "constraints and parasitics read after [elapsed]"
 

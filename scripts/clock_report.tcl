@@ -103,11 +103,31 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ 
     lappend sinks $pin
   }
 }
+
+# all_registers -clock follows the clock network through the lanes' clock
+# muxes whatever their select, so it also returns the lanes' transmit and
+# receive registers, whose scan clock pin lies on their lane's core clock net
+# and which clk_core reaches in no mode that these constraints time. A pin
+# is kept only where the timer gives clk_core a rising arrival; the pin
+# properties would give the link clock's arrival there.
+proc reached_by_core_clock {pin} {
+  with_output_to_variable text {report_arrival $pin}
+  return [regexp {\(clk_core \^\) r -?[0-9]} $text]
+}
+set listed [llength $sinks]
+set sinks [lmap pin $sinks {
+  if {![reached_by_core_clock $pin]} continue
+  set pin
+}]
+puts "clk_core sinks: [llength $sinks] of the $listed clock pins that all_registers lists"
 set gates [get_cells -filter "ref_name =~ ICG*" *]
 set gate_names [dict create]
 set region_sinks [dict create]
 foreach gate $gates {
-  set reached [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only -flat]
+  set reached [lmap pin [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only -flat] {
+    if {![reached_by_core_clock $pin]} continue
+    set pin
+  }]
   set name ""
   foreach pin $reached {
     set owner [get_cells -of_objects $pin]

@@ -273,4 +273,5 @@ Each run that decided something has a record beside this file:
 006_lane_routed.rst, 007_top_routability.rst, 008_detour_crossbars.rst,
 009_top_first_route.rst, 010_complete_pass.rst,
 011_hold_cells_and_straps.rst, 012_retimed_chains.rst,
-013_release.rst and 014_staging_channels.rst.
+013_release.rst, 014_staging_channels.rst and
+015_scan_clock_and_crossings.rst (trials only, no sign-off run).

@@ -27,6 +27,15 @@ drop is 3.24% on VSS against 2.0%. Every miss stands in `signoff/pending`
 with its figure and cause. The hand-off views and the notes for chip
 integration are in doc/integration.rst.
 
+Since run 014 the RTL, the top's constraints and its clock stage have
+changed (runs/015_scan_clock_and_crossings.rst): each lane's `clk_scan` pin
+now lies on its lane's gated core clock net, the top's crossings between
+`clk_core` and the lanes' link clocks have no hold check, and the trunk
+stage takes its rows from the replay memories. Two trial layouts of the top
+were judged with the flow's logs and the own checks; **no `make signoff` has
+run at the current commit**, so the figures of this README, the targets
+table and `signoff/pending` are still run 014's at acb5657.
+
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for
 the width-spanning paths of runs 010 and 011, three faults that the review
@@ -149,12 +158,20 @@ Known weaknesses that no check shows yet:
   die in one cycle.
 - The latencies across the wrap in the specification are read from the RTL;
   no test measures them.
-- The clock trunk stage places its gates, trunk and spines on rows taken
-  from the lowest memory edge. With the staging memories in the channels
-  that edge lies under the lanes' top, so in run 014 legalization moved the
-  trunk and spine buffers into the channels (doc/clocking.rst, Known
-  limits). The routed clock figures come from that tree; the rows should
-  be taken from the replay memories alone.
+- Run 014's clock trunk stage placed its gates, trunk and spines on rows
+  taken from the lowest memory edge, which lies under the lanes' top, so
+  legalization moved the trunk and spine buffers into the channels. The
+  stage now takes the rows from the replay memories alone (run 015); run
+  014's routed clock figures come from the old tree.
+- The source ports' input registers load under an enable from `src_valid`
+  through a mux ahead of each data pin, and the hold cells that the data
+  ports need sit between that mux and the pin, on the enable's path too.
+  Keeping them ahead of the mux was tried (run 015, trial 2) and put them on
+  the byte-parity trees; the cause is open.
+- The clock report's region rows read a lane's earliest arrival from pin
+  properties that hold every clock's arrival (346.6 ps for lane 0 on run
+  015's trial 1, where the insertion over all kept sinks starts at 464.4
+  ps).
 - Run 014's sign-off of the top did not finish its timing audit within 60
   minutes while another run shared the machine. Those checks (sdc,
   constrained, exceptions, clocks) were run again on the same build with

@@ -62,17 +62,20 @@ foreach lane $lanes {
 
 # crossings through the lanes
 # Inside a lane the core clock and each link clock are asynchronous: the lane's own
-# constraints bound every path between them by one period from the launching register, with
-# no hold check. The lane's timing view keeps the arcs from its link clock pins to the ends of
-# its transmit and receive chains, so a scan_out port is a link clock to core clock path here
-# too. Timed as synchronous, its hold check against the core clock's far later arrival asked
-# for about 460 ps of delay cells (run 014), so these paths have no hold check here either.
-# Their setup stays the one-period check from the lane's clock pin: a bound that ignores the
-# clock latency would count the lane's own tree, which the view's arc holds (444.8 ps from
-# clk_rx to scan_out at the slow corner), against the port's budget.
+# constraints bound every path between them by one period with no hold check. The lane's
+# timing view keeps the arcs from its link clock pins to the ends of its transmit and
+# receive chains, so a scan_out port of such a chain is a link clock to core clock path
+# here, and it gets the same bound. Timed as synchronous, its hold check against the core
+# clock's far later arrival asked for about 460 ps of delay cells (run 014); with no
+# bound but the setup check, sign-off found the crossing unbounded (run 016). The bound
+# counts the lane's own clock tree, which the view's arc holds (444.8 ps from clk_rx to
+# scan_out at the slow corner), so the chain ends' ports can miss it (by 29.8 ps at
+# global routing and 20.0 ps routed on run 015's trial 1) until each chain ends at a
+# register by its pin. No path runs from the core clock to a link clock through the top,
+# so that way has no exception.
 foreach lane $lanes {
   foreach link [list clk_tx_$lane clk_rx_$lane] {
-    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $link]
+    set_max_delay 941 -ignore_clock_latency -from [get_clocks $link] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks $link] -to [get_clocks clk_core]
   }
 }

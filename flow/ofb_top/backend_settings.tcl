@@ -56,6 +56,11 @@ set hold_margin 6
 # the hold cells from 1,003 to 789 um2 and the overflow at global routing from
 # 3,524 to 614 tracks (run 010).
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# ECO on the routed database (flow/eco.tcl): threshold-voltage swaps aim at
+# this setup slack on extracted wires. On the routed database of run 015's
+# trial 1 the swaps took the worst slack from -9.3 to -3.2 ps with 32 cells
+# (run 016).
+set eco_setup_margin 10
 
 # shift mode
 # Each lane gets clk_scan at its clk_core pin through the root mux and the

@@ -56,6 +56,15 @@ set hold_margin 6
 # the hold cells from 1,003 to 789 um2 and the overflow at global routing from
 # 3,524 to 614 tracks (run 010).
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# A delay cell on each source data bit's branch into its input register's
+# mux, and one behind each src_valid port buffer, ahead of hold repair
+# (flow/ofb_top/clock_trunk.tcl). An HB3xp67 there, about 31 ps at the fast
+# corner, still left hold repair adding a cell of about 12 ps on most of the
+# input registers' D nets (run 016).
+set src_ports 8
+set src_data_bits 72
+set src_branch_delay_cell HB4xp67_ASAP7_75t_R
+
 # ECO on the routed database (flow/eco.tcl): threshold-voltage swaps aim at
 # this setup slack on extracted wires. On the routed database of run 015's
 # trial 1 the swaps took the worst slack from -9.3 to -3.2 ps with 32 cells

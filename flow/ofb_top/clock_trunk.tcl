@@ -625,6 +625,80 @@ while {[llength $nets] > 0} {
 set_dont_touch [get_nets $kept]
 puts "scan clock nets kept: [llength $kept]"
 
+# delay cells on the source ports' inputs
+# The north-edge inputs are budgeted from the clock's mean register arrival.
+# At the fast corner that reference pin's clock path takes the early derate
+# and the source port's registers take the late one, on some 300 ps of tree
+# that they do not share, so each input path into u_src_* needs up to about
+# 45 ps of delay for hold. Hold repair put that delay on each input
+# register's D net, behind the load-enable mux, where it lengthens the enable
+# path from src_valid too, which fans out to all 81 bits of the word: that
+# path then missed setup by 223 ps at global routing (run 015). So each
+# data bit gets a delay cell on its branch into the mux alone, and each
+# src_valid one behind its port buffer, where it serves the enable of every
+# bit at once; the parity bits come through their XOR trees and need none.
+proc port_branch_pin {port mux} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {$inst eq $mux} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+set branch_cells 0
+set branch_delays {}
+for {set port 0} {$port < $src_ports} {incr port} {
+  for {set bit 0} {$bit < $src_data_bits} {incr bit} {
+    set register [$block findInst "u_src_$port.input_word_q\[$bit\]\$_DFFE_PP_"]
+    if {$register eq "NULL"} {
+      error "no input register for src_data_$port\[$bit\]"
+    }
+    set mux [driver [[$register findITerm D] getNet]]
+    set iterm [port_branch_pin "src_data_$port\[$bit\]" $mux]
+    if {$iterm eq ""} {
+      error "src_data_$port\[$bit\] reaches no input of [$mux getName]"
+    }
+    set pin_name [$mux getName]/[[$iterm getMTerm] getName]
+    if {[regexp {[][\\]} $pin_name]} {
+      error "$pin_name: a name that get_pins would read as a pattern"
+    }
+    set cell [insert_buffer -buffer_cell $src_branch_delay_cell -load_pins [get_pins $pin_name] \
+      -buffer_name src_branch_${port}_$bit -net_name src_branch_${port}_$bit]
+    lappend branch_delays $cell
+    incr branch_cells
+  }
+}
+for {set port 0} {$port < $src_ports} {incr port} {
+  set port_net [[$block findBTerm src_valid_$port] getNet]
+  set port_loads [loads $port_net]
+  if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+    error "src_valid_$port does not end at one port buffer"
+  }
+  set buffered [output_net [[lindex $port_loads 0] getInst]]
+  insert_buffer -buffer_cell $src_branch_delay_cell -net [get_nets [$buffered getName]] \
+    -buffer_name src_valid_delay_$port -net_name src_valid_delay_$port
+  incr branch_cells
+}
+# The data branches have setup slack to spare, and repair would size their
+# delay cells down again; the src_valid ones are left to repair, since the
+# enable path is the longer one.
+set_dont_touch $branch_delays
+puts "source port inputs: $branch_cells delay cells"
+
 # repair
 estimate_parasitics -placement
 repair_design

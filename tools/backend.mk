@@ -4,7 +4,7 @@
 KLAYOUT ?= klayout
 
 BACKEND_LEVELS := ofb_lane ofb_top
-BACKEND_STAGES := 8_scan_chains 9_clock_tree 10_global_route 11_shift_hold 12_detail_route 12_routed_repair 13_final
+BACKEND_STAGES := 8_scan_chains 9_clock_tree 10_global_route 11_shift_hold 12_detail_route 12_routed_repair 12_eco 13_final
 BACKEND_LANE := $(PNR_BUILD)/ofb_lane
 BACKEND_TOP := $(PNR_BUILD)/ofb_top
 
@@ -14,6 +14,7 @@ backend_script_10_global_route := flow/global_route.tcl
 backend_script_11_shift_hold := flow/shift_hold.tcl
 backend_script_12_detail_route := flow/detail_route.tcl
 backend_script_12_routed_repair := flow/routed_repair.tcl
+backend_script_12_eco := flow/eco.tcl
 backend_script_13_final := flow/final.tcl
 # the top's trunk and regional gates are built by its own script
 backend_script_ofb_top_9_clock_tree := flow/ofb_top/clock_trunk.tcl
@@ -31,7 +32,8 @@ backend_before_10_global_route := 9_clock_tree
 backend_before_11_shift_hold := 10_global_route
 backend_before_12_detail_route := 11_shift_hold
 backend_before_12_routed_repair := 12_detail_route
-backend_before_13_final := 12_routed_repair
+backend_before_12_eco := 12_routed_repair
+backend_before_13_final := 12_eco
 
 # the scan stitch reads one corner; the later stages repair at the slow and
 # fast corners, and the last one reports the typical corner too
@@ -164,6 +166,19 @@ port-contact: $(BACKEND_TOP)/13_final.odb
 	@STAGE_INPUT=$< $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit scripts/port_contact.tcl \
 	  > $(PNR_BUILD)/port_contact/port_contact.log 2>&1; status=$$?; \
 	  grep -E '^(fault|nets without wire|PORT CONTACT)' $(PNR_BUILD)/port_contact/port_contact.log; exit $$status
+
+# a buffer behind every switching port of the top, in the lane where the port
+# lies on a lane pin: the top's ports first, then the lane's pins that they meet
+.PHONY: port-buffers
+port-buffers: $(BACKEND_TOP)/13_final.odb $(BACKEND_LANE)/13_final.odb
+	@mkdir -p $(PNR_BUILD)/port_buffers
+	@status=0; for phase in top lane; do \
+	  STAGE_INPUT=$(PNR_BUILD)/ofb_$$phase/13_final.odb PHASE=$$phase PIN_LIST=$(PNR_BUILD)/port_buffers/lane_pins.txt \
+	    $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit scripts/port_buffers.tcl \
+	    > $(PNR_BUILD)/port_buffers/port_buffers_$$phase.log 2>&1 || status=1; \
+	  grep -E '^(fault|top:|lane:|faults|PORT BUFFERS)' $(PNR_BUILD)/port_buffers/port_buffers_$$phase.log; \
+	  if [ $$status -ne 0 ]; then break; fi; \
+	done; exit $$status
 
 # flat timing of the routed top through the routed lanes' own cells and
 # wires, one mode and corner a session

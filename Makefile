@@ -31,7 +31,7 @@ ci:
 # lane first, and the project's own checks; every step runs, and the target
 # fails if any of them failed
 OWN_CHECKS := check-layout phy-pin-timing xprop-ofb_lane xprop-ofb_top scan-sim-ofb_lane scan-sim-ofb_top \
-  clock-report flat-timing port-contact
+  clock-report flat-timing port-contact port-buffers
 
 .PHONY: signoff
 signoff: backend-ofb_lane backend-ofb_top

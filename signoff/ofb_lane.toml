@@ -6,9 +6,11 @@ synth = "build/ofb_lane/synth.v"
 def = "build/ofb_lane/final.def"
 gds = "build/ofb_lane/final.gds"
 
+# the second file states the period of the clk_scan pin, which the top feeds
+# from the lane's core clock net
 [[mode]]
 name = "func"
-sdc = ["constraints/ofb_lane.func.sdc"]
+sdc = ["constraints/ofb_lane.func.sdc", "constraints/ofb_lane.func_scan_clock.sdc"]
 
 [[mode]]
 name = "shift"

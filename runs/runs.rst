@@ -263,6 +263,26 @@ extracted wires.
      - 189 tracks
      - 3,174 router markers, 468 DRC
      - 8,362
+   * - 016
+     - 3e5b9f7
+     - ofb_lane
+     - sign-off (FAIL, power)
+     - +52.2
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 3,168
+   * - 016
+     - 3e5b9f7
+     - ofb_top
+     - sign-off (FAIL)
+     - -157.6
+     - -120,600
+     - +7.0
+     - 118 (global route's final congestion report)
+     - 2,472 router markers, 196 DRC
+     - 7,865
 
 Records
 -------
@@ -273,5 +293,6 @@ Each run that decided something has a record beside this file:
 006_lane_routed.rst, 007_top_routability.rst, 008_detour_crossbars.rst,
 009_top_first_route.rst, 010_complete_pass.rst,
 011_hold_cells_and_straps.rst, 012_retimed_chains.rst,
-013_release.rst, 014_staging_channels.rst and
-015_scan_clock_and_crossings.rst (trials only, no sign-off run).
+013_release.rst, 014_staging_channels.rst,
+015_scan_clock_and_crossings.rst (trials only, no sign-off run) and
+016_signoff_of_015.rst.

@@ -60,10 +60,10 @@ if {$::clock_tree_built} {
 # lane crossings
 # The lanes' own constraints bound their crossings between the core clock
 # and each link clock by one period from the launching register, with no
-# hold check. The top's constraints leave those paths without a hold check
-# but cannot bound them from the register, since a lane's timing view counts
-# the lane's own clock tree into its arcs; flat, the bound is set here for
-# every link clock of the top. The shift mode has one clock.
+# hold check. The top's constraints bound the link-to-core ones from the
+# lane's clock pin, since a lane's timing view counts the lane's own clock
+# tree into its arcs; flat, the bound is set here from the registers, both
+# ways, for every link clock of the top. The shift mode has one clock.
 if {$mode eq "func"} {
   set period [get_property [get_clocks clk_core] period]
   foreach link [get_clocks {clk_tx_* clk_rx_*}] {

@@ -283,6 +283,26 @@ extracted wires.
      - 118 (global route's final congestion report)
      - 2,472 router markers, 196 DRC
      - 7,865
+   * - 017
+     - 2626e13
+     - ofb_lane
+     - sign-off (PASS)
+     - +52.2
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 3,168
+   * - 017
+     - 2626e13
+     - ofb_top
+     - sign-off (OPEN)
+     - -48.8
+     - -447
+     - +6.6
+     - 
+     - 2,487 router markers, 193 DRC
+     - 8,435
 
 Records
 -------
@@ -294,5 +314,5 @@ Each run that decided something has a record beside this file:
 009_top_first_route.rst, 010_complete_pass.rst,
 011_hold_cells_and_straps.rst, 012_retimed_chains.rst,
 013_release.rst, 014_staging_channels.rst,
-015_scan_clock_and_crossings.rst (trials only, no sign-off run) and
-016_signoff_of_015.rst.
+015_scan_clock_and_crossings.rst (trials only, no sign-off run),
+016_signoff_of_015.rst and 017_eco_and_input_delays.rst.

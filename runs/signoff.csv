@@ -10,7 +10,7 @@ ofb_lane,exceptions,15
 ofb_lane,hold_slack_ns,0.011295
 ofb_lane,max_delays_ns,0.941
 ofb_lane,period_ns,0.941
-ofb_lane,power_mw,11.2068
+ofb_lane,power_mw,11.2324
 ofb_lane,setup_slack_ns,0.052191
 ofb_lane,synth_cells,17264
 ofb_lane,timed_endpoints,19069
@@ -18,16 +18,16 @@ ofb_lane,wire_length_um,97412.6
 ofb_top,bench_payload_gbps,544.1
 ofb_top,bench_round_trip_cycles,24
 ofb_top,bench_slot_loop_cycles,17
-ofb_top,cell_area_um2,8362.21
+ofb_top,cell_area_um2,8435.19
 ofb_top,core_area_um2,59128.1
 ofb_top,die_area_um2,59378.6
-ofb_top,excepted_endpoints,36
-ofb_top,exceptions,8
-ofb_top,hold_slack_ns,0.008129
+ofb_top,excepted_endpoints,68
+ofb_top,exceptions,10
+ofb_top,hold_slack_ns,0.006619
 ofb_top,max_delays_ns,0.941
 ofb_top,period_ns,0.941
-ofb_top,power_mw,238.199
-ofb_top,setup_slack_ns,0.005889
+ofb_top,power_mw,238.72
+ofb_top,setup_slack_ns,-0.048786
 ofb_top,synth_cells,40052
 ofb_top,timed_endpoints,43461
-ofb_top,wire_length_um,714630
+ofb_top,wire_length_um,715070

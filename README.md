@@ -13,28 +13,31 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Routed top level](doc/layout_top_routed.png)
 
-The routed top of run 014, drawn by OpenROAD from its final DEF.
+The routed top of run 017, drawn by OpenROAD from its final DEF.
 
 Release 1.0 is commit f6be090 (run 013, runs/013_release.rst). The figures
-below come from run 014: `make signoff` from a clean checkout of commit
-acb5657, after the staging memories moved from the strip into the channels
-between the lanes (runs/014_staging_channels.rst). The lane is signed off
-(SIGNOFF PASS). The top meets setup and hold at every corner in both modes
-at sign-off (setup +5.9 ps at the slow corner, hold +8.1 ps at the fast
-one), but **the top is not signed off**: its routing leaves 3,174 markers
-at sign-off, 1,320 of them at the staging memories' pins, and the static IR
-drop is 3.24% on VSS against 2.0%. Every miss stands in `signoff/pending`
-with its figure and cause. The hand-off views and the notes for chip
-integration are in doc/integration.rst.
+below come from run 017: `make signoff` from a clean checkout of commit
+2626e13 with 8 threads (runs/017_eco_and_input_delays.rst). The lane is
+signed off (SIGNOFF PASS: setup +52.2 ps, hold +11.3 ps, drop 0.21%). **The
+top is not signed off.** At sign-off it misses setup by 48.8 ps at the slow
+corner (22 of 21,119 endpoints, on the load enable from `src_valid_2` and
+at replay memories' write data) and its outputs by 39.1 ps at
+`scan_out[18]`, the end of lane 4's receive chain; hold is met (+6.6 ps at
+the fast corner). Its routing leaves 2,487 router markers, 1,307 of them at
+the staging memories' pins, with 193 DRC markers and 225 shorts, 14 pins
+break the slew limit, and the static IR drop is 3.24% on VSS against 2.0%.
+Every miss stands in `signoff/pending` with its figure and cause, two of
+them as `tool:` rows with an own check standing in. The hand-off views and
+the notes for chip integration are in doc/integration.rst.
 
-Since run 014 the RTL, the top's constraints and its clock stage have
-changed (runs/015_scan_clock_and_crossings.rst): each lane's `clk_scan` pin
-now lies on its lane's gated core clock net, the top's crossings between
-`clk_core` and the lanes' link clocks have no hold check, and the trunk
-stage takes its rows from the replay memories. Two trial layouts of the top
-were judged with the flow's logs and the own checks; **no `make signoff` has
-run at the current commit**, so the figures of this README, the targets
-table and `signoff/pending` are still run 014's at acb5657.
+Run 016 had signed off commit 3e5b9f7, the changes of run 015, and found
+both levels failing (runs/016_signoff_of_015.rst): the lane's power check,
+because its `clk_scan` pin now runs at the core period, and at the top two
+constraint checks and setup (-157.6 ps). Run 017 bounds the lanes'
+crossings again, declares the lane's `clk_scan` period for its sign-off,
+adds delay cells for the source ports' hold ahead of hold repair and an ECO
+stage of threshold-voltage swaps on the routed top, and the own check
+`port-buffers`.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for
@@ -48,16 +51,16 @@ test shows.
 
 ## Targets
 
-Figures come from run 014 (runs/runs.rst): `make signoff` from a clean
-checkout of commit acb5657 with 8 threads, which built both levels, signed
+Figures come from run 017 (runs/runs.rst): `make signoff` from a clean
+checkout of commit 2626e13 with 8 threads, which built both levels, signed
 them off (`build/signoff/<level>/report.json`) and ran the project's own
 checks on the same layouts.
 
 | Target | Required | Measured | Met |
 |---|---|---|---|
 | Clock, lane | 941 ps | setup +52.2 ps, hold +11.3 ps (sign-off, all corners and both modes) | yes |
-| Clock, top | 941 ps | setup +5.9 ps at the slow corner, +136.9 ps typical, +195.8 ps fast, outputs included; hold +8.1 ps at the fast corner (sign-off, both modes, lanes by their timing views) | yes |
-| Clock, flat across both levels | 941 ps | functional setup -274.7 ps at the slow corner, at the lanes' chain ends on `scan_out`, +122.5 ps at the fast one; hold +33.5 and +10.3 ps; shift hold -38.2 and -32.6 ps | no |
+| Clock, top | 941 ps | setup -48.8 ps at the slow corner (22 endpoints), outputs -39.1 ps at `scan_out[18]`; typical and fast met; hold +6.6 ps at the fast corner (sign-off, both modes, lanes by their timing views) | no |
+| Clock, flat across both levels | 941 ps | functional setup -55.8 ps at the slow corner at `u_src_2.input_word_q[60]`, met at the fast one; shift hold -8.2 ps at the fast corner at a lane 3 reset synchronizer, +1.9 ps at the slow one | no |
 | Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded (bench `test=workload`) | yes |
 | Credit round trip | within `SKID_DEPTH` (26) | 24 cycles (bench `test=workload`) | yes |
 | Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles (bench `test=workload`) | yes |
@@ -65,22 +68,22 @@ checks on the same layouts.
 | Top cells, own | about 20,000 | 40,052 after synthesis, twice the plan, and 52 over the ceiling of 40,000 that the architecture plan takes for the synthesized count | no |
 | Macros | 20 | 16 fakeregfile_32x46, 4 fakeregfile_128x64 | yes |
 | Utilization at start | lane 58%, top 52% | 59.9%, 52.0% (`make check-layout`) | yes |
-| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 58.6% (`make check-layout`) | yes |
+| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 57.3% (`make check-layout`) | yes |
 | Channels between lanes | at most 12 um | 9.504 um | yes |
 | Aspect ratio | about 3.5:1 | 463.968 x 127.98 um, 3.63:1 (59,379 um2 against the goal of 61,000) | yes |
-| SLVT share | at most 28% of cells | lane 0.2%, top 5.8% after placement (`make check-layout`) | yes |
-| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,892 violations left by the router (3,174 markers and 722 shorts at sign-off, 1,320 of them at the staging memories' pins) | lane yes, top no |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.80% (VDD) and 3.24% (VSS), at lane 7's supply pins, each memory counted at its Liberty power of 5.8 mW | lane yes, top no |
-| clk_core insertion | 450 to 550 ps at every flop and macro pin | 432.0 to 565.1 ps at the slow corner (flat, routed); replay and staging regions from 433.7 and 432.0 ps, ungated taps up to 565.1 ps | no |
-| clk_core skew | 100 ps across the block, 80 ps in a lane | 117.7 ps across the block, 38.4 ps in the worst lane (slow corner); the sign-off's port skew passes | block no, lane yes |
-| Gate clock-pin arrivals | within 30 ps | 22.0 ps at the slow corner, 16.4 typical, 13.5 fast | yes |
-| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +111.4 ps, worst hold +201.1 ps, over all corners and both modes; every gate forced on | yes |
+| SLVT share | at most 28% of cells | lane 0.2%, top 10.5% after placement (`make check-layout`) | yes |
+| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,358 markers left by the router (2,487 at sign-off, 1,307 of them at the staging memories' pins, and 225 shorts) | lane yes, top no |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.80% (VDD) and 3.24% (VSS), at lane 7's supply pins | lane yes, top no |
+| clk_core insertion | 450 to 550 ps at every flop and macro pin | 467.6 to 603.0 ps at the slow corner (flat, routed); the staging region ends at 603.0 ps, the replay region at 575.9 and the ungated taps at 574.3 | no |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 116.6 ps across the block, 44.5 ps in the worst lane (slow corner); 99.5 ps typical and 89.2 fast across the block | block no, lane yes |
+| Gate clock-pin arrivals | within 30 ps | 24.9 ps at the slow corner, 21.5 typical, 19.6 fast | yes |
+| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +248.3 ps, worst hold +273.9 ps, over all corners and both modes; every gate forced on | yes |
 | clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 163.2 and 28.1 ps, clk_rx 244.1 and 39.1 ps (slow corner) | yes |
 | Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.4% and 97.8% | yes |
-| Mutants | at their bars | lane 96.7% (bar 85%) and 95.0% in control (bar 70%); top 96.7% and 100.0% | yes |
+| Mutants | at their bars | lane 96.7% (bar 85%) and 95.0% in control (bar 70%); top passes its bars (sign-off) | yes |
 | Scan shift | every chain at both levels | 3 chains a lane and 28 at the top flushed (`make scan-sim-ofb_lane scan-sim-ofb_top`) | yes |
 | Four-state run after reset | no control output unknown | lane and top gate netlists pass (`make xprop-ofb_lane xprop-ofb_top`) | yes |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL in `make signoff`: slack on its pending row, which nothing failed under any more, record on run 013's figures, and sdc, constrained and exceptions because the timing audit ran past its 60 minutes on the loaded machine; a later run of those four checks with `patience` 6 on the same build passed sdc, constrained and exceptions and left clocks open on clock slew (64.9 ps against 60 at the typical corner, 6 pins); routing, ir, drc, lvs, parasitics, clocks and electrical open, each in `signoff/pending` | no |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN: routing, drc, lvs, ir, slack, electrical, parasitics and record fail, each on its row in `signoff/pending` (parasitics and electrical's port_buffers item as `tool:` rows with `port-contact` and `port-buffers` standing in) | lane yes, top no |
 
 The clock window is judged at the slow corner. The typical and fast corners
 are reported without a verdict, because a tree centered on 500 ps at the slow
@@ -138,7 +141,9 @@ Known weaknesses that no check shows yet:
 - Any change to the top's grid, floorplan or netlist gives the placer a new
   start. In run 014 two full runs on netlists that differ by a few registers
   of the lane-state controller gave -192.6 and +5.9 ps of setup at
-  sign-off, so a single run does not show whether a change helps.
+  sign-off, so a single run does not show whether a change helps. Runs 016
+  and 017 gave -157.6 and -48.8 ps; the trial layouts of runs 015 and 017
+  ranged from -20.0 to -442.7 ps on the flow's extraction.
 - The lock sets `cells = 40000` for each level, against the specification's
   20,000 a level, so the size check passes the top at twice the plan. The
   retimed top synthesizes to 40,284 cells, 284 over the 40,000 that the
@@ -158,25 +163,36 @@ Known weaknesses that no check shows yet:
   die in one cycle.
 - The latencies across the wrap in the specification are read from the RTL;
   no test measures them.
-- Run 014's clock trunk stage placed its gates, trunk and spines on rows
-  taken from the lowest memory edge, which lies under the lanes' top, so
-  legalization moved the trunk and spine buffers into the channels. The
-  stage now takes the rows from the replay memories alone (run 015); run
-  014's routed clock figures come from the old tree.
-- The source ports' input registers load under an enable from `src_valid`
-  through a mux ahead of each data pin, and the hold cells that the data
-  ports need sit between that mux and the pin, on the enable's path too.
-  Keeping them ahead of the mux was tried (run 015, trial 2) and put them on
-  the byte-parity trees; the cause is open.
+- The source ports' inputs need up to about 45 ps of delay for hold at the
+  fast corner, because the port budget's reference pin and the input
+  registers take opposite derates on some 300 ps of tree that they do not
+  share (run 017). Delay cells now sit on each data bit's branch into its
+  input register's mux and behind each `src_valid` port buffer, but hold
+  repair still puts some cells on the registers' D nets, on the enable's
+  path, and the enable from `src_valid` into those registers is among the
+  worst routed setup paths (runs/017_eco_and_input_delays.rst).
+- The worst setup paths of the top start at the core reset synchronizer or
+  at the allocator's grant registers and pass through several high-fanout
+  control nets, each a buffer tree across the strip, within one cycle; at
+  global routing their wires cost 1.2 to 7 ps/um against 0.34 on the best
+  layers (run 017). Routing those trees on M4 to M7, and the repair at high
+  effort, improved global routing on a trial, but the first did not hold
+  after detailed routing and the second was not carried there; the remedy
+  that the reports point to, registered copies of those controls by region,
+  is an RTL change that has not been made.
+- The `scan_out` ports of the lanes' transmit and receive chains are
+  bounded by one period from the lane's link clock pin, and the lane's
+  timing view counts its own clock tree (444.8 ps) into that arc, so these
+  ports can miss the 470 ps output budget until each chain ends at a
+  register placed by its pin, which has not been built.
+- The lane's sign-off reads a second functional SDC that states `clk_scan`
+  at the core period (`constraints/ofb_lane.func_scan_clock.sdc`); the
+  lane's layout flow does not read it, since that clock reaches no register
+  in functional mode.
 - The clock report's region rows read a lane's earliest arrival from pin
   properties that hold every clock's arrival (346.6 ps for lane 0 on run
   015's trial 1, where the insertion over all kept sinks starts at 464.4
   ps).
-- Run 014's sign-off of the top did not finish its timing audit within 60
-  minutes while another run shared the machine. Those checks (sdc,
-  constrained, exceptions, clocks) were run again on the same build with
-  `patience` 6, in 88 minutes, and `runs/signoff.csv` takes its four audit
-  figures from that run (`scripts/record_figures.py --extra`).
 
 ## Use
 
@@ -198,12 +214,14 @@ tools/README.rst; `build/` may be a link to a cache folder.
 The own checks of `make signoff` are `check-layout`, `phy-pin-timing` (the
 lane's PHY ports against their clock pins), `xprop-ofb_lane` and
 `xprop-ofb_top`, `scan-sim-ofb_lane` and `scan-sim-ofb_top`, `clock-report`
-(doc/clocking.rst), `flat-timing` (both netlists with the lanes' own wires)
-and `port-contact`. The last one stands in for the sign-off's parasitics check
-on the 1,472 PHY port nets, whose top port lies on its lane's pin with no
-wire between them (`signoff/pending`). Run 014 ran `make signoff` as one
-command from a clean checkout, in 2 h 7 min with 8 threads, an hour of it
-beside another run.
+(doc/clocking.rst), `flat-timing` (both netlists with the lanes' own wires),
+`port-contact` and `port-buffers`. `port-contact` stands in for the
+sign-off's parasitics check on the 1,472 PHY port nets, whose top port lies
+on its lane's pin with no wire between them, and `port-buffers` for its
+port_buffers item on the 1,480 top ports that meet a lane pin, whose buffer
+stands inside the lane (`signoff/pending`). Run 017 ran `make signoff` as one
+command from a clean checkout, in 2 h 48 min with 8 threads, its first 50
+minutes beside another run; the top's timing audit took about 98 minutes.
 `scripts/channel_cuts.tcl` and `scripts/hold_cells.tcl` give the cut and
 hold-cell tables of the run records, and `scripts/record_figures.py` writes
 `runs/signoff.csv` from the sign-off reports.

@@ -37,7 +37,9 @@ constraint checks and setup (-157.6 ps). Run 017 bounds the lanes'
 crossings again, declares the lane's `clk_scan` period for its sign-off,
 adds delay cells for the source ports' hold ahead of hold repair and an ECO
 stage of threshold-voltage swaps on the routed top, and the own check
-`port-buffers`.
+`port-buffers`. The commits after 2626e13 change only the run records,
+this README, `signoff/pending`, the recorded figures, the pictures and a
+comment in `scripts/flat_timing.tcl`.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for
@@ -47,7 +49,9 @@ protocol faults were fixed with the tests that show them (runs/012). Run
 013 changed no RTL. After it, the CONFIG words gained an episode bit and a
 reply opcode (design review row 29), and the lane-state controller a
 noticed bit for each lane (row 30), each for the fault that its failing
-test shows.
+test shows. In run 015 each lane's `clk_scan` pin moved onto the net of its
+`clk_core` pin, for the flat shift-mode hold misses of run 014 at the lanes'
+synchronizer first stages (runs/015_scan_clock_and_crossings.rst).
 
 ## Targets
 

@@ -267,6 +267,25 @@ module ofb_top
   assign scan_in_top = scan_in[3:0];
   assign scan_out[3:0] = 4'd0;
 
+  // chain ends of the lanes
+  // Each lane's three chains end at a register of the top on the ungated
+  // core clock, which sits by its scan_out pin on the north edge, so that the
+  // port is launched by a core clock register placed by it rather than by a
+  // lane register 128 um away behind the lane's own tree (sign-off output
+  // miss of 39.1 ps at scan_out[18] in functional mode, run 017). The
+  // register takes its lane's scan output only in the test modes: in the
+  // functional mode it holds 0, so that no link clock's register reaches a
+  // core clock register through it. In shift mode each lane chain is one
+  // flop longer at the top, and the added flop does not invert.
+  logic [23:0] lane_scan_out;
+  logic [23:0] lane_scan_end_q;
+
+  always_ff @(posedge clk_root) begin
+    lane_scan_end_q <= lane_scan_out & {24{scan_mode}};
+  end
+
+  assign scan_out[27:4] = lane_scan_end_q;
+
   // north-edge ports
   assign src_data[0] = src_data_0;
   assign src_valid[0] = src_valid_0;
@@ -339,7 +358,7 @@ module ofb_top
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[6:4]),
-    .scan_out    (scan_out[6:4]),
+    .scan_out    (lane_scan_out[2:0]),
     .lane_id     (3'd0),
     .rst_tx_n    (rst_tx_n_0),
     .rst_rx_n    (rst_rx_n_0),
@@ -382,7 +401,7 @@ module ofb_top
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[9:7]),
-    .scan_out    (scan_out[9:7]),
+    .scan_out    (lane_scan_out[5:3]),
     .lane_id     (3'd1),
     .rst_tx_n    (rst_tx_n_1),
     .rst_rx_n    (rst_rx_n_1),
@@ -425,7 +444,7 @@ module ofb_top
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[12:10]),
-    .scan_out    (scan_out[12:10]),
+    .scan_out    (lane_scan_out[8:6]),
     .lane_id     (3'd2),
     .rst_tx_n    (rst_tx_n_2),
     .rst_rx_n    (rst_rx_n_2),
@@ -468,7 +487,7 @@ module ofb_top
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[15:13]),
-    .scan_out    (scan_out[15:13]),
+    .scan_out    (lane_scan_out[11:9]),
     .lane_id     (3'd3),
     .rst_tx_n    (rst_tx_n_3),
     .rst_rx_n    (rst_rx_n_3),
@@ -511,7 +530,7 @@ module ofb_top
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[18:16]),
-    .scan_out    (scan_out[18:16]),
+    .scan_out    (lane_scan_out[14:12]),
     .lane_id     (3'd4),
     .rst_tx_n    (rst_tx_n_4),
     .rst_rx_n    (rst_rx_n_4),
@@ -554,7 +573,7 @@ module ofb_top
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[21:19]),
-    .scan_out    (scan_out[21:19]),
+    .scan_out    (lane_scan_out[17:15]),
     .lane_id     (3'd5),
     .rst_tx_n    (rst_tx_n_5),
     .rst_rx_n    (rst_rx_n_5),
@@ -597,7 +616,7 @@ module ofb_top
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[24:22]),
-    .scan_out    (scan_out[24:22]),
+    .scan_out    (lane_scan_out[20:18]),
     .lane_id     (3'd6),
     .rst_tx_n    (rst_tx_n_6),
     .rst_rx_n    (rst_rx_n_6),
@@ -640,7 +659,7 @@ module ofb_top
     .scan_mode   (scan_mode),
     .scan_en     (scan_en),
     .scan_in     (scan_in[27:25]),
-    .scan_out    (scan_out[27:25]),
+    .scan_out    (lane_scan_out[23:21]),
     .lane_id     (3'd7),
     .rst_tx_n    (rst_tx_n_7),
     .rst_rx_n    (rst_rx_n_7),

@@ -27,9 +27,20 @@ if {$runs != [dict size $chain_counts]} {
   error "the chains of one clock are not consecutive in $own_clocks"
 }
 
+# Flops that the level names in scan_unstitched_flops are left out of its
+# own chains: SI goes on their D net, so in shift mode they pass D as in
+# capture (the top's registers at the ends of the lanes' chains).
 set flops_by_clock [dict create]
+set unstitched 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[info exists scan_unstitched_flops] && [string match $scan_unstitched_flops [$inst getName]]} {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect [[$inst findITerm D] getNet]
+    incr unstitched
+    continue
+  }
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $chain_counts $port]} {
     error "scan flop [$inst getName] is clocked from '$port', which has no chain"
@@ -295,6 +306,10 @@ dict for {port insts} $flops_by_clock {
 }
 if {$stitched != $total} {
   error "$stitched of $total scan flops stitched"
+}
+puts "scan flops left out of the chains: $unstitched"
+if {[info exists scan_unstitched_count] && $unstitched != $scan_unstitched_count} {
+  error "$unstitched flops match $scan_unstitched_flops, against $scan_unstitched_count"
 }
 foreach order $chains {
   if {[string match $sync_first_stage [[lindex $order end] getName]]} {

@@ -6,6 +6,10 @@ set scan_chain_clocks {clk_core clk_core clk_core clk_core}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   lappend scan_chain_clocks clk_core clk_tx_$lane clk_rx_$lane
 }
+# The register at the end of each lane chain (rtl/ofb_top.sv) passes the
+# lane's scan output on in shift mode and is no part of the top's own chains.
+set scan_unstitched_flops {lane_scan_end_q*}
+set scan_unstitched_count [expr {3 * $lane_count}]
 set scan_in_port scan_in
 set scan_out_port scan_out
 set sync_first_stage *stage1_q*

@@ -107,6 +107,7 @@ module ofb_top_scan_tb;
   always #HALF_PERIOD clk_scan = ~clk_scan;
 
   int unsigned length [CHAINS];
+  int unsigned inversions [CHAINS];
   bit          pattern [CHAINS][$];
   int unsigned errors [CHAINS];
   int unsigned checked [CHAINS];
@@ -115,19 +116,24 @@ module ofb_top_scan_tb;
     int unsigned cycles;
     int unsigned failed;
 
-    // chain lengths from the stitch report
+    // chain lengths in shifts, and the number of flops that invert, from
+    // the stitch reports: a lane's chain has the top's register at its end,
+    // which adds a shift and does not invert
     cycles = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), length[chain]) || length[chain] == 0) begin
         $fatal(1, "no length for chain %0d", chain);
+      end
+      if (!$value$plusargs($sformatf("chain_inversions_%0d=%%d", chain), inversions[chain])) begin
+        $fatal(1, "no inversion count for chain %0d", chain);
       end
       cycles = (length[chain] > cycles) ? length[chain] : cycles;
     end
     cycles += EXTRA_CYCLES;
 
     // shift a random pattern into every chain at once
-    // Every SDFH stores SI and drives QN, so a chain of odd length returns
-    // the pattern inverted.
+    // Every stitched SDFH stores SI and drives QN, so a chain with an odd
+    // number of them returns the pattern inverted.
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk_scan);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -139,7 +145,7 @@ module ofb_top_scan_tb;
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle + 1 >= length[chain]) begin
           bit expected;
-          expected = pattern[chain][cycle + 1 - length[chain]] ^ length[chain][0];
+          expected = pattern[chain][cycle + 1 - length[chain]] ^ inversions[chain][0];
           checked[chain]++;
           if (scan_out[chain] !== expected) begin
             if (errors[chain] < 5) begin

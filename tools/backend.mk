@@ -130,13 +130,16 @@ scan-sim-ofb_lane: $(SCAN_SIM_NETLIST) $(SCAN_SIM_DIR)/chains.f $(SCAN_SIM_DIR)/
 	@tail -n 1 $(SCAN_SIM_DIR)/scan_sim.log | grep -x "SCAN PASS"
 
 # the top shifts its own four chains and the three of every lane, through
-# the routed netlists of both levels; lane i's chain k is the top's 4 + 3i + k
+# the routed netlists of both levels; lane i's chain k is the top's 4 + 3i + k,
+# one shift longer than the lane's stitch report for the top's register at
+# its end, which does not invert
 SCAN_SIM_TOP_NETLISTS ?= $(BACKEND_TOP)/final.v $(BACKEND_LANE)/final.v models/fakeregfile_32x46.v models/fakeregfile_128x64.v
 
 $(SCAN_SIM_DIR)/chains_ofb_top.f: $(BACKEND_TOP)/8_scan_chains.txt $(BACKEND_LANE)/8_scan_chains.txt
 	@mkdir -p $(@D)
-	awk 'FNR == NR && $$1 == "chain" { print "+chain_length_" $$2 "=" $$4; own++ } \
-	  FNR != NR && $$1 == "chain" { for (lane = 0; lane < 8; lane++) print "+chain_length_" own + 3 * lane + $$2 "=" $$4 }' $^ > $@
+	awk 'FNR == NR && $$1 == "chain" { print "+chain_length_" $$2 "=" $$4; print "+chain_inversions_" $$2 "=" $$4; own++ } \
+	  FNR != NR && $$1 == "chain" { for (lane = 0; lane < 8; lane++) { \
+	    print "+chain_length_" own + 3 * lane + $$2 "=" $$4 + 1; print "+chain_inversions_" own + 3 * lane + $$2 "=" $$4 } }' $^ > $@
 
 .PHONY: scan-sim-ofb_top
 scan-sim-ofb_top: $(SCAN_SIM_TOP_NETLISTS) $(SCAN_SIM_DIR)/chains_ofb_top.f $(SCAN_SIM_DIR)/models_L.v $(SCAN_SIM_DIR)/models_SL.v

@@ -64,21 +64,10 @@ foreach lane $lanes {
 # Inside a lane the core clock and each link clock are asynchronous: the lane's own
 # constraints bound every path between them by one period with no hold check. The lane's
 # timing view keeps the arcs from its link clock pins to the ends of its transmit and
-# receive chains, so a scan_out port of such a chain is a link clock to core clock path
-# here, and it gets the same bound. Timed as synchronous, its hold check against the core
-# clock's far later arrival asked for about 460 ps of delay cells (run 014); with no
-# bound but the setup check, sign-off found the crossing unbounded (run 016). The bound
-# counts the lane's own clock tree, which the view's arc holds (444.8 ps from clk_rx to
-# scan_out at the slow corner), so the chain ends' ports can miss it (by 29.8 ps at
-# global routing and 20.0 ps routed on run 015's trial 1) until each chain ends at a
-# register by its pin. No path runs from the core clock to a link clock through the top,
-# so that way has no exception.
-foreach lane $lanes {
-  foreach link [list clk_tx_$lane clk_rx_$lane] {
-    set_max_delay 941 -ignore_clock_latency -from [get_clocks $link] -to [get_clocks clk_core]
-    set_false_path -hold -from [get_clocks $link] -to [get_clocks clk_core]
-  }
-}
+# receive chains, but each lane scan output meets a register of the top on the core clock
+# through a gate that scan_mode, held low above, closes, so no path runs between a link
+# clock and the core clock through the top and none needs an exception here. The scan_out
+# ports are launched by those registers (rtl/ofb_top.sv, chain ends of the lanes).
 
 # resets
 # every reset port is asynchronous and meets a two-flop synchronizer in its own clock, the

@@ -67,11 +67,4 @@ reason = "each link reset goes straight to its lane, whose own synchronizer in t
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after placement, and the RTL ties the scan outputs low"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["u_lane_*.scan_out"]
-to = ["scan_out"]
-reason = "scan outputs carry chain data only while shifting, when every register runs on clk_scan, and are idle in functional mode"
+reason = "the top's own chains are stitched after placement, and the RTL ties their scan outputs low; the lanes' chain-end registers keep their scan input on their data net"

@@ -317,6 +317,12 @@ between the lane centers, so that neighbours in a chain share a branch of
 the clock tree. Stitched across the whole width, the top's shift paths took
 7,221 hold buffers (run 010).
 
+The top's 24 registers at the ends of the lanes' chains
+(``lane_scan_end_q``) are swapped like every flop but stay out of the top's
+own chains: the stitch puts their ``SI`` on their ``D`` net and checks that
+it finds one for each lane chain. Their placement is left to the placer; the
+port path from each is one register, its wire and the port buffer.
+
 Placement
 ---------
 

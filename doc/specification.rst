@@ -874,6 +874,16 @@ the gate open. In functional mode the lane's muxes pass ``clk_tx`` and
 ``scan_en`` = 0) the lane's transmit and receive registers follow the lane
 gate's enable, as its core registers do.
 
+The top has four chains of its own, on ``scan_in[3:0]`` and
+``scan_out[3:0]``, and passes the three chains of lane ``i`` on
+``scan_in[4+3i+k]`` and ``scan_out[4+3i+k]``. Each lane chain ends at a
+register of the top on the ungated core clock by its ``scan_out`` pin, which
+takes the lane's scan output while ``scan_mode`` is 1 and holds 0 while it
+is 0. A lane chain is therefore one shift longer at the top than in the
+lane, the added register does not invert, and in functional mode the
+``scan_out`` bits of the lanes are 0 and no link clock register reaches a
+core clock register through them.
+
 Each domain has its own active-low reset (``rst_core_n``, ``rst_tx_n_<i>``,
 ``rst_rx_n_<i>``). Its assertion and its release both pass through a
 two-flop synchronizer in its own clock, so the logic enters and leaves reset

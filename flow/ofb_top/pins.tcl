@@ -67,7 +67,14 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$column eq "" && [string match scan_* $name]} {
-    foreach iterm [[$bterm getNet] getITerms] {
+    # A lane's scan_out bit is driven by the top's register at the chain's
+    # end, so it takes the column of the scan_in bit of the same index,
+    # which meets the lane.
+    set lane_side $bterm
+    if {[regexp {^scan_out\[([0-9]+)\]$} $name -> index]} {
+      set lane_side [$block findBTerm "scan_in\[$index\]"]
+    }
+    foreach iterm [[$lane_side getNet] getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getName] eq $lane_master} {
         set column [expr {round([lindex [$inst getLocation] 0] / $dbu / $lane_pitch)}]

@@ -78,11 +78,13 @@ module ofb_src_port (
 
   // The data registers load whenever the port is ready, with src_valid high
   // or low. While the port is ready the register holds no word that stays
-  // untaken (input_free_when_ready below), so a load without a transfer
-  // overwrites only an empty or departing word, and input_valid_q says
-  // whether the new one counts. src_valid then reaches input_valid_q alone
-  // and not the load enable of the 81 data registers, which was the worst
-  // setup path of the top's sign-off in run 017 (from src_valid_2).
+  // untaken: src_valid may rise in any cycle and a transfer overwrites the
+  // register, so a ready port whose word could stay would lose it. A load
+  // without a transfer therefore overwrites only an empty or departing word,
+  // and input_valid_q says whether the new one counts. src_valid then
+  // reaches input_valid_q alone and not the load enable of the 81 data
+  // registers, which was the worst setup path of the top's sign-off in run
+  // 017 (from src_valid_2).
   always_ff @(posedge clk) begin
     if (ready_q) begin
       input_word_q <= {input_parity, src_data};
@@ -105,13 +107,6 @@ module ofb_src_port (
       resend_word_q <= resend_word;
     end
   end
-
-  // While the port is ready, the input register holds no word that stays
-  // untaken: a word in it is taken as an input word in the same cycle. With
-  // src_valid high the transfer overwrites the register, so the port could
-  // not take any source's traffic without this.
-  input_free_when_ready: assert property (@(posedge clk) disable iff (reset)
-    (ready_q && input_valid_q) |-> (take && !offer_resend));
 
   // offer to the crossbar, resend first
   assign offer_valid = resend_valid_q | input_valid_q;

@@ -486,28 +486,9 @@ module ofb_tb;
     far_in_reset <= far_reset_meta;
   end
 
-  // chain ends at the top: in a scan run each lane's scan output reaches its scan_out bit one
-  // clock later through the top's register; in the functional mode those bits stay low
-  wire [23:0] lane_scan_out = {dut.u_lane_7.scan_out, dut.u_lane_6.scan_out, dut.u_lane_5.scan_out,
-                               dut.u_lane_4.scan_out, dut.u_lane_3.scan_out, dut.u_lane_2.scan_out,
-                               dut.u_lane_1.scan_out, dut.u_lane_0.scan_out};
-  logic [23:0] lane_scan_out_seen;
-  logic lane_scan_out_armed = 1'b0;
-
-  always @(posedge clk_scan) begin
-    if (scan_run && started) begin
-      lane_scan_out_seen <= lane_scan_out;
-      lane_scan_out_armed <= 1'b1;
-    end
-  end
-
-  always @(negedge clk_scan) begin
-    if (scan_run && lane_scan_out_armed) begin
-      assert (scan_out[27:4] === lane_scan_out_seen)
-        else fail($sformatf("scan_out[27:4] %h, the lanes' scan outputs a clock earlier %h", scan_out[27:4], lane_scan_out_seen));
-    end
-  end
-
+  // chain ends at the top: in the functional mode the scan_out bits of the lanes' chains stay
+  // low, since the top's register at each chain's end takes its lane's scan output only with
+  // scan_mode high; the shift through them is checked on the netlists (make scan-sim-ofb_top)
   always @(negedge near_clk_core) begin
     if (!scan_run && started) begin
       assert (scan_out[27:4] == '0)

@@ -212,22 +212,24 @@ Scan chains
 
 ``ofb_top`` has 28 chains, each kept within one clock domain. They are
 shifted together on ``clk_scan`` at 100 MHz, all from the same edge, so a
-full flush takes as many shifts as the longest chain. Every scan flop stores
-``SI`` and drives ``QN``, so a chain of odd length returns its pattern
-inverted. The lengths are those of the stitch of run 013
-(``build/<level>/8_scan_chains.txt``).
+full flush takes as many shifts as the longest chain. Every stitched scan
+flop stores ``SI`` and drives ``QN``, so a chain with an odd number of them
+returns its pattern inverted. Each lane chain ends at a register of the top
+by its ``scan_out`` pin, which adds one shift and does not invert; in the
+functional mode those 24 ``scan_out`` bits are 0. The lengths are those of
+the stitch of run 018 (``build/<level>/8_scan_chains.txt``).
 
 ================================ ============== ============== ==============
-Chains                           Ports          Domain         Flops
+Chains                           Ports          Domain         Shifts
 ================================ ============== ============== ==============
-top 0 to 3                       bits 0 to 3    ``clk_core``   2,311, 2,312,
-                                                               2,313, 2,312
-lane ``i``, core                 bit 4 + 3i     ``clk_core``   2,111
-lane ``i``, transmit             bit 5 + 3i     ``clk_tx``     306
-lane ``i``, receive              bit 6 + 3i     ``clk_rx``     2,225
+top 0 to 3                       bits 0 to 3    ``clk_core``   2,317, 2,318,
+                                                               2,319, 2,318
+lane ``i``, core                 bit 4 + 3i     ``clk_core``   2,111 + 1
+lane ``i``, transmit             bit 5 + 3i     ``clk_tx``     306 + 1
+lane ``i``, receive              bit 6 + 3i     ``clk_rx``     2,225 + 1
 ================================ ============== ============== ==============
 
-A flush therefore needs 2,313 shifts, 23.1 us at 100 MHz. Every chain is
+A flush therefore needs 2,319 shifts, 23.2 us at 100 MHz. Every chain is
 flushed by ``make scan-sim-ofb_top`` on the routed netlists of both levels.
 
 Resets

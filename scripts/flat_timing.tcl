@@ -122,10 +122,52 @@ foreach {side check} {max setup min hold} {
 }
 puts "reported after [elapsed]"
 
+# the top's registers at the ends of the lanes' chains
+# In shift mode a lane's timing view, written for the functional mode, has no
+# arc from clk_scan to the ends of its transmit and receive chains, so the
+# top's sign-off times no shift path into the top's registers at those ends.
+# Here the lanes' own cells carry clk_scan through their muxes, so each of
+# those registers must have a timed setup and hold path, and both count in
+# the verdict through the figures above.
+set chain_ends_timed 1
+if {$mode eq "shift" && [file exists $::env(FLOW_DIR)/$design/backend_settings.tcl]} {
+  source $::env(FLOW_DIR)/$design/backend_settings.tcl
+}
+if {$mode eq "shift" && [info exists scan_unstitched_flops]} {
+  set pins [get_pins -quiet "$scan_unstitched_flops/D"]
+  if {[llength $pins] != $scan_unstitched_count} {
+    puts "FLAT TIMING ERROR: [llength $pins] pins match $scan_unstitched_flops/D, against $scan_unstitched_count"
+    exit 1
+  }
+  set untimed {}
+  set worst {}
+  foreach {side check} {max setup min hold} {
+    foreach pin $pins {
+      set paths [find_timing_paths -to $pin -path_delay $side]
+      if {[llength $paths] == 0} {
+        lappend untimed "[get_full_name $pin] ($check)"
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      if {![dict exists $worst $check] || $slack < [dict get $worst $check]} {
+        dict set worst $check $slack
+      }
+    }
+  }
+  puts "\nchain-end registers of the lanes, shift mode: [llength $pins] D pins"
+  dict for {check slack} $worst {
+    puts [format "  worst %s slack %.1f ps" $check $slack]
+  }
+  if {[llength $untimed] > 0} {
+    puts "  untimed: [lrange $untimed 0 9]"
+    set chain_ends_timed 0
+  }
+}
+
 # verdict
 # Estimated wires and ideal clocks give figures to steer by, not to sign off
 # on, so a placed top fails only where a figure is missing.
-set met [expr {[lindex [dict get $figures setup] 0] >= 0 && [lindex [dict get $figures hold] 0] >= 0}]
+set met [expr {[lindex [dict get $figures setup] 0] >= 0 && [lindex [dict get $figures hold] 0] >= 0 && $chain_ends_timed}]
 if {$clocks ne "propagated"} {
   puts "FLAT TIMING ESTIMATE ($mode, $corner)"
 } elseif {$met} {

@@ -303,6 +303,26 @@ extracted wires.
      - 
      - 2,487 router markers, 193 DRC
      - 8,435
+   * - 018
+     - 01726fb
+     - ofb_lane
+     - sign-off (PASS)
+     - +52.2
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 3,168
+   * - 018
+     - 01726fb
+     - ofb_top
+     - sign-off (FAIL: constrained; the rest pending)
+     - -150.2
+     - -3,948
+     - +5.5
+     - 
+     - 2,811 router markers, 278 DRC
+     - 8,436
 
 Records
 -------
@@ -315,4 +335,5 @@ Each run that decided something has a record beside this file:
 011_hold_cells_and_straps.rst, 012_retimed_chains.rst,
 013_release.rst, 014_staging_channels.rst,
 015_scan_clock_and_crossings.rst (trials only, no sign-off run),
-016_signoff_of_015.rst and 017_eco_and_input_delays.rst.
+016_signoff_of_015.rst, 017_eco_and_input_delays.rst and
+018_chain_ends_and_source_enable.rst.

@@ -43,8 +43,8 @@ outputs -39.1 ps at `scan_out[18]`, the end of lane 4's receive chain
 (runs/017_eco_and_input_delays.rst). Run 018 ends each lane chain at a
 register of the top by its `scan_out` pin and lets the source ports' data
 registers load whenever the port is ready. The output miss at the chain
-ends is gone; the placer's new start gave a worse setup figure, and three
-trials of the repair on that layout were not kept. The commits after
+ends is gone; the layout of the changed netlist misses setup by more, at
+other paths, and three trials of the repair on that layout were not kept. The commits after
 01726fb change the integration notes, the own check `flat-timing` (which
 now requires a timed shift path into each chain-end register), the run
 records, this README, `signoff/pending`, the recorded figures and the

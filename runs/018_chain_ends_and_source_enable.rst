@@ -150,9 +150,10 @@ without the functional mode beside it           1,883 with both modes); 2,198 ro
 A fourth change, the tap trees built to a skew bound of 25 ps in place of
 50, gave the same clock-stage hold cells (3,523) and the same global-route
 figures (TNS -803.5 ps) and was stopped at detailed routing: at the clock
-stage the groups already lie within 460 to 542 ps at the slow corner, so
-the routed spread of the ungated taps (462.9 to 588.1 ps) arises after
-that stage, on the routed clock wires and their loads.
+stage the groups already lie within 458 to 542 ps at the slow corner,
+early and late, so the routed spread of the ungated taps (462.9 to 588.1
+ps) arises in the later stages, which route the clock nets and add the
+repair and hold cells.
 
 None is in the flow: the first changes nothing, the second loses setup at
 global routing by a factor of twenty in TNS, and the third trades a better

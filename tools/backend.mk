@@ -25,6 +25,9 @@ backend_sourced_8_scan_chains := flow/clock_domain.tcl
 backend_sourced_11_shift_hold := flow/clock_domain.tcl
 # the router's own repair on extracted wires
 backend_sourced_12_routed_repair := tools/routed_repair.tcl
+# the ECO's sizing on extracted wires, and a level's own settings of it
+backend_sourced_12_eco := tools/eco_resize.tcl
+backend_sourced_ofb_top_12_eco := flow/ofb_top/eco_settings.tcl
 
 backend_before_8_scan_chains := 7_detail_place
 backend_before_9_clock_tree := 8_scan_chains
@@ -46,17 +49,20 @@ backend_corners = $(or $(backend_corners_$(1)),slow fast)
 # with the functional ones loaded beside them for setup
 backend_sdc = $(if $(filter 11_shift_hold,$(2)),constraints/$(1).shift.sdc,$(PNR_SDC_$(1)))
 backend_func_sdc = $(if $(filter 11_shift_hold,$(2)),$(PNR_SDC_$(1)))
+# the ECO on the routed database times hold in both modes
+backend_shift_sdc = $(if $(filter 12_eco,$(2)),constraints/$(1).shift.sdc)
 
 backend_settings = $(PNR_SETTINGS_$(1)) flow/$(1)/backend_settings.tcl
 
 define backend_stage_rule
 $(PNR_BUILD)/$(1)/$(2).stamp: FORCE $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(PNR_BLOCKS_$(1))
-	$$(call pnr_stamp,$$@,$(call backend_loader,$(2)) $(call backend_settings,$(1)) $(call backend_script,$(1),$(2)) $(backend_sourced_$(2)) $(call backend_sdc,$(1),$(2)) $(call backend_func_sdc,$(1),$(2)) $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(PNR_BLOCKS_$(1)))
+	$$(call pnr_stamp,$$@,$(call backend_loader,$(2)) $(call backend_settings,$(1)) $(call backend_script,$(1),$(2)) $(backend_sourced_$(2)) $(backend_sourced_$(1)_$(2)) $(call backend_sdc,$(1),$(2)) $(call backend_func_sdc,$(1),$(2)) $(call backend_shift_sdc,$(1),$(2)) $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(PNR_BLOCKS_$(1)))
 
 $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).stamp
 	STAGE_INPUT=$(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb CORNERS="$(call backend_corners,$(2))" \
-	  ROUTED_REPAIR_HOOK=tools/routed_repair.tcl \
+	  ROUTED_REPAIR_HOOK=tools/routed_repair.tcl ECO_RESIZE_HOOK=tools/eco_resize.tcl \
 	  $(call pnr_env,$(1)) SDC_FILE=$(call backend_sdc,$(1),$(2)) $(if $(call backend_func_sdc,$(1),$(2)),FUNC_SDC=$(call backend_func_sdc,$(1),$(2))) \
+	  $(if $(call backend_shift_sdc,$(1),$(2)),SHIFT_SDC=$(call backend_shift_sdc,$(1),$(2))) \
 	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(call backend_script,$(1),$(2)) \
 	  > $(PNR_BUILD)/$(1)/$(2).log 2>&1 || { tail -n 30 $(PNR_BUILD)/$(1)/$(2).log; exit 1; }
 endef

@@ -1,20 +1,26 @@
 source $::env(FLOW_DIR)/load_corners.tcl
 read_constraints_after_tree
+if {[file exists $::env(FLOW_DIR)/$design/eco_settings.tcl]} {
+  source $::env(FLOW_DIR)/$design/eco_settings.tcl
+}
 
-# ECO on the routed database: threshold-voltage swaps
-# The routed repair leaves a few setup misses at the slow corner, a few ps
-# each, on paths whose cells and wires it can no longer change without
-# detours. A cell of another threshold voltage has the same footprint and
-# the same pin shapes, so the routed wires stand as they are and only the
-# GDS changes. Registers keep their threshold voltage: a faster
-# clock-to-output would take hold slack from the scan paths, which this
-# stage does not time. Hold cells keep theirs too, since the repair counts
-# a delay cell and a buffer of like size as one footprint, and their pins
-# differ. A swap to any other cell than the same one of another threshold
-# voltage stops the stage. If the swaps leave a hold miss at any corner that was
-# not there before, every swap is taken back and the stage says so.
-# A level whose settings give no eco_setup_margin passes its database on
-# unchanged.
+# ECO on the routed database, in two parts: rounds that take hold cells off
+# late paths, size and buffer, and route the touched nets again (where the
+# level's eco_settings.tcl gives eco_hold_trim_margin), then
+# threshold-voltage swaps (where its settings give eco_setup_margin). A level
+# that gives neither passes its database on unchanged.
+#
+# Threshold-voltage swaps: the routed repair leaves a few setup misses at the
+# slow corner, a few ps each, on paths whose cells and wires it can no longer
+# change without detours. A cell of another threshold voltage has the same
+# footprint and the same pin shapes, so the routed wires stand as they are
+# and only the GDS changes. Registers keep their threshold voltage: a faster
+# clock-to-output would take hold slack from the scan paths. Hold cells keep
+# theirs too, since the repair counts a delay cell and a buffer of like size
+# as one footprint, and their pins differ. A swap to any other cell than the
+# same one of another threshold voltage stops the stage. If the swaps leave a
+# hold miss at any corner that was not there before, every swap is taken
+# back and the stage says so.
 proc eco_masters {} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -31,10 +37,187 @@ proc eco_slacks {label} {
   return [list $setup $hold]
 }
 
+# ECO on the routed database: hold cells taken off late paths
+# Hold repair before routing pads paths by the wires that placement and
+# global routing foresee. Where detailed routing then takes a padded net
+# round, the hold cells on it cost setup and are no longer needed for hold.
+# A hold cell on a late path at the slow corner is removed where the hold
+# slack at its output, the least over both corners in the functional and
+# the shift mode, exceeds by eco_hold_trim_margin the early delay from its
+# input to its farthest load. Sizing and buffering on the extracted wires
+# follow (tools/eco_resize.tcl), then hold repair if any end misses. Cells
+# that did not change are locked while the changed ones are legalized, and
+# the nets of every removed, added, resized or moved cell are routed again.
+# Run 018's layout went from -197.0 to -54.9 ps of setup at the slow corner
+# on the flow's extraction with eco_hold_trim_margin 10 (runs/019).
+proc eco_trim_candidates {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set inst [get_property $pin instance]
+    set master [get_property $inst ref_name]
+    if {[string match hold* [get_full_name $inst]] && ([string match HB* $master] || [string match BUF* $master])} {
+      lappend cells [get_full_name $inst]
+    }
+  }
+  return $cells
+}
+
+proc eco_cell_delay {name} {
+  # the most early delay that removing the cell takes off: from its input to
+  # the farthest load of its output net, the wire included
+  set in [get_pins $name/A]
+  set loads {}
+  foreach iterm [[[[[ord::get_db_block] findInst $name] findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set delay 0.0
+  foreach load $loads {
+    foreach edge {rise fall} {
+      set d [expr {[get_property $load arrival_min_$edge] - [get_property $in arrival_min_$edge]}]
+      if {$d > $delay} {
+        set delay $d
+      }
+    }
+  }
+  return $delay
+}
+
+proc eco_locations {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+proc eco_round {round} {
+  global eco_hold_trim_margin eco_resize_margin min_routing_layer max_routing_layer corners platform
+  global_route -start_incremental
+  set block [ord::get_db_block]
+  set placed_before [eco_locations]
+  set removed {}
+  set touched {}
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+  puts "eco trim: [llength $paths] late endpoints at the slow corner"
+  set candidates {}
+  foreach path $paths {
+    lappend candidates {*}[eco_trim_candidates $path]
+  }
+  set candidates [lsort -unique $candidates]
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set slack [get_property [get_pins $name/Y] slack_min]
+    set delay [eco_cell_delay $name]
+    if {$slack - $delay < $eco_hold_trim_margin} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+    remove_buffers [get_cells $name]
+    lappend removed $name
+    puts [format "eco trim: %s removed, hold slack %.1f ps at its output, %.1f ps to its loads" $name $slack $delay]
+  }
+  puts "eco trim: [llength $removed] hold cells removed of [llength $candidates] on late paths"
+
+  # sizing and buffering on the late paths that are left, hold cells kept,
+  # then hold repair in both modes where any end misses; no cell is moved
+  # but those that change. Registers may be sized here, since hold in the
+  # shift mode is timed too.
+  if {[info exists eco_resize_margin]} {
+    set kept [get_cells -filter "ref_name =~ HB*" *]
+    set_dont_touch $kept
+    source $::env(ECO_RESIZE_HOOK)
+    unset_dont_touch $kept
+  }
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin 0 -skip_cell_moves
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $placed_before $name] 0] eq [$inst getMaster]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name]
+        && [dict get $placed_before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+  set rerouted 0
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  global_route -end_incremental
+  puts "eco round $round: [llength $removed] hold cells removed, $changed cells added, resized or moved, $rerouted nets routed again"
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  foreach corner $corners {
+    puts "eco round $round after: $corner"
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+    report_checks -path_delay min -scenes shift_$corner -group_path_count 1 -format end
+  }
+}
+
+if {[info exists eco_hold_trim_margin]} {
+  # both modes: the functional one as loaded, the shift one as scenes of its own
+  set_mode func
+  read_constraints_after_tree
+  set_case_analysis 0 [get_ports [list $scan_enable_port $scan_in_port*]]
+  set_mode shift
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  foreach corner $corners {
+    puts "eco trim before: $corner"
+    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+    report_checks -path_delay min -scenes shift_$corner -group_path_count 1 -format end
+  }
+
+  for {set round 1} {$round <= $eco_rounds} {incr round} {
+    eco_round $round
+  }
+}
+
 if {[info exists eco_setup_margin]} {
   # functional paths only; the shift constraints are not loaded here
-  set_case_analysis 0 [get_ports [list $scan_enable_port $scan_in_port*]]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  if {![info exists eco_hold_trim_margin]} {
+    set_case_analysis 0 [get_ports [list $scan_enable_port $scan_in_port*]]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  }
 
   set before [eco_masters]
   lassign [eco_slacks before] setup_before hold_before

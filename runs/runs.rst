@@ -323,6 +323,26 @@ extracted wires.
      - 
      - 2,811 router markers, 278 DRC
      - 8,436
+   * - 019
+     - 38ff91c
+     - ofb_lane
+     - sign-off (PASS)
+     - +52.2
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 3,168
+   * - 019
+     - 38ff91c
+     - ofb_top
+     - sign-off (OPEN)
+     - -42.5
+     - -1,066
+     - +1.5
+     - 
+     - 2,830 router markers, 296 DRC
+     - 8,424
 
 Records
 -------
@@ -335,5 +355,5 @@ Each run that decided something has a record beside this file:
 011_hold_cells_and_straps.rst, 012_retimed_chains.rst,
 013_release.rst, 014_staging_channels.rst,
 015_scan_clock_and_crossings.rst (trials only, no sign-off run),
-016_signoff_of_015.rst, 017_eco_and_input_delays.rst and
-018_chain_ends_and_source_enable.rst.
+016_signoff_of_015.rst, 017_eco_and_input_delays.rst,
+018_chain_ends_and_source_enable.rst and 019_routed_hold_trim.rst.

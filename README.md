@@ -13,42 +13,35 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Routed top level](doc/layout_top_routed.png)
 
-The routed top of run 018, drawn by OpenROAD from its final DEF.
+The routed top of run 019, drawn by OpenROAD from its final DEF.
 
 Release 1.0 is commit f6be090 (run 013, runs/013_release.rst). The figures
-below come from run 018: `make signoff` from a clean checkout of commit
-01726fb with 8 threads (runs/018_chain_ends_and_source_enable.rst). The
-lane is signed off (SIGNOFF PASS: setup +52.2 ps, hold +11.3 ps, drop
-0.21%). **The top is not signed off.** At sign-off it misses setup by 150.2
-ps at the slow corner (174 of 21,119 endpoints, led by a replay memory's
-write data and the source ports' data registers, whose paths carry hold
-cells on nets that the router took far round) and its outputs by 12.6 ps at
-`src_ready_1`, from the core reset synchronizer; no `scan_out` bit misses
-its budget any more, and hold is met (+5.5 ps at the fast corner). Its
-routing leaves 2,811 router markers, 1,359 of them at the staging memories'
-pins, with 278 DRC markers and 237 shorts, 17 pins break the slew limit,
-and the static IR drop is 3.24% on VSS against 2.0%. The sign-off's verdict
-was FAIL rather than OPEN, because one check had no row in
-`signoff/pending` at run time: `constrained` finds no timed shift path at
-the top into the 16 new registers at the ends of the lanes' transmit and
-receive chains, which a lane's timing view cannot show; flat timing times
-those paths, and the row is added now. Every other miss stands in
-`signoff/pending` with its figure and cause, two of them as `tool:` rows
-with an own check standing in. The hand-off views and the notes for chip
-integration are in doc/integration.rst.
+below come from run 019: `make signoff` from a clean checkout of commit
+38ff91c with 8 threads (runs/019_routed_hold_trim.rst). The lane is signed
+off (SIGNOFF PASS: setup +52.2 ps, hold +11.3 ps, drop 0.21%). **The top is
+not signed off** (SIGNOFF OPEN: every miss stands in `signoff/pending`). At
+sign-off it misses setup by 42.5 ps at the slow corner (77 of 21,119
+endpoints, 55 of them on paths from the core reset synchronizer through the
+allocator's control logic) and its outputs by 15.7 ps at `src_ready_1`,
+from the same synchronizer; hold is met (+1.5 ps at the fast corner in shift
+mode). Its routing leaves 2,830 router markers, 1,342 of them at the
+staging memories' pins, with 296 DRC markers and 215 shorts, 14 pins break
+the slew limit, and the static IR drop is 3.24% on VSS against 2.0%. Two
+pending rows are `tool:` rows with an own check standing in. The own checks
+`clock-report` and `flat-timing` fail on their pending rows; flat timing
+also misses functional hold at the fast corner by 2.8 ps at a source port's
+input register, a miss that this run's ECO made. The hand-off views and the
+notes for chip integration are in doc/integration.rst.
 
-Run 017 (commit 2626e13) had given the lane SIGNOFF PASS and the top
-SIGNOFF OPEN, with setup -48.8 ps on the load enable from `src_valid_2` and
-outputs -39.1 ps at `scan_out[18]`, the end of lane 4's receive chain
-(runs/017_eco_and_input_delays.rst). Run 018 ends each lane chain at a
-register of the top by its `scan_out` pin and lets the source ports' data
-registers load whenever the port is ready. The output miss at the chain
-ends is gone; the layout of the changed netlist misses setup by more, at
-other paths, and three trials of the repair on that layout were not kept. The commits after
-01726fb change the integration notes, the own check `flat-timing` (which
-now requires a timed shift path into each chain-end register), the run
-records, this README, `signoff/pending`, the recorded figures and the
-pictures.
+Run 019 adds rounds to the ECO on the routed database that take hold cells
+off late paths where the hold slack of both modes allows it, size and
+buffer on the extracted wires, and route the touched nets again. On the
+layout of run 018, which the flow rebuilds unchanged, they took setup from
+-150.2 ps at sign-off (174 endpoints) to -42.5 ps (77). The trim's margin
+is 16 ps since commit 0e1db46, for the flat hold miss and the thin hold at
+sign-off; that commit has not been through a full run here. The other
+commits after 38ff91c change the run records, this README, `signoff/pending`,
+the recorded figures and the pictures.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for
@@ -69,16 +62,16 @@ for the setup path from `src_valid_2` of run 017
 
 ## Targets
 
-Figures come from run 018 (runs/runs.rst): `make signoff` from a clean
-checkout of commit 01726fb with 8 threads, which built both levels, signed
+Figures come from run 019 (runs/runs.rst): `make signoff` from a clean
+checkout of commit 38ff91c with 8 threads, which built both levels, signed
 them off (`build/signoff/<level>/report.json`) and ran the project's own
 checks on the same layouts.
 
 | Target | Required | Measured | Met |
 |---|---|---|---|
 | Clock, lane | 941 ps | setup +52.2 ps, hold +11.3 ps (sign-off, all corners and both modes) | yes |
-| Clock, top | 941 ps | setup -150.2 ps at the slow corner (174 endpoints), outputs -12.6 ps at `src_ready_1`; typical and fast met; hold +5.5 ps at the fast corner (sign-off, both modes, lanes by their timing views) | no |
-| Clock, flat across both levels | 941 ps | functional setup -186.4 ps at the slow corner at `u_replay_5.u_ram.u_high/wdata_in[17]`, met at the fast one; shift hold -15.4 ps at the fast corner at a lane 4 reset synchronizer, +3.7 ps at the slow one | no |
+| Clock, top | 941 ps | setup -42.5 ps at the slow corner (77 endpoints), outputs -15.7 ps at `src_ready_1`; typical and fast met; hold +1.5 ps at the fast corner (sign-off, both modes, lanes by their timing views) | no |
+| Clock, flat across both levels | 941 ps | functional setup -70.7 ps at the slow corner at the output `src_ready_1` (-55.4 ps at a register); functional hold -2.8 ps at the fast corner at `u_src_2.input_word_q[80]`; shift hold -15.0 ps at the fast corner at a lane 4 reset synchronizer, +3.8 ps at the slow one | no |
 | Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded (bench `test=workload`) | yes |
 | Credit round trip | within `SKID_DEPTH` (26) | 24 cycles (bench `test=workload`) | yes |
 | Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles (bench `test=workload`) | yes |
@@ -90,18 +83,18 @@ checks on the same layouts.
 | Channels between lanes | at most 12 um | 9.504 um | yes |
 | Aspect ratio | about 3.5:1 | 463.968 x 127.98 um, 3.63:1 (59,379 um2 against the goal of 61,000) | yes |
 | SLVT share | at most 28% of cells | lane 0.2%, top 6.9% after placement (`make check-layout`) | yes |
-| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,641 markers left by the router (2,811 at sign-off, 1,359 of them at the staging memories' pins, and 237 shorts) | lane yes, top no |
+| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,593 markers left by the router (2,830 at sign-off, 1,342 of them at the staging memories' pins, and 215 shorts) | lane yes, top no |
 | Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.81% (VDD) and 3.24% (VSS), at lane 7's supply pins | lane yes, top no |
-| clk_core insertion | 450 to 550 ps at every flop and macro pin | 462.9 to 588.1 ps at the slow corner (flat, routed); the ungated taps end at 588.1 ps, the replay region at 571.2 and the staging region at 555.5 | no |
-| clk_core skew | 100 ps across the block, 80 ps in a lane | 105.5 ps across the block, 44.6 ps in the worst lane (slow corner); 83.6 ps typical and 82.2 fast across the block | block no, lane yes |
-| Gate clock-pin arrivals | within 30 ps | 36.9 ps at the slow corner, 29.7 typical, 26.6 fast | no |
-| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +99.0 ps, worst hold +191.0 ps, over all corners and both modes; every gate forced on | yes |
+| clk_core insertion | 450 to 550 ps at every flop and macro pin | 463.4 to 588.4 ps at the slow corner (flat, routed); the ungated taps end at 588.4 ps, the replay region at 574.4 and the staging region at 557.1 | no |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 105.3 ps across the block, 44.6 ps in the worst lane (slow corner); 84.1 ps typical and 82.6 fast across the block | block no, lane yes |
+| Gate clock-pin arrivals | within 30 ps | 36.9 ps at the slow corner, 29.7 typical, 26.5 fast | no |
+| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +99.3 ps, worst hold +191.6 ps, over all corners and both modes; every gate forced on | yes |
 | clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 163.2 and 28.1 ps, clk_rx 244.1 and 39.1 ps (slow corner) | yes |
 | Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.4% and 97.8% | yes |
 | Mutants | at their bars | lane 93.3% (bar 85%, lane mutant 5 not proved within its limit in this run) and 95.0% in control (bar 70%); top 96.7% and 100% in control (sign-off) | yes |
 | Scan shift | every chain at both levels | 3 chains a lane and 28 at the top flushed (`make scan-sim-ofb_lane scan-sim-ofb_top`) | yes |
 | Four-state run after reset | no control output unknown | lane and top gate netlists pass (`make xprop-ofb_lane xprop-ofb_top`) | yes |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF FAIL: constrained fails with no pending row at run time (its row, with `flat-timing` standing in, is added after the run), and routing, drc, lvs, ir, slack, electrical, parasitics and record fail on their rows in `signoff/pending` (parasitics and electrical's port_buffers item as `tool:` rows with `port-contact` and `port-buffers` standing in) | lane yes, top no |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN: routing, drc, lvs, ir, slack, electrical, parasitics, constrained and record fail on their rows in `signoff/pending` (parasitics and electrical's port_buffers item as `tool:` rows with `port-contact` and `port-buffers` standing in, constrained with `flat-timing` standing in) | lane yes, top no |
 
 The clock window is judged at the slow corner. The typical and fast corners
 are reported without a verdict, because a tree centered on 500 ps at the slow
@@ -162,9 +155,12 @@ Known weaknesses that no check shows yet:
   sign-off, so a single run does not show whether a change helps. Runs 016,
   017 and 018 gave -157.6, -48.8 and -150.2 ps; the trial layouts of runs
   015, 017 and 018 ranged from -20.0 to -442.7 ps on the flow's extraction.
+  Run 019 kept run 018's layout and closed the gap by the ECO alone, and
+  the ECO's own detailed routes moved its result by about 14 ps between
+  thread counts on the same database.
 - The lock sets `cells = 40000` for each level, against the specification's
   20,000 a level, so the size check passes the top at twice the plan. The
-  top of run 018 synthesizes to 40,313 cells, 313 over the 40,000 that the
+  top of runs 018 and 019 synthesizes to 40,313 cells, 313 over the 40,000 that the
   architecture plan takes as the ceiling of the synthesized count; the
   sign-off's size check allows 1.5 times the locked figure.
 - The detour chains keep a moved source within 64 cycles only for runs of up
@@ -187,9 +183,10 @@ Known weaknesses that no check shows yet:
   share (run 017). Delay cells sit on each data bit's branch into its input
   register's mux, but hold repair at the clock and shift stages still puts
   cells on the registers' D nets, and in run 018 the router took some of
-  those nets far round, so that source data paths are among the worst
-  routed setup paths while their hold slack at the fast corner is over 100
-  ps (runs/018_chain_ends_and_source_enable.rst).
+  those nets far round, so that source data paths were among the worst
+  routed setup paths while their hold slack at the fast corner was over 100
+  ps (runs/018_chain_ends_and_source_enable.rst). Run 019's ECO took those
+  cells off, and the same registers now hold the top's worst hold slack.
 - The source port's input data registers load whenever the port is ready
   (run 018). That this loses no word rests on a rule of the design, that a
   ready port holds no word that stays untaken, which the RTL states with its
@@ -197,25 +194,37 @@ Known weaknesses that no check shows yet:
   fails from the random start states of the sign-off's netlist runs, and was
   taken out, so no committed check states the rule; the bench's reference
   model checks every flit.
-- Over half of the top's hold cells (3,853 of 6,617 in run 018) pad the
+- Over half of the top's hold cells (3,741 of 6,388 in run 019) pad the
   memories' write data, whose clock pins arrive after the registers that
-  launch it. Cells placed at the clock stage on placement estimates end on
-  nets that the router takes round (185 um for a hop of 8 um at a replay
-  memory of lane 5 in run 018), where they add hundreds of ps to setup.
-  Launching the write data from registers on the memory's own clock
-  branch has not been built.
-- The routed repair changes nothing on a route whose setup misses as far as
-  run 018's (-197 ps): the router reports it far from closing (RCX-0943),
-  and only the ECO's threshold-voltage swaps act there.
+  launch it at the fast corner (78 ps at a replay memory of lane 5, which
+  arrives 79 ps before them at the slow corner: its branch is mostly wire,
+  which the corners do not scale). Cells placed at the clock stage on
+  placement estimates ended on nets that the router took round (185 um for
+  a hop of 8 um in run 018). The ECO now takes such cells off late paths
+  where hold allows (231 in run 019); launching the write data from
+  registers on the memory's own clock branch has not been built.
+- The router's own repair on the routed top makes no round: the router
+  rests after two starts that leave over 2,600 violations (DRT-9976), most
+  of them at the staging memories' pins, which no route closes, and the
+  repair then declines the route (RCX-0943), also with a time limit for the
+  router (run 019). The ECO's own rounds act in its place.
+- The ECO's trim judges hold on the top's own timing, with the lanes by
+  their views. Flat timing across both levels read hold about 6 ps lower at
+  the trimmed source port input registers in run 019 (-2.8 ps against +3.4
+  ps at the fast corner), so the margin is now 16 ps (commit 0e1db46), which
+  no full run has shown yet.
 - The worst setup paths of the top start at the core reset synchronizer or
   at the allocator's grant registers and pass through several high-fanout
   control nets, each a buffer tree across the strip, within one cycle; at
   global routing their wires cost 1.2 to 7 ps/um against 0.34 on the best
   layers (run 017). Routing those trees on M4 to M7, and the repair at high
   effort, improved global routing on a trial, but the first did not hold
-  after detailed routing and the second was not carried there; the remedy
-  that the reports point to, registered copies of those controls by region,
-  is an RTL change that has not been made.
+  after detailed routing and the second was not carried there. Launch and
+  capture take opposite derates on about 450 ps of tree that they do not
+  share, and the synchronizer already sits at the insertion window's floor
+  (run 019). Registered copies of the reset by region would add a cycle to
+  the two-flop reset latency that the specification fixes; they have not
+  been made.
 - The lane's sign-off reads a second functional SDC that states `clk_scan`
   at the core period (`constraints/ofb_lane.func_scan_clock.sdc`); the
   lane's layout flow does not read it, since that clock reaches no register
@@ -253,9 +262,9 @@ port_buffers item on the 1,480 top ports that meet a lane pin, whose buffer
 stands inside the lane (`signoff/pending`). `flat-timing` also stands in
 for the sign-off's `constrained` check on the shift paths into the 16
 registers at the ends of the lanes' link chains, which a lane's timing view
-cannot show. Run 018 ran `make signoff` as one command from a clean
-checkout, in 1 h 56 min with 8 threads, beside trial layouts of the top;
-the top's sign-off took about 68 minutes.
+cannot show. Run 019 ran `make signoff` as one command from a clean
+checkout, in 1 h 44 min with 8 threads, beside trials of the ECO; the top's
+sign-off took about 56 minutes.
 `scripts/channel_cuts.tcl` and `scripts/hold_cells.tcl` give the cut and
 hold-cell tables of the run records, and `scripts/record_figures.py` writes
 `runs/signoff.csv` from the sign-off reports.

@@ -67,11 +67,13 @@ Version                                         Setup,      Setup TNS   Hold    
                                                 extraction                      after
 =============================================== =========== =========== ======= =========
 run 018 (swaps only)                            -186.4      -7,655.7    +2.9    2,641
-one trim, a cell's own delay as its loss,       -89.4       not read    -0.8    2,256
+one trim, a cell's own delay as its loss,       -89.4       -5,080.9    -0.8    2,256
 no sizing, then swaps
 trim with the loss to the farthest load,        -67.7       -3,765.3    +7.3    2,441
 sizing, hold repair to 2 ps in any case
 (850 hold cells added), swaps
+two rounds, hold repair only on a miss,         -54.9       -3,122.4    +1.9    2,459
+registers kept (8 threads)
 two rounds, hold repair only on a miss,         -55.5       -2,516.8    +3.2    2,593
 registers sized too (the committed stage,
 8 threads)
@@ -83,10 +85,12 @@ The first version removed a cell whose loss it counted without the wire to
 the next cell, and hold at the fast corner fell to -0.8 ps at the replay
 memory pin whose 185 um detour the trim had taken away; counting the delay
 to the farthest load closed that. Hold repair at a margin of 2 ps in every
-round added 850 cells for ends that met hold already. The cloning and pin
-swaps made one swap; the difference of the last row lies within the spread
-that the detailed route gives between thread counts and rounds, so the
-committed stage keeps two rounds and sizing, buffering and threshold swaps.
+round added 850 cells for ends that met hold already. Registers sized or
+kept, at 6 or 8 threads, the two-round stage gave -54.9 to -55.5 ps. The
+last row's cloning and pin swaps made one pin swap in the first round, and
+its third round changed no cell but routed and extracted once more; the
+14 ps that it gained were not split between the two, and the stage kept
+two rounds of sizing, buffering and threshold swaps for the full run.
 A further trial called the design repair in each round for the 14 pins over
 the slew limit at sign-off: on its own estimate it found 316 slew
 violations, one of capacitance and 2,027 long wires, and put 3,500 buffers

@@ -155,9 +155,8 @@ Known weaknesses that no check shows yet:
   sign-off, so a single run does not show whether a change helps. Runs 016,
   017 and 018 gave -157.6, -48.8 and -150.2 ps; the trial layouts of runs
   015, 017 and 018 ranged from -20.0 to -442.7 ps on the flow's extraction.
-  Run 019 kept run 018's layout and closed the gap by the ECO alone, and
-  the ECO's own detailed routes moved its result by about 14 ps between
-  thread counts on the same database.
+  Run 019 kept run 018's layout and narrowed the miss by the ECO alone;
+  a variant of the ECO with a third round gave 14 ps more on a trial.
 - The lock sets `cells = 40000` for each level, against the specification's
   20,000 a level, so the size check passes the top at twice the plan. The
   top of runs 018 and 019 synthesizes to 40,313 cells, 313 over the 40,000 that the

@@ -343,6 +343,26 @@ extracted wires.
      - 
      - 2,830 router markers, 296 DRC
      - 8,424
+   * - 020
+     - 0e1db46
+     - ofb_lane
+     - sign-off (PASS)
+     - +52.2
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 3,168
+   * - 020
+     - 0e1db46
+     - ofb_top
+     - sign-off (OPEN)
+     - -38.4
+     - -833
+     - +3.6
+     - 
+     - 2,706 router markers, 239 DRC
+     - 8,426
 
 Records
 -------
@@ -356,4 +376,5 @@ Each run that decided something has a record beside this file:
 013_release.rst, 014_staging_channels.rst,
 015_scan_clock_and_crossings.rst (trials only, no sign-off run),
 016_signoff_of_015.rst, 017_eco_and_input_delays.rst,
-018_chain_ends_and_source_enable.rst and 019_routed_hold_trim.rst.
+018_chain_ends_and_source_enable.rst, 019_routed_hold_trim.rst and
+020_trim_margin.rst.

@@ -18,16 +18,16 @@ ofb_lane,wire_length_um,97412.6
 ofb_top,bench_payload_gbps,544.1
 ofb_top,bench_round_trip_cycles,24
 ofb_top,bench_slot_loop_cycles,17
-ofb_top,cell_area_um2,8423.7
+ofb_top,cell_area_um2,8425.69
 ofb_top,core_area_um2,59128.1
 ofb_top,die_area_um2,59378.6
 ofb_top,excepted_endpoints,36
 ofb_top,exceptions,8
-ofb_top,hold_slack_ns,0.001454
+ofb_top,hold_slack_ns,0.003571
 ofb_top,max_delays_ns,0.941
 ofb_top,period_ns,0.941
-ofb_top,power_mw,238.772
-ofb_top,setup_slack_ns,-0.042512
+ofb_top,power_mw,238.786
+ofb_top,setup_slack_ns,-0.038381
 ofb_top,synth_cells,40313
 ofb_top,timed_endpoints,43493
-ofb_top,wire_length_um,698853
+ofb_top,wire_length_um,698641

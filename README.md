@@ -13,35 +13,33 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Routed top level](doc/layout_top_routed.png)
 
-The routed top of run 019, drawn by OpenROAD from its final DEF.
+The routed top of run 020, drawn by OpenROAD from its final DEF.
 
 Release 1.0 is commit f6be090 (run 013, runs/013_release.rst). The figures
-below come from run 019: `make signoff` from a clean checkout of commit
-38ff91c with 8 threads (runs/019_routed_hold_trim.rst). The lane is signed
-off (SIGNOFF PASS: setup +52.2 ps, hold +11.3 ps, drop 0.21%). **The top is
-not signed off** (SIGNOFF OPEN: every miss stands in `signoff/pending`). At
-sign-off it misses setup by 42.5 ps at the slow corner (77 of 21,119
-endpoints, 55 of them on paths from the core reset synchronizer through the
-allocator's control logic) and its outputs by 15.7 ps at `src_ready_1`,
-from the same synchronizer; hold is met (+1.5 ps at the fast corner in shift
-mode). Its routing leaves 2,830 router markers, 1,342 of them at the
-staging memories' pins, with 296 DRC markers and 215 shorts, 14 pins break
-the slew limit, and the static IR drop is 3.24% on VSS against 2.0%. Two
-pending rows are `tool:` rows with an own check standing in. The own checks
-`clock-report` and `flat-timing` fail on their pending rows; flat timing
-also misses functional hold at the fast corner by 2.8 ps at a source port's
-input register, a miss that this run's ECO made. The hand-off views and the
-notes for chip integration are in doc/integration.rst.
+below come from run 020: `make signoff` from a clean checkout of commit
+0e1db46 with 8 threads (runs/020_trim_margin.rst). The lane is signed off
+(SIGNOFF PASS: setup +52.2 ps, hold +11.3 ps, drop 0.21%). **The top is not
+signed off** (SIGNOFF OPEN). At sign-off it misses setup by 38.4 ps at the
+slow corner (60 of 21,119 endpoints, 38 of them on paths from the core
+reset synchronizer through the allocator's control logic) and its outputs
+by 10.5 ps at `src_ready_1`, from the same synchronizer; hold is met (+3.6
+ps at the fast corner). Its routing leaves 2,706 router markers, 1,364 of
+them at the staging memories' pins, with 239 DRC markers and 204 shorts, 14
+pins break the slew limit, and the static IR drop is 3.24% on VSS against
+2.0%. Two pending rows are `tool:` rows with an own check standing in. The
+own checks `clock-report` and `flat-timing` fail on their pending rows. The
+hand-off views and the notes for chip integration are in
+doc/integration.rst.
 
-Run 019 adds rounds to the ECO on the routed database that take hold cells
+Run 019 added rounds to the ECO on the routed database that take hold cells
 off late paths where the hold slack of both modes allows it, size and
 buffer on the extracted wires, and route the touched nets again. On the
 layout of run 018, which the flow rebuilds unchanged, they took setup from
--150.2 ps at sign-off (174 endpoints) to -42.5 ps (77). The trim's margin
-is 16 ps since commit 0e1db46, for the flat hold miss and the thin hold at
-sign-off; that commit has not been through a full run here. The other
-commits after 38ff91c change the run records, this README, `signoff/pending`,
-the recorded figures and the pictures.
+-150.2 ps at sign-off (174 endpoints) to -42.5 ps (77), with hold at +1.5
+ps (runs/019_routed_hold_trim.rst). Run 020 raised the trim's margin from
+10 to 16 ps, for that thin hold and a flat hold miss of 2.8 ps that the
+trim had made. The commits after 0e1db46 change the run records, this
+README, `signoff/pending`, the recorded figures and the pictures.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for
@@ -62,16 +60,16 @@ for the setup path from `src_valid_2` of run 017
 
 ## Targets
 
-Figures come from run 019 (runs/runs.rst): `make signoff` from a clean
-checkout of commit 38ff91c with 8 threads, which built both levels, signed
+Figures come from run 020 (runs/runs.rst): `make signoff` from a clean
+checkout of commit 0e1db46 with 8 threads, which built both levels, signed
 them off (`build/signoff/<level>/report.json`) and ran the project's own
 checks on the same layouts.
 
 | Target | Required | Measured | Met |
 |---|---|---|---|
 | Clock, lane | 941 ps | setup +52.2 ps, hold +11.3 ps (sign-off, all corners and both modes) | yes |
-| Clock, top | 941 ps | setup -42.5 ps at the slow corner (77 endpoints), outputs -15.7 ps at `src_ready_1`; typical and fast met; hold +1.5 ps at the fast corner (sign-off, both modes, lanes by their timing views) | no |
-| Clock, flat across both levels | 941 ps | functional setup -70.7 ps at the slow corner at the output `src_ready_1` (-55.4 ps at a register); functional hold -2.8 ps at the fast corner at `u_src_2.input_word_q[80]`; shift hold -15.0 ps at the fast corner at a lane 4 reset synchronizer, +3.8 ps at the slow one | no |
+| Clock, top | 941 ps | setup -38.4 ps at the slow corner (60 endpoints), outputs -10.5 ps at `src_ready_1`; typical and fast met; hold +3.6 ps at the fast corner (sign-off, both modes, lanes by their timing views) | no |
+| Clock, flat across both levels | 941 ps | functional setup -80.6 ps at the slow corner at the output `src_ready_1` (-50.8 ps at a register), functional hold +2.8 ps at the fast corner; shift hold -13.7 ps at the fast corner at a lane 4 reset synchronizer, +5.4 ps at the slow one | no |
 | Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded (bench `test=workload`) | yes |
 | Credit round trip | within `SKID_DEPTH` (26) | 24 cycles (bench `test=workload`) | yes |
 | Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles (bench `test=workload`) | yes |
@@ -83,12 +81,12 @@ checks on the same layouts.
 | Channels between lanes | at most 12 um | 9.504 um | yes |
 | Aspect ratio | about 3.5:1 | 463.968 x 127.98 um, 3.63:1 (59,379 um2 against the goal of 61,000) | yes |
 | SLVT share | at most 28% of cells | lane 0.2%, top 6.9% after placement (`make check-layout`) | yes |
-| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,593 markers left by the router (2,830 at sign-off, 1,342 of them at the staging memories' pins, and 215 shorts) | lane yes, top no |
+| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,502 markers left by the router (2,706 at sign-off, 1,364 of them at the staging memories' pins, and 204 shorts) | lane yes, top no |
 | Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.81% (VDD) and 3.24% (VSS), at lane 7's supply pins | lane yes, top no |
-| clk_core insertion | 450 to 550 ps at every flop and macro pin | 463.4 to 588.4 ps at the slow corner (flat, routed); the ungated taps end at 588.4 ps, the replay region at 574.4 and the staging region at 557.1 | no |
-| clk_core skew | 100 ps across the block, 80 ps in a lane | 105.3 ps across the block, 44.6 ps in the worst lane (slow corner); 84.1 ps typical and 82.6 fast across the block | block no, lane yes |
-| Gate clock-pin arrivals | within 30 ps | 36.9 ps at the slow corner, 29.7 typical, 26.5 fast | no |
-| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +99.3 ps, worst hold +191.6 ps, over all corners and both modes; every gate forced on | yes |
+| clk_core insertion | 450 to 550 ps at every flop and macro pin | 465.5 to 589.5 ps at the slow corner (flat, routed); the ungated taps end at 589.5 ps, the replay region at 579.5 and the staging region at 559.2 | no |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 104.3 ps across the block, 44.6 ps in the worst lane (slow corner); 84.7 ps typical and 83.1 fast across the block | block no, lane yes |
+| Gate clock-pin arrivals | within 30 ps | 35.1 ps at the slow corner, 28.5 typical, 25.3 fast | no |
+| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +99.6 ps, worst hold +191.9 ps, over all corners and both modes; every gate forced on | yes |
 | clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 163.2 and 28.1 ps, clk_rx 244.1 and 39.1 ps (slow corner) | yes |
 | Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.4% and 97.8% | yes |
 | Mutants | at their bars | lane 93.3% (bar 85%, lane mutant 5 not proved within its limit in this run) and 95.0% in control (bar 70%); top 96.7% and 100% in control (sign-off) | yes |
@@ -193,14 +191,14 @@ Known weaknesses that no check shows yet:
   fails from the random start states of the sign-off's netlist runs, and was
   taken out, so no committed check states the rule; the bench's reference
   model checks every flit.
-- Over half of the top's hold cells (3,741 of 6,388 in run 019) pad the
+- Over half of the top's hold cells (3,757 of 6,418 in run 020) pad the
   memories' write data, whose clock pins arrive after the registers that
   launch it at the fast corner (78 ps at a replay memory of lane 5, which
   arrives 79 ps before them at the slow corner: its branch is mostly wire,
   which the corners do not scale). Cells placed at the clock stage on
   placement estimates ended on nets that the router took round (185 um for
   a hop of 8 um in run 018). The ECO now takes such cells off late paths
-  where hold allows (231 in run 019); launching the write data from
+  where hold allows (201 in run 020, 231 at the smaller margin of run 019); launching the write data from
   registers on the memory's own clock branch has not been built.
 - The router's own repair on the routed top makes no round: the router
   rests after two starts that leave over 2,600 violations (DRT-9976), most
@@ -210,8 +208,8 @@ Known weaknesses that no check shows yet:
 - The ECO's trim judges hold on the top's own timing, with the lanes by
   their views. Flat timing across both levels read hold about 6 ps lower at
   the trimmed source port input registers in run 019 (-2.8 ps against +3.4
-  ps at the fast corner), so the margin is now 16 ps (commit 0e1db46), which
-  no full run has shown yet.
+  ps at the fast corner); with the margin at 16 ps, run 020's flat hold at
+  the fast corner is +2.8 ps.
 - The worst setup paths of the top start at the core reset synchronizer or
   at the allocator's grant registers and pass through several high-fanout
   control nets, each a buffer tree across the strip, within one cycle; at
@@ -261,9 +259,8 @@ port_buffers item on the 1,480 top ports that meet a lane pin, whose buffer
 stands inside the lane (`signoff/pending`). `flat-timing` also stands in
 for the sign-off's `constrained` check on the shift paths into the 16
 registers at the ends of the lanes' link chains, which a lane's timing view
-cannot show. Run 019 ran `make signoff` as one command from a clean
-checkout, in 1 h 44 min with 8 threads, beside trials of the ECO; the top's
-sign-off took about 56 minutes.
+cannot show. Run 020 ran `make signoff` as one command from a clean
+checkout, in 1 h 59 min (03:52 to 05:51) with 8 threads, beside a trial of the ECO and a CI run.
 `scripts/channel_cuts.tcl` and `scripts/hold_cells.tcl` give the cut and
 hold-cell tables of the run records, and `scripts/record_figures.py` writes
 `runs/signoff.csv` from the sign-off reports.

@@ -185,7 +185,8 @@ a miss that the ECO made; shift hold at the fast corner -15.0 ps at lane
 4's transmit reset synchronizer, as in run 018 (-15.4 ps).
 
 The trim's margin is now 16 ps (commit 0e1db46), for the flat hold miss
-and the thin hold at sign-off; that commit has not been run in full here.
+and the thin hold at sign-off; run 020 ran that commit in full
+(runs/020_trim_margin.rst).
 
 Not done
 --------

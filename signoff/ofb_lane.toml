@@ -94,7 +94,7 @@ reason = "mailbox words are held from before their event is posted until the cor
 scheme = "qualified"
 from = ["u_link_ctrl.popped_count"]
 to = ["u_rx_capture.accepted_q", "u_rx_capture.sequence_q"]
-reason = "P is held while the synchronized initialization level loads it on the receive side"
+reason = "P is set at the first edge of the skid flush, and no pop can change it while the flush lasts, because a pop needs the lane up. The receive side loads it for as long as its synchronized copy of the flush lasts, so the value taken has been stable throughout"
 
 
 # each chain ends on whichever flop of its domain the stitch puts last, so the entry is

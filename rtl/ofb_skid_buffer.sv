@@ -64,26 +64,62 @@ module ofb_skid_buffer
   logic [POSITION_BITS-1:0] read_position_seen_q;
   logic [POSITION_BITS-1:0] used;
   logic                     read_reset_seen;
+  logic                     write_request_q;
+  logic                     write_request_echo;
+  logic                     read_request_q;
+  logic                     read_request_echo;
   logic                     do_load;
   logic                     do_write;
   logic                     do_read;
   logic                     read_side_reset;
 
   // unit reset across both clocks
-  ofb_sync2 u_read_reset_sync (
-    .clk     (write_clk),
-    .in_async(read_local_reset),
-    .out_sync(read_reset_seen)
-  );
+  // a side holds its reset request until the other side echoes it, so that
+  // the request also reaches a side whose clock is gated. every local reset
+  // lasts longer than the echo loop, so by its end an echo of an earlier
+  // request has either fallen or been renewed by this one.
+  always_ff @(posedge write_clk) begin
+    if (write_local_reset) begin
+      write_request_q <= 1'b1;
+    end else if (write_request_echo) begin
+      write_request_q <= 1'b0;
+    end
+  end
 
   ofb_sync2 u_write_reset_sync (
     .clk     (read_clk),
-    .in_async(write_local_reset),
+    .in_async(write_request_q),
     .out_sync(write_reset_seen)
   );
 
-  assign write_side_reset = write_local_reset || read_reset_seen;
-  assign read_side_reset = read_local_reset || write_reset_seen;
+  ofb_sync2 u_write_echo_sync (
+    .clk     (write_clk),
+    .in_async(write_reset_seen),
+    .out_sync(write_request_echo)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (read_local_reset) begin
+      read_request_q <= 1'b1;
+    end else if (read_request_echo) begin
+      read_request_q <= 1'b0;
+    end
+  end
+
+  ofb_sync2 u_read_reset_sync (
+    .clk     (write_clk),
+    .in_async(read_request_q),
+    .out_sync(read_reset_seen)
+  );
+
+  ofb_sync2 u_read_echo_sync (
+    .clk     (read_clk),
+    .in_async(read_reset_seen),
+    .out_sync(read_request_echo)
+  );
+
+  assign write_side_reset = write_local_reset || (write_request_q && !write_request_echo) || read_reset_seen;
+  assign read_side_reset = read_local_reset || (read_request_q && !read_request_echo) || write_reset_seen;
 
   // pointer crossings
   ofb_sync_bus #(.WIDTH(POSITION_BITS)) u_read_pointer_sync (

@@ -1988,6 +1988,112 @@ module ofb_tb;
     cycles_wait(200);
   endtask
 
+  // words on a near lane other than the all-zero idle word, and the data flits among them
+  task automatic count_lane_words(input int lane, input int length_cycles, output int unsigned words,
+                                  output int unsigned flits);
+    words = 0;
+    flits = 0;
+    repeat (length_cycles) begin
+      @(posedge clk_tx[lane]);
+      if (down_in[lane] != '0)
+        words = words + 1;
+      if (down_in[lane][WIRE_VALID])
+        flits = flits + 1;
+    end
+  endtask
+
+  // the count of the near die's reply to a LANE_DOWN for a lane, taken from the lane that carries it
+  task automatic wait_down_reply(input int host, input int lane, input int limit, output logic [7:0] count);
+    int waited;
+    waited = 0;
+    count = '0;
+    while (waited <= limit) begin
+      @(posedge clk_tx[host]);
+      waited = waited + 1;
+      if (carries_config(down_in[host]) && down_in[host][50:48] == CONFIG_DOWN_REPLY
+          && int'(down_in[host][47:45]) == lane) begin
+        count = down_in[host][44:37];
+        break;
+      end
+    end
+    assert (waited <= limit)
+      else fail($sformatf("no reply to the LANE_DOWN of lane %0d on lane %0d within %0d cycles", lane, host, limit));
+  endtask
+
+  // the P of the next INIT that a near lane sends
+  task automatic wait_near_init(input int lane, input int limit, output logic [7:0] popped);
+    int waited;
+    waited = 0;
+    popped = '0;
+    while (waited <= limit) begin
+      @(posedge clk_tx[lane]);
+      waited = waited + 1;
+      if (word_good(down_in[lane], REPAIR_NONE) && !down_in[lane][WIRE_VALID] && down_in[lane][71:68] == WORD_INIT) begin
+        popped = down_in[lane][67:60];
+        break;
+      end
+    end
+    assert (waited <= limit)
+      else fail($sformatf("lane %0d sent no INIT within %0d cycles of LANE_UP", lane, limit));
+  endtask
+
+  // a transmit reset of lane 3 and then a receive reset of lane 5, each at 12 cycles while the far
+  // die holds the lane down and its gate is closed, and 300 cycles before LANE_UP. the staging
+  // FIFO of lane 3 still holds words from before the lane went down, and none may go out again:
+  // the lane sends only idle words until LANE_UP. lane 5 must pop nothing until LANE_UP, so its
+  // first INIT after it carries the P of its reply to LANE_DOWN.
+  task automatic run_reset_down_lane();
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    int unsigned words;
+    int unsigned flits;
+    logic [7:0] reply_count;
+    logic [7:0] popped;
+    cycles_wait(200);
+
+    dropped_base = far_dropped_down[3];
+    moved_base = far_moved_in[3];
+    far_command(CONFIG_LANE_DOWN, 3, 7'd0);
+    wait_lane_down(3, 1500);
+    wait_moved(3, dropped_base, moved_base, 1500);
+    cycles_wait(150);
+    count_lane_words(3, 50, words, flits);
+    assert (words == 0)
+      else fail($sformatf("lane 3 sent %0d words other than idle while down with its gate closed", words));
+    fork
+      pulse_tx_reset(3, 12);
+      count_lane_words(3, 312, words, flits);
+    join
+    assert (words == 0)
+      else fail($sformatf("lane 3 sent %0d words other than idle, %0d of them data flits, in the 300 cycles after its transmit reset while down",
+                          words, flits));
+    far_command(CONFIG_LANE_UP, 3, 7'd0);
+    wait_lane_up(3, 1500);
+    cycles_wait(200);
+
+    dropped_base = far_dropped_down[5];
+    moved_base = far_moved_in[5];
+    fork
+      far_command(CONFIG_LANE_DOWN, 5, 7'd0);
+      wait_down_reply(6, 5, 1500, reply_count);
+    join
+    wait_lane_down(5, 1500);
+    wait_moved(5, dropped_base, moved_base, 1500);
+    cycles_wait(150);
+    pulse_rx_reset(5, 12);
+    cycles_wait(300);
+    fork
+      far_command(CONFIG_LANE_UP, 5, 7'd0);
+      wait_near_init(5, 1500, popped);
+    join
+    assert (popped == reply_count)
+      else fail($sformatf("lane 5 came back with P %0d after its receive reset while down, but replied to LANE_DOWN with %0d",
+                          popped, reply_count));
+    wait_lane_up(5, 1500);
+    cycles_wait(100);
+    check_lane_rates("after lanes 3 and 5 were reset while down", 0.97);
+  endtask
+
   // a reset of one far lane alone, transmit or receive side, in traffic. every near lane is up,
   // so the far die's first INIT with ack clear restarts the lane.
   task automatic far_lane_reset(input int lane, input logic transmit);
@@ -2510,12 +2616,17 @@ module ofb_tb;
       // the far core reset runs chain inside reset_core, because the bench is limited to twelve runs
       "reset_core":    run_reset_core();
       "far_reset_after_core": run_far_reset_after_core();
-      "reset_tx":      run_reset_tx();
+      // the resets of a down lane join the transmit reset run, for the same reason
+      "reset_tx": begin
+        run_reset_tx();
+        run_reset_down_lane();
+      end
       "reset_rx": begin
         run_reset_rx();
         run_config_loss();
       end
       "reset_min":     run_reset_min();
+      "reset_down_lane": run_reset_down_lane();
       // the detour chain runs join the runs of the same kind, for the same reason
       "reopen": begin
         run_reopen();

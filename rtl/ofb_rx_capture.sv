@@ -87,7 +87,10 @@ module ofb_rx_capture
   logic             armed_if_good;
   logic [7:0]       sequence_if_good;
   logic             accept;
-  logic             new_error;
+  logic             request_open;
+  logic             repeat_due;
+  logic             request_if_good;
+  logic             request_if_bad;
   logic             request_now;
 
   logic [7:0]       credit_count_q;
@@ -239,8 +242,15 @@ module ofb_rx_capture
   // negative acknowledge, one for each error and repeated while armed. a
   // second NACK for one error could rewind the far end below a flit accepted
   // since. none is asked for during the flush, which cannot arm.
-  assign new_error = good ? error_if_good : !nack_armed_q;
-  assign request_now = !skid_reset && (new_error || (nack_armed_q && (nack_timer_q == NACK_REPEAT)));
+  // a down lane acts on no word it receives: it asks for no NACK and posts
+  // nothing. the flag and counts it keeps meanwhile are set again by the
+  // flush that ends the lane down, before down_seen falls.
+  // the check selects last here too
+  assign request_open = !skid_reset && !down_seen;
+  assign repeat_due = nack_armed_q && (nack_timer_q == NACK_REPEAT);
+  assign request_if_good = request_open && (error_if_good || repeat_due);
+  assign request_if_bad = request_open && (!nack_armed_q || repeat_due);
+  assign request_now = good ? request_if_good : request_if_bad;
 
   always_ff @(posedge clk) begin
     if (reset || skid_reset || !nack_armed_q || request_now) begin
@@ -256,10 +266,10 @@ module ofb_rx_capture
 
   // mailboxes
   assign nack_load = is_nack;
-  assign nack_post = good && is_nack && !reset;
+  assign nack_post = good && is_nack && !reset && !down_seen;
   assign nack_post_count = count_field;
   assign control_load = is_init || is_config;
-  assign control_post = good && (is_init || is_config) && !reset;
+  assign control_post = good && (is_init || is_config) && !reset && !down_seen;
   assign control_post_word = {is_config, body[67:28]};
 
   // credit count K steps at most one a cycle toward its target, so its Gray

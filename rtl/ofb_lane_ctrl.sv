@@ -94,6 +94,7 @@ module ofb_lane_ctrl
   logic [7:0]       command_new;
   logic [7:0]       command_repeat;
   logic [7:0]       command_current;
+  logic [7:0]       command_opens;
 
   logic [7:0][2:0]  map_q;
   logic [7:0][3:0]  hold_count_q;
@@ -108,7 +109,6 @@ module ofb_lane_ctrl
   logic [2:0]       reply_lane;
   logic             command_down;
   logic             command_up;
-  logic             command_repair;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -180,7 +180,6 @@ module ofb_lane_ctrl
 
   assign command_down = command_valid_q & (command_opcode_q == CONFIG_LANE_DOWN);
   assign command_up = command_valid_q & (command_opcode_q == CONFIG_LANE_UP);
-  assign command_repair = command_valid_q & (command_opcode_q == CONFIG_REPAIR);
 
   // far core reset
   // the first notice is an INIT with abandon set on a lane that has taken no
@@ -253,6 +252,7 @@ module ofb_lane_ctrl
       command_current[lane] = (command_lane_q == 3'(lane)) & (command_episode_q == episode_q[lane]);
       command_new[lane] = command_down & (command_lane_q == 3'(lane)) & ~lane_is_down[lane] & ~(command_current[lane] & opened_q[lane]);
       command_repeat[lane] = command_down & command_current[lane] & lane_is_down[lane];
+      command_opens[lane] = command_up & command_current[lane] & lane_is_down[lane] & ~reply_due_q[lane] & down_done_q[lane];
       down_now[lane] = ~down_hold & (command_new[lane] | held_q[lane]);
     end
     for (int lane = 0; lane < 8; lane++) begin
@@ -391,18 +391,13 @@ module ofb_lane_ctrl
           reply_due_q[lane] <= 1'b1;
         end
 
-        // LANE_UP carries the repair position as well, so a lost REPAIR changes nothing
-        if (command_current[lane]) begin
-          if (command_up && lane_is_down[lane] && !reply_due_q[lane] && down_done_q[lane]) begin
-            state_q[lane] <= STATE_INIT;
-            opened_q[lane] <= 1'b1;
-            closing_q[lane] <= 1'b0;
-            flush_count_q[lane] <= 5'(LANE_FLUSH);
-            repair_pos[lane] <= command_repair_q;
-          end
-          if (command_repair && lane_is_down[lane]) begin
-            repair_pos[lane] <= command_repair_q;
-          end
+        // the repair position is taken from LANE_UP alone, and REPAIR is ignored
+        if (command_opens[lane]) begin
+          state_q[lane] <= STATE_INIT;
+          opened_q[lane] <= 1'b1;
+          closing_q[lane] <= 1'b0;
+          flush_count_q[lane] <= 5'(LANE_FLUSH);
+          repair_pos[lane] <= command_repair_q;
         end
 
         // a far core reset ends every lane-down episode and restarts every lane that is up
@@ -433,13 +428,16 @@ module ofb_lane_ctrl
   end
 
   // lane flushes
+  // LANE_UP raises lane_reset in the cycle in which it writes repair_pos, so
+  // that the position reaches the lane's per-bit synchronizers only inside
+  // the flush
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       if (reset) begin
         lane_reset[lane] <= 1'b1;
         lane_abandon[lane] <= 1'b1;
       end else begin
-        lane_reset[lane] <= (core_flush_count_q != 5'd0) | (flush_count_q[lane] != 5'd0);
+        lane_reset[lane] <= (core_flush_count_q != 5'd0) | (flush_count_q[lane] != 5'd0) | command_opens[lane];
         lane_abandon[lane] <= core_flush_count_q != 5'd0;
       end
     end
@@ -455,7 +453,7 @@ module ofb_lane_ctrl
       if (closing_q[lane] && close_count_q[lane] == 4'd0 && down_done_q[lane] && lane_is_down[lane]) begin
         gate_next[lane] = 1'b0;
       end
-      if (command_up && command_current[lane] && lane_is_down[lane] && !reply_due_q[lane] && down_done_q[lane]) begin
+      if (command_opens[lane]) begin
         gate_next[lane] = 1'b1;
       end
       if (restart[lane] && lane_is_down[lane]) begin

@@ -196,6 +196,17 @@ module ofb_lane_down_tb;
     end
   end
 
+  // the repair position may change only while the lane is held in its flush
+  logic [6:0] repair_before = REPAIR_NONE;
+  int repair_moves = 0;
+
+  always @(posedge clk) begin
+    if (!reset && repair_pos[LANE] !== repair_before && lane_reset[LANE] !== 1'b1) begin
+      repair_moves++;
+    end
+    repair_before = repair_pos[LANE];
+  end
+
   task automatic fail(input string name, input string text);
     errors++;
     $error("cycle %0d, %s: %s", cycle, name, text);
@@ -460,14 +471,18 @@ module ofb_lane_down_tb;
     config_word(1, {1'b1, CONFIG_REPAIR}, LANE, 8'd0, 7'd9);
     wait_cycles(4);
     cases++;
-    if (repair_pos[LANE] !== 7'd9) begin
-      fail("repair", $sformatf("repair position %0d, not 9", repair_pos[LANE]));
+    if (repair_pos[LANE] !== REPAIR_NONE) begin
+      fail("repair", $sformatf("repair position %0d before LANE_UP, not 127", repair_pos[LANE]));
     end
     config_word(1, {1'b1, CONFIG_LANE_UP}, LANE, 8'd0, 7'd11);
     wait_cycles(60);
     cases++;
     if (lane_down[LANE] !== 1'b0 || link_up[LANE] !== 1'b1 || repair_pos[LANE] !== 7'd11) begin
       fail("lane up", $sformatf("down %b, up %b, repair %0d; LANE_UP must open the lane with its own position", lane_down[LANE], link_up[LANE], repair_pos[LANE]));
+    end
+    cases++;
+    if (repair_moves != 0) begin
+      fail("repair in flush", $sformatf("the repair position changed %0d times with lane_reset low", repair_moves));
     end
     replies = 0;
     loads_before = loads;

@@ -1713,6 +1713,135 @@ module ofb_tb;
     end
   endtask
 
+  // words of the near die sent at no repair position, while a lane waits for its LANE_UP. a control
+  // word shifted at a repair position can still have a good CRC at no repair, so a word of an
+  // unknown type or an INIT of another lane counts as shifted as well.
+  logic [7:0] unshifted_watch;
+  int unsigned shifted_words [8];
+  int unsigned watched_inits [8];
+
+  initial begin
+    unshifted_watch = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      shifted_words[lane] = 0;
+      watched_inits[lane] = 0;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : position_watches
+    always @(posedge clk_tx[lane]) begin
+      if (unshifted_watch[lane]) begin
+        if (!word_good(down_in[lane], REPAIR_NONE) || !down_in[lane][WIRE_VALID]
+            && (down_in[lane][71:68] > WORD_CONFIG || down_in[lane][71:68] == WORD_INIT && int'(down_in[lane][43:41]) != lane))
+          shifted_words[lane] = shifted_words[lane] + 1;
+        else if (!down_in[lane][WIRE_VALID] && down_in[lane][71:68] == WORD_INIT)
+          watched_inits[lane] = watched_inits[lane] + 1;
+      end
+    end
+  end
+
+  // the near die's reply leaves on the shared lane, so the down lane is down at the near die by then
+  task automatic wait_near_reply(input int unsigned config_base, input int limit);
+    int waited;
+    waited = 0;
+    while (near_config_count() == config_base) begin
+      tick();
+      waited = waited + 1;
+      if (waited > limit) begin
+        fail($sformatf("no LANE_DOWN reply from the near die within %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  // lane 0 down in traffic, and from its reply on every far word of lane 0 is bad (wire 2 held
+  // high). a down lane ignores every word it receives, so the near die must send no NACK on it.
+  // far collector 1 is stalled, so that the resend of lane 0 onto lane 1 keeps the lane's gate
+  // open for the whole window.
+  task automatic run_down_bad_words();
+    int unsigned config_base;
+    int unsigned nack_base;
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    cycles_wait(200);
+    dropped_base = far_dropped_down[0];
+    moved_base = far_moved_in[0];
+    config_base = near_config_count();
+    far_command(CONFIG_LANE_DOWN, 0, 7'd0);
+    cycles_wait(4);
+    far_stall[1] = 1'b1;
+    wait_near_reply(config_base, 1500);
+    up_stuck[0] = 8'd2;
+    nack_base = near_nacks[0];
+    cycles_wait(300);
+    assert (far_dropped_down[0] - dropped_base > far_moved_in[0] - moved_base)
+      else fail("the resend of lane 0 ended while far collector 1 was stalled");
+    tick();
+    far_stall[1] = 1'b0;
+    wait_moved(0, dropped_base, moved_base, 1500);
+    cycles_wait(100);
+    assert (near_nacks[0] == nack_base)
+      else fail($sformatf("lane 0: %0d NACKs sent while the lane was down", near_nacks[0] - nack_base));
+
+    // the wire is mended before LANE_UP, and the lane must come up with nothing left of the errors
+    tick();
+    up_stuck[0] = 8'hff;
+    far_command(CONFIG_LANE_UP, 0, 7'd0);
+    wait_lane_up(0, 1500);
+    wait_links(1500);
+    cycles_wait(200);
+  endtask
+
+  // lane 1 down with far wire 3 failed, and REPAIR with position 3 right after the reply. a receive
+  // reset makes the down lane send INIT words. until LANE_UP every word of the near die must be
+  // sent without the shift, and from LANE_UP both ends use position 3.
+  task automatic run_repair_at_lane_up();
+    int unsigned config_base;
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    cycles_wait(200);
+    dropped_base = far_dropped_down[1];
+    moved_base = far_moved_in[1];
+    config_base = near_config_count();
+    far_command(CONFIG_LANE_DOWN, 1, 7'd0);
+    cycles_wait(4);
+    far_stall[2] = 1'b1;
+    wait_near_reply(config_base, 1500);
+    up_stuck[1] = 8'd3;
+    wait_lane_down(1, 1500);
+    unshifted_watch[1] = 1'b1;
+    far_command(CONFIG_REPAIR, 1, 7'd3);
+    cycles_wait(60);
+    pulse_rx_reset(1, 8);
+    cycles_wait(200);
+    assert (far_dropped_down[1] - dropped_base > far_moved_in[1] - moved_base)
+      else fail("the resend of lane 1 ended while far collector 2 was stalled");
+    tick();
+    far_stall[2] = 1'b0;
+    wait_moved(1, dropped_base, moved_base, 1500);
+    cycles_wait(40);
+    unshifted_watch[1] = 1'b0;
+    assert (shifted_words[1] == 0)
+      else fail($sformatf("lane 1: %0d words sent at a repair position before LANE_UP", shifted_words[1]));
+    assert (watched_inits[1] != 0)
+      else fail("lane 1 sent no INIT at no repair position between its receive reset and LANE_UP");
+
+    // the lane comes up only if both ends take position 3 from LANE_UP
+    far_command(CONFIG_LANE_UP, 1, 7'd0);
+    repaired_lanes[1] = 1'b1;
+    wait_links(1500);
+    tick();
+    down_stuck[1] = 8'd3;
+    cycles_wait(300);
+    check_lane_rates("repaired at LANE_UP", 0.5);
+
+    // the later repairs start from a lane with no failed wire
+    tick();
+    down_stuck[1] = 8'hff;
+    up_stuck[1] = 8'hff;
+    cycles_wait(100);
+  endtask
+
   task automatic access_after_reset();
     @(posedge rst_core_n);
     tick();
@@ -2506,7 +2635,12 @@ module ofb_tb;
         run_lane_down_shared();
         run_overrun();
       end
-      "repair":        run_repair();
+      // the down-lane word checks run first, while every lane is unrepaired
+      "repair": begin
+        run_down_bad_words();
+        run_repair_at_lane_up();
+        run_repair();
+      end
       // the far core reset runs chain inside reset_core, because the bench is limited to twelve runs
       "reset_core":    run_reset_core();
       "far_reset_after_core": run_far_reset_after_core();
@@ -2531,6 +2665,8 @@ module ofb_tb;
       "detour_far_reset": run_detour_far_reset();
       "lane_down_shared": run_lane_down_shared();
       "config_loss":   run_config_loss();
+      "down_bad_words": run_down_bad_words();
+      "repair_at_lane_up": run_repair_at_lane_up();
       "scan":          run_scan();
       default:         fail($sformatf("unknown test %s", test));
     endcase

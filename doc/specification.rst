@@ -53,9 +53,12 @@ Lane mapping
 Source port ``s`` normally uses lane ``s``. The lane-state controller holds a
 map from sources to lanes, which is the identity while every lane is up.
 When lane ``L`` is down, source ``L`` is mapped to the next lane above ``L``
-that is up, counting modulo 8. A lane shares its cycles between its own
-source and the sources mapped to it, as described below. A source is granted only when its lane is up, has a credit
-for the far skid buffer and has a free replay entry.
+that is up, counting modulo 8. The map follows the next lane above ``L``
+that is up at every moment, so while the shared lane initializes the source
+moves on to the next one. A lane shares its cycles between its own source
+and the sources mapped to it, as described below. A source is granted only
+when its lane is up, has a credit for the far skid buffer and has a free
+replay entry.
 
 Flits of one slot can therefore cross on different lanes and arrive in any
 order.
@@ -210,13 +213,14 @@ entry keeps a received bit and a delivered bit for every slice.
    port wait in their receive queues and skid buffers.
 
 Each staging memory serves two collector ports (0 and 1, 2 and 3, 4 and 5, 6
-and 7). A port holds at most one slice of each slot, and a slot is not reused
-before its wakeup, so a staged payload is written at word ``{slot,
+and 7). A port holds at most one slice of each slot, and a slot is not
+reused before its wakeup, so a staged payload is written at word ``{slot,
 slice[0]}`` of the memory of its port pair, and the tag is rebuilt from that
-address when the word is read. The order among staged flits at one port is
-free. The write port of a memory serves one of its two ports in a cycle and
-the other port's flit waits. The read port likewise serves one of its two
-ports in a cycle, alternating while both have staged flits and credit.
+address when the word is read. A port's staged flits drain in round-robin
+slot order, starting after the slot last read. The write port of a memory
+serves one of its two ports in a cycle and the other port's flit waits. The
+read port likewise serves one of its two ports in a cycle, alternating while
+both have staged flits and credit.
 
 A staging read sets the slice's delivered bit when its data is loaded into
 the collector register, not when the read is issued, so a wakeup never comes
@@ -341,12 +345,10 @@ The receiver keeps a discard flag.
    ``clk_rx`` cycles, which is longer than the worst round trip, until a marker
    arrives.
 4. A good MARKER clears the flag and sets ``R`` to its start count. A good
-   INIT with ``up`` set does the same, but only for a flag that
-   initialization set: once a NACK has been sent for an error, only a
-   MARKER clears the flag, because the NACK in flight would otherwise
-   rewind the sender after the receiver had moved on. If the start count is
-   ahead of ``A``, flits were lost, so the flag is set again and a NACK is
-   requested.
+   INIT with ``up`` set does the same, unless a NACK is outstanding for an
+   error, because that NACK would otherwise rewind the sender after the
+   receiver had moved on. If the start count is ahead of ``A``, flits were
+   lost, so the flag is set again and a NACK is requested.
 5. A good data flit with the flag clear is accepted when ``R = A`` (it is
    written to the skid buffer and ``A`` and ``R`` step). With ``R`` behind
    ``A`` it is a repeat: it is dropped and only ``R`` steps.
@@ -416,7 +418,9 @@ the far one, recorded from the first INIT with ``abandon`` set. A transmit
 or receive reset, or a restart by the far end, during an initialization
 that follows a core reset therefore starts a new initialization that still
 carries the notice in both directions, and a second reset cannot hide the
-core reset from either end.
+core reset from either end. A lane has come up once its core side has seen
+the exchange complete, also where a transmit reset then drops its INIT with
+``up`` set.
 
 ``P`` survives every reset but the core reset, so a transmit or receive
 reset in traffic loses no flit and delivers none twice. The credits of the
@@ -424,15 +428,15 @@ far end are set to its skid depth by step 5, because ``S - K`` is then zero.
 
 A core reset abandons every slot in flight in both directions. The receiving
 die clears its scoreboard, staged masks, receive queues and every stage of
-the receive detour chain and its wrap pipe at the first
-notice of the far die's core reset, which is the first INIT with
-``abandon`` set in an initialization of a lane that has taken no notice
-since it last came up (see `Lane down after a far core reset`_). No new data can arrive
-on a lane before its handshake completes, and that handshake carries the
-notice, so the clear comes before any new flit. A later notice on another
-lane clears nothing. It comes from a lane that was held in a reset while the
-others came up, and those lanes may already have delivered slices of new
-slots.
+the receive detour chain and its wrap pipe at the first notice of the far
+die's core reset, which is the first INIT with ``abandon`` set in an
+initialization of a lane that has taken no notice since it last came up (see
+`Lane down after a far core reset`_). A wakeup already queued is still
+given. No new data can arrive on a lane before its handshake completes, and
+that handshake carries the notice, so the clear comes before any new flit. A
+later notice on another lane clears nothing. It comes from a lane that was
+held in a reset while the others came up, and those lanes may already have
+delivered slices of new slots.
 
 Lane down, repair and lane up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,10 +459,10 @@ Opcode  Name        Action on receipt
                     stored one: send the reply again once the first has gone.
                     Otherwise ignore it.
 2       LANE_UP     if lane ``L`` is down, its reply has gone, its resend is
-                    done and the episode bit is the stored one: store the
+                    done and the episode bit is the stored one: apply the
                     repair position, open its gate, flush and initialize
-3       REPAIR      if lane ``L`` is down and the episode bit is the stored
-                    one: store the repair position
+3       REPAIR      none, because the repair position takes effect only from
+                    the LANE_UP that carries it
 4       reply       the LANE_DOWN reply, with this die's ``P`` of lane ``L``
                     as ``count``. The initiator acts on the first reply whose
                     episode bit is that of its own episode and that arrives
@@ -470,7 +474,7 @@ A CONFIG word is not replayed, so a transmit or receive reset of the lane
 that carries it can lose it, as can a mailbox that still holds an INIT. The
 initiator therefore repeats LANE_DOWN every 128 cycles until the reply
 arrives, and LANE_UP every 128 cycles until its own end of lane ``L`` is up.
-LANE_UP carries the repair position as well, so REPAIR needs no repeat. A
+LANE_UP carries the repair position, so REPAIR needs no repeat. A
 receiver tells the words apart as follows:
 
 * A reply has its own opcode, so it can never take a lane down.
@@ -492,9 +496,11 @@ words of two episodes ago are never in flight.
 
 When lane ``L`` goes down in operation:
 
-1. The lane stops accepting data flits and ignores every INIT, so that only
-   LANE_UP and its flush can restart it, and source ``L`` is mapped to lane
-   ``M``, the next lane above ``L`` that is up.
+1. The lane ignores every word it receives, so that only LANE_UP and its
+   flush can restart it, and source ``L`` is mapped to lane ``M``, the next
+   lane above ``L`` that is up. What a down lane sends is free, because the
+   far end ignores it, but no word written before a transmit reset is sent
+   after that reset.
 2. Lane ``L``'s replay controller resends its entries from ``count`` to
    ``W - 1`` through the transmit crossbar onto lane ``M``, ahead of source
    ``L``'s new flits. Lane ``M`` takes them as new flits of its own.
@@ -524,7 +530,9 @@ A repair position ``r`` from 0 to 88 names the failed functional wire, and
 numbered from ``data[0]``. Wires below ``r`` are unchanged, wires from ``r``
 upward move up by one, and the highest lands on the spare wire. The receiver
 applies the inverse shift before the CRC check. A repaired lane carries no
-credit bit, so its credit bit is zero in the CRC.
+credit bit, so its credit bit is zero in the CRC. A far core reset leaves the
+repair positions as they are, and the far die restores a repaired lane with
+LANE_DOWN and LANE_UP.
 
 LANE_UP opens lane ``L``'s gate, holds the lane in a flush for 16 cycles with
 all three clocks running, which resets both of its FIFOs as units, and then
@@ -588,8 +596,8 @@ before its reset arrives before the hold starts, because the reset (at least
 16 cycles), the 16 cycles of ``lane_reset`` after it and the 8-cycle skid
 flush precede the far die's first INIT, which is far longer than the skew
 between lanes. Such a LANE_DOWN starts an episode that the hold then ends.
-While lane down is held no reply is sent, and LANE_UP and REPAIR have no
-effect because no lane is down.
+While lane down is held no reply is sent, and LANE_UP has no effect
+because no lane is down.
 
 No hold follows the die's own core reset, because a LANE_DOWN that arrives
 then was sent before the far die saw that reset. A far core reset that
@@ -653,16 +661,16 @@ three, on one lane (4 to 6) 0.084 a cycle    45.6 Gb/s        not measured
 The bench's far die moves only one source onto a lane, so the far-to-sending
 figure with down lanes next to each other is not measured.
 
-With moved sources on more than one lane each gets one flit in six cycles in
-each direction. The turn reaches a lane four cycles after the lane's request
-changes, so a lane that has just granted its word still holds the turn for a
-few cycles in which it has nothing to grant. The far-to-sending figures depend on the far die's sharing
-rule, which the bench sets to one flit in two, and with three moved ports the
-receive detour is full at one flit a cycle. With every lane up no flit uses a
-detour, so the slot loop at full rate is not lengthened by the detour chains
-(17 cycles measured of the 32). A moved flit adds the cycles of its path in
-`Lane mapping`_. A moved source is never held for
-more than 64 cycles while its run has at most three down lanes, and the moved
+With moved sources on more than one lane each gets one flit in six cycles.
+The turn reaches a lane four cycles after the lane's request changes, so a
+lane that has just granted its word still holds the turn for a few cycles in
+which it has nothing to grant. The far-to-sending figures depend on the far
+die's sharing rule, which the bench sets to one flit in two, and with three
+moved ports the receive detour is full at one flit a cycle. With every lane
+up no flit uses a detour, so the slot loop at full rate is not lengthened by
+the detour chains (17 cycles measured of the 32). A moved flit adds the
+cycles of its path in `Lane mapping`_. A moved source is never held for more
+than 64 cycles while its run has at most three down lanes, and the moved
 flits of the whole block never exceed one a cycle in either direction.
 
 Credit round trip
@@ -719,7 +727,8 @@ mailboxes, each a held word with a toggle handshake: NACKs received, NACK
 requests of its own, and INIT and CONFIG words. A mailbox takes a new word
 only after the core clock has acknowledged the last one, and drops it
 otherwise. NACKs, INITs, LANE_DOWN and LANE_UP are repeated by their
-senders, and the far die spaces CONFIG words at least 32 cycles apart.
+senders, and the far die spaces the CONFIG words that it sends on one lane
+at least 32 cycles apart.
 
 A good data flit that would be accepted but finds the skid buffer full is
 treated as a bad word. This cannot happen while the far end keeps to its
@@ -741,7 +750,7 @@ Signal              Dir   Bits  Meaning
 =================== ===== ===== =================================================
 ``lane_reset``      in    1     core-domain reset of the lane, both FIFOs as units
 ``lane_abandon``    in    1     the reset is a core reset; INIT carries ``abandon``
-``lane_down``       in    1     the lane is down: drop data flits at capture
+``lane_down``       in    1     the lane is down: ignore every word received
 ``repair_pos``      in    7     repair position, 127 for none; stable while up
 ``send_kind``       in    2     0 none, 1 data flit, 2 marker, 3 config
 ``send_word``       in    72    flit; marker start count in [7:0]; config
@@ -808,8 +817,9 @@ entries, the word landed in its detour stage (a down lane's resend or a new
 flit of a moved source), and a new flit of its own source. ``src_ready_s`` is
 registered. For a source on its own lane it is high only when that lane's
 sender will take a new flit from ``s`` in the next cycle. A moved source's
-port raises it whenever its input register is free, and the flit waits there
-until it joins the detour chain.
+port keeps it high in every cycle in which its input register is free, and
+the flit waits there until it joins the detour chain. It does not join while
+the resend of its own down lane runs.
 
 A replay word holds the flit, one even parity bit for each of its nine bytes
 and eleven zero bits (92 bits across the two memories). Parity is computed at
@@ -856,8 +866,9 @@ Clocks, resets and modes
 Clock           Port            Period    Domain
 =============== =============== ========= ====================================
 ``clk_core``    ``clk_core``    941 ps    the top and every lane's core domain
-``clk_tx_<i>``  ``clk_tx_<i>``  941 ps    lane ``i`` transmit, asynchronous to
-                                          the core clock
+``clk_tx_<i>``  ``clk_tx_<i>``  941 ps    lane ``i`` transmit, the frequency of
+                                          ``clk_core`` at any phase
+                                          (mesochronous), timed as asynchronous
 ``clk_rx_<i>``  ``clk_rx_<i>``  941 ps    lane ``i`` receive, asynchronous
 ``clk_scan``    ``clk_scan``    10 ns     every register in shift mode
 =============== =============== ========= ====================================
@@ -908,12 +919,13 @@ Reset           Minimum length          What it does alone
 Each minimum covers its own synchronizer (2 cycles), the synchronizer into
 the other side of each FIFO (3 cycles), and the gate latency (2 cycles).
 The top holds ``lane_reset`` for 16 cycles after the synchronized core reset
-ends, so every lane's FIFOs see the reset on both sides. All clocks must run
-during every reset.
+ends, so every lane's FIFOs see the reset on both sides. A FIFO side that is
+reset stays in reset until the other side has taken the reset, also while
+the other side's clock is gated. All clocks must run during every reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``src_ready_s`` is low from the edge at which the synchronized core reset
-asserts until the lane is up again. Collector credits are not counted while
+asserts until its mapped lane is up. Collector credits are not counted while
 the core is in reset. The skid write enable of a lane is low while its
 receive side or its core side is in reset.
 

@@ -159,7 +159,10 @@ Clocks
 Clock pin       Period         Edge         Registers
 =============== ============== ============ ==================================
 ``clk_core``    941 ps         north center the top and every lane's core side
-``clk_tx_<i>``  941 ps         south        lane ``i`` transmit, asynchronous
+``clk_tx_<i>``  941 ps         south        lane ``i`` transmit, the frequency
+                                            of ``clk_core`` at any phase
+                                            (mesochronous), timed as
+                                            asynchronous
 ``clk_rx_<i>``  941 ps         south        lane ``i`` receive, asynchronous
 ``clk_scan``    10 ns          north        every register in shift mode
 =============== ============== ============ ==================================
@@ -243,7 +246,7 @@ each reset must be held for at least its minimum length.
 Reset               Minimum                  At the ports while it acts alone
 =================== ======================== ================================================
 ``rst_core_n``      16 ``clk_core`` cycles   ``src_ready_<s>`` low from the synchronized
-                                             assertion until the lanes are up again, no
+                                             assertion until its mapped lane is up, no
                                              collector credit counted, no ``col_valid`` or
                                              ``wake_valid``; every lane sends idle words and
                                              then initializes with the abandon flag, every

@@ -158,17 +158,19 @@ Transfers
 
 A source transfer happens in a cycle in which ``src_valid_s`` and
 ``src_ready_s`` are both high. ``src_ready_s`` does not depend on
-``src_valid_s`` in the same cycle. The flits of one source leave on the link
-in the order in which they were taken, and are resent in that order after a
-rewind. This holds while the source stays on one lane and when it returns to
-its own lane after a lane down.
+``src_valid_s`` in the same cycle, and ``src_valid_s`` may fall before its
+flit is taken. The flits of one source leave on the link in the order in
+which they were taken, and are resent in that order after a rewind. This
+holds while the source stays on one lane and when it returns to its own lane
+after a lane down.
 
 The order is free for a moved source whose map changes from one shared lane
-to another, because its shared lane goes down or a lane between comes up.
-Its flits that wait in the old lane's replay memory come back through that
-lane's resend, after its later flits on the detour chain. No order is needed
-there, because the flits of a slot may arrive in any order and a slot is
-reused only after its wakeup. Nothing is lost or sent twice.
+to another, because its shared lane goes down or initializes, or a lane
+between comes up. Its flits that wait in the old lane's replay memory come
+back through that lane's resend, after its later flits on the detour chain.
+No order is needed there, because the flits of a slot may arrive in any
+order and a slot is reused only after its wakeup. Nothing is lost or sent
+twice.
 
 A flit of a moved source crosses to its shared lane at the earliest three
 cycles after its transfer when the lane is the next one above its source,
@@ -182,7 +184,8 @@ cycles (specification, section "Lane mapping").
 
 A collector receives at most one flit a cycle, and only while its credit
 counter is above zero. The flits of one slot reach their collectors in any
-order, and a port's staged flits drain in any order.
+order, and a port's staged flits drain in round-robin slot order
+(specification, section "Receive order").
 
 ``wake_valid`` is high for one cycle for each slot use, at the earliest one
 cycle after the last of its eight slices has been given on ``col_valid``.
@@ -215,8 +218,8 @@ from the far die (specification, section "Lane down, repair and lane up").
    * - repair position, per lane
      - 7
      - 127 (none)
-     - REPAIR while the lane is down, and LANE_UP, which carries it again;
-       applied from that LANE_UP
+     - the LANE_UP that opens the lane, which carries it. REPAIR does not
+       change it.
    * - episode bit and opened flag, per lane
      - 2
      - 0, not opened
@@ -328,8 +331,8 @@ Resets
      - 16 core cycles
      - Every core register is reset, every lane is flushed and initialized
        with ``abandon``, every slot in flight is abandoned on both dies, and
-       collectors get 8 credits each. ``src_ready`` is low until the lanes
-       are up.
+       collectors get 8 credits each. ``src_ready_s`` is low until its
+       mapped lane is up.
    * - ``rst_tx_n_<i>``
      - 8 ``clk_tx_<i>`` cycles
      - Lane ``i``'s transmit output and staging FIFO are reset as a unit,
@@ -342,4 +345,4 @@ Resets
        flit is lost or delivered twice.
 
 Each reset enters and leaves at the second rising edge of its clock after
-the port changes, so no port accepts a transfer from that edge on.
+the port changes, so no port accepts a transfer after that edge.

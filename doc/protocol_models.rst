@@ -159,14 +159,14 @@ both ports share its write and read ports. There are two slots, two slices
 (slice ``c`` goes to port ``c``), two lanes with receive queues of two
 entries, and collector credits of 2. In each cycle a lane may push one flit
 of any slice not yet sent for its slot, each collector may return a credit,
-and each staging read may take any staged word, because the order among
-staged flits is free. Stage A picks a queue head per port in round robin
-and admits it for delivery or staging. Stage B makes the stale check,
-loads the collector register or writes the staging memory, and issues one
-staging read for the pair. The scoreboard frees a slot and queues it for
-the wakeup port when all its delivered bits are set, and the wakeup port
-gives one slot a cycle. Stalls and bypasses are only those of the
-specification's receive path.
+and each staging read may take any staged word, which covers every drain
+order, the round-robin slot order of the specification included. Stage A
+picks a queue head per port in round robin and admits it for delivery or
+staging. Stage B makes the stale check, loads the collector register or
+writes the staging memory, and issues one staging read for the pair. The
+scoreboard frees a slot and queues it for the wakeup port when all its
+delivered bits are set, and the wakeup port gives one slot a cycle. Stalls
+and bypasses are only those of the specification's receive path.
 
 The checks are the following.
 
@@ -536,7 +536,8 @@ link-up-loss            1,742,144   7,891,620      164
 link-down-repeat          285,171   1,229,779       29
 link-core-each          1,214,626   6,070,849      116
 receive                   146,880   1,067,216       35
-=================== ============= =========== =
+=================== ============= =========== ========
+
 ``link-core-each`` was added with rule L13 and its figures come from a later
 run of ``make model``, in which every other run reached the state counts
 above. It fails with ``NOTICE_MATCH`` set to false, after 6,754 states with

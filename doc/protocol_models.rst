@@ -421,7 +421,8 @@ and the RTL must do the same or the models must be rerun.
   it is written.
 * Credit bits, ``P`` fields and NACKs received while a lane initializes
   are ignored. ``K`` is set when the lane comes up.
-* A down lane ignores every word it receives.
+* A down lane ignores every word it receives. Only ``K`` still follows the
+  credit bits, and it is set again when the lane comes up.
 * A mailbox that drops an INIT with ``up`` set loses only its core side.
   The capture logic has already cleared the flag and set ``R``.
 * A NACK is repeated only after the previous NACK and its marker are gone,

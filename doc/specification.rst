@@ -498,9 +498,10 @@ When lane ``L`` goes down in operation:
 
 1. The lane ignores every word it receives, so that only LANE_UP and its
    flush can restart it, and source ``L`` is mapped to lane ``M``, the next
-   lane above ``L`` that is up. What a down lane sends is free, because the
-   far end ignores it, but no word written before a transmit reset is sent
-   after that reset.
+   lane above ``L`` that is up. Only the credit count ``K`` still follows
+   the words' credit bits, and the next initialization sets it outright.
+   What a down lane sends is free, because the far end ignores it, but no
+   word written before a transmit reset is sent after that reset.
 2. Lane ``L``'s replay controller resends its entries from ``count`` to
    ``W - 1`` through the transmit crossbar onto lane ``M``, ahead of source
    ``L``'s new flits. Lane ``M`` takes them as new flits of its own.
@@ -919,9 +920,11 @@ Reset           Minimum length          What it does alone
 Each minimum covers its own synchronizer (2 cycles), the synchronizer into
 the other side of each FIFO (3 cycles), and the gate latency (2 cycles).
 The top holds ``lane_reset`` for 16 cycles after the synchronized core reset
-ends, so every lane's FIFOs see the reset on both sides. A FIFO side that is
-reset stays in reset until the other side has taken the reset, also while
-the other side's clock is gated. All clocks must run during every reset.
+ends, so every lane's FIFOs see the reset on both sides. Each side of a FIFO
+holds its reset request until the other side has echoed it back, and stays in
+reset until then, so a transmit or receive reset of a gated lane holds its
+FIFOs until LANE_UP opens the gate. With the clocks running the echo returns
+within the minimum. All port clocks must run during every reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``src_ready_s`` is low from the edge at which the synchronized core reset

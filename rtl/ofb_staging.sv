@@ -16,6 +16,10 @@ module ofb_staging (
 );
 
   logic [1:0][31:0] staged_mask;
+  logic [1:0][31:0] after_last_q;
+  logic [1:0][31:0] staged_after;
+  logic [1:0]       after_any;
+  logic [31:0]      after_read;
   logic [1:0][4:0]  first_slot;
   logic [1:0][31:0] read_bits;
   logic [1:0][31:0] write_bits;
@@ -39,16 +43,20 @@ module ofb_staging (
       // a flit already on its way to the collector register holds one credit not yet counted
       has_credit[port] = (read_valid[port] | deliver_valid[port]) ? credit_above_one[port]
                                                                   : credit_above_zero[port];
-      read_want[port] = staged_any[port] & has_credit[port] & ~clear;
+      read_want[port] = after_any[port] & has_credit[port] & ~clear;
     end
   end
 
-  // lowest staged slot drains first
+  // round-robin drain
+  // a port searches the slots after the one it read last, and once none of
+  // them is staged it searches from slot 0 again in the next cycle
   always_comb begin
     for (int port = 0; port < 2; port++) begin
+      staged_after[port] = staged_mask[port] & after_last_q[port];
+      after_any[port] = |staged_after[port];
       first_slot[port] = '0;
       for (int slot = 31; slot >= 0; slot--) begin
-        if (staged_mask[port][slot]) begin
+        if (staged_after[port][slot]) begin
           first_slot[port] = 5'(slot);
         end
       end
@@ -94,6 +102,27 @@ module ofb_staging (
     end else begin
       for (int port = 0; port < 2; port++) begin
         staged_mask[port] <= (staged_mask[port] & ~read_bits[port]) | write_bits[port];
+      end
+    end
+  end
+
+  // slots after the last read
+  // They are loaded from read_slot in the cycle after the read, to keep
+  // read_port off the enables of these registers. A search in that cycle
+  // still starts after the slot read before, and it skips the slot just read
+  // because that slot has left the staged mask.
+  always_comb begin
+    for (int slot = 0; slot < 32; slot++) begin
+      after_read[slot] = 5'(slot) > read_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (!after_any[port]) begin
+        after_last_q[port] <= '1;
+      end else if (read_valid[port]) begin
+        after_last_q[port] <= after_read;
       end
     end
   end

@@ -27,6 +27,7 @@ module ofb_src_port (
   logic [8:0]  input_parity;
   logic        resend_valid_q;
   logic [80:0] resend_word_q;
+  logic        input_taken;
   logic        transfer;
   logic        ready_next;
 
@@ -42,9 +43,11 @@ module ofb_src_port (
   // ready for the next cycle
   // the local lane grants a flit that may still arrive, so a lane with
   // credit takes one flit a cycle
-  // otherwise ready is raised only once the input register is certain to be empty
+  // Otherwise ready stays high while no transfer fills the input register
+  // and the register is empty or its word leaves. A source may withdraw an
+  // offer, so ready must not fall in a cycle that took nothing.
   assign transfer = src_valid & ready_q;
-  assign ready_next = open_q & ~resend_active & (local_grant | (~ready_q & (~input_valid_q | (take & ~offer_resend))));
+  assign ready_next = open_q & ~resend_active & (local_grant | (~transfer & (~input_valid_q | input_taken)));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -64,7 +67,7 @@ module ofb_src_port (
       input_valid_q <= 1'b0;
     end else if (transfer) begin
       input_valid_q <= 1'b1;
-    end else if (take & ~offer_resend) begin
+    end else if (input_taken) begin
       input_valid_q <= 1'b0;
     end
   end
@@ -109,6 +112,7 @@ module ofb_src_port (
   end
 
   // offer to the crossbar, resend first
+  assign input_taken = take & ~resend_valid_q;
   assign offer_valid = resend_valid_q | input_valid_q;
   assign offer_resend = resend_valid_q;
   assign offer_word = resend_valid_q ? resend_word_q : input_word_q;

@@ -27,6 +27,8 @@ module ofb_src_port (
   logic [8:0]  input_parity;
   logic        resend_valid_q;
   logic [80:0] resend_word_q;
+  logic        resend_hold_q;
+  logic        input_offer;
   logic        input_taken;
   logic        transfer;
   logic        ready_next;
@@ -111,9 +113,24 @@ module ofb_src_port (
     end
   end
 
+  // hold during the down lane's resend
+  // The input word is newer than every resent entry, so it waits from the
+  // start of the resend until its last word has joined the chain, gaps
+  // between resend words included. The hold is registered to keep the
+  // replay controller's compare off the allocator's paths, and it rises
+  // well before the new source map lets the port join the chain.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      resend_hold_q <= 1'b0;
+    end else begin
+      resend_hold_q <= resend_active;
+    end
+  end
+
   // offer to the crossbar, resend first
-  assign input_taken = take & ~resend_valid_q;
-  assign offer_valid = resend_valid_q | input_valid_q;
+  assign input_offer = input_valid_q & ~resend_hold_q;
+  assign input_taken = take & input_offer & ~resend_valid_q;
+  assign offer_valid = resend_valid_q | input_offer;
   assign offer_resend = resend_valid_q;
   assign offer_word = resend_valid_q ? resend_word_q : input_word_q;
 

@@ -105,6 +105,7 @@ module ofb_tb;
   logic [7:0] purge_request;
   logic [7:0] measure_request;
   logic [7:0] near_stall;
+  logic [7:0] near_late = '0;
   logic [7:0] far_stall;
   int unsigned delivered_flits [2];
   int unsigned busy_slots [2];
@@ -362,6 +363,7 @@ module ofb_tb;
     .col_valid       (near_col_valid),
     .in_reset        (near_in_reset || !started),
     .stall           (near_stall),
+    .late            (near_late),
     .col_credit      (near_col_credit)
   );
 
@@ -370,6 +372,7 @@ module ofb_tb;
     .col_valid       (far_col_valid),
     .in_reset        (far_in_reset || !started),
     .stall           (far_stall),
+    .late            (8'd0),
     .col_credit      (far_col_credit)
   );
 
@@ -2392,6 +2395,233 @@ module ofb_tb;
     wait_links(1500);
   endtask
 
+  // staging, moved-source and resend runs
+
+  // age of every far-to-near slot use, from the first transfer of one of its slices at a far
+  // source to its wakeup at the near die. a staged flit at port 3 waits for at most 31 other
+  // reads there, about four rounds of the late collector's 8 credits, so a slot wakes in well
+  // under 400 cycles.
+  localparam int WAKE_BOUND = 400;
+
+  logic wake_watch;
+  logic slot_open [SLOTS];
+  longint unsigned slot_start [SLOTS];
+  longint unsigned wake_cycle;
+  int wake_longest;
+
+  initial begin
+    wake_watch = 1'b0;
+    wake_cycle = 0;
+    wake_longest = 0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      slot_open[slot] = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    int slot;
+    wake_cycle = wake_cycle + 1;
+    if (!wake_watch) begin
+      for (slot = 0; slot < SLOTS; slot++)
+        slot_open[slot] = 1'b0;
+    end else begin
+      if (near_wake_valid) begin
+        slot = int'(near_wake_slot);
+        if (slot_open[slot] && int'(wake_cycle - slot_start[slot]) > wake_longest)
+          wake_longest = int'(wake_cycle - slot_start[slot]);
+        slot_open[slot] = 1'b0;
+      end
+      for (int source = 0; source < LANES; source++) begin
+        slot = int'(far_src_data[source][71:67]);
+        if (far_src_valid[source] && far_src_ready[source] && !slot_open[slot]) begin
+          slot_open[slot] = 1'b1;
+          slot_start[slot] = wake_cycle;
+        end
+      end
+      for (slot = 0; slot < SLOTS; slot++) begin
+        if (slot_open[slot] && wake_cycle - slot_start[slot] > WAKE_BOUND) begin
+          fail($sformatf("far-to-near slot %0d sent from cycle %0d has not woken in %0d cycles", slot,
+                         slot_start[slot], WAKE_BOUND));
+          slot_start[slot] = wake_cycle;
+        end
+      end
+    end
+  end
+
+  // near collector 3 returns no credit for 100 cycles, so that port 3 stages its flits, and then
+  // returns each credit 17 to 34 cycles after its col_valid. the far die reuses every slot as soon
+  // as it wakes, so the staged flits of some slots are always newer than others at port 3.
+  task automatic run_late_credits();
+    cycles_wait(200);
+    tick();
+    wake_watch = 1'b1;
+    near_stall[3] = 1'b1;
+    cycles_wait(100);
+    tick();
+    near_stall[3] = 1'b0;
+    near_late[3] = 1'b1;
+    cycles_wait(2000);
+    tick();
+    near_late[3] = 1'b0;
+    cycles_wait(200);
+    tick();
+    wake_watch = 1'b0;
+    $display("late credits at collector 3: longest far-to-near slot use %0d cycles", wake_longest);
+    check_rate("after the late credits", 0.97);
+  endtask
+
+  // a watched moved source that has begun to offer must make a transfer within the service
+  // window, even when it offers only in every other cycle
+  logic [7:0] offer_watch;
+  int offer_age [8];
+
+  initial begin
+    offer_watch = '0;
+    for (int source = 0; source < LANES; source++)
+      offer_age[source] = 0;
+  end
+
+  always @(posedge clk_core) begin
+    for (int source = 0; source < LANES; source++) begin
+      if (!offer_watch[source] || near_src_valid[source] && near_src_ready[source])
+        offer_age[source] = 0;
+      else if (near_src_valid[source] || offer_age[source] > 0)
+        offer_age[source] = offer_age[source] + 1;
+      if (offer_age[source] > SERVICE_WINDOW) begin
+        fail($sformatf("moved source %0d offered in every other cycle for %0d cycles without a transfer",
+                       source, SERVICE_WINDOW));
+        offer_age[source] = 0;
+      end
+    end
+  end
+
+  // the lanes set in down go down and stay down. their sources first offer nothing, and the
+  // src_ready of each must then stay high, since its input register is empty. after that each
+  // offers in every other cycle only, in the cycles that follow one with src_ready high.
+  task automatic moved_ready(input logic [7:0] down);
+    int unsigned dropped_base [8];
+    int unsigned moved_base [8];
+    logic [7:0] offer;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (down[lane]) begin
+        dropped_base[lane] = far_dropped_down[lane];
+        moved_base[lane] = far_moved_in[lane];
+        far_command(CONFIG_LANE_DOWN, lane, 7'd0);
+        wait_lane_down(lane, 1500);
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (down[lane])
+        wait_moved(lane, dropped_base[lane], moved_base[lane], 1500);
+    end
+    cycles_wait(60);
+
+    // idle sources, with 16 cycles for the last flit to join the chain
+    tick();
+    near_enable = near_enable & ~down;
+    cycles_wait(16);
+    repeat (24) begin
+      tick();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (down[lane] && !near_src_ready[lane])
+          fail($sformatf("lanes %b down: src_ready_%0d low while source %0d offers nothing", down, lane, lane));
+      end
+    end
+
+    // offers in every other cycle
+    offer_watch = down;
+    offer = '0;
+    repeat (400) begin
+      tick();
+      offer = down & near_src_ready & ~offer;
+      near_enable = (near_enable & ~down) | offer;
+    end
+    tick();
+    offer_watch = '0;
+    near_enable = 8'hff;
+
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (down[lane]) begin
+        far_command(CONFIG_LANE_UP, lane, 7'd0);
+        wait_lane_up(lane, 1500);
+      end
+    end
+    wait_links(1500);
+  endtask
+
+  task automatic run_moved_ready();
+    cycles_wait(200);
+    moved_ready(8'b0000_0100);
+    moved_ready(8'b1100_0000);
+    cycles_wait(100);
+    check_rate("after the sources offered in every other cycle", 0.97);
+  endtask
+
+  // flits of a moved source on its shared lane must leave in the order of their transfers, the
+  // down lane's resend first. a flit taken before the watch began is not judged.
+  logic [7:0] shared_watch;
+  logic [71:0] shared_taken [8][$];
+  int shared_last [8];
+
+  initial shared_watch = '0;
+
+  always @(posedge clk_core) begin
+    for (int source = 0; source < LANES; source++) begin
+      if (!shared_watch[source]) begin
+        shared_taken[source].delete();
+        shared_last[source] = -1;
+      end else if (near_src_valid[source] && near_src_ready[source]) begin
+        shared_taken[source].push_back(near_src_data[source]);
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : shared_order
+    always @(posedge clk_tx[lane]) begin
+      int source;
+      int position;
+      source = int'(far_rx_wires[lane][66:64]);
+      if (far_rx_wires[lane][WIRE_VALID] && !repaired_lanes[lane] && source != lane && shared_watch[source]) begin
+        position = -1;
+        for (int index = 0; index < shared_taken[source].size(); index++) begin
+          if (shared_taken[source][index] == far_rx_wires[lane][71:0])
+            position = index;
+        end
+        if (position >= 0 && position < shared_last[source])
+          fail($sformatf("source %0d: transfer %0d of the watch left on lane %0d after transfer %0d", source,
+                         position, lane, shared_last[source]));
+        if (position > shared_last[source])
+          shared_last[source] = position;
+      end
+    end
+  end
+
+  // every lane in turn, lane 7 first, goes down in full traffic while its source's flits wait
+  // in the port and travel to the far die, and comes up again
+  task automatic run_resend_order();
+    int lane;
+    int unsigned dropped_base;
+    int unsigned moved_base;
+    cycles_wait(200);
+    for (int step = 0; step < LANES; step++) begin
+      lane = (step + LANES - 1) % LANES;
+      tick();
+      shared_watch[lane] = 1'b1;
+      cycles_wait(40);
+      dropped_base = far_dropped_down[lane];
+      moved_base = far_moved_in[lane];
+      far_command(CONFIG_LANE_DOWN, lane, 7'd0);
+      wait_lane_down(lane, 1500);
+      wait_moved(lane, dropped_base, moved_base, 1500);
+      cycles_wait(40);
+      tick();
+      shared_watch[lane] = 1'b0;
+      far_command(CONFIG_LANE_UP, lane, 7'd0);
+      wait_lane_up(lane, 1500);
+      cycles_wait(40);
+    end
+    wait_links(1500);
+  endtask
+
   // a far core reset while lane 3 initializes after LANE_UP and source 3 still crosses on lane
   // 4. far collector 4 is stalled, so that source 3's words wait on the chain, and near collector
   // 3 is stalled, so that far source 3's flits are staged at port 3. no flit from before the
@@ -2498,13 +2728,17 @@ module ofb_tb;
 
     case (test)
       "workload":      run_workload();
-      "stalls":        run_stalls();
+      "stalls": begin
+        run_stalls();
+        run_late_credits();
+      end
       "errors":        run_errors();
       // the bench is limited to twelve runs, so the shared detours run after the lane-down run
       "lane_down": begin
         run_lane_down();
         run_lane_down_shared();
         run_overrun();
+        run_moved_ready();
       end
       "repair":        run_repair();
       // the far core reset runs chain inside reset_core, because the bench is limited to twelve runs
@@ -2521,6 +2755,7 @@ module ofb_tb;
         run_reopen();
         run_detour_order();
         run_detour_far_reset();
+        run_resend_order();
       end
       "early_lane_up": begin
         run_early_lane_up();
@@ -2529,6 +2764,9 @@ module ofb_tb;
       "adjacent_down": run_adjacent_down();
       "detour_order": run_detour_order();
       "detour_far_reset": run_detour_far_reset();
+      "late_credits":  run_late_credits();
+      "moved_ready":   run_moved_ready();
+      "resend_order":  run_resend_order();
       "lane_down_shared": run_lane_down_shared();
       "config_loss":   run_config_loss();
       "scan":          run_scan();

@@ -19,7 +19,10 @@ module ofb_staging (
   logic [1:0][31:0] after_last_q;
   logic [1:0][31:0] staged_after;
   logic [1:0]       after_any;
-  logic [31:0]      after_read;
+  logic [1:0][31:0] above_after;
+  logic [1:0][31:0] above_staged;
+  logic [1:0][31:0] pick_bits;
+  logic [1:0][31:0] after_pick;
   logic [1:0][4:0]  first_slot;
   logic [1:0][31:0] read_bits;
   logic [1:0][31:0] write_bits;
@@ -43,21 +46,32 @@ module ofb_staging (
       // a flit already on its way to the collector register holds one credit not yet counted
       has_credit[port] = (read_valid[port] | deliver_valid[port]) ? credit_above_one[port]
                                                                   : credit_above_zero[port];
-      read_want[port] = after_any[port] & has_credit[port] & ~clear;
+      read_want[port] = staged_any[port] & has_credit[port] & ~clear;
     end
   end
 
   // round-robin drain
-  // a port searches the slots after the one it read last, and once none of
-  // them is staged it searches from slot 0 again in the next cycle
+  // a port takes the first staged slot after the one it read last, or the
+  // first staged slot when none lies after it
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       staged_after[port] = staged_mask[port] & after_last_q[port];
       after_any[port] = |staged_after[port];
+      above_after[port][0] = 1'b0;
+      above_staged[port][0] = 1'b0;
+      for (int slot = 1; slot < 32; slot++) begin
+        above_after[port][slot] = above_after[port][slot-1] | staged_after[port][slot-1];
+        above_staged[port][slot] = above_staged[port][slot-1] | staged_mask[port][slot-1];
+      end
+      for (int slot = 0; slot < 32; slot++) begin
+        pick_bits[port][slot] = after_any[port] ? staged_after[port][slot] & ~above_after[port][slot]
+                                                : staged_mask[port][slot] & ~above_staged[port][slot];
+      end
+      after_pick[port] = after_any[port] ? above_after[port] : above_staged[port];
       first_slot[port] = '0;
-      for (int slot = 31; slot >= 0; slot--) begin
-        if (staged_after[port][slot]) begin
-          first_slot[port] = 5'(slot);
+      for (int slot = 0; slot < 32; slot++) begin
+        if (pick_bits[port][slot]) begin
+          first_slot[port] = first_slot[port] | 5'(slot);
         end
       end
     end
@@ -90,7 +104,7 @@ module ofb_staging (
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       for (int slot = 0; slot < 32; slot++) begin
-        read_bits[port][slot] = read_port[port] & (first_slot[port] == 5'(slot));
+        read_bits[port][slot] = read_port[port] & pick_bits[port][slot];
         write_bits[port][slot] = write_port[port] & (write_slot[port] == 5'(slot));
       end
     end
@@ -107,22 +121,12 @@ module ofb_staging (
   end
 
   // slots after the last read
-  // They are loaded from read_slot in the cycle after the read, to keep
-  // read_port off the enables of these registers. A search in that cycle
-  // still starts after the slot read before, and it skips the slot just read
-  // because that slot has left the staged mask.
-  always_comb begin
-    for (int slot = 0; slot < 32; slot++) begin
-      after_read[slot] = 5'(slot) > read_slot;
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
-      if (!after_any[port]) begin
+      if (reset) begin
         after_last_q[port] <= '1;
-      end else if (read_valid[port]) begin
-        after_last_q[port] <= after_read;
+      end else if (read_port[port]) begin
+        after_last_q[port] <= after_pick[port];
       end
     end
   end

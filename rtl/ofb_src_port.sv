@@ -1,4 +1,6 @@
-module ofb_src_port (
+module ofb_src_port #(
+  parameter int SOURCE = 0
+) (
   input  logic        clk,
   input  logic        reset,
 
@@ -21,6 +23,7 @@ module ofb_src_port (
 );
 
   logic        open_q;
+  logic        moved_q;
   logic        ready_q;
   logic        input_valid_q;
   logic [80:0] input_word_q;
@@ -37,19 +40,24 @@ module ofb_src_port (
   always_ff @(posedge clk) begin
     if (reset) begin
       open_q <= 1'b0;
+      moved_q <= 1'b0;
     end else begin
       open_q <= |lane_mask;
+      moved_q <= |(lane_mask & ~(8'd1 << SOURCE));
     end
   end
 
   // ready for the next cycle
   // the local lane grants a flit that may still arrive, so a lane with
   // credit takes one flit a cycle
-  // Otherwise ready stays high while no transfer fills the input register
-  // and the register is empty or its word leaves. A source may withdraw an
-  // offer, so ready must not fall in a cycle that took nothing.
+  // Otherwise a source on its own lane gets ready only once the input
+  // register is certain to be empty. A moved source's ready stays high while
+  // no transfer fills the register and it is empty or its word leaves,
+  // because a source may withdraw an offer, and a ready that fell in every
+  // cycle after one that took nothing could miss every offer.
   assign transfer = src_valid & ready_q;
-  assign ready_next = open_q & ~resend_active & (local_grant | (~transfer & (~input_valid_q | input_taken)));
+  assign ready_next = open_q & ~resend_active
+                    & (local_grant | ((moved_q ? ~transfer : ~ready_q) & (~input_valid_q | input_taken)));
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -710,7 +710,7 @@ module ofb_top
 
   assign source_reset = {8{reset}} | source_flush_q;
 
-  ofb_src_port u_src_0 (
+  ofb_src_port #(.SOURCE(0)) u_src_0 (
     .clk          (clk_root),
     .reset        (source_reset[0]),
     .src_data     (src_data[0]),
@@ -728,7 +728,7 @@ module ofb_top
     .offer_word   (offer_word[0])
   );
 
-  ofb_src_port u_src_1 (
+  ofb_src_port #(.SOURCE(1)) u_src_1 (
     .clk          (clk_root),
     .reset        (source_reset[1]),
     .src_data     (src_data[1]),
@@ -746,7 +746,7 @@ module ofb_top
     .offer_word   (offer_word[1])
   );
 
-  ofb_src_port u_src_2 (
+  ofb_src_port #(.SOURCE(2)) u_src_2 (
     .clk          (clk_root),
     .reset        (source_reset[2]),
     .src_data     (src_data[2]),
@@ -764,7 +764,7 @@ module ofb_top
     .offer_word   (offer_word[2])
   );
 
-  ofb_src_port u_src_3 (
+  ofb_src_port #(.SOURCE(3)) u_src_3 (
     .clk          (clk_root),
     .reset        (source_reset[3]),
     .src_data     (src_data[3]),
@@ -782,7 +782,7 @@ module ofb_top
     .offer_word   (offer_word[3])
   );
 
-  ofb_src_port u_src_4 (
+  ofb_src_port #(.SOURCE(4)) u_src_4 (
     .clk          (clk_root),
     .reset        (source_reset[4]),
     .src_data     (src_data[4]),
@@ -800,7 +800,7 @@ module ofb_top
     .offer_word   (offer_word[4])
   );
 
-  ofb_src_port u_src_5 (
+  ofb_src_port #(.SOURCE(5)) u_src_5 (
     .clk          (clk_root),
     .reset        (source_reset[5]),
     .src_data     (src_data[5]),
@@ -818,7 +818,7 @@ module ofb_top
     .offer_word   (offer_word[5])
   );
 
-  ofb_src_port u_src_6 (
+  ofb_src_port #(.SOURCE(6)) u_src_6 (
     .clk          (clk_root),
     .reset        (source_reset[6]),
     .src_data     (src_data[6]),
@@ -836,7 +836,7 @@ module ofb_top
     .offer_word   (offer_word[6])
   );
 
-  ofb_src_port u_src_7 (
+  ofb_src_port #(.SOURCE(7)) u_src_7 (
     .clk          (clk_root),
     .reset        (source_reset[7]),
     .src_data     (src_data[7]),

@@ -120,7 +120,7 @@ yet, the row names the run that will cover it.
    * - 20
      - With moved sources on three lanes, one detour word gives each a third of its share, against a half with the full crossbars.
      - medium
-     - Accepted and stated. A slot needs all eight slices, so a lane down already holds every source to the moved source's rate (136 Gb/s), and moved sources on two or three lanes measure 90.5 and 90.6 Gb/s. The specification's rates table gives the figures.
+     - Accepted and stated. A slot needs all eight slices, so a lane down already holds every source to the moved source's rate (136 Gb/s), and moved sources on two or three lanes measure 136.0 and 90.6 Gb/s. The specification's rates table gives the figures.
      - Bench run ``test=lane_down`` (figures per phase)
    * - 21
      - The transmit detour select is decided in the owner lane's column, which can be the full width from the moved source (source 7 on lane 0), so the select and the detour word could cross the width twice in one cycle.

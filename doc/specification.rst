@@ -653,8 +653,8 @@ Lanes down                  Moved source     Sending to far   Far to sending
                             (near to far)    die              die
 =========================== ================ ================ ================
 one (lane 1)                0.25 a cycle     136.0 Gb/s       272.1 Gb/s
-two, on two lanes (1, 4)    0.17 a cycle     90.5 Gb/s        181.1 Gb/s
-three, on three lanes       0.17 a cycle     90.6 Gb/s        181.5 Gb/s
+two, on two lanes (1, 4)    0.25 a cycle     136.0 Gb/s       181.1 Gb/s
+three, on three lanes       0.17 a cycle     90.6 Gb/s        180.9 Gb/s
 two, on one lane (2, 3)     0.125 a cycle    68.0 Gb/s        not measured
 three, on one lane (4 to 6) 0.084 a cycle    45.6 Gb/s        not measured
 =========================== ================ ================ ================
@@ -662,7 +662,8 @@ three, on one lane (4 to 6) 0.084 a cycle    45.6 Gb/s        not measured
 The bench's far die moves only one source onto a lane, so the far-to-sending
 figure with down lanes next to each other is not measured.
 
-With moved sources on more than one lane each gets one flit in six cycles.
+With moved sources on two lanes each still gets one flit in four cycles, and
+on three lanes one in six.
 The turn reaches a lane four cycles after the lane's request changes, so a
 lane that has just granted its word still holds the turn for a few cycles in
 which it has nothing to grant. The far-to-sending figures depend on the far

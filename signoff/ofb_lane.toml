@@ -97,13 +97,14 @@ to = ["u_rx_capture.accepted_q", "u_rx_capture.sequence_q"]
 reason = "P is set at the first edge of the skid flush, and no pop can change it while the flush lasts, because a pop needs the lane up. The receive side loads it for as long as its synchronized copy of the flush lasts, so the value taken has been stable throughout"
 
 
-# each chain ends on whichever flop of its domain the stitch puts last, so the entry is
-# written by destination
+# the registers that end the transmit and receive chains, as the stitch of
+# the routed lane chose them (build/ofb_lane/8_scan_chains.txt), so a new
+# layout names them again. the core chain ends in the domain that samples it.
 [[crossing]]
 scheme = "static"
-from = ["*"]
+from = ["u_tx_fifo.u_read_echo_sync.stage2_q", "u_skid_buffer.read_position_seen_q[5]"]
 to = ["scan_out"]
-reason = "scan_out carries data only in shift mode, where every register runs on clk_scan. In functional mode the top passes it to its own scan_out port, and nothing samples it"
+reason = "scan_out carries chain data only in shift mode. In functional mode the top samples each lane's scan_out on clk_core in its chain-end registers through an AND with scan_mode, which is 0, so no value from these registers is taken"
 
 # the memories stand in the top around the lane, which its bench runs in place
 [[macro]]

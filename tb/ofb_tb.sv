@@ -2896,6 +2896,55 @@ module ofb_tb;
     cycles_wait(400);
   endtask
 
+  // white-box checks
+  // Two rules act only inside the block and reach no port within a run: the
+  // staging read port alternates while both of its ports want a read, and a
+  // FIFO side whose reset request has been echoed leaves reset with its own
+  // reset, so that it is not held one cycle longer.
+`define OFB_STAGING_TURN(M) \
+  logic [1:0] staging_port_``M; \
+  always @(posedge dut.u_recv.u_staging_``M.clk) begin \
+    if (dut.u_recv.u_staging_``M.read_want == 2'b11 && staging_port_``M != 2'b00 \
+        && dut.u_recv.u_staging_``M.read_port == staging_port_``M) \
+      fail($sformatf("staging memory %0d served port %b twice while both ports wanted a read", M, staging_port_``M)); \
+    staging_port_``M <= dut.u_recv.u_staging_``M.read_want == 2'b11 ? dut.u_recv.u_staging_``M.read_port : 2'b00; \
+  end
+
+`define OFB_FIFO_ECHO(LANE, FIFO) \
+  always @(posedge dut.u_lane_``LANE.FIFO.read_clk) begin \
+    if (started && !dut.u_lane_``LANE.FIFO.read_local_reset && dut.u_lane_``LANE.FIFO.read_request_echo \
+        && !dut.u_lane_``LANE.FIFO.write_reset_seen && dut.u_lane_``LANE.FIFO.read_side_reset) \
+      fail($sformatf("lane %0d %s: the read side stays in reset after its request was echoed", LANE, `"FIFO`")); \
+  end \
+  always @(posedge dut.u_lane_``LANE.FIFO.write_clk) begin \
+    if (started && !dut.u_lane_``LANE.FIFO.write_local_reset && dut.u_lane_``LANE.FIFO.write_request_echo \
+        && !dut.u_lane_``LANE.FIFO.read_reset_seen && dut.u_lane_``LANE.FIFO.write_side_reset) \
+      fail($sformatf("lane %0d %s: the write side stays in reset after its request was echoed", LANE, `"FIFO`")); \
+  end
+
+  `OFB_STAGING_TURN(0)
+  `OFB_STAGING_TURN(1)
+  `OFB_STAGING_TURN(2)
+  `OFB_STAGING_TURN(3)
+  `OFB_FIFO_ECHO(0, u_tx_fifo)
+  `OFB_FIFO_ECHO(1, u_tx_fifo)
+  `OFB_FIFO_ECHO(2, u_tx_fifo)
+  `OFB_FIFO_ECHO(3, u_tx_fifo)
+  `OFB_FIFO_ECHO(4, u_tx_fifo)
+  `OFB_FIFO_ECHO(5, u_tx_fifo)
+  `OFB_FIFO_ECHO(6, u_tx_fifo)
+  `OFB_FIFO_ECHO(7, u_tx_fifo)
+  `OFB_FIFO_ECHO(0, u_skid_buffer)
+  `OFB_FIFO_ECHO(1, u_skid_buffer)
+  `OFB_FIFO_ECHO(2, u_skid_buffer)
+  `OFB_FIFO_ECHO(3, u_skid_buffer)
+  `OFB_FIFO_ECHO(4, u_skid_buffer)
+  `OFB_FIFO_ECHO(5, u_skid_buffer)
+  `OFB_FIFO_ECHO(6, u_skid_buffer)
+  `OFB_FIFO_ECHO(7, u_skid_buffer)
+`undef OFB_STAGING_TURN
+`undef OFB_FIFO_ECHO
+
   // run
   initial begin
     int period_ps;

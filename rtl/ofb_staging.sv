@@ -16,13 +16,11 @@ module ofb_staging (
 );
 
   logic [1:0][31:0] staged_mask;
-  logic [1:0][31:0] after_last_q;
+  logic [1:0][4:0]  last_slot_q;
   logic [1:0][31:0] staged_after;
   logic [1:0]       after_any;
-  logic [1:0][31:0] above_after;
-  logic [1:0][31:0] above_staged;
-  logic [1:0][31:0] pick_bits;
-  logic [1:0][31:0] after_pick;
+  logic [1:0][4:0]  first_after;
+  logic [1:0][4:0]  first_staged;
   logic [1:0][4:0]  first_slot;
   logic [1:0][31:0] read_bits;
   logic [1:0][31:0] write_bits;
@@ -55,25 +53,21 @@ module ofb_staging (
   // first staged slot when none lies after it
   always_comb begin
     for (int port = 0; port < 2; port++) begin
-      staged_after[port] = staged_mask[port] & after_last_q[port];
+      for (int slot = 0; slot < 32; slot++) begin
+        staged_after[port][slot] = staged_mask[port][slot] & (5'(slot) > last_slot_q[port]);
+      end
       after_any[port] = |staged_after[port];
-      above_after[port][0] = 1'b0;
-      above_staged[port][0] = 1'b0;
-      for (int slot = 1; slot < 32; slot++) begin
-        above_after[port][slot] = above_after[port][slot-1] | staged_after[port][slot-1];
-        above_staged[port][slot] = above_staged[port][slot-1] | staged_mask[port][slot-1];
-      end
-      for (int slot = 0; slot < 32; slot++) begin
-        pick_bits[port][slot] = after_any[port] ? staged_after[port][slot] & ~above_after[port][slot]
-                                                : staged_mask[port][slot] & ~above_staged[port][slot];
-      end
-      after_pick[port] = after_any[port] ? above_after[port] : above_staged[port];
-      first_slot[port] = '0;
-      for (int slot = 0; slot < 32; slot++) begin
-        if (pick_bits[port][slot]) begin
-          first_slot[port] = first_slot[port] | 5'(slot);
+      first_after[port] = '0;
+      first_staged[port] = '0;
+      for (int slot = 31; slot >= 0; slot--) begin
+        if (staged_after[port][slot]) begin
+          first_after[port] = 5'(slot);
+        end
+        if (staged_mask[port][slot]) begin
+          first_staged[port] = 5'(slot);
         end
       end
+      first_slot[port] = after_any[port] ? first_after[port] : first_staged[port];
     end
   end
 
@@ -104,7 +98,7 @@ module ofb_staging (
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       for (int slot = 0; slot < 32; slot++) begin
-        read_bits[port][slot] = read_port[port] & pick_bits[port][slot];
+        read_bits[port][slot] = read_port[port] & (first_slot[port] == 5'(slot));
         write_bits[port][slot] = write_port[port] & (write_slot[port] == 5'(slot));
       end
     end
@@ -120,13 +114,13 @@ module ofb_staging (
     end
   end
 
-  // slots after the last read
+  // slot read last, 31 after reset so that the first search starts at slot 0
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
       if (reset) begin
-        after_last_q[port] <= '1;
+        last_slot_q[port] <= 5'd31;
       end else if (read_port[port]) begin
-        after_last_q[port] <= after_pick[port];
+        last_slot_q[port] <= first_slot[port];
       end
     end
   end

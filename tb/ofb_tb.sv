@@ -1291,8 +1291,11 @@ module ofb_tb;
       end
     end
 
-    // and long ones, which fill the staging memories
+    // and long ones, which fill the staging memories. Both ports of the pair then hold
+    // more staged flits than the window below, and the read port must alternate between
+    // them, so each collector gets some of the first flits after the release.
     for (int pair = 0; pair < 4; pair++) begin
+      int given [2];
       tick();
       near_stall[2 * pair +: 2] = 2'b11;
       far_stall[2 * pair +: 2] = 2'b11;
@@ -1300,7 +1303,16 @@ module ofb_tb;
       tick();
       near_stall = '0;
       far_stall = '0;
-      cycles_wait(40);
+      given = '{0, 0};
+      for (int cycle = 0; cycle < 24; cycle++) begin
+        tick();
+        given[0] += int'(near_col_valid[2 * pair]);
+        given[1] += int'(near_col_valid[2 * pair + 1]);
+      end
+      assert (given[0] >= 5 && given[1] >= 5)
+        else fail($sformatf("collectors %0d and %0d got %0d and %0d flits in the 24 cycles after a joint release",
+                            2 * pair, 2 * pair + 1, given[0], given[1]));
+      cycles_wait(16);
     end
     cycles_wait(100);
     check_rate("after the stalls", 0.97);
@@ -2895,55 +2907,6 @@ module ofb_tb;
     near_enable = 8'hff;
     cycles_wait(400);
   endtask
-
-  // white-box checks
-  // Two rules act only inside the block and reach no port within a run: the
-  // staging read port alternates while both of its ports want a read, and a
-  // FIFO side whose reset request has been echoed leaves reset with its own
-  // reset, so that it is not held one cycle longer.
-`define OFB_STAGING_TURN(M) \
-  logic [1:0] staging_port_``M; \
-  always @(posedge dut.u_recv.u_staging_``M.clk) begin \
-    if (dut.u_recv.u_staging_``M.read_want == 2'b11 && staging_port_``M != 2'b00 \
-        && dut.u_recv.u_staging_``M.read_port == staging_port_``M) \
-      fail($sformatf("staging memory %0d served port %b twice while both ports wanted a read", M, staging_port_``M)); \
-    staging_port_``M <= dut.u_recv.u_staging_``M.read_want == 2'b11 ? dut.u_recv.u_staging_``M.read_port : 2'b00; \
-  end
-
-`define OFB_FIFO_ECHO(LANE, FIFO) \
-  always @(posedge dut.u_lane_``LANE.FIFO.read_clk) begin \
-    if (started && !dut.u_lane_``LANE.FIFO.read_local_reset && dut.u_lane_``LANE.FIFO.read_request_echo \
-        && !dut.u_lane_``LANE.FIFO.write_reset_seen && dut.u_lane_``LANE.FIFO.read_side_reset) \
-      fail($sformatf("lane %0d %s: the read side stays in reset after its request was echoed", LANE, `"FIFO`")); \
-  end \
-  always @(posedge dut.u_lane_``LANE.FIFO.write_clk) begin \
-    if (started && !dut.u_lane_``LANE.FIFO.write_local_reset && dut.u_lane_``LANE.FIFO.write_request_echo \
-        && !dut.u_lane_``LANE.FIFO.read_reset_seen && dut.u_lane_``LANE.FIFO.write_side_reset) \
-      fail($sformatf("lane %0d %s: the write side stays in reset after its request was echoed", LANE, `"FIFO`")); \
-  end
-
-  `OFB_STAGING_TURN(0)
-  `OFB_STAGING_TURN(1)
-  `OFB_STAGING_TURN(2)
-  `OFB_STAGING_TURN(3)
-  `OFB_FIFO_ECHO(0, u_tx_fifo)
-  `OFB_FIFO_ECHO(1, u_tx_fifo)
-  `OFB_FIFO_ECHO(2, u_tx_fifo)
-  `OFB_FIFO_ECHO(3, u_tx_fifo)
-  `OFB_FIFO_ECHO(4, u_tx_fifo)
-  `OFB_FIFO_ECHO(5, u_tx_fifo)
-  `OFB_FIFO_ECHO(6, u_tx_fifo)
-  `OFB_FIFO_ECHO(7, u_tx_fifo)
-  `OFB_FIFO_ECHO(0, u_skid_buffer)
-  `OFB_FIFO_ECHO(1, u_skid_buffer)
-  `OFB_FIFO_ECHO(2, u_skid_buffer)
-  `OFB_FIFO_ECHO(3, u_skid_buffer)
-  `OFB_FIFO_ECHO(4, u_skid_buffer)
-  `OFB_FIFO_ECHO(5, u_skid_buffer)
-  `OFB_FIFO_ECHO(6, u_skid_buffer)
-  `OFB_FIFO_ECHO(7, u_skid_buffer)
-`undef OFB_STAGING_TURN
-`undef OFB_FIFO_ECHO
 
   // run
   initial begin

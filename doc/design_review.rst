@@ -172,3 +172,33 @@ yet, the row names the run that will cover it.
      - high
      - A noticed bit for each lane decides between a first and a late notice. The first notice sets it for every lane, and a lane's coming up clears it. The die's own core reset is no notice (specification, section "Lane down after a far core reset").
      - Bench run ``test=reset_core`` (``far_reset_after_core``), lane-down unit test (first and late notice after a core reset), link model run ``link-core-each`` (rule L13)
+   * - 31
+     - Collector 3 returns each credit 17 to 34 cycles after the flit that used it. Its port drains its staged flits lowest slot first, and the far die reuses the low slots at once, so the staged flits of the high slots are never given while traffic lasts and those slots never wake.
+     - high
+     - Each port drains its staged flits in round-robin slot order, from the slot after the one it read last (specification, section "Receive order").
+     - Bench run ``test=stalls`` (``late_credits``: every far-to-near slot wakes within 400 cycles), and the joint release of each staging pair in the same run (both collectors served)
+   * - 32
+     - A moved source's ``src_ready`` falls in every cycle after one in which it took nothing, so a source that offers only in those cycles is never taken, and with two lanes down the whole near-to-far direction stops.
+     - high
+     - A moved source's port keeps ``src_ready`` high while nothing was taken and its input register is free. A source on its own lane keeps the stated rule.
+     - Bench run ``test=lane_down`` (``moved_ready``: lane 2, then lanes 6 and 7, with offers in every other cycle)
+   * - 33
+     - A transmit reset of a lane that is down with its gate closed resets only the FIFO's read side. The write side, on the gated core clock, never takes it, and the lane sends its old staging words again, data flits included.
+     - medium
+     - Each side of both lane FIFOs holds its reset request until the other side echoes it, and stays in reset until then (specification, section "Clocks, resets and modes").
+     - Bench run ``test=reset_tx`` (``reset_down_lane``: lane 3 sends only idle words for 300 cycles after the reset; lane 5's receive reset while down, then LANE_UP)
+   * - 34
+     - After LANE_DOWN, a flit that waits in the source port's input register joins the detour chain in a gap between two resend words, ahead of the older flits of the same source.
+     - medium
+     - The input word is held back from the start of the down lane's resend until its last word has joined the chain.
+     - Bench run ``test=reopen`` (``resend_order``: every lane down in turn under full traffic, order of each moved source checked on its shared lane)
+   * - 35
+     - A down lane answers bad words with NACKs and repeats them every 64 cycles, against the decision that a down lane ignores every word it receives.
+     - low
+     - While the lane is down the capture requests no NACK and posts no NACK, INIT or CONFIG word. Only the credit count ``K`` still follows the words' credit bits, and initialization sets it again.
+     - Bench run ``test=repair`` (``down_bad_words``: no NACK on lane 0 while it is down with every far word bad)
+   * - 36
+     - REPAIR writes the repair position at once, so a down lane's words are shifted before LANE_UP and the position changes while the link clocks run, outside the flush that the crossing table relies on.
+     - low
+     - Only the LANE_UP that opens the lane writes the position, in the first cycle of its flush. REPAIR has no effect.
+     - Bench run ``test=repair`` (``repair_at_lane_up``: no shifted word before LANE_UP, then position 3 in both directions), lane-down unit test (the position never changes outside ``lane_reset``)

@@ -2531,6 +2531,33 @@ module ofb_tb;
     $display("scan mode: %.3f flits a cycle near to far, %.3f far to near", near_to_far, far_to_near);
     assert (near_to_far >= 0.5 * LANES && far_to_near >= 0.5 * LANES)
       else fail("traffic below half a flit a cycle on every lane in scan mode");
+
+    // in scan mode a link reset reaches the lane's logic from its port, past the
+    // synchronizer, so the lane initializes again and sends INIT
+    scan_link_reset(3, 1'b1);
+    scan_link_reset(5, 1'b0);
+    wait_links(1500);
+  endtask
+
+  task automatic scan_link_reset(input int lane, input logic transmit);
+    int waited;
+    tick();
+    if (transmit)
+      rst_tx_n[lane] = 1'b0;
+    else
+      rst_rx_n[lane] = 1'b0;
+    cycles_wait(8);
+    rst_tx_n[lane] = 1'b1;
+    rst_rx_n[lane] = 1'b1;
+    waited = 0;
+    while (waited < 400 && !(word_good(down_in[lane], REPAIR_NONE) && !down_in[lane][WIRE_VALID]
+                             && down_in[lane][71:68] == WORD_INIT)) begin
+      @(posedge clk_tx[lane]);
+      waited = waited + 1;
+    end
+    assert (waited < 400)
+      else fail($sformatf("lane %0d sent no INIT within 400 cycles of a %s reset in scan mode", lane,
+                          transmit ? "transmit" : "receive"));
   endtask
 
   // detour chain runs

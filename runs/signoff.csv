@@ -2,32 +2,32 @@ name,figure,value
 ofb_lane,bench_payload_gbps,544.1
 ofb_lane,bench_round_trip_cycles,24
 ofb_lane,bench_slot_loop_cycles,17
-ofb_lane,cell_area_um2,3167.83
+ofb_lane,cell_area_um2,3172.8
 ofb_lane,core_area_um2,4788.66
 ofb_lane,die_area_um2,4815.48
-ofb_lane,excepted_endpoints,644
+ofb_lane,excepted_endpoints,652
 ofb_lane,exceptions,15
-ofb_lane,hold_slack_ns,0.011295
+ofb_lane,hold_slack_ns,0.010829
 ofb_lane,max_delays_ns,0.941
 ofb_lane,period_ns,0.941
-ofb_lane,power_mw,11.2324
-ofb_lane,setup_slack_ns,0.052191
-ofb_lane,synth_cells,17264
-ofb_lane,timed_endpoints,19069
-ofb_lane,wire_length_um,97412.6
+ofb_lane,power_mw,11.3715
+ofb_lane,setup_slack_ns,0.035632
+ofb_lane,synth_cells,17131
+ofb_lane,timed_endpoints,19117
+ofb_lane,wire_length_um,99653.9
 ofb_top,bench_payload_gbps,544.1
 ofb_top,bench_round_trip_cycles,24
 ofb_top,bench_slot_loop_cycles,17
-ofb_top,cell_area_um2,8425.69
+ofb_top,cell_area_um2,8500.53
 ofb_top,core_area_um2,59128.1
 ofb_top,die_area_um2,59378.6
 ofb_top,excepted_endpoints,36
 ofb_top,exceptions,8
-ofb_top,hold_slack_ns,0.003571
+ofb_top,hold_slack_ns,0.009275
 ofb_top,max_delays_ns,0.941
 ofb_top,period_ns,0.941
-ofb_top,power_mw,238.786
-ofb_top,setup_slack_ns,-0.038381
-ofb_top,synth_cells,40313
-ofb_top,timed_endpoints,43493
-ofb_top,wire_length_um,698641
+ofb_top,power_mw,239.755
+ofb_top,setup_slack_ns,-0.052001
+ofb_top,synth_cells,41262
+ofb_top,timed_endpoints,43717
+ofb_top,wire_length_um,736869

@@ -363,6 +363,26 @@ extracted wires.
      - 
      - 2,706 router markers, 239 DRC
      - 8,426
+   * - 021
+     - 5fe3586
+     - ofb_lane
+     - sign-off (PASS)
+     - +35.6
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,173
+   * - 021
+     - 5fe3586
+     - ofb_top
+     - sign-off (OPEN)
+     - -52.0
+     - -5,414
+     - +9.3
+     - 
+     - 2,209 router markers, 129 DRC
+     - 8,501
 
 Records
 -------
@@ -376,5 +396,5 @@ Each run that decided something has a record beside this file:
 013_release.rst, 014_staging_channels.rst,
 015_scan_clock_and_crossings.rst (trials only, no sign-off run),
 016_signoff_of_015.rst, 017_eco_and_input_delays.rst,
-018_chain_ends_and_source_enable.rst, 019_routed_hold_trim.rst and
-020_trim_margin.rst.
+018_chain_ends_and_source_enable.rst, 019_routed_hold_trim.rst,
+020_trim_margin.rst and 021_port_faults.rst.

@@ -13,33 +13,37 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Routed top level](doc/layout_top_routed.png)
 
-The routed top of run 020, drawn by OpenROAD from its final DEF.
+The routed top of run 021, drawn by OpenROAD from its final DEF.
 
 Release 1.0 is commit f6be090 (run 013, runs/013_release.rst). The figures
-below come from run 020: `make signoff` from a clean checkout of commit
-0e1db46 with 8 threads (runs/020_trim_margin.rst). The lane is signed off
-(SIGNOFF PASS: setup +52.2 ps, hold +11.3 ps, drop 0.21%). **The top is not
-signed off** (SIGNOFF OPEN). At sign-off it misses setup by 38.4 ps at the
-slow corner (60 of 21,119 endpoints, 38 of them on paths from the core
-reset synchronizer through the allocator's control logic) and its outputs
-by 10.5 ps at `src_ready_1`, from the same synchronizer; hold is met (+3.6
-ps at the fast corner). Its routing leaves 2,706 router markers, 1,364 of
-them at the staging memories' pins, with 239 DRC markers and 204 shorts, 14
-pins break the slew limit, and the static IR drop is 3.24% on VSS against
-2.0%. Two pending rows are `tool:` rows with an own check standing in. The
-own checks `clock-report` and `flat-timing` fail on their pending rows. The
-hand-off views and the notes for chip integration are in
-doc/integration.rst.
+below come from run 021 (runs/021_port_faults.rst), which laid both levels
+out again after the repairs of six faults found at the top's ports: the
+layouts of commit 5fe3586, whose layout inputs are those of every later
+commit, signed off by `make signoff` in a clean checkout of commit 9d0bf4d
+with 8 threads, and again at commit 17fa970, after the recorded figures
+took run 021's, by its two sign-off commands, the lane's first. The lane is signed off
+(SIGNOFF PASS: setup +35.6 ps, hold +10.8 ps, drop 0.22%). **The top is not
+signed off** (SIGNOFF OPEN). At sign-off it misses setup by 52.0 ps at the
+slow corner (357 of 21,231 endpoints, -5.414 ns in all), on paths from a
+source port's resend register into the allocator, the allocator's chain
+words, a staging memory's read address from the new round-robin pick and a
+source port's ready register; its outputs and hold are met (+9.3 ps at the
+fast corner). Its routing leaves 2,209 router markers, 1,378 of them at the
+staging memories' pins, with 129 DRC markers and 160 shorts, 83 pins break
+the slew limit at the slow corner, and the static IR drop is 3.28% on VSS
+against 2.0%. Two pending rows are `tool:` rows with an own check standing
+in. The own checks `clock-report` (the insertion window alone) and
+`flat-timing` fail on their pending rows. The hand-off views and the notes
+for chip integration are in doc/integration.rst.
 
-Run 019 added rounds to the ECO on the routed database that take hold cells
-off late paths where the hold slack of both modes allows it, size and
-buffer on the extracted wires, and route the touched nets again. On the
-layout of run 018, which the flow rebuilds unchanged, they took setup from
--150.2 ps at sign-off (174 endpoints) to -42.5 ps (77), with hold at +1.5
-ps (runs/019_routed_hold_trim.rst). Run 020 raised the trim's margin from
-10 to 16 ps, for that thin hold and a flat hold miss of 2.8 ps that the
-trim had made. The commits after 0e1db46 change the run records, this
-README, `signoff/pending`, the recorded figures and the pictures.
+Against run 020 the top misses setup by 13.6 ps more and at six times the
+endpoints, and its slew misses rose from 14 to 83; its router markers, DRC
+markers and shorts fell, and the clock's block skew (95.9 ps) and the gate
+spread (22.9 ps) now meet their targets. Run 021 also bars delay cells from
+the ECO's sizing and threshold-voltage swaps, after the sizing had used one
+as a new buffer on a routed net of 30 fF (309 ps) on the first top of the
+run. The commits after 17fa970 change the run records, this README and the
+pictures.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for
@@ -56,43 +60,53 @@ synchronizer first stages (runs/015_scan_clock_and_crossings.rst). In run
 `scan_out` pin, for the output miss at `scan_out[18]` of run 017, and the
 source port's input data registers now load whenever the port is ready,
 for the setup path from `src_valid_2` of run 017
-(runs/018_chain_ends_and_source_enable.rst).
+(runs/018_chain_ends_and_source_enable.rst). In run 021 six faults found at
+the top's ports were repaired, each with a bench test that fails on the RTL
+of commit 799c06d (design review rows 31 to 36): the staging memories drain
+a port's staged flits in round-robin slot order, a moved source keeps
+`src_ready` high while its input register is free, a waiting flit holds back
+while its down lane's resend runs, both lane FIFOs hold a side's reset until
+the other side has echoed it, a down lane requests no NACK and posts no
+received word, and the repair position is written only by LANE_UP
+(runs/021_port_faults.rst).
 
 ## Targets
 
-Figures come from run 020 (runs/runs.rst): `make signoff` from a clean
-checkout of commit 0e1db46 with 8 threads, which built both levels, signed
-them off (`build/signoff/<level>/report.json`) and ran the project's own
-checks on the same layouts.
+Figures come from run 021 (runs/runs.rst): the layouts of commit 5fe3586,
+`make signoff` on them in a clean checkout of commit 9d0bf4d with 8 threads,
+which signed both levels off (`build/signoff/<level>/report.json`) and ran
+the project's own checks on the same layouts, and the two sign-off commands
+again at commit 17fa970, lane first, whose verdicts and mutant figures are
+given.
 
 | Target | Required | Measured | Met |
 |---|---|---|---|
-| Clock, lane | 941 ps | setup +52.2 ps, hold +11.3 ps (sign-off, all corners and both modes) | yes |
-| Clock, top | 941 ps | setup -38.4 ps at the slow corner (60 endpoints), outputs -10.5 ps at `src_ready_1`; typical and fast met; hold +3.6 ps at the fast corner (sign-off, both modes, lanes by their timing views) | no |
-| Clock, flat across both levels | 941 ps | functional setup -80.6 ps at the slow corner at the output `src_ready_1` (-50.8 ps at a register), functional hold +2.8 ps at the fast corner; shift hold -13.7 ps at the fast corner at a lane 4 reset synchronizer, +5.4 ps at the slow one | no |
+| Clock, lane | 941 ps | setup +35.6 ps, hold +10.8 ps (sign-off, all corners and both modes) | yes |
+| Clock, top | 941 ps | setup -52.0 ps at the slow corner (357 endpoints, -5.414 ns in all), outputs met; typical and fast met; hold +9.3 ps at the fast corner (sign-off, both modes, lanes by their timing views) | no |
+| Clock, flat across both levels | 941 ps | functional setup -58.3 ps at the slow corner at an allocator chain word, functional hold +10.4 ps at the fast corner; shift hold -8.5 ps at the fast corner at a lane 3 reset synchronizer, +11.1 ps at the slow one | no |
 | Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded (bench `test=workload`) | yes |
 | Credit round trip | within `SKID_DEPTH` (26) | 24 cycles (bench `test=workload`) | yes |
 | Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles (bench `test=workload`) | yes |
-| Lane cells | about 20,000 | 17,264 after synthesis | yes |
-| Top cells, own | about 20,000 | 40,313 after synthesis, twice the plan, and 313 over the ceiling of 40,000 that the architecture plan takes for the synthesized count | no |
+| Lane cells | about 20,000 | 17,131 after synthesis | yes |
+| Top cells, own | about 20,000 | 41,262 after synthesis, twice the plan, and 1,262 over the ceiling of 40,000 that the architecture plan takes for the synthesized count | no |
 | Macros | 20 | 16 fakeregfile_32x46, 4 fakeregfile_128x64 | yes |
-| Utilization at start | lane 58%, top 52% | 59.9%, 52.2% (`make check-layout`) | yes |
-| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 60.3% (`make check-layout`) | yes |
+| Utilization at start | lane 58%, top 52% | 59.9%, 53.0% (`make check-layout`) | yes |
+| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 59.5% (`make check-layout`) | yes |
 | Channels between lanes | at most 12 um | 9.504 um | yes |
 | Aspect ratio | about 3.5:1 | 463.968 x 127.98 um, 3.63:1 (59,379 um2 against the goal of 61,000) | yes |
-| SLVT share | at most 28% of cells | lane 0.2%, top 6.9% after placement (`make check-layout`) | yes |
-| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,502 markers left by the router (2,706 at sign-off, 1,364 of them at the staging memories' pins, and 204 shorts) | lane yes, top no |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.21%; top 2.81% (VDD) and 3.24% (VSS), at lane 7's supply pins | lane yes, top no |
-| clk_core insertion | 450 to 550 ps at every flop and macro pin | 465.5 to 589.5 ps at the slow corner (flat, routed); the ungated taps end at 589.5 ps, the replay region at 579.5 and the staging region at 559.2 | no |
-| clk_core skew | 100 ps across the block, 80 ps in a lane | 104.3 ps across the block, 44.6 ps in the worst lane (slow corner); 84.7 ps typical and 83.1 fast across the block | block no, lane yes |
-| Gate clock-pin arrivals | within 30 ps | 35.1 ps at the slow corner, 28.5 typical, 25.3 fast | no |
-| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +99.6 ps, worst hold +191.9 ps, over all corners and both modes; every gate forced on | yes |
-| clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 163.2 and 28.1 ps, clk_rx 244.1 and 39.1 ps (slow corner) | yes |
-| Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.4% and 97.8% | yes |
-| Mutants | at their bars | lane 93.3% (bar 85%, lane mutant 5 not proved within its limit in this run) and 95.0% in control (bar 70%); top 96.7% and 100% in control (sign-off) | yes |
+| SLVT share | at most 28% of cells | lane 0.3%, top 7.3% after placement (`make check-layout`) | yes |
+| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,067 markers left by the router (2,209 at sign-off, 1,378 of them at the staging memories' pins, and 160 shorts) | lane yes, top no |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.22%; top 2.84% (VDD) and 3.28% (VSS), at lane 7's supply pins | lane yes, top no |
+| clk_core insertion | 450 to 550 ps at every flop and macro pin | 475.3 to 585.8 ps at the slow corner (flat, routed); the replay region ends at 585.8 ps, the staging region at 580.3 and the ungated taps at 575.8 | no |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 95.9 ps across the block, 40.4 ps in the worst lane (slow corner); 84.5 ps typical and 83.9 fast across the block | yes |
+| Gate clock-pin arrivals | within 30 ps | 22.9 ps at the slow corner, 18.9 typical, 17.2 fast | yes |
+| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +73.6 ps, worst hold +213.4 ps, over all corners and both modes; every gate forced on | yes |
+| clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 125.5 and 22.9 ps, clk_rx 248.3 and 39.9 ps (slow corner, worst lane) | yes |
+| Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.4% and 97.9% | yes |
+| Mutants | at their bars | lane 96.7% (bar 85%) and 90.0% in control (bar 70%); top 93.3% and 100% in control (sign-off at commit 17fa970) | yes |
 | Scan shift | every chain at both levels | 3 chains a lane and 28 at the top flushed (`make scan-sim-ofb_lane scan-sim-ofb_top`) | yes |
 | Four-state run after reset | no control output unknown | lane and top gate netlists pass (`make xprop-ofb_lane xprop-ofb_top`) | yes |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN: routing, drc, lvs, ir, slack, electrical, parasitics, constrained and record fail on their rows in `signoff/pending` (parasitics and electrical's port_buffers item as `tool:` rows with `port-contact` and `port-buffers` standing in, constrained with `flat-timing` standing in) | lane yes, top no |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN: routing, drc, lvs, ir, slack, electrical, parasitics and constrained fail on their rows in `signoff/pending` (parasitics and electrical's port_buffers item as `tool:` rows with `port-contact` and `port-buffers` standing in, constrained with `flat-timing` standing in) | lane yes, top no |
 
 The clock window is judged at the slow corner. The typical and fast corners
 are reported without a verdict, because a tree centered on 500 ps at the slow
@@ -130,16 +144,19 @@ Known weaknesses that no check shows yet:
   stay open and are covered by no run: two far core resets within one
   initialization with lanes held in resets across each, and a lane
   restarted at this end after it came up and before its far end came up.
-- Three mutants survive. Lane 15 and 98 are shown not to reach the ports in
-  runs/011_hold_cells_and_straps.rst. Top 24 (runs 012 and 013) holds the read
-  enable of one replay memory at 1, which only adds reads whose data no
-  register takes; that is argued from the RTL, not proved. Lane 5, which
-  drops the `!choose_nack` term from `choose_credit` in the transmit
-  framing, is equivalent because every use of `choose_credit` already waits
-  for `choose_nack` to be low. The sign-off proves it so only when its proof
-  ends within its limit. On a loaded machine that failed in two of three
-  runs with the CONFIG episodes, which leave the transmit framing unchanged, and the
-  lane's figure then fell from 96.7% to 93.3% (28 of 30).
+- Five mutants survive the draws of run 021. Lane 15 (the control mailbox
+  loaded in every receive cycle) and lane 101 (`become_up` without its reset
+  term, lane 98 of earlier draws) are shown not to reach the ports in
+  runs/011_hold_cells_and_straps.rst. Top 24 (runs 012 and 013) holds the
+  read enable of one replay memory at 1, which only adds reads whose data no
+  register takes. Lane 91 holds the skid buffer's write-side echo at 1, so
+  the receive side leaves its reset without waiting for the core side to
+  take it, and top 7 inverts the core side's echo term, which keeps that
+  side in reset for one cycle after its own reset ends. Both differ only
+  while the lane's core clock is gated or in the cycle after a skid reset,
+  and LANE_UP's flush resets both sides with every clock running before any
+  pop, so no port shows them. These arguments rest on reading the RTL, not
+  on a proof.
 - Hold repair after global routing and in the shift stage pads paths into
   the memories' write data, whose clock pins arrive later than the
   registers that launch it; the worst hold path of run 014 ends at a replay
@@ -157,7 +174,8 @@ Known weaknesses that no check shows yet:
   a variant of the ECO with a third round gave 14 ps more on a trial.
 - The lock sets `cells = 40000` for each level, against the specification's
   20,000 a level, so the size check passes the top at twice the plan. The
-  top of runs 018 and 019 synthesizes to 40,313 cells, 313 over the 40,000 that the
+  top of runs 018 to 020 synthesized to 40,313 cells and that of run 021,
+  with the repairs of its six faults, to 41,262, 1,262 over the 40,000 that the
   architecture plan takes as the ceiling of the synthesized count; the
   sign-off's size check allows 1.5 times the locked figure.
 - The detour chains keep a moved source within 64 cycles only for runs of up
@@ -191,25 +209,27 @@ Known weaknesses that no check shows yet:
   fails from the random start states of the sign-off's netlist runs, and was
   taken out, so no committed check states the rule; the bench's reference
   model checks every flit.
-- Over half of the top's hold cells (3,757 of 6,418 in run 020) pad the
+- Half of the top's hold cells (3,463 of 6,947 in run 021) pad the
   memories' write data, whose clock pins arrive after the registers that
   launch it at the fast corner (78 ps at a replay memory of lane 5, which
   arrives 79 ps before them at the slow corner: its branch is mostly wire,
   which the corners do not scale). Cells placed at the clock stage on
   placement estimates ended on nets that the router took round (185 um for
   a hop of 8 um in run 018). The ECO now takes such cells off late paths
-  where hold allows (201 in run 020, 231 at the smaller margin of run 019); launching the write data from
+  where hold allows (64 in run 021, 201 in run 020, 231 at the smaller margin of run 019); launching the write data from
   registers on the memory's own clock branch has not been built.
-- The router's own repair on the routed top makes no round: the router
-  rests after two starts that leave over 2,600 violations (DRT-9976), most
-  of them at the staging memories' pins, which no route closes, and the
-  repair then declines the route (RCX-0943), also with a time limit for the
-  router (run 019). The ECO's own rounds act in its place.
+- The router's own repair on the routed top keeps nothing: in runs 018 to
+  020 the router rested after two starts that left over 2,600 violations
+  (DRT-9976), most of them at the staging memories' pins, which no route
+  closes, and the repair declined the route (RCX-0943), also with a time
+  limit for the router (run 019); in run 021 it made three rounds and took
+  each back, since each brought router violations or lost a met check. The
+  ECO's own rounds act in its place.
 - The ECO's trim judges hold on the top's own timing, with the lanes by
   their views. Flat timing across both levels read hold about 6 ps lower at
   the trimmed source port input registers in run 019 (-2.8 ps against +3.4
-  ps at the fast corner); with the margin at 16 ps, run 020's flat hold at
-  the fast corner is +2.8 ps.
+  ps at the fast corner); with the margin at 16 ps, the flat hold at the
+  fast corner is +2.8 ps in run 020 and +10.4 ps in run 021.
 - The worst setup paths of the top start at the core reset synchronizer or
   at the allocator's grant registers and pass through several high-fanout
   control nets, each a buffer tree across the strip, within one cycle; at
@@ -230,6 +250,32 @@ Known weaknesses that no check shows yet:
   properties that hold every clock's arrival (346.6 ps for lane 0 on run
   015's trial 1, where the insertion over all kept sinks starts at 464.4
   ps).
+- The repairs of run 021 leave these cases open or untested. A down lane's
+  credit count `K` still follows the credit bits of the words it receives;
+  the next initialization sets it outright, and the specification states
+  it. The receive half of the REPAIR fault (the capture reading at the new
+  position before LANE_UP) no longer reaches the ports once a down lane
+  ignores its words, so no test shows it. The skid buffer's side of the
+  FIFO reset repair cannot be seen at the ports either, because LANE_UP's
+  flush resets both of its sides with every clock running before any pop;
+  the receive part of the bench test `reset_down_lane` passes on the old
+  RTL too. The reset request's echo relies on every local reset lasting
+  longer than the echo loop (about 7 cycles); the link resets' 8-cycle
+  minimums, the 16 cycles of `lane_reset` and the skid flush's 8 or more all
+  do, and a shorter one could let an old echo end a new request early. The test `resend_order`
+  caught the old fault on lane 7 only (seed 1), and `moved_ready` covers
+  lane 2 and lanes 6 and 7, not every set of down lanes.
+- The round-robin pick of the staging memories added logic to their read
+  address: a staging read address is among the worst setup paths of run
+  021 (-44.3 ps at sign-off).
+- The link CRC does not catch every word that is read at the wrong repair
+  position: a scratch model of the CRC, not kept in the project, found that
+  about half of the INIT words shifted at one position from 0 to 41 still
+  pass the CRC at no repair, and that at position 88 every control word is
+  unchanged. The two ends can disagree on the position, for example after a
+  far core reset returns the far die to position 127 while this die keeps
+  its own, which the specification leaves to the far die to restore with
+  LANE_DOWN and LANE_UP.
 
 ## Use
 
@@ -240,7 +286,7 @@ tools/README.rst; `build/` may be a link to a cache folder.
 |---|---|
 | `make ci` | the checks of every landing (this is the test command) |
 | `make bench` | the twelve testbench runs on the RTL under the simulator |
-| `make unit-tests` | the lane loopback, receive path and top loopback tests |
+| `make unit-tests` | the lane loopback, lane-down, receive path, send detour and top loopback tests |
 | `make synth` | both levels synthesized at the slow corner |
 | `make place` | both levels floorplanned and placed, with the lane abstract |
 | `make check-layout` | the placed levels against the floorplan and scan targets |
@@ -259,8 +305,12 @@ port_buffers item on the 1,480 top ports that meet a lane pin, whose buffer
 stands inside the lane (`signoff/pending`). `flat-timing` also stands in
 for the sign-off's `constrained` check on the shift paths into the 16
 registers at the ends of the lanes' link chains, which a lane's timing view
-cannot show. Run 020 ran `make signoff` as one command from a clean
-checkout, in 1 h 59 min (03:52 to 05:51) with 8 threads, beside a trial of the ECO and a CI run.
+cannot show. In run 021 the lane's layout took about 10 minutes and the
+top's, from synthesis to GDS, about 14 minutes with 8 threads; `make
+signoff` on those layouts then took 1 h 27 min (15:10 to 16:37: the lane's
+sign-off, the top's and the own checks). The top's sign-off reads the
+lane's report for its `levels` check and the lanes' power, so it must start
+after the lane's has ended, as `make signoff` runs them.
 `scripts/channel_cuts.tcl` and `scripts/hold_cells.tcl` give the cut and
 hold-cell tables of the run records, and `scripts/record_figures.py` writes
 `runs/signoff.csv` from the sign-off reports.

@@ -114,7 +114,19 @@ on the same layouts. Started side by side, the lane's gave SIGNOFF PASS in
 this GDS") and ``record`` (power 148.78 mW against 239.75, the eight lanes'
 11.37 mW each left out), because the lane's run empties its folder as it
 starts, and the top's read it then. The top's sign-off then ran again on
-its own, after the lane's.
+its own, after the lane's (17:53 to 18:38), with the same figures. The
+verdict lines of the lane's run and of that last top run::
+
+    SIGNOFF PASS ofb_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN ofb_top (not signed off): 21 passed; open: routing, ir, drc, lvs,
+      parasitics, slack, electrical, constrained; not applicable: lock, frozen,
+      antenna, rebuilt, faults
+
+``lock`` is not applicable in those runs, because no lock file is found
+beside the clone. In the working checkout, where it is found, the lock
+check passed 2 of 2 items with the top's function checks on the final bench.
 
 ======================================= ============= =============
 Figure                                  Run 020       Run 021

@@ -9,8 +9,8 @@ to 18 from a second one. Rows 19 to 22 come from the review of the shared
 detour words that replaced the full crossbars (specification, section "Lane
 mapping"), which was reviewed in the same way against the requirements and
 the plan. Rows 23 to 28 come from the review of the registered detour chains
-that replaced those words. Rows 29 and 30 are protocol faults found after
-release 1.0, kept here in the same form. Where a covering run does not exist
+that replaced those words. Rows 29 to 37 are faults found after release 1.0,
+kept here in the same form. Where a covering run does not exist
 yet, the row names the run that will cover it.
 
 .. list-table::
@@ -202,3 +202,8 @@ yet, the row names the run that will cover it.
      - low
      - Only the LANE_UP that opens the lane writes the position, in the first cycle of its flush. REPAIR has no effect.
      - Bench run ``test=repair`` (``repair_at_lane_up``: no shifted word before LANE_UP, then position 3 in both directions), lane-down unit test (the position never changes outside ``lane_reset``)
+   * - 37
+     - A core reset while the transmit clock's edges move from 1 ps before to 2 ps after the core edges. The held reset request of row 33, which loads a cycle after the local reset, is what crosses into the transmit side, so the reset arrives a cycle late and lane 4 sends a data flit at the transmit edge after core edge E+6, E being the edge at which the synchronized core reset asserts.
+     - medium
+     - The synchronizer into the other side of each FIFO takes the local reset or the held request, so the reset crosses from the edge at which the local reset rises, a cycle ahead of the side's pointer reset, and the request still holds it for a gated side (specification, section "Clocks, resets and modes").
+     - Bench run ``test=reset_core`` (``reset_idle``: six core resets of 16 to 24 cycles with every transmit clock wandering by 1 ps an edge around the core edges; only idle words after E+6)

@@ -924,8 +924,13 @@ The top holds ``lane_reset`` for 16 cycles after the synchronized core reset
 ends, so every lane's FIFOs see the reset on both sides. Each side of a FIFO
 holds its reset request until the other side has echoed it back, and stays in
 reset until then, so a transmit or receive reset of a gated lane holds its
-FIFOs until LANE_UP opens the gate. With the clocks running the echo returns
-within the minimum. All port clocks must run during every reset.
+FIFOs until LANE_UP opens the gate. The synchronizer into the other side
+takes the side's reset or its held request, so the other side enters reset
+within 3 cycles of the edge at which the side's reset rises, a cycle ahead
+of the side's reset pointer. After a core reset that asserts at core edge
+E, every word at a lane's transmit pins at a ``clk_tx_i`` edge after core
+edge E+6 is idle until the lane initializes. With the clocks running the
+echo returns within the minimum. All port clocks must run during every reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``src_ready_s`` is low from the edge at which the synchronized core reset

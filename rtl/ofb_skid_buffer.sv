@@ -65,8 +65,10 @@ module ofb_skid_buffer
   logic [POSITION_BITS-1:0] used;
   logic                     read_reset_seen;
   logic                     write_request_q;
+  logic                     write_reset_source;
   logic                     write_request_echo;
   logic                     read_request_q;
+  logic                     read_reset_source;
   logic                     read_request_echo;
   logic                     do_load;
   logic                     do_write;
@@ -78,6 +80,11 @@ module ofb_skid_buffer
   // the request also reaches a side whose clock is gated. every local reset
   // lasts longer than the echo loop, so by its end an echo of an earlier
   // request has either fallen or been renewed by this one.
+  // the other side synchronizes the local reset or the held request, so the
+  // reset reaches it from the edge at which the local reset rises, a cycle
+  // ahead of this side's pointer reset. the request falls one cycle after
+  // the local reset ends, so the OR of the two can only dip if a local reset
+  // starts again one cycle after the last one ended.
   always_ff @(posedge write_clk) begin
     if (write_local_reset) begin
       write_request_q <= 1'b1;
@@ -86,9 +93,11 @@ module ofb_skid_buffer
     end
   end
 
+  assign write_reset_source = write_local_reset || write_request_q;
+
   ofb_sync2 u_write_reset_sync (
     .clk     (read_clk),
-    .in_async(write_request_q),
+    .in_async(write_reset_source),
     .out_sync(write_reset_seen)
   );
 
@@ -106,9 +115,11 @@ module ofb_skid_buffer
     end
   end
 
+  assign read_reset_source = read_local_reset || read_request_q;
+
   ofb_sync2 u_read_reset_sync (
     .clk     (write_clk),
-    .in_async(read_request_q),
+    .in_async(read_reset_source),
     .out_sync(read_reset_seen)
   );
 

@@ -70,8 +70,8 @@ reason = "levels from the core side, of which the repair position is held while 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_tx_n", "rst_rx_n", "lane_reset_q", "u_tx_fifo.write_request_q", "u_tx_fifo.read_request_q", "u_skid_buffer.write_request_q", "u_skid_buffer.read_request_q", "u_tx_fifo.u_write_reset_sync.stage2_q", "u_tx_fifo.u_read_reset_sync.stage2_q", "u_skid_buffer.u_write_reset_sync.stage2_q", "u_skid_buffer.u_read_reset_sync.stage2_q"]
-reason = "the link resets enter through their own synchronizers. Each side of a FIFO holds its reset request in a register until the other side echoes it, and the request and its echo are each synchronized into the other clock"
+from = ["rst_tx_n", "rst_rx_n", "lane_reset_q", "u_tx_reset_sync.stage2_q", "u_rx_reset_sync.stage2_q", "u_link_ctrl.skid_flush", "u_tx_fifo.write_request_q", "u_tx_fifo.read_request_q", "u_skid_buffer.write_request_q", "u_skid_buffer.read_request_q", "u_tx_fifo.u_write_reset_sync.stage2_q", "u_tx_fifo.u_read_reset_sync.stage2_q", "u_skid_buffer.u_write_reset_sync.stage2_q", "u_skid_buffer.u_read_reset_sync.stage2_q"]
+reason = "the link resets enter through their own synchronizers. Each side of a FIFO holds its reset request in a register until the other side echoes it; the other side synchronizes the local reset or that request, and the echo is synchronized back"
 
 [[crossing]]
 scheme = "qualified"

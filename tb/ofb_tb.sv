@@ -439,11 +439,16 @@ module ofb_tb;
       forever #5.0 clk_scan = !clk_scan;
   end
 
-  // transmit and receive clocks run at the core period with fixed phases, skewed slightly from lane to lane
+  // transmit and receive clocks run at the core period with fixed phases, skewed slightly from lane to lane.
+  // a test may move a transmit clock's phase: tx_adjust_ns lengthens the next low phase once.
+  real tx_adjust_ns [8];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_clocks
     initial begin
+      real low_ns;
       clk_tx[lane] = 1'b0;
       near_clk_tx[lane] = 1'b0;
+      tx_adjust_ns[lane] = 0.0;
       wait (clocks_started);
       if (!scan_run)
         #((0.31 * period_ns) + 0.013 * lane);
@@ -453,7 +458,9 @@ module ofb_tb;
         #(core_high);
         clk_tx[lane] = 1'b0;
         near_clk_tx[lane] = 1'b0;
-        #(core_low);
+        low_ns = core_low + tx_adjust_ns[lane];
+        tx_adjust_ns[lane] = 0.0;
+        #(low_ns);
       end
     end
 
@@ -1874,6 +1881,85 @@ module ofb_tb;
     recover_core_reset(1500);
     cycles_wait(300);
     run_far_resets();
+    run_reset_idle();
+  endtask
+
+  // the transmit clocks' edges wander by 1 ps an edge between 4 ps before and 3 ps after the core
+  // clock's edges, never on them, while wander_on is set. lane l starts at its own point of the
+  // 12-edge pattern.
+  localparam int WANDER_STEPS = 12;
+  localparam int WANDER_PS [WANDER_STEPS] = '{-4, -3, -2, -1, 1, 2, 3, 2, 1, -1, -2, -3};
+  logic        wander_on = 1'b0;
+  realtime     last_core_edge = 0.0;
+  // a core reset's idle window on the transmit pins: words at clk_tx edges after idle_from
+  logic        idle_watch = 1'b0;
+  realtime     idle_from = 0.0;
+  int unsigned idle_words [8];
+  int unsigned idle_flits [8];
+
+  always @(posedge clk_core)
+    last_core_edge = $realtime;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : tx_wander
+    int step = (5 * lane) % WANDER_STEPS;
+    int offset_ps;
+    always @(posedge clk_tx[lane]) begin
+      if (wander_on) begin
+        offset_ps = $rtoi(($realtime - last_core_edge) * 1000.0 + 0.5);
+        if (2 * offset_ps > $rtoi(period_ns * 1000.0 + 0.5))
+          offset_ps = offset_ps - $rtoi(period_ns * 1000.0 + 0.5);
+        step = (step + 1) % WANDER_STEPS;
+        tx_adjust_ns[lane] = real'(WANDER_PS[step] - offset_ps) / 1000.0;
+      end
+    end
+
+    always @(posedge clk_tx[lane]) begin
+      if (idle_watch && $realtime > idle_from && down_in[lane] != '0) begin
+        idle_words[lane] = idle_words[lane] + 1;
+        if (down_in[lane][WIRE_VALID])
+          idle_flits[lane] = idle_flits[lane] + 1;
+      end
+    end
+  end
+
+  // a core reset with every lane busy. the synchronized reset asserts at the second core edge E
+  // after rst_core_n falls, and every word at a lane's transmit pins at a clk_tx edge after core
+  // edge E+6 is idle until rst_core_n rises (specification, Clocks, resets and modes).
+  task automatic reset_idle_check(input int length_cycles);
+    for (int lane = 0; lane < LANES; lane++) begin
+      idle_words[lane] = 0;
+      idle_flits[lane] = 0;
+    end
+    tick();
+    #(0.2 * period_ns);
+    fork
+      core_reset_pulse(length_cycles);
+      begin
+        // core edges E-1, E, ..., E+6
+        repeat (8) @(posedge clk_core);
+        idle_from = $realtime;
+        idle_watch = 1'b1;
+        @(posedge rst_core_n);
+        idle_watch = 1'b0;
+      end
+    join
+    for (int lane = 0; lane < LANES; lane++) begin
+      assert (idle_words[lane] == 0)
+        else fail($sformatf("lane %0d sent %0d words other than idle, %0d of them data flits, after core edge E+6 of a %0d-cycle core reset",
+                            lane, idle_words[lane], idle_flits[lane], length_cycles));
+    end
+  endtask
+
+  task automatic run_reset_idle();
+    wander_on = 1'b1;
+    cycles_wait(40);
+    for (int trial = 0; trial < 6; trial++) begin
+      cycles_wait(100 + random_below(12));
+      reset_idle_check(16 + random_below(9));
+      recover_core_reset(1500);
+    end
+    wander_on = 1'b0;
+    cycles_wait(40);
   endtask
 
   task automatic far_core_reset(input int length_cycles);
@@ -3022,6 +3108,7 @@ module ofb_tb;
       end
       // the far core reset runs chain inside reset_core, because the bench is limited to twelve runs
       "reset_core":    run_reset_core();
+      "reset_idle":    run_reset_idle();
       "far_reset_after_core": run_far_reset_after_core();
       // the resets of a down lane join the transmit reset run, for the same reason
       "reset_tx": begin

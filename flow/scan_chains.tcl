@@ -124,7 +124,17 @@ dict for {port count} $chain_counts {
   foreach inst [dict get $flops_by_clock $port] {
     set name [$inst getName]
     if {[string match $sync_first_stage $name]} {
-      set second [$block findInst [string map {stage1_q stage2_q} $name]]
+      # synthesis may name the two stages by different cell kinds, so the
+      # second is found by the name of its register
+      set second NULL
+      regsub {stage1_q(\[[0-9]+\])?.*$} $name {stage2_q\1} second_name
+      foreach candidate [dict get $flops_by_clock $port] {
+        set candidate_name [$candidate getName]
+        if {$candidate_name eq $second_name || [string first "${second_name}\$" $candidate_name] == 0} {
+          set second $candidate
+          break
+        }
+      }
       if {$second eq "NULL"} {
         error "no second stage for $name"
       }

@@ -102,7 +102,7 @@ reason = "P is set at the first edge of the skid flush, and no pop can change it
 # layout names them again. the core chain ends in the domain that samples it.
 [[crossing]]
 scheme = "static"
-from = ["u_tx_fifo.u_read_echo_sync.stage2_q", "u_skid_buffer.read_position_seen_q[5]"]
+from = ["u_tx_fifo.u_read_echo_sync.stage2_q", "u_skid_buffer.read_position_seen_q[4]"]
 to = ["scan_out"]
 reason = "scan_out carries chain data only in shift mode. In functional mode the top samples each lane's scan_out on clk_core in its chain-end registers through an AND with scan_mode, which is 0, so no value from these registers is taken"
 

@@ -16,11 +16,11 @@ module ofb_staging (
 );
 
   logic [1:0][31:0] staged_mask;
+  logic [1:0]       staged_any_q;
+  logic [1:0]       staged_several;
   logic [1:0][4:0]  last_slot_q;
   logic [1:0][31:0] staged_after;
-  logic [1:0]       after_any;
-  logic [1:0][4:0]  first_after;
-  logic [1:0][4:0]  first_staged;
+  logic [1:0][5:0]  first_index;
   logic [1:0][4:0]  first_slot;
   logic [1:0][31:0] read_bits;
   logic [1:0][31:0] write_bits;
@@ -40,7 +40,7 @@ module ofb_staging (
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       write_port[port] = write_valid[port] & ~write_stale[port] & ~clear;
-      staged_any[port] = |staged_mask[port];
+      staged_any[port] = staged_any_q[port];
       // a flit already on its way to the collector register holds one credit not yet counted
       has_credit[port] = (read_valid[port] | deliver_valid[port]) ? credit_above_one[port]
                                                                   : credit_above_zero[port];
@@ -48,26 +48,36 @@ module ofb_staging (
     end
   end
 
+  // the lowest set bit of a vector by a tree of pairs, so that the depth
+  // grows with the log of the width; 0 when no bit is set
+  function automatic logic [5:0] lowest_set(input logic [63:0] bits);
+    logic [63:0]      valid;
+    logic [63:0][5:0] index;
+    valid = bits;
+    index = '0;
+    for (int level = 1; level <= 6; level++) begin
+      for (int node = 0; node < (64 >> level); node++) begin
+        index[node][level-1] = ~valid[2*node] & valid[2*node+1];
+        for (int bit_index = 0; bit_index < level - 1; bit_index++) begin
+          index[node][bit_index] = valid[2*node] ? index[2*node][bit_index] : index[2*node+1][bit_index];
+        end
+        valid[node] = valid[2*node] | valid[2*node+1];
+      end
+    end
+    return index[0];
+  endfunction
+
   // round-robin drain
   // a port takes the first staged slot after the one it read last, or the
-  // first staged slot when none lies after it
+  // first staged slot when none lies after it: the lowest set bit of the
+  // staged slots after the last read, with all staged slots above them
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       for (int slot = 0; slot < 32; slot++) begin
         staged_after[port][slot] = staged_mask[port][slot] & (5'(slot) > last_slot_q[port]);
       end
-      after_any[port] = |staged_after[port];
-      first_after[port] = '0;
-      first_staged[port] = '0;
-      for (int slot = 31; slot >= 0; slot--) begin
-        if (staged_after[port][slot]) begin
-          first_after[port] = 5'(slot);
-        end
-        if (staged_mask[port][slot]) begin
-          first_staged[port] = 5'(slot);
-        end
-      end
-      first_slot[port] = after_any[port] ? first_after[port] : first_staged[port];
+      first_index[port] = lowest_set({staged_mask[port], staged_after[port]});
+      first_slot[port] = first_index[port][4:0];
     end
   end
 
@@ -113,6 +123,45 @@ module ofb_staging (
       end
     end
   end
+
+  // whether a port has a staged slot, held in a register of its own so that
+  // the crossbar's admission does not wait for the OR of 32 mask bits. A read
+  // clears one staged slot and a write sets one, so after a read some slot
+  // stays staged only if the mask held two or more.
+  function automatic logic several_set(input logic [31:0] bits);
+    logic [31:0] any;
+    logic [31:0] two;
+    any = bits;
+    two = '0;
+    for (int level = 1; level <= 5; level++) begin
+      for (int node = 0; node < (32 >> level); node++) begin
+        two[node] = two[2*node] | two[2*node+1] | (any[2*node] & any[2*node+1]);
+        any[node] = any[2*node] | any[2*node+1];
+      end
+    end
+    return two[0];
+  endfunction
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      staged_several[port] = several_set(staged_mask[port]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear) begin
+      staged_any_q <= '0;
+    end else begin
+      for (int port = 0; port < 2; port++) begin
+        staged_any_q[port] <= write_port[port] | (read_port[port] ? staged_several[port] : staged_any_q[port]);
+      end
+    end
+  end
+
+  // judged from the first reset on, since the state before it is arbitrary
+  staged_any_matches: assert property (@(posedge clk) disable iff (reset)
+    $past(reset || staged_any_q == {|staged_mask[1], |staged_mask[0]})
+    |-> staged_any_q == {|staged_mask[1], |staged_mask[0]});
 
   // slot read last, 31 after reset so that the first search starts at slot 0
   always_ff @(posedge clk) begin

@@ -46,7 +46,7 @@ puts "scan clock nets kept: [llength $kept]"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -95,7 +95,7 @@ proc eco_locations {} {
 }
 
 proc eco_round {round} {
-  global eco_hold_trim_margin eco_resize_margin min_routing_layer max_routing_layer corners platform hold_cells
+  global eco_hold_trim_margin eco_resize_margin min_routing_layer max_routing_layer corners platform
   global_route -start_incremental
   set block [ord::get_db_block]
   set placed_before [eco_locations]
@@ -129,18 +129,18 @@ proc eco_round {round} {
   # then hold repair in both modes where any end misses; no cell is moved
   # but those that change. Registers may be sized here, since hold in the
   # shift mode is timed too.
-  # Delay cells serve hold alone. Left free, the sizing used an HB1xp67 as a
-  # new buffer on a routed net of 30 fF, 309 ps of delay (run 021).
+  # Delay cells serve hold alone, and only hold repair may use them
+  # (repair_hold, flow/load_corners.tcl). Left free, the sizing used an
+  # HB1xp67 as a new buffer on a routed net of 30 fF, 309 ps of delay
+  # (run 021).
   if {[info exists eco_resize_margin]} {
     set kept [get_cells -filter "ref_name =~ HB*" *]
     set_dont_touch $kept
-    set_dont_use $hold_cells
     source $::env(ECO_RESIZE_HOOK)
-    unset_dont_use $hold_cells
     unset_dont_touch $kept
   }
   if {[sta::worst_slack_cmd min] < 0} {
-    repair_timing -hold -hold_margin 0 -skip_cell_moves
+    repair_hold -hold_margin 0 -skip_cell_moves
   }
   set locked {}
   foreach inst [$block getInsts] {
@@ -228,10 +228,8 @@ if {[info exists eco_setup_margin]} {
 
   set kept [concat [all_registers -cells] [get_cells -filter "ref_name =~ HB*" *]]
   set_dont_touch $kept
-  set_dont_use $hold_cells
   repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap \
     -match_cell_footprint -skip_pin_swap
-  unset_dont_use $hold_cells
   unset_dont_touch $kept
 
   lassign [eco_slacks after] setup_after hold_after

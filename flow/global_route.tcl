@@ -21,7 +21,7 @@ if {![info exists route_design_repair] || $route_design_repair} {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -43,9 +43,20 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
-# delay cells that the barred patterns also cover, freed for hold repair
-if {[info exists hold_cells]} {
-  unset_dont_use $hold_cells
+
+# hold repair
+# The delay cells (hold_cells), which the barred patterns also cover, are
+# freed for hold repair alone. Freed for every repair, the setup repair at
+# the tree put 875 of them in as buffers, and one HB1xp67 on the path to the
+# output col_valid_2 took 164 ps (run 022's first top).
+proc repair_hold {args} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use $::hold_cells
+  }
+  repair_timing -hold {*}$args
+  if {[info exists ::hold_cells]} {
+    set_dont_use $::hold_cells
+  }
 }
 
 # constraints behind a built tree

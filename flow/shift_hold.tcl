@@ -160,7 +160,7 @@ if {[info exists ::env(FUNC_SDC)]} {
     report_checks -path_delay max -scenes func_$corner -group_path_count 1 -format end
   }
 }
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_hold -hold_margin $shift_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -703,7 +703,7 @@ puts "source port inputs: $branch_cells delay cells"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 
 # balance again
@@ -725,7 +725,7 @@ if {[llength $trims] > 0} {
   set_dont_touch [get_cells $trims]
   set_dont_touch [get_nets [lmap trim $trims {string cat $trim _net}]]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

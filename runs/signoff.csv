@@ -2,19 +2,19 @@ name,figure,value
 ofb_lane,bench_payload_gbps,544.1
 ofb_lane,bench_round_trip_cycles,24
 ofb_lane,bench_slot_loop_cycles,17
-ofb_lane,cell_area_um2,3172.8
+ofb_lane,cell_area_um2,3170.23
 ofb_lane,core_area_um2,4788.66
 ofb_lane,die_area_um2,4815.48
 ofb_lane,excepted_endpoints,652
 ofb_lane,exceptions,15
-ofb_lane,hold_slack_ns,0.010829
+ofb_lane,hold_slack_ns,0.011599
 ofb_lane,max_delays_ns,0.941
 ofb_lane,period_ns,0.941
-ofb_lane,power_mw,11.3715
-ofb_lane,setup_slack_ns,0.035632
-ofb_lane,synth_cells,17131
+ofb_lane,power_mw,11.3076
+ofb_lane,setup_slack_ns,0.064912
+ofb_lane,synth_cells,17164
 ofb_lane,timed_endpoints,19117
-ofb_lane,wire_length_um,99653.9
+ofb_lane,wire_length_um,95798.8
 ofb_top,bench_payload_gbps,544.1
 ofb_top,bench_round_trip_cycles,24
 ofb_top,bench_slot_loop_cycles,17

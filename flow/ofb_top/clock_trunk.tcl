@@ -678,11 +678,6 @@ for {set port 0} {$port < $src_ports} {incr port} {
     }
     set cell [insert_buffer -buffer_cell $src_branch_delay_cell -load_pins [get_pins $pin_name] \
       -buffer_name src_branch_${port}_$bit -net_name src_branch_${port}_$bit]
-    # The delay cell stands by the mux, so that the port buffer drives the
-    # wire from the port. Where the delay cell drove that wire, one of them
-    # took 225 ps for 14 fF on src_data_5[42], the second worst setup path
-    # of run 022's first top.
-    place_cell [$block findInst [get_full_name $cell]] [center_x $mux] [center_y $mux] PLACED
     lappend branch_delays $cell
     incr branch_cells
   }

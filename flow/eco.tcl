@@ -95,12 +95,39 @@ proc eco_locations {} {
 }
 
 proc eco_round {round} {
-  global eco_hold_trim_margin eco_resize_margin min_routing_layer max_routing_layer corners platform
+  global eco_hold_trim_margin eco_resize_margin min_routing_layer max_routing_layer corners platform port_buffer
   global_route -start_incremental
   set block [ord::get_db_block]
   set placed_before [eco_locations]
   set removed {}
   set touched {}
+
+  # port buffers
+  # The repair at the tree stage may take a port's buffer out again: in run
+  # 022's signed-off top, scan_mode met three AND2 cells directly. Every
+  # input port, clock ports left out, that meets a cell other than a buffer
+  # or a lane pin gets a buffer back.
+  if {$round == 1 && [info exists port_buffer]} {
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[regexp {^clk_} $name]} continue
+      set unbuffered 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          set unbuffered 1
+        }
+      }
+      if {!$unbuffered} continue
+      set net_name [$net getName]
+      lappend touched $net_name
+      set cell [insert_buffer -buffer_cell $port_buffer -net [get_nets [string map {[ \\[ ] \\]} $net_name]] \
+        -buffer_name eco_port_buffer -net_name eco_port_net]
+      puts "eco: port $name buffered by [get_full_name $cell]"
+    }
+  }
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
   puts "eco trim: [llength $paths] late endpoints at the slow corner"
   set candidates {}

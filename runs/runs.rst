@@ -383,6 +383,46 @@ extracted wires.
      - 
      - 2,209 router markers, 129 DRC
      - 8,501
+   * - 022
+     - 370bc2a
+     - ofb_lane
+     - sign-off (PASS)
+     - +64.9
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 3,170
+   * - 022
+     - 6cb4b0c
+     - ofb_top
+     - routed, ECO (trial, flow's extraction)
+     - -87.7
+     - -208
+     - +10.5
+     - 
+     - 1,515 router markers
+     - 
+   * - 022
+     - b617745
+     - ofb_top
+     - routed, ECO (trial, flow's extraction)
+     - -28.4
+     - -264
+     - +11.1
+     - 
+     - 1,599 router markers
+     - 
+   * - 022
+     - 71c30a5
+     - ofb_top
+     - sign-off (OPEN)
+     - +3.5
+     - 0
+     - +10.7
+     - 
+     - 1,613 router markers, 38 DRC
+     - 8,606
 
 Records
 -------
@@ -397,4 +437,5 @@ Each run that decided something has a record beside this file:
 015_scan_clock_and_crossings.rst (trials only, no sign-off run),
 016_signoff_of_015.rst, 017_eco_and_input_delays.rst,
 018_chain_ends_and_source_enable.rst, 019_routed_hold_trim.rst,
-020_trim_margin.rst and 021_port_faults.rst.
+020_trim_margin.rst, 021_port_faults.rst and
+022_fifo_reset_and_staging.rst.

@@ -13,36 +13,47 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Routed top level](doc/layout_top_routed.png)
 
-The routed top of run 021, drawn by OpenROAD from its final DEF.
+The routed top of run 022, drawn by OpenROAD from its final DEF.
 
 Release 1.0 is commit f6be090 (run 013, runs/013_release.rst). The figures
-below come from run 021 (runs/021_port_faults.rst), which laid both levels
-out again after the repairs of six faults found at the top's ports: the
-layouts of commit 5fe3586, whose layout inputs are those of every later
-commit, signed off by `make signoff` in a clean checkout of commit 9d0bf4d
-with 8 threads, and again at commit 17fa970, after the recorded figures
-took run 021's, by its two sign-off commands, the lane's first. The lane is signed off
-(SIGNOFF PASS: setup +35.6 ps, hold +10.8 ps, drop 0.22%). **The top is not
-signed off** (SIGNOFF OPEN). At sign-off it misses setup by 52.0 ps at the
-slow corner (357 of 21,231 endpoints, -5.414 ns in all), on paths from a
-source port's resend register into the allocator, the allocator's chain
-words, a staging memory's read address from the new round-robin pick and a
-source port's ready register; its outputs and hold are met (+9.3 ps at the
-fast corner). Its routing leaves 2,209 router markers, 1,378 of them at the
-staging memories' pins, with 129 DRC markers and 160 shorts, 83 pins break
-the slew limit at the slow corner, and the static IR drop is 3.28% on VSS
-against 2.0%. Two pending rows are `tool:` rows with an own check standing
-in. The own checks `clock-report` (the insertion window alone) and
-`flat-timing` fail on their pending rows. The hand-off views and the notes
-for chip integration are in doc/integration.rst.
+below come from run 022 (runs/022_fifo_reset_and_staging.rst), which laid
+both levels out again after the lane FIFOs' unit reset was made to reach the
+other side within the specification's 3 cycles: the layouts of commit
+71c30a5, whose layout inputs are those of every later commit (the lane
+built at commit 370bc2a in a clone with an empty build folder, the top's
+synthesis at 6cb4b0c there, and the top's layout at commit 2a9a459 and its
+ECO and final stages at 71c30a5 in a second clone given a copy of that
+build folder; 8 threads throughout), signed off in the second clone by the
+two sign-off commands of `make signoff`, the lane's at commit 8c9c052 and the
+top's at commit 6e757e7, each after the recorded figures had taken this
+run's. The lane is signed off
+(SIGNOFF PASS: setup +64.9 ps, hold +11.6 ps, drop 0.25%). **The top is not
+signed off** (SIGNOFF OPEN), but it now meets timing at sign-off: setup
++3.5 ps at the slow corner and hold +10.7 ps at the fast corner, in both
+modes. Its routing leaves 1,613 router markers, 1,284 of them at the staging
+memories' pins, with 38 DRC markers and 74 shorts, 14 pins break the slew
+limit at the slow corner, and the static IR drop is 3.27% on VSS against
+2.0%. Two pending rows are `tool:` rows with an own check standing in; both
+were tried again with sign-off 1.6d and fail as before. The own checks
+`clock-report` (the insertion window and the block skew at the slow corner)
+and `flat-timing` (shift hold at the fast corner) fail on their pending
+rows. The hand-off views and the notes for chip integration are in
+doc/integration.rst.
 
-Against run 020 the top misses setup by 13.6 ps more and at six times the
-endpoints, and its slew misses rose from 14 to 83; its router markers, DRC
-markers and shorts fell, and the clock's block skew (95.9 ps) and the gate
-spread (22.9 ps) now meet their targets. Run 021 also bars delay cells from
-the ECO's sizing and threshold-voltage swaps, after the sizing had used one
-as a new buffer on a routed net of 30 fF (309 ps) on the first top of the
-run. The commits after 17fa970 change the run records, this README and the
+Against run 021 the top went from -52.0 ps of setup on 357 endpoints
+(-5.414 ns in all) to no late endpoint, and flat functional timing across
+both levels now passes (+5.5 ps); its slew misses fell from 83 to 14, router
+markers from 2,209 to 1,613, DRC markers from 129 to 38 and shorts from 160
+to 74. The clock's block skew at the slow corner rose from 95.9 to 112.6 ps
+(the target is 100), and the flat shift hold at a lane's transmit reset
+synchronizer from -8.5 to -11.4 ps. Three changes came with the new layout:
+the staging pick and flag were reshaped without changing a cycle, the flow
+now frees the delay cells for hold repair alone (its setup repair had used
+875 of them as buffers), and the ECO puts back a port buffer that the
+tree stage's repair had taken out. Three tops were built; which of their
+differences came from these changes and which from the placer's new start
+is not known (see the weakness on the spread between placements). The
+commits after 6e757e7 change the run records, this README and the
 pictures.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
@@ -68,45 +79,49 @@ a port's staged flits in round-robin slot order, a moved source keeps
 while its down lane's resend runs, both lane FIFOs hold a side's reset until
 the other side has echoed it, a down lane requests no NACK and posts no
 received word, and the repair position is written only by LANE_UP
-(runs/021_port_faults.rst).
+(runs/021_port_faults.rst). In run 022 the synchronizer into the other
+side of each lane FIFO takes the side's local reset or its held request, so
+that a unit reset crosses within the stated 3 cycles again (design review
+row 37, with a bench test that fails on the RTL of commit 5898e34), and the
+staging memories' staged flag became a register and their round-robin pick
+a tree, both with every cycle as before
+(runs/022_fifo_reset_and_staging.rst).
 
 ## Targets
 
-Figures come from run 021 (runs/runs.rst): the layouts of commit 5fe3586,
-`make signoff` on them in a clean checkout of commit 9d0bf4d with 8 threads,
-which signed both levels off (`build/signoff/<level>/report.json`) and ran
-the project's own checks on the same layouts, and the two sign-off commands
-again at commit 17fa970, lane first, whose verdicts and mutant figures are
-given.
+Figures come from run 022 (runs/runs.rst): the layouts of commit 71c30a5,
+the lane's sign-off at commit 8c9c052 and the top's at commit 6e757e7
+(`build/signoff/<level>/report.json`), whose verdicts and mutant figures
+are given, and the project's own checks on the same layouts.
 
 | Target | Required | Measured | Met |
 |---|---|---|---|
-| Clock, lane | 941 ps | setup +35.6 ps, hold +10.8 ps (sign-off, all corners and both modes) | yes |
-| Clock, top | 941 ps | setup -52.0 ps at the slow corner (357 endpoints, -5.414 ns in all), outputs met; typical and fast met; hold +9.3 ps at the fast corner (sign-off, both modes, lanes by their timing views) | no |
-| Clock, flat across both levels | 941 ps | functional setup -58.3 ps at the slow corner at an allocator chain word, functional hold +10.4 ps at the fast corner; shift hold -8.5 ps at the fast corner at a lane 3 reset synchronizer, +11.1 ps at the slow one | no |
+| Clock, lane | 941 ps | setup +64.9 ps, hold +11.6 ps (sign-off, all corners and both modes) | yes |
+| Clock, top | 941 ps | setup +3.5 ps at the slow corner, +134.8 typical and +201.9 fast, no late endpoint; hold +10.7 ps at the fast corner (sign-off, both modes, lanes by their timing views) | yes |
+| Clock, flat across both levels | 941 ps | functional setup +5.5 ps at the slow corner, functional hold +11.3 ps at the fast corner; shift hold -11.4 ps at the fast corner at lane 2's transmit reset synchronizer, +13.5 ps at the slow one | no |
 | Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded (bench `test=workload`) | yes |
 | Credit round trip | within `SKID_DEPTH` (26) | 24 cycles (bench `test=workload`) | yes |
 | Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles (bench `test=workload`) | yes |
-| Lane cells | about 20,000 | 17,131 after synthesis | yes |
-| Top cells, own | about 20,000 | 41,262 after synthesis, twice the plan, and 1,262 over the ceiling of 40,000 that the architecture plan takes for the synthesized count | no |
+| Lane cells | about 20,000 | 17,164 after synthesis | yes |
+| Top cells, own | about 20,000 | 41,800 after synthesis, twice the plan, and 1,800 over the ceiling of 40,000 that the architecture plan takes for the synthesized count | no |
 | Macros | 20 | 16 fakeregfile_32x46, 4 fakeregfile_128x64 | yes |
-| Utilization at start | lane 58%, top 52% | 59.9%, 53.0% (`make check-layout`) | yes |
-| Utilization after placement | own bar: lane 68%, top 62% | 62.0%, 59.5% (`make check-layout`) | yes |
+| Utilization at start | lane 58%, top 52% | 59.9%, 53.4% (`make check-layout`) | yes |
+| Utilization after placement | own bar: lane 68%, top 62% | 61.9%, 59.8% (`make check-layout`) | yes |
 | Channels between lanes | at most 12 um | 9.504 um | yes |
 | Aspect ratio | about 3.5:1 | 463.968 x 127.98 um, 3.63:1 (59,379 um2 against the goal of 61,000) | yes |
-| SLVT share | at most 28% of cells | lane 0.3%, top 7.3% after placement (`make check-layout`) | yes |
-| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 2,067 markers left by the router (2,209 at sign-off, 1,378 of them at the staging memories' pins, and 160 shorts) | lane yes, top no |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.22%; top 2.84% (VDD) and 3.28% (VSS), at lane 7's supply pins | lane yes, top no |
-| clk_core insertion | 450 to 550 ps at every flop and macro pin | 475.3 to 585.8 ps at the slow corner (flat, routed); the replay region ends at 585.8 ps, the staging region at 580.3 and the ungated taps at 575.8 | no |
-| clk_core skew | 100 ps across the block, 80 ps in a lane | 95.9 ps across the block, 40.4 ps in the worst lane (slow corner); 84.5 ps typical and 83.9 fast across the block | yes |
-| Gate clock-pin arrivals | within 30 ps | 22.9 ps at the slow corner, 18.9 typical, 17.2 fast | yes |
-| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +73.6 ps, worst hold +213.4 ps, over all corners and both modes; every gate forced on | yes |
-| clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 125.5 and 22.9 ps, clk_rx 248.3 and 39.9 ps (slow corner, worst lane) | yes |
+| SLVT share | at most 28% of cells | lane 0.3%, top 6.2% after placement (`make check-layout`) | yes |
+| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 1,556 markers left by the router (1,613 at sign-off, 1,284 of them at the staging memories' pins, and 74 shorts) | lane yes, top no |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.23% (VDD) and 0.25% (VSS); top 2.82% (VDD) and 3.27% (VSS), at lane 7's supply pins | lane yes, top no |
+| clk_core insertion | 450 to 550 ps at every flop and macro pin | 461.4 to 590.1 ps at the slow corner (flat, routed); the staging region ends at 590.1 ps, the replay region at 582.6 and the ungated taps at 564.4 | no |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 112.6 ps across the block at the slow corner, 95.3 typical and 90.1 fast; 42.2 ps in the worst lane | no |
+| Gate clock-pin arrivals | within 30 ps | 26.7 ps at the slow corner, 22.7 typical, 20.4 fast | yes |
+| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +127.4 ps, worst hold +197.6 ps, over all corners and both modes; every gate forced on | yes |
+| clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 121.3 and 20.4 ps, clk_rx 246.5 and 40.2 ps (slow corner, worst lane) | yes |
 | Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.4% and 97.9% | yes |
-| Mutants | at their bars | lane 96.7% (bar 85%) and 90.0% in control (bar 70%); top 93.3% and 100% in control (sign-off at commit 17fa970) | yes |
+| Mutants | at their bars | lane 96.7% (bar 85%) and 90.0% in control (bar 70%); top 93.3% and 100% in control | yes |
 | Scan shift | every chain at both levels | 3 chains a lane and 28 at the top flushed (`make scan-sim-ofb_lane scan-sim-ofb_top`) | yes |
 | Four-state run after reset | no control output unknown | lane and top gate netlists pass (`make xprop-ofb_lane xprop-ofb_top`) | yes |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN: routing, drc, lvs, ir, slack, electrical, parasitics and constrained fail on their rows in `signoff/pending` (parasitics and electrical's port_buffers item as `tool:` rows with `port-contact` and `port-buffers` standing in, constrained with `flat-timing` standing in) | lane yes, top no |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN: routing, drc, lvs, ir, electrical, parasitics and constrained fail on their rows in `signoff/pending` (parasitics and electrical's port_buffers item as `tool:` rows with `port-contact` and `port-buffers` standing in, constrained with `flat-timing` standing in) | lane yes, top no |
 
 The clock window is judged at the slow corner. The typical and fast corners
 are reported without a verdict, because a tree centered on 500 ps at the slow
@@ -144,7 +159,7 @@ Known weaknesses that no check shows yet:
   stay open and are covered by no run: two far core resets within one
   initialization with lanes held in resets across each, and a lane
   restarted at this end after it came up and before its far end came up.
-- Five mutants survive the draws of run 021. Lane 15 (the control mailbox
+- Five mutants survive the draws of runs 021 and 022. Lane 15 (the control mailbox
   loaded in every receive cycle) and lane 101 (`become_up` without its reset
   term, lane 98 of earlier draws) are shown not to reach the ports in
   runs/011_hold_cells_and_straps.rst. Top 24 (runs 012 and 013) holds the
@@ -171,13 +186,18 @@ Known weaknesses that no check shows yet:
   017 and 018 gave -157.6, -48.8 and -150.2 ps; the trial layouts of runs
   015, 017 and 018 ranged from -20.0 to -442.7 ps on the flow's extraction.
   Run 019 kept run 018's layout and narrowed the miss by the ECO alone;
-  a variant of the ECO with a third round gave 14 ps more on a trial.
+  a variant of the ECO with a third round gave 14 ps more on a trial. The
+  three tops of run 022 ended at -87.7, +10.4 and -28.4 ps after the ECO
+  on the flow's extraction, and the one whose global routes were best
+  (+7.2 ps) ended at -28.4 ps.
 - The lock sets `cells = 40000` for each level, against the specification's
   20,000 a level, so the size check passes the top at twice the plan. The
-  top of runs 018 to 020 synthesized to 40,313 cells and that of run 021,
-  with the repairs of its six faults, to 41,262, 1,262 over the 40,000 that the
-  architecture plan takes as the ceiling of the synthesized count; the
-  sign-off's size check allows 1.5 times the locked figure.
+  top of runs 018 to 020 synthesized to 40,313 cells, that of run 021,
+  with the repairs of its six faults, to 41,262, and that of run 022, with
+  the staging memories' registered flag and tree pick, to 41,800, 1,800 over
+  the 40,000 that the architecture plan takes as the ceiling of the
+  synthesized count; the sign-off's size check allows 1.5 times the locked
+  figure.
 - The detour chains keep a moved source within 64 cycles only for runs of up
   to three adjacent down lanes; in a longer run of k lanes a source is sure
   of one flit in 2^(k+1) cycles. That the ring of a chain never fills rests
@@ -216,7 +236,8 @@ Known weaknesses that no check shows yet:
   which the corners do not scale). Cells placed at the clock stage on
   placement estimates ended on nets that the router took round (185 um for
   a hop of 8 um in run 018). The ECO now takes such cells off late paths
-  where hold allows (64 in run 021, 201 in run 020, 231 at the smaller margin of run 019); launching the write data from
+  where hold allows (1 in run 022, where no path was late, 64 in run 021,
+  201 in run 020, 231 at the smaller margin of run 019); launching the write data from
   registers on the memory's own clock branch has not been built.
 - The router's own repair on the routed top keeps nothing: in runs 018 to
   020 the router rested after two starts that left over 2,600 violations
@@ -230,9 +251,12 @@ Known weaknesses that no check shows yet:
   the trimmed source port input registers in run 019 (-2.8 ps against +3.4
   ps at the fast corner); with the margin at 16 ps, the flat hold at the
   fast corner is +2.8 ps in run 020 and +10.4 ps in run 021.
-- The worst setup paths of the top start at the core reset synchronizer or
-  at the allocator's grant registers and pass through several high-fanout
-  control nets, each a buffer tree across the strip, within one cycle; at
+- The top meets setup by 3.5 ps at sign-off (run 022), at a source
+  port's input register, and a new placement can miss again (see above).
+  Up to run 021 the worst setup paths started at the core reset
+  synchronizer or at the allocator's grant registers and passed through
+  several high-fanout control nets, each a buffer tree across the strip,
+  within one cycle; at
   global routing their wires cost 1.2 to 7 ps/um against 0.34 on the best
   layers (run 017). Routing those trees on M4 to M7, and the repair at high
   effort, improved global routing on a trial, but the first did not hold
@@ -260,14 +284,22 @@ Known weaknesses that no check shows yet:
   flush resets both of its sides with every clock running before any pop;
   the receive part of the bench test `reset_down_lane` passes on the old
   RTL too. The reset request's echo relies on every local reset lasting
-  longer than the echo loop (about 7 cycles); the link resets' 8-cycle
+  longer than the echo loop (about 6 cycles); the link resets' 8-cycle
   minimums, the 16 cycles of `lane_reset` and the skid flush's 8 or more all
   do, and a shorter one could let an old echo end a new request early. The test `resend_order`
   caught the old fault on lane 7 only (seed 1), and `moved_ready` covers
   lane 2 and lanes 6 and 7, not every set of down lanes.
-- The round-robin pick of the staging memories added logic to their read
-  address: a staging read address is among the worst setup paths of run
-  021 (-44.3 ps at sign-off).
+- Each FIFO side's synchronizer into the other side takes the OR of the
+  local reset and the held request (run 022). The request falls one cycle
+  after the local reset ends, so the OR can only dip if a local reset rises
+  again one cycle after the last one ended, which `lane_reset` may do when
+  one flush follows another. The other side's first stage may then take a 0 in
+  that glitch, and that side may leave its reset for one cycle; both of its
+  pointers then stand at their reset values, so it moves no word. This rests
+  on reading the RTL; no test makes the glitch. The bench test
+  `reset_idle` shows the stated latency only from the core side into the
+  transmit side; the other three directions have no test that the ports
+  can show.
 - The link CRC does not catch every word that is read at the wrong repair
   position: a scratch model of the CRC, not kept in the project, found that
   about half of the INIT words shifted at one position from 0 to 41 still
@@ -305,10 +337,10 @@ port_buffers item on the 1,480 top ports that meet a lane pin, whose buffer
 stands inside the lane (`signoff/pending`). `flat-timing` also stands in
 for the sign-off's `constrained` check on the shift paths into the 16
 registers at the ends of the lanes' link chains, which a lane's timing view
-cannot show. In run 021 the lane's layout took about 10 minutes and the
-top's, from synthesis to GDS, about 14 minutes with 8 threads; `make
-signoff` on those layouts then took 1 h 27 min (15:10 to 16:37: the lane's
-sign-off, the top's and the own checks). The top's sign-off reads the
+cannot show. In run 022 the lane's layout took about 7 minutes and the
+top's, from floorplan to GDS, about 12 minutes with 8 threads; the lane's
+sign-off took about 23 minutes with 6 jobs beside a layout run, the top's
+about 39 minutes with 8 jobs, and the own checks about 10 minutes. The top's sign-off reads the
 lane's report for its `levels` check and the lanes' power, so it must start
 after the lane's has ended, as `make signoff` runs them.
 `scripts/channel_cuts.tcl` and `scripts/hold_cells.tcl` give the cut and

@@ -118,8 +118,9 @@ Sign-off
 --------
 
 The sign-off commands of ``make signoff`` ran in the clone that built the
-top, lane first. The lane's first run (commit 6cb4b0c, in the clone that
-built the lane) failed only ``record``, on its setup slack and wire length
+top, lane first (the lane's from 20:15 to 20:37, the top's last one from
+21:27 to 22:04, with 6 and 8 jobs). The lane's first run (commit 6cb4b0c,
+in the clone that built the lane) failed only ``record``, on its setup slack and wire length
 against run 021's figures; after its rows in ``runs/signoff.csv`` took this
 run's (commit 8c9c052) it gave SIGNOFF PASS. The top's first run failed
 ``slack`` only because nothing failed under its pending row, and

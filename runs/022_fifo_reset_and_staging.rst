@@ -74,7 +74,9 @@ Flow
 - ECO: in its first round every input port that meets a cell other than a
   buffer gets a port buffer back. On the signed-off top the tree stage's
   repair had taken out the buffer of ``scan_mode``, which ``make
-  port-buffers`` failed.
+  port-buffers`` failed. With the buffer in, the ECO found one late
+  endpoint, took one hold cell off its path, changed 102 and then 11 cells
+  in its two rounds and swapped no cell's threshold voltage.
 - A third top placed each source data delay cell by its input mux (commit
   b617745) and was taken back (commit d2d24a8), see below.
 

@@ -53,8 +53,11 @@ now frees the delay cells for hold repair alone (its setup repair had used
 tree stage's repair had taken out. Three tops were built; which of their
 differences came from these changes and which from the placer's new start
 is not known (see the weakness on the spread between placements). The
-commits after 6e757e7 change the run records, this README and the
-pictures.
+ECO stage (flow/eco.tcl) runs in every build: on this layout it put back
+the buffer of `scan_mode`, took one hold cell off a late path and swapped
+no cell's threshold voltage. No ECO script or metal patch serves an
+earlier layout alone, so none stands outside the build. The commits after
+6e757e7 change the run records, this README and the pictures.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for

@@ -253,7 +253,8 @@ Known weaknesses that no check shows yet:
   their views. Flat timing across both levels read hold about 6 ps lower at
   the trimmed source port input registers in run 019 (-2.8 ps against +3.4
   ps at the fast corner); with the margin at 16 ps, the flat hold at the
-  fast corner is +2.8 ps in run 020 and +10.4 ps in run 021.
+  fast corner is +2.8 ps in run 020, +10.4 ps in run 021 and +11.3 ps in
+  run 022.
 - The top meets setup by 3.5 ps at sign-off (run 022), at a source
   port's input register, and a new placement can miss again (see above).
   Up to run 021 the worst setup paths started at the core reset

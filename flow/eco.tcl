@@ -18,7 +18,8 @@ if {[file exists $::env(FLOW_DIR)/$design/eco_settings.tcl]} {
 # clock-to-output would take hold slack from the scan paths. Hold cells keep
 # theirs too, since the repair counts a delay cell and a buffer of like size
 # as one footprint, and their pins differ. A swap to any other cell than the
-# same one of another threshold voltage stops the stage. If the swaps leave a
+# same one of another threshold voltage, whose pins may lie elsewhere, is
+# taken back (BUFx4f to BUFx5 on a trial of run 023). If the swaps leave a
 # hold miss at any corner that was not there before, every swap is taken
 # back and the stage says so.
 proc eco_masters {} {
@@ -261,6 +262,7 @@ if {[info exists eco_setup_margin]} {
 
   lassign [eco_slacks after] setup_after hold_after
   set swapped {}
+  set taken_back 0
   dict for {name master} [eco_masters] {
     if {![dict exists $before $name]} {
       error "eco: instance $name was added, which a swap of threshold voltage never does"
@@ -270,7 +272,11 @@ if {[info exists eco_setup_margin]} {
       regsub {_ASAP7_75t_(R|L|SL)$} $was {} was_cell
       regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {} new_cell
       if {$was_cell ne $new_cell} {
-        error "eco: $name went from $was to [$master getName], not a swap of threshold voltage"
+        # a cell of like footprint whose pins may lie elsewhere
+        puts "eco: $name went from $was to [$master getName], not a swap of threshold voltage; taken back"
+        [[ord::get_db_block] findInst $name] swapMaster [dict get $before $name]
+        incr taken_back
+        continue
       }
       dict lappend swapped [[dict get $before $name] getName]->[$master getName] $name
     }
@@ -280,6 +286,9 @@ if {[info exists eco_setup_margin]} {
     incr count [llength $names]
   }
   puts "eco: $count cells swapped"
+  if {$taken_back > 0} {
+    lassign [eco_slacks "after $taken_back other swaps were taken back"] setup_after hold_after
+  }
   dict for {kind names} $swapped {
     puts [format "eco:   %4d %s" [llength $names] $kind]
   }

@@ -79,7 +79,11 @@ replay taps              8 BUFx16f                  at the middle of each column
 staging spine            3 BUFx16f, LVT             built like the trunk, in the
                                                     channels in run 014 (Known limits)
 staging leaves           4 BUFx24, LVT              at each staging memory's clock pins
-staging tap              1 BUFx16f                  beside the staging gate
+staging column buffer    1 BUFx16f, LVT             halfway between the westmost and
+                                                    eastmost staging tap
+staging taps             1 BUFx16f a lane column    at the middle of the column's
+                         that holds staging         staging and scoreboard registers
+                         registers (6 in run 023)
 trees below taps         494 buffers                by the tree builder
 delay buffers            88 BUFx2, BUFx3, BUFx4     in front of the trunk root and of
                          of all three flavours      each lane pin, tap and leaf
@@ -107,7 +111,13 @@ four memory clock pins alone. The replay registers of a column get a tree
 from a tap one spine level above the memory leaf, because the tree builder's
 tree is one level deeper than a leaf. The staging memories stand in the
 channels of their collector pairs, under the strip, so they get a leaf each
-on a spine of their own. Their registers take one tree from a tap beside the gate.
+on a spine of their own. Their registers, which span about 260 um of the
+strip, are split by lane column like the replay registers: each column's
+registers get a tap at their middle, and every tap hangs on one buffer
+halfway across the taps, which the staging gate drives beside the memory
+spine. Up to run 022 they took one tree from a tap beside the gate, five
+levels of the tree builder's buffers and 303 ps to the latest register,
+which set the block's latest arrival (590.1 ps) and its skew.
 
 Every other top register is taken off the mux output and moved to the
 ungated tap of its lane column. The taps stand beside the lane gates on the
@@ -141,6 +151,21 @@ root took one buffer, because the latest groups lacked little, and the
 groups took 87 more. Repair then shifts some groups by a few
 picoseconds, so the early ones are padded again after it and hold is
 repaired once more.
+
+Routed wires then move the groups apart: in run 022 the lanes ended 4 to 15
+ps later than the stage foresaw, the replay taps 30 to 45 ps and the single
+staging tap 54 ps. So the ECO on the routed database balances once more
+in its first round (``flow/ofb_top/clock_balance.tcl``, named by
+``flow/ofb_top/eco_settings.tcl``). On the extracted wires it brings each
+group's center within 3 ps of the median center of all groups at the slow
+corner, by giving one of the group's delay buffers another size or
+flavour, adding one behind the last, or taking one out; the trim and repair
+of the ECO then see the clock as it will stand. It changes only nets that
+serve one group: a delay buffer whose input net has other loads (the
+trunk, a spine, the staging column net) keeps its size, and a group with no
+delay buffer of its own is left as it is, because a shared net routed again
+takes another way (the staging column net grew from 281 to 425 um on a trial
+of run 023, and its taps came about 30 ps later).
 
 The window is narrow for the derates. At the slow corner a clock path's early
 arrival is about 0.87 of its late one, so a group of about 500 ps spans 75 to

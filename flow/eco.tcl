@@ -4,9 +4,10 @@ if {[file exists $::env(FLOW_DIR)/$design/eco_settings.tcl]} {
   source $::env(FLOW_DIR)/$design/eco_settings.tcl
 }
 
-# ECO on the routed database, in two parts: rounds that take hold cells off
-# late paths, size and buffer, and route the touched nets again (where the
-# level's eco_settings.tcl gives eco_hold_trim_margin), then
+# ECO on the routed database, in two parts: rounds that balance the clock
+# (in the first round, where the level's eco_settings.tcl names its script in
+# eco_clock_balance), take hold cells off late paths, size and buffer, and
+# route the touched nets again (where it gives eco_hold_trim_margin), then
 # threshold-voltage swaps (where its settings give eco_setup_margin). A level
 # that gives neither passes its database on unchanged.
 #
@@ -129,6 +130,14 @@ proc eco_round {round} {
       puts "eco: port $name buffered by [get_full_name $cell]"
     }
   }
+  # clock balance on the extracted wires, where the level's settings name
+  # the script that holds it; the trim and repair below then see the clock
+  # as it will stand
+  if {$round == 1 && [info exists ::eco_clock_balance]} {
+    source $::env(FLOW_DIR)/$::design/$::eco_clock_balance
+    lappend touched {*}[clock_balance]
+  }
+
   set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
   puts "eco trim: [llength $paths] late endpoints at the slow corner"
   set candidates {}

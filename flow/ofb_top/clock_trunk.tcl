@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load_corners.tcl
+source $::env(FLOW_DIR)/ofb_top/clock_groups.tcl
 set_wire_rc -signal -layers $signal_wire_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
@@ -363,18 +364,28 @@ foreach leaf $replay_leaves {
 }
 
 # staging and scoreboard region
-# The memories get a leaf each and a spine like the replay memories', the
-# registers a tap beside the gate.
-set staging_registers {}
+# The memories get a leaf each and a spine like the replay memories'. The
+# registers get a tap in each lane column that holds any, at their center,
+# and every tap hangs on one buffer halfway across them, which the gate
+# drives. One tap beside the gate, with its registers spread over 260 um,
+# took 303 ps to its latest register through five levels of the tree
+# builder's buffers, 54 ps more when routed than placement foresaw, and set
+# the block's latest insertion and its skew (run 022). Hung one spine level
+# above the memory leaves, the taps shared the spine root's net of about
+# 400 um with the memories, and the eastern ones came in 15 ps past the
+# target at the stage, with no room for delay; on a spine of their own, the
+# pairing of six taps took up to 250 um of wire to a tap (trials of run 023).
+# The registers are listed before the memory spine's root joins the gate's
+# net.
+set staging_columns [dict create]
 foreach pin [loads $staging_net] {
   if {[[[$pin getInst] getMaster] getName] ne $staging_master} {
-    lappend staging_registers $pin
+    dict lappend staging_columns [nearest_lane [center_x [$pin getInst]]] $pin
   }
 }
-set staging_tap [add_buffer $tap_buffer clock_staging_tap [expr {$middle_x + 3.0}] [expr {$gate_y + 1.0}] $staging_registers]
-[$staging_tap findITerm A] connect $staging_net
-set staging_taps [list $staging_tap]
-lappend tap_nets clock_staging_tap_net
+if {[dict size $staging_columns] == 0} {
+  error "no register on the staging gate"
+}
 set staging_leaves {}
 set spine_leaves {}
 foreach inst [lsort -command {apply {{a b} {expr {[center_x $a] < [center_x $b] ? -1 : 1}}}} $staging_macros] {
@@ -391,6 +402,32 @@ foreach inst [lsort -command {apply {{a b} {expr {[center_x $a] < [center_x $b] 
 }
 set staging_root [build_tree clock_staging_spine $spine_leaves $trunk_buffer [expr {($trunk_y + $spine_y) / 2.0}] 1]
 [$staging_root findITerm A] connect $staging_net
+
+set staging_taps {}
+set tap_inputs {}
+set west ""
+set east ""
+dict for {index pins} [lsort -stride 2 -integer -index 0 $staging_columns] {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set x [expr {$x + [center_x [$pin getInst]] / [llength $pins]}]
+    set y [expr {$y + [center_y [$pin getInst]] / [llength $pins]}]
+  }
+  set tap [add_buffer $tap_buffer clock_staging_tap_$index $x $y $pins]
+  lappend staging_taps $tap
+  lappend tap_inputs [$tap findITerm A]
+  lappend tap_nets clock_staging_tap_${index}_net
+  if {$west eq "" || $x < $west} {
+    set west $x
+  }
+  if {$east eq "" || $x > $east} {
+    set east $x
+  }
+}
+set column [add_buffer $trunk_buffer clock_staging_column [expr {($west + $east) / 2.0}] [expr {$spine_y + $band / 6.0}] $tap_inputs]
+[$column findITerm A] connect $staging_net
+puts "staging registers: [llength $staging_taps] column taps from [format %.1f $west] to [format %.1f $east] um"
 
 # trees below the taps
 # The hand-built cells and nets are kept from the tree builder and repair.
@@ -409,80 +446,13 @@ clock_tree_synthesis -clk_nets $tap_nets -root_buf $clock_root_buffer -buf_list 
 read_constraints_after_tree
 estimate_parasitics -placement
 
-proc sinks {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach pin [loads $net] {
-      set inst [$pin getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [output_net $inst]
-      } else {
-        lappend pins [get_pins [$inst getName]/[[$pin getMTerm] getName]]
-      }
-    }
-  }
-  return $pins
-}
-
-# The pin properties give the extremes over all corners, so the slow corner's
-# early and late arrival are read from the arrival report.
-proc slow_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-  if {![regexp {\^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    error "no rising arrival at [get_full_name $pin]"
-  }
-  return [list $early $late]
-}
-
-# sink groups
-# A lane counts its own tree from its pin, as its final timing gives it.
-set groups {}
-dict for {index lane} $lane_blocks {
-  set pin [get_pins [$lane getName]/clk_core]
-  # The lane's scan clock pin shares the core clock pin's net, so that the
-  # two start together in the shift mode, and is moved behind every delay
-  # buffer with it.
-  set inputs [list [$lane findITerm clk_core]]
-  set scan_pin [$lane findITerm clk_scan]
-  if {[$scan_pin getNet] ne [[lindex $inputs 0] getNet]} {
-    error "[$lane getName]: clk_scan is not on the net of clk_core"
-  }
-  lappend inputs $scan_pin
-  lappend groups [dict create name lane_$index inputs $inputs \
-    early_pin $pin late_pin $pin offsets $lane_core_tree]
-}
-foreach buffer [concat [lmap index [dict keys $lane_x] {$block findInst clock_tap_$index}] $replay_taps $replay_leaves $staging_taps $staging_leaves] {
-  set earliest ""
-  set latest ""
-  foreach pin [sinks [output_net $buffer]] {
-    lassign [slow_arrival $pin] early late
-    if {$earliest eq "" || $early < $earliest} {
-      set earliest $early
-      set early_pin $pin
-    }
-    if {$latest eq "" || $late > $latest} {
-      set latest $late
-      set late_pin $pin
-    }
-  }
-  lappend groups [dict create name [$buffer getName] inputs [list [$buffer findITerm A]] \
-    early_pin $early_pin late_pin $late_pin offsets {0 0}]
-}
-
-proc window {group} {
-  lassign [dict get $group offsets] early_offset late_offset
-  set early [expr {[lindex [slow_arrival [dict get $group early_pin]] 0] + $early_offset}]
-  set late [expr {[lindex [slow_arrival [dict get $group late_pin]] 1] + $late_offset}]
-  return [list $early $late]
-}
+# sink groups, flow/ofb_top/clock_groups.tcl
+set groups [clock_groups]
 
 proc shortfall {groups} {
   set least ""
   foreach group $groups {
-    lassign [window $group] early late
+    lassign [clock_window $group] early late
     set missing [expr {$::clock_target - ($early + $late) / 2.0}]
     if {$least eq "" || $missing < $least} {
       set least $missing
@@ -569,25 +539,18 @@ proc pad {inputs groups name} {
   return $added
 }
 
-proc report_groups {groups} {
-  foreach group $groups {
-    lassign [window $group] early late
-    puts [format "%-24s %6.1f .. %6.1f ps, center %6.1f" [dict get $group name] $early $late [expr {($early + $late) / 2.0}]]
-  }
-}
-
 # balance
 # Each group is centered on the target at the slow corner, its earliest
 # early and latest late arrival as far either side. The root takes the least
 # that any group lacks, and each group the rest.
-report_groups $groups
+report_clock_groups $groups
 set root_pads [pad [list [$trunk_root findITerm A]] $groups clock_root_delay]
 puts "root delay buffers: $root_pads"
 foreach group $groups {
   set added [pad [dict get $group inputs] [list $group] clock_delay_[dict get $group name]]
   puts "[dict get $group name]: $added delay buffers"
 }
-report_groups $groups
+report_clock_groups $groups
 set pads {}
 foreach name $built_cells {
   if {[string match clock_*delay* $name]} {
@@ -731,7 +694,7 @@ check_placement -verbose
 
 # results
 estimate_parasitics -placement
-report_groups $groups
+report_clock_groups $groups
 foreach corner $corners {
   puts "corner $corner"
   report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end

@@ -1,5 +1,11 @@
 # ECO on the routed database (flow/eco.tcl), read by that stage alone
 
+# Clock balance on the extracted wires in the first round
+# (flow/ofb_top/clock_balance.tcl): every clk_core group's center within this
+# many ps of the median group center at the slow corner.
+set eco_clock_balance clock_balance.tcl
+set clock_balance_tolerance 3
+
 # Hold cells on late paths are taken off where the hold slack at their
 # output, the least over both corners in both modes, exceeds their delay by
 # this margin. At 10 ps the top's hold at sign-off fell to +1.5 ps at the fast

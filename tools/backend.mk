@@ -27,7 +27,9 @@ backend_sourced_11_shift_hold := flow/clock_domain.tcl
 backend_sourced_12_routed_repair := tools/routed_repair.tcl
 # the ECO's sizing on extracted wires, and a level's own settings of it
 backend_sourced_12_eco := tools/eco_resize.tcl
-backend_sourced_ofb_top_12_eco := flow/ofb_top/eco_settings.tcl
+backend_sourced_ofb_top_12_eco := flow/ofb_top/eco_settings.tcl flow/ofb_top/clock_balance.tcl flow/ofb_top/clock_groups.tcl
+# the top's clock groups, which its trunk stage balances
+backend_sourced_ofb_top_9_clock_tree := flow/ofb_top/clock_groups.tcl
 
 backend_before_8_scan_chains := 7_detail_place
 backend_before_9_clock_tree := 8_scan_chains

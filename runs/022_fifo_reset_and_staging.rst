@@ -59,7 +59,8 @@ Both combinational parts were proved equal to the old logic with Yosys
 5-bit count as input, and on the two-or-more tree against a popcount);
 the scripts were run in a scratch folder and are not kept. A planted fault
 in the tree gave a counterexample. The top synthesized to 41,828 cells
-(41,262 in run 021).
+(41,290 in run 021), by the synthesis report, which counts the 8 lanes
+and 20 memories among them.
 
 Flow
 ----
@@ -153,7 +154,7 @@ DRC markers                             129           38
 LVS shorts                              160           74
 pins over the slew limit (slow)         83            14
 static drop, VSS                        3.28%         3.27%
-top cells at synthesis                  41,262        41,800
+top cells at synthesis                  41,290        41,828
 top mutants (all / control)             93.3 / 100%   93.3 / 100%
 clk_core insertion, slow                475.3-585.8   461.4-590.1 ps
 clk_core block skew, slow               95.9 ps       112.6 ps

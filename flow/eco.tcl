@@ -96,7 +96,58 @@ proc eco_locations {} {
   return $places
 }
 
-proc eco_round {round} {
+# Slew on extracted wires: after the timing rounds, where the level's
+# settings give eco_slew_repair, a last round repairs the nets of the pins
+# over the slew limit at the slow corner alone, every other net and every
+# delay cell kept, and routes them again like the other rounds. In run 023
+# the router took a hold cell's net of 10 um round over 135 um, and the
+# sign-off found 20 pins over the limit at the slow corner and 2 at the
+# typical one.
+proc eco_slew_nets {} {
+  set block [ord::get_db_block]
+  with_output_to_variable text {report_check_types -max_slew -violators -scene slow}
+  set nets {}
+  set pins 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      incr pins
+      set name [string map {[ \\[ ] \\]} $pin]
+      set object [get_pins -quiet $name]
+      if {[llength $object] == 0} {
+        set object [get_ports $name]
+      }
+      lappend nets [[sta::sta_to_db_net [get_nets -of_objects $object]] getName]
+    }
+  }
+  set nets [lsort -unique $nets]
+  puts "eco slew: $pins pins over the limit at the slow corner, on [llength $nets] nets"
+  if {[llength $nets] == 0} {
+    return {}
+  }
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch] || [$net getName] in $nets} continue
+    $net setDoNotTouch 1
+    lappend kept $net
+  }
+  set kept_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept_cells $inst
+    }
+  }
+  repair_design -slew_margin 0
+  foreach net $kept {
+    $net setDoNotTouch 0
+  }
+  foreach inst $kept_cells {
+    $inst setDoNotTouch 0
+  }
+  return $nets
+}
+
+proc eco_round {round {kind timing}} {
   global eco_hold_trim_margin eco_resize_margin min_routing_layer max_routing_layer corners platform port_buffer
   global_route -start_incremental
   set block [ord::get_db_block]
@@ -138,43 +189,47 @@ proc eco_round {round} {
     lappend touched {*}[clock_balance]
   }
 
-  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
-  puts "eco trim: [llength $paths] late endpoints at the slow corner"
-  set candidates {}
-  foreach path $paths {
-    lappend candidates {*}[eco_trim_candidates $path]
-  }
-  set candidates [lsort -unique $candidates]
-  foreach name $candidates {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set slack [get_property [get_pins $name/Y] slack_min]
-    set delay [eco_cell_delay $name]
-    if {$slack - $delay < $eco_hold_trim_margin} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-        lappend touched [[$iterm getNet] getName]
-      }
+  if {$kind eq "slew"} {
+    lappend touched {*}[eco_slew_nets]
+  } else {
+    set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+    puts "eco trim: [llength $paths] late endpoints at the slow corner"
+    set candidates {}
+    foreach path $paths {
+      lappend candidates {*}[eco_trim_candidates $path]
     }
-    remove_buffers [get_cells $name]
-    lappend removed $name
-    puts [format "eco trim: %s removed, hold slack %.1f ps at its output, %.1f ps to its loads" $name $slack $delay]
-  }
-  puts "eco trim: [llength $removed] hold cells removed of [llength $candidates] on late paths"
+    set candidates [lsort -unique $candidates]
+    foreach name $candidates {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set slack [get_property [get_pins $name/Y] slack_min]
+      set delay [eco_cell_delay $name]
+      if {$slack - $delay < $eco_hold_trim_margin} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+          lappend touched [[$iterm getNet] getName]
+        }
+      }
+      remove_buffers [get_cells $name]
+      lappend removed $name
+      puts [format "eco trim: %s removed, hold slack %.1f ps at its output, %.1f ps to its loads" $name $slack $delay]
+    }
+    puts "eco trim: [llength $removed] hold cells removed of [llength $candidates] on late paths"
 
-  # sizing and buffering on the late paths that are left, hold cells kept,
-  # then hold repair in both modes where any end misses; no cell is moved
-  # but those that change. Registers may be sized here, since hold in the
-  # shift mode is timed too.
-  # Delay cells serve hold alone, and only hold repair may use them
-  # (repair_hold, flow/load_corners.tcl). Left free, the sizing used an
-  # HB1xp67 as a new buffer on a routed net of 30 fF, 309 ps of delay
-  # (run 021).
-  if {[info exists eco_resize_margin]} {
-    set kept [get_cells -filter "ref_name =~ HB*" *]
-    set_dont_touch $kept
-    source $::env(ECO_RESIZE_HOOK)
-    unset_dont_touch $kept
+    # sizing and buffering on the late paths that are left, hold cells kept,
+    # then hold repair in both modes where any end misses; no cell is moved
+    # but those that change. Registers may be sized here, since hold in the
+    # shift mode is timed too.
+    # Delay cells serve hold alone, and only hold repair may use them
+    # (repair_hold, flow/load_corners.tcl). Left free, the sizing used an
+    # HB1xp67 as a new buffer on a routed net of 30 fF, 309 ps of delay
+    # (run 021).
+    if {[info exists eco_resize_margin]} {
+      set kept [get_cells -filter "ref_name =~ HB*" *]
+      set_dont_touch $kept
+      source $::env(ECO_RESIZE_HOOK)
+      unset_dont_touch $kept
+    }
   }
   if {[sta::worst_slack_cmd min] < 0} {
     repair_hold -hold_margin 0 -skip_cell_moves
@@ -250,6 +305,9 @@ if {[info exists eco_hold_trim_margin]} {
 
   for {set round 1} {$round <= $eco_rounds} {incr round} {
     eco_round $round
+  }
+  if {[info exists eco_slew_repair]} {
+    eco_round [expr {$eco_rounds + 1}] slew
   }
 }
 

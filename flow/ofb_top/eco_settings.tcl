@@ -20,3 +20,10 @@ set eco_resize_margin 10
 
 # rounds of trimming, sizing and routing
 set eco_rounds 2
+
+# A last round repairs the nets of the pins over the slew limit at the slow
+# corner on extracted wires, every other net and every delay cell kept
+# (flow/eco.tcl). In run 023 the sign-off found 20 pins over the limit at
+# the slow corner and 2 at the typical one, worst on a hold cell's net that
+# the router took round over 135 um for 10 um.
+set eco_slew_repair 1

@@ -423,6 +423,26 @@ extracted wires.
      - 
      - 1,613 router markers, 38 DRC
      - 8,606
+   * - 023
+     - 2a745f2
+     - ofb_top
+     - sign-off (OPEN, trial)
+     - +16.3
+     - 0
+     - +8.9
+     - 
+     - 1,484 router markers, 26 DRC
+     - 8,707
+   * - 023
+     - 05fec37
+     - ofb_top
+     - sign-off (OPEN)
+     - +16.3
+     - 0
+     - +9.0
+     - 
+     - 1,485 router markers, 35 DRC
+     - 8,709
 
 Records
 -------
@@ -437,5 +457,5 @@ Each run that decided something has a record beside this file:
 015_scan_clock_and_crossings.rst (trials only, no sign-off run),
 016_signoff_of_015.rst, 017_eco_and_input_delays.rst,
 018_chain_ends_and_source_enable.rst, 019_routed_hold_trim.rst,
-020_trim_margin.rst, 021_port_faults.rst and
-022_fifo_reset_and_staging.rst.
+020_trim_margin.rst, 021_port_faults.rst,
+022_fifo_reset_and_staging.rst and 023_clock_balance.rst.

@@ -18,16 +18,16 @@ ofb_lane,wire_length_um,95798.8
 ofb_top,bench_payload_gbps,544.1
 ofb_top,bench_round_trip_cycles,24
 ofb_top,bench_slot_loop_cycles,17
-ofb_top,cell_area_um2,8605.67
+ofb_top,cell_area_um2,8708.77
 ofb_top,core_area_um2,59128.1
 ofb_top,die_area_um2,59378.6
 ofb_top,excepted_endpoints,36
 ofb_top,exceptions,8
-ofb_top,hold_slack_ns,0.010741
+ofb_top,hold_slack_ns,0.008953
 ofb_top,max_delays_ns,0.941
 ofb_top,period_ns,0.941
-ofb_top,power_mw,238.699
-ofb_top,setup_slack_ns,0.00352
+ofb_top,power_mw,239.184
+ofb_top,setup_slack_ns,0.016269
 ofb_top,synth_cells,41800
 ofb_top,timed_endpoints,43753
-ofb_top,wire_length_um,697866
+ofb_top,wire_length_um,709857

@@ -298,70 +298,61 @@ moved 150 um west. It reported a gate spread of 33.5 ps, lane 5 at 699.1 to
 Routed top
 ~~~~~~~~~~
 
-The run is the routed top of commit acb5657 (run 014), timed flat with the
-routed lanes by ``make clock-report``, with extracted wires at both levels.
-Clock nets are routed at twice the width and spacing and go first in
-detailed routing. Detailed routing still left 3,305 violations, and the
-repair on the routed database left 2,892, so some clock wires take detours
-that a clean route would not.
+The run is the routed top of run 023 (the layout of commit 05fec37),
+timed flat with the routed lanes of run 022 by ``make clock-report``, with
+extracted wires at both levels. Clock nets are routed at twice the width and
+spacing and go first in detailed routing; the ECO's balance (see Balance)
+has been applied.
 
 =========================================== ============ ============ ============
 Figure (ps)                                 slow         typical      fast
 =========================================== ============ ============ ============
-``clk_core`` arrival, 26,200 sinks          432.0 to     318.5 to     247.7 to
-                                            565.1        405.6        316.5
-``clk_core`` skew, block                    117.7        76.9         61.2
-``clk_core`` skew, worst lane               38.4         27.5         21.4
-gate spread                                 22.0         16.4         13.5
-worst enable setup slack, functional        111.4        337.2        460.9
-worst enable hold slack, functional         406.1        274.9        201.1
-``clk_tx_<i>`` arrival, highest             163.2        115.7        88.9
-``clk_tx_<i>`` skew, worst                  28.1         20.4         16.1
-``clk_rx_<i>`` arrival, highest             244.1        172.3        132.7
-``clk_rx_<i>`` skew, worst                  39.1         27.6         22.1
+``clk_core`` arrival, 26,337 sinks          476.3 to     339.4 to     260.7 to
+                                            579.2        428.6        343.5
+``clk_core`` skew, block                    87.8         79.3         75.4
+``clk_core`` skew, worst lane               43.4         31.7         25.3
+gate spread                                 22.9         18.2         16.3
+``clk_tx_<i>`` arrival, highest             121.3        86.2         66.8
+``clk_tx_<i>`` skew, worst                  20.4         15.1         12.4
+``clk_rx_<i>`` arrival, highest             246.5        175.0        134.9
+``clk_rx_<i>`` skew, worst                  40.2         28.2         22.3
 =========================================== ============ ============ ============
 
-==================== ========= ================ ================ ================
-Region or gate       Sinks     slow             typical          fast
-==================== ========= ================ ================ ================
-lane 0               2,111     443.8 to 521.9   318.5 to 374.9   247.7 to 292.0
-lane 1               2,111     446.8 to 525.2   320.6 to 377.2   249.3 to 293.8
-lane 2               2,111     447.1 to 525.6   320.8 to 377.3   249.3 to 293.8
-lane 3               2,111     444.8 to 522.9   319.2 to 375.5   248.2 to 292.5
-lane 4               2,111     451.5 to 529.8   323.5 to 379.5   250.5 to 294.3
-lane 5               2,111     452.2 to 530.5   324.0 to 379.9   250.8 to 294.6
-lane 6               2,111     447.6 to 525.4   320.6 to 376.3   248.2 to 291.8
-lane 7               2,111     447.3 to 525.0   320.2 to 375.8   247.9 to 291.3
-replay region        376       433.7 to 527.2   324.3 to 388.1   260.4 to 313.3
-staging region       878       432.0 to 548.9   319.8 to 399.9   256.7 to 315.8
-ungated registers    8,058     450.5 to 565.1   322.8 to 405.6   250.8 to 316.5
-gate, lane 0                   186.7 to 216.3   137.2 to 159.2   110.2 to 128.1
-gate, lane 1                   187.3 to 217.1   137.8 to 159.9   110.8 to 128.7
-gate, lane 2                   187.4 to 217.1   137.7 to 159.8   110.7 to 128.6
-gate, lane 3                   187.3 to 216.9   137.6 to 159.6   110.6 to 128.4
-gate, lane 4                   188.6 to 217.5   138.5 to 159.6   110.8 to 127.9
-gate, lane 5                   188.8 to 217.7   138.6 to 159.8   111.0 to 128.0
-gate, lane 6                   187.1 to 215.8   137.2 to 158.1   109.6 to 126.6
-gate, lane 7                   186.8 to 215.3   136.9 to 157.7   109.3 to 126.2
-gate, replay                   180.3 to 209.2   133.2 to 154.7   107.5 to 125.2
-gate, staging                  180.3 to 209.2   133.2 to 154.7   107.6 to 125.3
-==================== ========= ================ ================ ================
+Arrivals at the slow corner, earliest early to latest late, in ps. A lane's
+row starts below the window because the report reads a lane's earliest
+arrival from pin properties that hold every clock's arrival; the block
+figures above count the rising ``clk_core`` arrival alone (README, known
+weaknesses):
 
-At the slow corner the report names three misses: the lowest arrival, the
-highest arrival and the block skew. The replay and staging regions start at
-433.7 and 432.0 ps, and the lanes' registers of lanes 0 to 3, 6 and 7 at
-443.8 to 447.6 ps, below the window. The ungated registers end at 565.1 ps
-and set the highest arrival, and the staging region's early end against
-that gives the block skew of 117.7 ps. With the staging memories in the
-channels, the staging region's late end fell from 602.5 ps (run 013) to
-548.9 ps, and the gate spread from 31.5 to 22.0 ps.
+==================== ========= ================
+Region or gate       Sinks     slow
+==================== ========= ================
+lane 0               2,129     363.7 to 569.8
+lane 1               2,129     361.0 to 564.4
+lane 2               2,129     362.0 to 565.6
+lane 3               2,129     359.2 to 562.5
+lane 4               2,129     362.9 to 567.8
+lane 5               2,129     368.8 to 574.8
+lane 6               2,129     365.3 to 568.1
+lane 7               2,129     360.7 to 562.8
+replay region        376       481.1 to 579.2
+staging region       926       481.1 to 572.4
+ungated registers    8,099     477.6 to 564.4
+gates, lanes 0 to 7            194.2 to 231.0
+gate, replay                   193.1 to 222.9
+gate, staging                  193.1 to 222.9
+==================== ========= ================
 
-At the typical and fast corners every target with a verdict is met; the
-arrivals there are given without one (see `Known limits`_). Every gate
-enable meets setup and hold at all three corners in both modes. The
-smallest margin is a functional setup slack of 111.4 ps at the slow corner.
-Every gate is forced on by ``scan_en`` through buffers alone, with the kit's
-hold delay cells counted as buffers.
+At the slow corner the report names one miss, the highest arrival: the
+replay region ends at 579.2 ps, at a register of replay tap 4, whose only
+delay buffer sits on the spine's shared net and which the balance therefore
+leaves 15 ps past the median. The block skew (87.8 ps) and every other
+target with a verdict are met at all three corners; the arrivals of the
+typical and fast corners are given without one (see `Known limits`_).
+Every gate enable meets setup and hold at all three corners in both modes,
+the smallest margin a setup slack of 79.1 ps, and every gate is forced on
+by ``scan_en`` through buffers alone, with the kit's hold delay cells
+counted as buffers.
 
 Known limits
 ------------

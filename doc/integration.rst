@@ -172,25 +172,25 @@ with a window of 450 to 550 ps, because the shader clusters on both sides run
 at the same insertion and their boundary paths to the bridge are
 synchronous. A chip that clocks the clusters at another insertion moves the
 bridge's ports by the difference. The arrivals below are from the routed top
-of run 013, timed flat with the routed lanes by ``make clock-report``
+of run 023, timed flat with the routed lanes by ``make clock-report``
 (doc/clocking.rst, section "Routed top"). The typical and fast corners are
 given without a target (doc/clocking.rst, section "Known limits").
 
 =========================================== ============ ============ ============
-Figure (ps), run 013                        slow         typical      fast
+Figure (ps), run 023                        slow         typical      fast
 =========================================== ============ ============ ============
-``clk_core`` arrival, every sink            452.8 to     324.7 to     251.5 to
-                                            602.5        445.6        367.9
-``clk_core`` skew, block                    133.2        109.7        108.1
-``clk_core`` skew, worst lane               38.7         27.7         21.6
-``clk_tx_<i>`` arrival, highest             162.8        115.5        88.8
-``clk_tx_<i>`` skew, worst                  28.0         20.3         16.0
-``clk_rx_<i>`` arrival, highest             245.4        173.6        133.1
-``clk_rx_<i>`` skew, worst                  40.3         28.7         22.5
+``clk_core`` arrival, every sink            476.3 to     339.4 to     260.7 to
+                                            579.2        428.6        343.5
+``clk_core`` skew, block                    87.8         79.3         75.4
+``clk_core`` skew, worst lane               43.4         31.7         25.3
+``clk_tx_<i>`` arrival, highest             121.3        86.2         66.8
+``clk_tx_<i>`` skew, worst                  20.4         15.1         12.4
+``clk_rx_<i>`` arrival, highest             246.5        175.0        134.9
+``clk_rx_<i>`` skew, worst                  40.2         28.2         22.3
 =========================================== ============ ============ ============
 
-The block skew, the highest ``clk_core`` arrival and the gate spread at the
-slow corner are open misses in ``signoff/pending``.
+The highest ``clk_core`` arrival at the slow corner (579.2 ps against 550)
+is an open miss in ``signoff/pending``.
 
 Modes
 -----

@@ -13,51 +13,45 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Routed top level](doc/layout_top_routed.png)
 
-The routed top of run 022, drawn by OpenROAD from its final DEF.
+The routed top of run 023, drawn by OpenROAD from its final DEF.
 
 Release 1.0 is commit f6be090 (run 013, runs/013_release.rst). The figures
-below come from run 022 (runs/022_fifo_reset_and_staging.rst), which laid
-both levels out again after the lane FIFOs' unit reset was made to reach the
-other side within the specification's 3 cycles: the layouts of commit
-71c30a5, whose layout inputs are those of every later commit (the lane
-built at commit 370bc2a in a clone with an empty build folder, the top's
-synthesis at 6cb4b0c there, and the top's layout at commit 2a9a459 and its
-ECO and final stages at 71c30a5 in a second clone given a copy of that
-build folder; 8 threads throughout), signed off in the second clone by the
-two sign-off commands of `make signoff`, the lane's at commit 8c9c052 and the
-top's at commit 6e757e7, each after the recorded figures had taken this
-run's. The lane is signed off
-(SIGNOFF PASS: setup +64.9 ps, hold +11.6 ps, drop 0.25%). **The top is not
-signed off** (SIGNOFF OPEN), but it now meets timing at sign-off: setup
-+3.5 ps at the slow corner and hold +10.7 ps at the fast corner, in both
-modes. Its routing leaves 1,613 router markers, 1,284 of them at the staging
-memories' pins, with 38 DRC markers and 74 shorts, 14 pins break the slew
-limit at the slow corner, and the static IR drop is 3.27% on VSS against
-2.0%. Two pending rows are `tool:` rows with an own check standing in; both
-were tried again with sign-off 1.6d and fail as before. The own checks
-`clock-report` (the insertion window and the block skew at the slow corner)
-and `flat-timing` (shift hold at the fast corner) fail on their pending
-rows. The hand-off views and the notes for chip integration are in
-doc/integration.rst.
+below come from run 023 (runs/023_clock_balance.rst), which laid the top out
+again with the staging registers' clock split by lane column, a clock
+balance on routed wires in the ECO and a last ECO round for slew: the top's
+layout of commit 05fec37, built in a clone given a copy of run 022's build
+folder, whose top synthesis and stages up to the scan stitch (commits
+6cb4b0c and 2a9a459) have the inputs of 05fec37 and were not built again,
+its stages from the clock tree to the routed repair at commit 2a745f2,
+whose inputs for those stages are those of 05fec37, and its ECO and final
+stages at 05fec37 (8 threads); on the lane of run 022 (built at commit
+370bc2a, whose layout inputs are those of every later commit).
+The top was signed off in that clone at commit 05fec37 by the top's
+sign-off command of `make signoff`, on the lane's report of run 022 (commit
+8c9c052). The lane is signed off (SIGNOFF PASS: setup +64.9 ps, hold +11.6
+ps, drop 0.25%). **The top is not signed off** (SIGNOFF OPEN), but it meets
+timing at sign-off: setup +16.3 ps at the slow corner and hold +9.0 ps at the
+fast corner, in both modes. Its routing leaves 1,485 router markers,
+1,298 of them at the staging memories' pins, with 35 DRC markers and 44
+shorts, and the static IR drop is 3.27% on VSS against 2.0%; every pin
+meets the slew limit at all three corners. Two pending rows are
+`tool:` rows with an own check standing in; both were tried again with
+sign-off 1.6d and fail as before. The clock meets its skew targets (87.8
+ps across the block at the slow corner against 100); the own check
+`clock-report` fails only the insertion window's upper end (579.2 ps against
+550 at the slow corner) and `flat-timing` only shift hold at the fast
+corner (-6.9 ps), both on their pending rows. The hand-off views and the
+notes for chip integration are in doc/integration.rst.
 
-Against run 021 the top went from -52.0 ps of setup on 357 endpoints
-(-5.414 ns in all) to no late endpoint, and flat functional timing across
-both levels now passes (+5.5 ps); its slew misses fell from 83 to 14, router
-markers from 2,209 to 1,613, DRC markers from 129 to 38 and shorts from 160
-to 74. The clock's block skew at the slow corner rose from 95.9 to 112.6 ps
-(the target is 100), and the flat shift hold at a lane's transmit reset
-synchronizer from -8.5 to -11.4 ps. Three changes came with the new layout:
-the staging pick and flag were reshaped without changing a cycle, the flow
-now frees the delay cells for hold repair alone (its setup repair had used
-875 of them as buffers), and the ECO puts back a port buffer that the
-tree stage's repair had taken out. Three tops were built; which of their
-differences came from these changes and which from the placer's new start
-is not known (see the weakness on the spread between placements). The
-ECO stage (flow/eco.tcl) runs in every build: on this layout it put back
-the buffer of `scan_mode`, took one hold cell off a late path and swapped
-no cell's threshold voltage. No ECO script or metal patch serves an
-earlier layout alone, so none stands outside the build. The commits after
-6e757e7 change the run records, this README and the pictures.
+The ECO stage (flow/eco.tcl) runs in every build: on this layout it
+put back the buffer of `scan_mode` that the tree stage's repair had taken
+out, balanced the clock groups on the routed wires (31 of the 42 groups
+changed a delay buffer), took 37 hold cells off late paths, repaired the 9
+nets of 22 pins over the slew limit and swapped 27 cells' threshold
+voltage. No ECO
+script or metal patch serves an earlier layout alone, so none stands
+outside the build. The commits after 05fec37 change the run records, this
+README and the pictures.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for
@@ -92,33 +86,34 @@ a tree, both with every cycle as before
 
 ## Targets
 
-Figures come from run 022 (runs/runs.rst): the layouts of commit 71c30a5,
-the lane's sign-off at commit 8c9c052 and the top's at commit 6e757e7
-(`build/signoff/<level>/report.json`), whose verdicts and mutant figures
-are given, and the project's own checks on the same layouts.
+Figures come from run 023 (runs/runs.rst): the top's layout of commit
+05fec37 and the lane's of run 022, the lane's sign-off at commit 8c9c052
+(run 022) and the top's at commit 05fec37 (`build/signoff/<level>/report.json`),
+whose verdicts and mutant figures are given, and the project's own checks
+on the same layouts.
 
 | Target | Required | Measured | Met |
 |---|---|---|---|
 | Clock, lane | 941 ps | setup +64.9 ps, hold +11.6 ps (sign-off, all corners and both modes) | yes |
-| Clock, top | 941 ps | setup +3.5 ps at the slow corner, +134.8 typical and +201.9 fast, no late endpoint; hold +10.7 ps at the fast corner (sign-off, both modes, lanes by their timing views) | yes |
-| Clock, flat across both levels | 941 ps | functional setup +5.5 ps at the slow corner, functional hold +11.3 ps at the fast corner; shift hold -11.4 ps at the fast corner at lane 2's transmit reset synchronizer, +13.5 ps at the slow one | no |
+| Clock, top | 941 ps | setup +16.3 ps at the slow corner, +150.3 typical and +190.7 fast, no late endpoint; hold +9.0 ps at the fast corner (sign-off, both modes, lanes by their timing views) | yes |
+| Clock, flat across both levels | 941 ps | functional setup +7.8 ps at the slow corner, functional hold +10.0 ps at the fast corner; shift hold -6.9 ps at the fast corner at lane 4's transmit reset synchronizer, +8.2 ps at the slow one | no |
 | Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded (bench `test=workload`) | yes |
 | Credit round trip | within `SKID_DEPTH` (26) | 24 cycles (bench `test=workload`) | yes |
 | Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles (bench `test=workload`) | yes |
 | Lane cells | about 20,000 | 17,164 after synthesis | yes |
-| Top cells, own | about 20,000 | 41,800 after synthesis, twice the plan, and 1,800 over the ceiling of 40,000 that the architecture plan takes for the synthesized count | no |
+| Top cells, own | about 20,000 | 41,828 after synthesis (the synthesis report, which counts the 8 lanes and 20 memories among them), twice the plan, and 1,828 over the ceiling of 40,000 that the architecture plan takes for the synthesized count | no |
 | Macros | 20 | 16 fakeregfile_32x46, 4 fakeregfile_128x64 | yes |
 | Utilization at start | lane 58%, top 52% | 59.9%, 53.4% (`make check-layout`) | yes |
 | Utilization after placement | own bar: lane 68%, top 62% | 61.9%, 59.8% (`make check-layout`) | yes |
 | Channels between lanes | at most 12 um | 9.504 um | yes |
 | Aspect ratio | about 3.5:1 | 463.968 x 127.98 um, 3.63:1 (59,379 um2 against the goal of 61,000) | yes |
 | SLVT share | at most 28% of cells | lane 0.3%, top 6.2% after placement (`make check-layout`) | yes |
-| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 1,556 markers left by the router (1,613 at sign-off, 1,284 of them at the staging memories' pins, and 74 shorts) | lane yes, top no |
+| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 1,440 markers left by the router (1,485 at sign-off, 1,298 of them at the staging memories' pins, and 44 shorts) | lane yes, top no |
 | Static IR drop | lane 1.0%, top 2.0% | lane 0.23% (VDD) and 0.25% (VSS); top 2.82% (VDD) and 3.27% (VSS), at lane 7's supply pins | lane yes, top no |
-| clk_core insertion | 450 to 550 ps at every flop and macro pin | 461.4 to 590.1 ps at the slow corner (flat, routed); the staging region ends at 590.1 ps, the replay region at 582.6 and the ungated taps at 564.4 | no |
-| clk_core skew | 100 ps across the block, 80 ps in a lane | 112.6 ps across the block at the slow corner, 95.3 typical and 90.1 fast; 42.2 ps in the worst lane | no |
-| Gate clock-pin arrivals | within 30 ps | 26.7 ps at the slow corner, 22.7 typical, 20.4 fast | yes |
-| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +127.4 ps, worst hold +197.6 ps, over all corners and both modes; every gate forced on | yes |
+| clk_core insertion | 450 to 550 ps at every flop and macro pin | 476.3 to 579.2 ps at the slow corner (flat, routed); the replay region ends at 579.2 ps, the staging region at 572.4 and the ungated taps at 564.4 | no |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 87.8 ps across the block at the slow corner, 79.3 typical and 75.4 fast; 43.4 ps in the worst lane | yes |
+| Gate clock-pin arrivals | within 30 ps | 22.9 ps at the slow corner, 18.2 typical, 16.3 fast | yes |
+| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +79.1 ps, worst hold +207.8 ps, over all corners and both modes; every gate forced on | yes |
 | clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 121.3 and 20.4 ps, clk_rx 246.5 and 40.2 ps (slow corner, worst lane) | yes |
 | Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.4% and 97.9% | yes |
 | Mutants | at their bars | lane 96.7% (bar 85%) and 90.0% in control (bar 70%); top 93.3% and 100% in control | yes |
@@ -162,7 +157,7 @@ Known weaknesses that no check shows yet:
   stay open and are covered by no run: two far core resets within one
   initialization with lanes held in resets across each, and a lane
   restarted at this end after it came up and before its far end came up.
-- Five mutants survive the draws of runs 021 and 022. Lane 15 (the control mailbox
+- Five mutants survive the draws of runs 021 to 023. Lane 15 (the control mailbox
   loaded in every receive cycle) and lane 101 (`become_up` without its reset
   term, lane 98 of earlier draws) are shown not to reach the ports in
   runs/011_hold_cells_and_straps.rst. Top 24 (runs 012 and 013) holds the
@@ -195,12 +190,12 @@ Known weaknesses that no check shows yet:
   (+7.2 ps) ended at -28.4 ps.
 - The lock sets `cells = 40000` for each level, against the specification's
   20,000 a level, so the size check passes the top at twice the plan. The
-  top of runs 018 to 020 synthesized to 40,313 cells, that of run 021,
-  with the repairs of its six faults, to 41,262, and that of run 022, with
-  the staging memories' registered flag and tree pick, to 41,800, 1,800 over
-  the 40,000 that the architecture plan takes as the ceiling of the
-  synthesized count; the sign-off's size check allows 1.5 times the locked
-  figure.
+  top synthesizes to 41,828 cells by the synthesis report (the synthesis of
+  run 022, which run 023 keeps), the 8 lanes and 20 memories among them,
+  1,828 over the 40,000 that the architecture plan takes as the ceiling of
+  the synthesized count. The sign-off's size check counts the standard
+  cells alone (41,800, its figure in `runs/signoff.csv`) and allows 1.5
+  times the locked figure.
 - The detour chains keep a moved source within 64 cycles only for runs of up
   to three adjacent down lanes; in a longer run of k lanes a source is sure
   of one flit in 2^(k+1) cycles. That the ring of a chain never fills rests
@@ -239,8 +234,7 @@ Known weaknesses that no check shows yet:
   which the corners do not scale). Cells placed at the clock stage on
   placement estimates ended on nets that the router took round (185 um for
   a hop of 8 um in run 018). The ECO now takes such cells off late paths
-  where hold allows (1 in run 022, where no path was late, 64 in run 021,
-  201 in run 020, 231 at the smaller margin of run 019); launching the write data from
+  where hold allows (37 on the layout of run 023); launching the write data from
   registers on the memory's own clock branch has not been built.
 - The router's own repair on the routed top keeps nothing: in runs 018 to
   020 the router rested after two starts that left over 2,600 violations
@@ -252,11 +246,11 @@ Known weaknesses that no check shows yet:
 - The ECO's trim judges hold on the top's own timing, with the lanes by
   their views. Flat timing across both levels read hold about 6 ps lower at
   the trimmed source port input registers in run 019 (-2.8 ps against +3.4
-  ps at the fast corner); with the margin at 16 ps, the flat hold at the
-  fast corner is +2.8 ps in run 020, +10.4 ps in run 021 and +11.3 ps in
-  run 022.
-- The top meets setup by 3.5 ps at sign-off (run 022), at a source
-  port's input register, and a new placement can miss again (see above).
+  ps at the fast corner); with the margin at 16 ps, the flat functional
+  hold at the fast corner is +10.0 ps on the layout of run 023.
+- The top meets setup by 16.3 ps at sign-off (run 023), on a path from
+  lane 5 into a replay memory, and a new placement can miss again (see
+  above).
   Up to run 021 the worst setup paths started at the core reset
   synchronizer or at the allocator's grant registers and passed through
   several high-fanout control nets, each a buffer tree across the strip,
@@ -270,6 +264,15 @@ Known weaknesses that no check shows yet:
   (run 019). Registered copies of the reset by region would add a cycle to
   the two-flop reset latency that the specification fixes; they have not
   been made.
+- The ECO's clock balance (run 023) changes only delay buffers whose
+  input nets serve one group, since a shared clock net routed again takes
+  another way. Replay tap 4, whose only delay buffer sits on the replay
+  spine's shared net, and staging taps 3 and 4, with none of their own or
+  only a shared one, stay 15.1, 12.8 and 8.0 ps past the median center,
+  and replay tap 4 sets the block's latest arrival (579.2 ps). The balance
+  aims at the median of the routed group centers (518.4 ps), not at the
+  window's middle, and was run on one layout only
+  (runs/023_clock_balance.rst).
 - The lane's sign-off reads a second functional SDC that states `clk_scan`
   at the core period (`constraints/ofb_lane.func_scan_clock.sdc`); the
   lane's layout flow does not read it, since that clock reaches no register
@@ -341,10 +344,12 @@ port_buffers item on the 1,480 top ports that meet a lane pin, whose buffer
 stands inside the lane (`signoff/pending`). `flat-timing` also stands in
 for the sign-off's `constrained` check on the shift paths into the 16
 registers at the ends of the lanes' link chains, which a lane's timing view
-cannot show. In run 022 the lane's layout took about 7 minutes and the
-top's, from floorplan to GDS, about 12 minutes with 8 threads; the lane's
-sign-off took about 23 minutes with 6 jobs beside a layout run, the top's
-about 39 minutes with 8 jobs, and the own checks about 10 minutes. The top's sign-off reads the
+cannot show. In run 023 the top's stages from the clock tree to GDS took
+about 12 minutes with 8 threads, its sign-off about 34 minutes with 8 jobs,
+and `clock-report` and `flat-timing` about a minute together; in run 022
+the lane's layout took about 7 minutes, the top's from floorplan to GDS
+about 12 minutes, and the lane's sign-off about 23 minutes with 6 jobs
+beside a layout run. The top's sign-off reads the
 lane's report for its `levels` check and the lanes' power, so it must start
 after the lane's has ended, as `make signoff` runs them.
 `scripts/channel_cuts.tcl` and `scripts/hold_cells.tcl` give the cut and

@@ -50,8 +50,8 @@ changed a delay buffer), took 37 hold cells off late paths, repaired the 9
 nets of 22 pins over the slew limit and swapped 27 cells' threshold
 voltage. No ECO
 script or metal patch serves an earlier layout alone, so none stands
-outside the build. The commits after 05fec37 change the run records, this
-README and the pictures.
+outside the build. The commits after 05fec37 change the run records, the
+pending rows, the documents, this README and the pictures.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for

@@ -31,7 +31,7 @@ ci:
 # lane first, and the project's own checks; every step runs, and the target
 # fails if any of them failed
 OWN_CHECKS := check-layout phy-pin-timing xprop-ofb_lane xprop-ofb_top scan-sim-ofb_lane scan-sim-ofb_top \
-  clock-report flat-timing port-contact port-buffers
+  clock-report flat-timing port-contact port-buffers short-edges
 
 .PHONY: signoff
 signoff: backend-ofb_lane backend-ofb_top
@@ -41,3 +41,22 @@ signoff: backend-ofb_lane backend-ofb_top
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) -s $$check; then echo "pass $$check"; else echo "FAIL $$check"; status=1; fi; \
 	done; exit $$status
+
+# spacing at the short edges of M1 to M3, which the sign-off's rule deck
+# leaves out, over each level's whole GDS (scripts/short_edge_spacing.py);
+# short-edges-test runs the check on small drawn cases
+SHORT_EDGES_DIR := build/short_edges
+
+.PHONY: short-edges short-edges-test
+short-edges: build/ofb_lane/final.gds build/ofb_top/final.gds
+	@mkdir -p $(SHORT_EDGES_DIR)
+	@status=0; for level in $(LEVELS); do \
+	  $(PNR_PYTHON) scripts/short_edge_spacing.py --gds build/$$level/final.gds --top $$level \
+	    > $(SHORT_EDGES_DIR)/$$level.txt 2>&1 || status=1; \
+	  tail -n 1 $(SHORT_EDGES_DIR)/$$level.txt; \
+	done; exit $$status
+
+short-edges-test:
+	@python3 tests/short_edges/test_short_edges.py $(SHORT_EDGES_DIR)/cases > $(SHORT_EDGES_DIR)-test.log 2>&1 \
+	  || { cat $(SHORT_EDGES_DIR)-test.log; exit 1; }
+	@tail -n 1 $(SHORT_EDGES_DIR)-test.log

@@ -31,6 +31,7 @@ no_unmatched_constraints() {
 
 step function signoff run signoff/ofb_top.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/ci/function_top
 step unit_tests make -s unit-tests
+step short_edge_cases make -s short-edges-test
 step lane_placed make -s place-ofb_lane
 step lane_constraints no_unmatched_constraints
 step lane_equivalence make -s eqcheck-lane-placed

@@ -26,7 +26,7 @@ backend_sourced_11_shift_hold := flow/clock_domain.tcl
 # the router's own repair on extracted wires
 backend_sourced_12_routed_repair := tools/routed_repair.tcl
 # the ECO's sizing on extracted wires, and a level's own settings of it
-backend_sourced_12_eco := tools/eco_resize.tcl
+backend_sourced_12_eco := tools/eco_resize.tcl tools/eco_finish.tcl
 backend_sourced_ofb_top_12_eco := flow/ofb_top/eco_settings.tcl flow/ofb_top/clock_balance.tcl flow/ofb_top/clock_groups.tcl
 # the top's clock groups, which its trunk stage balances
 backend_sourced_ofb_top_9_clock_tree := flow/ofb_top/clock_groups.tcl
@@ -62,7 +62,7 @@ $(PNR_BUILD)/$(1)/$(2).stamp: FORCE $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb
 
 $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).stamp
 	STAGE_INPUT=$(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb CORNERS="$(call backend_corners,$(2))" \
-	  ROUTED_REPAIR_HOOK=tools/routed_repair.tcl ECO_RESIZE_HOOK=tools/eco_resize.tcl \
+	  ROUTED_REPAIR_HOOK=tools/routed_repair.tcl ECO_RESIZE_HOOK=tools/eco_resize.tcl ECO_FINISH_HOOK=tools/eco_finish.tcl \
 	  $(call pnr_env,$(1)) SDC_FILE=$(call backend_sdc,$(1),$(2)) $(if $(call backend_func_sdc,$(1),$(2)),FUNC_SDC=$(call backend_func_sdc,$(1),$(2))) \
 	  $(if $(call backend_shift_sdc,$(1),$(2)),SHIFT_SDC=$(call backend_shift_sdc,$(1),$(2))) \
 	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(call backend_script,$(1),$(2)) \

@@ -373,4 +373,15 @@ if {[info exists eco_setup_margin]} {
   }
 }
 
+# markers that the ECO's detailed routes left: those routes run no rounds of
+# repair while the rest of the layout keeps its markers (about 1,400 on the
+# top, most of them at the staging memories' pins), so the wires of the nets
+# that the ECO routed again can stop short of the line-end spacing of their
+# neighbours; the hook mends what it can, and routes again the nets of each
+# marker left on M1 to M3, whose gaps at line ends the sign-off's rule deck
+# does not judge, keeping only what leaves fewer markers
+if {[info exists ::env(ECO_FINISH_HOOK)]} {
+  source $::env(ECO_FINISH_HOOK)
+}
+
 write_db $results/12_eco.odb

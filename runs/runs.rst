@@ -443,6 +443,56 @@ extracted wires.
      - 
      - 1,485 router markers, 35 DRC
      - 8,709
+   * - 024
+     - none (trial A)
+     - ofb_top
+     - routed, ECO (trial, flow's extraction)
+     - -70.8
+     - -1,663
+     - 
+     - 
+     - 2,303 router markers
+     - 
+   * - 024
+     - none (trial B+A)
+     - ofb_top
+     - routed, ECO (trial, flow's extraction)
+     - -109.3
+     - -6,246
+     - +5.3
+     - 
+     - 1,622 router markers
+     - 
+   * - 024
+     - none (trial C)
+     - ofb_top
+     - routed, ECO (trial, flow's extraction)
+     - -159.3
+     - -4,675
+     - +9.7
+     - 
+     - 2,110 router markers
+     - 
+   * - 024
+     - e37307f
+     - ofb_lane
+     - sign-off (PASS)
+     - +64.9
+     - 0
+     - +11.6
+     - 
+     - no marker
+     - 3,170
+   * - 024
+     - e37307f
+     - ofb_top
+     - sign-off (OPEN)
+     - +15.1
+     - 0
+     - +9.0
+     - 
+     - 1,414 router markers, 27 DRC
+     - 8,709
 
 Records
 -------
@@ -458,4 +508,5 @@ Each run that decided something has a record beside this file:
 016_signoff_of_015.rst, 017_eco_and_input_delays.rst,
 018_chain_ends_and_source_enable.rst, 019_routed_hold_trim.rst,
 020_trim_margin.rst, 021_port_faults.rst,
-022_fifo_reset_and_staging.rst and 023_clock_balance.rst.
+022_fifo_reset_and_staging.rst, 023_clock_balance.rst and
+024_short_edges.rst.

@@ -23,11 +23,11 @@ ofb_top,core_area_um2,59128.1
 ofb_top,die_area_um2,59378.6
 ofb_top,excepted_endpoints,36
 ofb_top,exceptions,8
-ofb_top,hold_slack_ns,0.008953
+ofb_top,hold_slack_ns,0.008968
 ofb_top,max_delays_ns,0.941
 ofb_top,period_ns,0.941
 ofb_top,power_mw,239.184
-ofb_top,setup_slack_ns,0.016269
+ofb_top,setup_slack_ns,0.015083
 ofb_top,synth_cells,41800
 ofb_top,timed_endpoints,43753
 ofb_top,wire_length_um,709857

@@ -136,7 +136,8 @@ swapped 26 cells' threshold voltage. Its new end:
 The lane's ECO found no marker. Running the top's ECO and final stages a
 second time on the same inputs wrote the same final DEF.
 
-Own checks (``make signoff``'s list, on this build):
+Own checks (``make signoff``'s list, run one by one on this build with
+``PNR_THREADS=4``):
 
 =================== ===================================================================
 Check               Result

@@ -21,7 +21,7 @@ below come from run 024 (runs/024_short_edges.rst): the layouts of run 023
 05fec37, built again from a clean checkout of commit e37307f, whose layout
 inputs differ from theirs only by the new end of the ECO stage, with 8
 threads. Both levels were signed off at commit e37307f by the sign-off
-commands of `make signoff`. The lane is signed off (SIGNOFF PASS: setup
+commands of `make signoff` (the lane's with 6 jobs in place of 8). The lane is signed off (SIGNOFF PASS: setup
 +64.9 ps, hold +11.6 ps, drop 0.25%). **The top is not signed off**
 (SIGNOFF OPEN), but it meets timing at sign-off: setup +15.1 ps at the
 slow corner and hold +9.0 ps at the fast corner, in both modes. Its

@@ -28,8 +28,10 @@ slow corner and hold +9.0 ps at the fast corner, in both modes. Its
 routing leaves 1,414 router markers, most of them at the staging
 memories' pins, with 27 DRC markers and 32 shorts, and the static IR
 drop is 3.27% on VSS against 2.0%; every pin meets the slew limit at all
-three corners. Two pending rows are `tool:` rows with an own check standing
-in; both were tried again with sign-off 1.6d and fail as before. The clock
+three corners. Three pending rows are `tool:` rows with an own check
+standing in: the top's parasitics and port_buffers items, which were tried
+again with sign-off 1.6d and fail as before, and the DRC's blind spot at
+short edges (below). The clock
 meets its skew targets (87.8 ps across the block at the slow corner against
 100); the own check `clock-report` fails only the insertion window's upper
 end (579.1 ps against 550 at the slow corner) and `flat-timing` only shift

@@ -21,18 +21,18 @@ below come from run 024 (runs/024_short_edges.rst): the layouts of run 023
 05fec37, built again from a clean checkout of commit e37307f, whose layout
 inputs differ from theirs only by the new end of the ECO stage, with 8
 threads. Both levels were signed off at commit e37307f by the sign-off
-commands of `make signoff` (the lane's with 6 jobs in place of 8). The lane is signed off (SIGNOFF PASS: setup
-+64.9 ps, hold +11.6 ps, drop 0.25%). **The top is not signed off**
+commands of `make signoff` (the lane's with 6 jobs in place of 8). The
+lane is signed off (SIGNOFF PASS: setup +64.9 ps, hold +11.6 ps, drop
+0.25%). **The top is not signed off**
 (SIGNOFF OPEN), but it meets timing at sign-off: setup +15.1 ps at the
 slow corner and hold +9.0 ps at the fast corner, in both modes. Its
-routing leaves 1,414 router markers, most of them at the staging
-memories' pins, with 27 DRC markers and 32 shorts, and the static IR
+routing leaves 1,414 router markers, 1,243 of them on M4, where the
+staging memories' pins are, with 27 DRC markers and 32 shorts, and the static IR
 drop is 3.27% on VSS against 2.0%; every pin meets the slew limit at all
 three corners. Three pending rows are `tool:` rows with an own check
 standing in: the top's parasitics and port_buffers items, which were tried
 again with sign-off 1.6d and fail as before, and the DRC's blind spot at
-short edges (below). The clock
-meets its skew targets (87.8 ps across the block at the slow corner against
+short edges (below). The clock meets its skew targets (87.8 ps across the block at the slow corner against
 100); the own check `clock-report` fails only the insertion window's upper
 end (579.1 ps against 550 at the slow corner) and `flat-timing` only shift
 hold at the fast corner (-7.8 ps), both on their pending rows. The hand-off

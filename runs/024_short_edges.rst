@@ -47,8 +47,9 @@ technology LEF counts only edges under 25 nm as line ends, so the router
 keeps the side-to-side spacing of 18 nm there. The lane's 788 are counted
 again inside each of the top's 8 lanes (6,304), and the top's own strip
 has the other 2,472. The M2 markers are line ends of pin stubs 26 nm
-apart that the router left (end-of-line markers), the M1 ones first-metal
-via pads that stand 9 nm out of a cell pin.
+apart that the router left (end-of-line markers), the M1 ones lie at the
+M1 pads of vias that the router set on cell pins (one of them stands 9 nm
+out of its pin).
 
 Changes
 -------
@@ -60,8 +61,8 @@ Changes
   36 nm or shorter; it prints each rule's count, least gap and first
   places, and fails on any marker. ``make short-edges-test`` (in CI) runs
   it on seven drawn layouts: a clean one passes, each of the five faulty
-  ones fails with its rule, gap and place, and a layout without M3 is an
-  error. The check was also seen to let a 21 nm pad gap through once its
+  ones fails with its rule and least gap (the 8 nm line ends also with
+  their place), and a layout without M3 is an error. The check was also seen to let a 21 nm pad gap through once its
   S.2 value was set to 18 nm, and the test then failed.
 - ``flow/eco.tcl`` and ``tools/eco_finish.tcl``: at the end of the ECO the
   router mends the markers that its routes left, then routes again, one
@@ -101,8 +102,9 @@ C     the pads of each column of stacks joined into    no marker, no       47 (n
 ===== ================================================ =================== =================== ===================
 
 In each trial the top was placed anew, since its grid or the lane's views
-had changed (its placed cells differ from run 023's), and its worst path, 17 cells from
-``u_alloc.chain_source_q[21]`` to ``u_src_7.ready_q``, missed by 71 to 159
+had changed (its placed cells differ from run 023's), and its worst path
+ended at ``u_src_7.ready_q`` in each (in trial C from
+``u_alloc.chain_source_q[21]``, through 17 cells) and missed by 71 to 159
 ps; the router left 182 to 863 more markers than run 023's layout. Trial C
 also needed the clock trunk's fixed cells kept off the M3 straps, under
 which the placement check refuses cells with M2 shapes such as the clock
@@ -112,16 +114,14 @@ misses, on the layouts of run 023.
 Run 024
 -------
 
-The layouts of run 023, built again from a clean checkout of this commit
-(the lane of run 022, the top of commit 05fec37 up to its routed repair),
-with the new end of the ECO stage on both levels (8 threads).
-
-The layouts of run 023, built again from a clean checkout at commit
-e37307f with 8 threads: the lane's layout inputs are those of run 022 and
-the top's those of commit 05fec37, but for the new end of the ECO stage.
-The top's stages up to the routed repair gave run 023's results again
-(1,440 router markers after the ECO's rounds, the same 8 nm gap); the
-ECO's rounds gave the same changes (the scan_mode buffer, 31 of 42 clock
+The layouts were built in a copy of the work tree at commit e37307f,
+given the build folder of the clean build of commit 68cd675 above (8
+threads): the stages of both levels up to the routed repair have the
+same inputs there and were not run again, and the ECO and final stages of
+both levels ran at e37307f. The lane's layout inputs are those of run 022
+and the top's those of commit 05fec37, but for the new end of the ECO
+stage. The ECO's routes left the same 1,440 router markers and the same
+8 nm gap as in the build of 68cd675, and its rounds gave the same changes (the scan_mode buffer, 31 of 42 clock
 groups balanced, 37 hold cells taken off, 9 nets repaired for slew) and
 swapped 26 cells' threshold voltage. Its new end:
 
@@ -133,8 +133,9 @@ swapped 26 cells' threshold voltage. Its new end:
   M2 at one place (``net47551`` and ``net49191``, whose tries left more
   markers in all in the first pass and more on M1 to M3 in the second).
 
-The lane's ECO found no marker. Running the top's ECO and final stages a
-second time on the same inputs wrote the same final DEF.
+The lane's ECO found no marker. The top's ECO and final stages ran twice
+at e37307f's inputs (the second time for a changed comment in
+``flow/eco.tcl``) and wrote the same final DEF both times.
 
 Own checks (``make signoff``'s list, run one by one on this build with
 ``PNR_THREADS=4``):
@@ -187,8 +188,8 @@ What is left
 
 The supply pads' tip-to-side gaps (8,777 in the top with its lanes) stay,
 on the pending rows ``short_edges.ofb_lane`` and ``short_edges.ofb_top``
-with the M2 and M1 gaps; the three trials above each cleared the lane
-and each placed the top anew into a setup miss. A layout that keeps the
+with the M2 and M1 gaps; trials A, B with A, and C each cleared the
+lane and each placed the top anew into a setup miss. A layout that keeps the
 top's placement while the pads change, or that repairs the worst path of
 a new placement, has not been tried. The sign-off's DRC deck's blind spot
 at short edges stays on the ``tool:`` row ``drc.short_edges``, with

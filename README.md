@@ -18,9 +18,10 @@ The routed top of run 024, drawn by OpenROAD from its final DEF.
 Release 1.0 is commit f6be090 (run 013, runs/013_release.rst). The figures
 below come from run 024 (runs/024_short_edges.rst): the layouts of run 023
 (runs/023_clock_balance.rst), the lane of run 022 and the top of commit
-05fec37, built again from a clean checkout of commit e37307f, whose layout
-inputs differ from theirs only by the new end of the ECO stage, with 8
-threads. Both levels were signed off at commit e37307f by the sign-off
+05fec37, built again from a clean checkout of commit 68cd675, with the ECO
+and final stages of both levels run again at commit e37307f, whose layout
+inputs differ from theirs only by the new end of the ECO stage (8
+threads). Both levels were signed off at commit e37307f by the sign-off
 commands of `make signoff` (the lane's with 6 jobs in place of 8). The
 lane is signed off (SIGNOFF PASS: setup +64.9 ps, hold +11.6 ps, drop
 0.25%). **The top is not signed off**
@@ -101,7 +102,8 @@ a tree, both with every cycle as before
 ## Targets
 
 Figures come from run 024 (runs/runs.rst): the layouts of run 023 built
-again at commit e37307f, both levels' sign-off at commit e37307f
+again, with their ECO and final stages at commit e37307f, both levels'
+sign-off at commit e37307f
 (`build/signoff/<level>/report.json`),
 whose verdicts and mutant figures are given, and the project's own checks
 on the same layouts.

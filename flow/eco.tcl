@@ -4,6 +4,87 @@ if {[file exists $::env(FLOW_DIR)/$design/eco_settings.tcl]} {
   source $::env(FLOW_DIR)/$design/eco_settings.tcl
 }
 
+# Spacing at short edges of M1 to M3, first, where the level's ECO settings
+# give eco_supply_pad_height: the router and its checker read the rules that
+# the technology LEF lacks, the supply via pads on M3 are drawn that tall so
+# that none of their edges is short (flow/supply_pads.tcl), and the router
+# repairs what the rules and the pads touch, before the rounds below route
+# anything. The layout before the ECO is the one that the top was built
+# against (the lane) and the one whose placement and routes carry the top's
+# timing (the top), and it stays as it was but for those repairs.
+if {[info exists eco_supply_pad_height]} {
+  source $::env(FLOW_DIR)/supply_pads.tcl
+  short_edge_rules_and_pads $eco_supply_pad_height
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+}
+
+# Delay cells ahead of named register inputs, where the level's ECO settings
+# give eco_hold_pins (pairs of a pin and a cell): each gets its cell in
+# front of it, placed beside it with every other cell locked, and the nets
+# that it touches are routed again. A delay cell has its own footprint, so
+# the routes of other nets stand.
+if {[info exists eco_hold_pins]} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set touched {}
+  foreach {pin_name cell} $eco_hold_pins {
+    set pin [get_pins $pin_name]
+    if {[llength $pin] != 1} {
+      error "eco_hold_pins: $pin_name names [llength $pin] pins"
+    }
+    set name eco_hold_[regsub -all {[^A-Za-z0-9]+} [regsub {/[^/]*$} $pin_name ""] _]
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+    puts "eco: $cell $name ahead of $pin_name"
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+          lappend touched [$iterm getNet]
+        }
+      }
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+}
+
+# Threshold-voltage swaps of named clock cells, where the level's ECO
+# settings give eco_clock_swaps (pairs of an instance pattern and a cell),
+# ahead of the clock balance below: a cell of another threshold voltage has
+# the same footprint and pins, so the routed wires stand.
+if {[info exists eco_clock_swaps]} {
+  foreach {pattern cell} $eco_clock_swaps {
+    foreach inst [get_cells $pattern] {
+      puts "eco: [get_full_name $inst] [get_property $inst ref_name] -> $cell"
+      set db_inst [sta::sta_to_db_inst $inst]
+      set kept [$db_inst isDoNotTouch]
+      $db_inst setDoNotTouch 0
+      replace_cell $inst $cell
+      $db_inst setDoNotTouch $kept
+    }
+  }
+}
+
 # ECO on the routed database, in two parts: rounds that balance the clock
 # (in the first round, where the level's eco_settings.tcl names its script in
 # eco_clock_balance), take hold cells off late paths, size and buffer, and

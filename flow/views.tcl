@@ -4,7 +4,9 @@
 set source [open $::env(SDC_FILE)]
 set text [string map [list "\\\n" " "] [read $source]]
 close $source
-set view_sdc $::env(RESULTS_DIR)/14_views_$::env(CORNER).sdc
+# VIEWS_STAGE names the views: 14 for the final lane, 12 for its routed repair
+set view_stage $::env(VIEWS_STAGE)
+set view_sdc $::env(RESULTS_DIR)/${view_stage}_views_$::env(CORNER).sdc
 set output [open $view_sdc w]
 foreach line [split $text \n] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -26,7 +28,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_clock_latency
 
 # views
-write_timing_model -library_name ${design}_$corner $results/14_${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $results/${view_stage}_${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/14_$design.lef
+  write_abstract_lef -bloat_occupied_layers $results/${view_stage}_$design.lef
 }

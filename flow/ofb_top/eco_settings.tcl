@@ -27,3 +27,20 @@ set eco_rounds 2
 # the slow corner and 2 at the typical one, worst on a hold cell's net that
 # the router took round over 135 um for 10 um.
 set eco_slew_repair 1
+
+# Supply via pads on M3 drawn this tall, with the router's rules for short
+# edges (flow/eco.tcl). The strip's pads, as wide as its M5 straps and 34 nm
+# tall, left 2,473 gaps of 21 nm to the signal wires beside their ends, where
+# the ASAP7 design rule manual asks 25 nm (runs/024_short_edges.rst).
+set eco_supply_pad_height 0.040
+
+# The trunk's root buffer in SLVT (flow/eco.tcl), ahead of the clock
+# balance, so that every clk_core sink comes a few ps earlier. With the grown
+# supply pads, every regional gate's clock pin came 0.6 to 1.7 ps later than
+# in run 024, with the trunk's wires as they were, and the replay region's
+# latest register, which no delay buffer of its own can move, came 0.7 ps
+# past run 024's 579.1 ps at the slow corner (trial of run 025). With all
+# seven trunk buffers in SLVT the lanes' gates came 22 ps earlier and the
+# replay and staging gates 8, which spread the gates' clock pins over 28.0
+# ps and the block over 95.4 (trial of run 025).
+set eco_clock_swaps {clock_trunk_2_0 BUFx16f_ASAP7_75t_SL}

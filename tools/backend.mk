@@ -26,7 +26,11 @@ backend_sourced_11_shift_hold := flow/clock_domain.tcl
 # the router's own repair on extracted wires
 backend_sourced_12_routed_repair := tools/routed_repair.tcl
 # the ECO's sizing on extracted wires, and a level's own settings of it
-backend_sourced_12_eco := tools/eco_resize.tcl tools/eco_finish.tcl
+# the ECO's sizing, the router's own repair, and the router's rules and the
+# supply pads for short edges
+backend_sourced_12_eco := tools/eco_resize.tcl tools/eco_finish.tcl flow/supply_pads.tcl tools/route_rules.tcl \
+  flow/rules/short_edges.lef
+backend_sourced_ofb_lane_12_eco := flow/ofb_lane/eco_settings.tcl
 backend_sourced_ofb_top_12_eco := flow/ofb_top/eco_settings.tcl flow/ofb_top/clock_balance.tcl flow/ofb_top/clock_groups.tcl
 # the top's clock groups, which its trunk stage balances
 backend_sourced_ofb_top_9_clock_tree := flow/ofb_top/clock_groups.tcl
@@ -56,14 +60,21 @@ backend_shift_sdc = $(if $(filter 12_eco,$(2)),constraints/$(1).shift.sdc)
 
 backend_settings = $(PNR_SETTINGS_$(1)) flow/$(1)/backend_settings.tcl
 
+# the top's stages up to its routed repair read the lane's routed views, its
+# ECO and final stage the final ones (pnr.mk)
+backend_views_12_eco := final
+backend_views_13_final := final
+backend_views = $(or $(backend_views_$(1)),routed)
+
 define backend_stage_rule
-$(PNR_BUILD)/$(1)/$(2).stamp: FORCE $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(PNR_BLOCKS_$(1))
-	$$(call pnr_stamp,$$@,$(call backend_loader,$(2)) $(call backend_settings,$(1)) $(call backend_script,$(1),$(2)) $(backend_sourced_$(2)) $(backend_sourced_$(1)_$(2)) $(call backend_sdc,$(1),$(2)) $(call backend_func_sdc,$(1),$(2)) $(call backend_shift_sdc,$(1),$(2)) $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(PNR_BLOCKS_$(1)))
+$(PNR_BUILD)/$(1)/$(2).stamp: FORCE $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(call pnr_blocks,$(1),$(call backend_views,$(2)))
+	$$(call pnr_stamp,$$@,$(call backend_loader,$(2)) $(call backend_settings,$(1)) $(call backend_script,$(1),$(2)) $(backend_sourced_$(2)) $(backend_sourced_$(1)_$(2)) $(call backend_sdc,$(1),$(2)) $(call backend_func_sdc,$(1),$(2)) $(call backend_shift_sdc,$(1),$(2)) $(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb $(call pnr_blocks,$(1),$(call backend_views,$(2))))
 
 $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).stamp
 	STAGE_INPUT=$(PNR_BUILD)/$(1)/$(backend_before_$(2)).odb CORNERS="$(call backend_corners,$(2))" \
 	  ROUTED_REPAIR_HOOK=tools/routed_repair.tcl ECO_RESIZE_HOOK=tools/eco_resize.tcl ECO_FINISH_HOOK=tools/eco_finish.tcl \
-	  $(call pnr_env,$(1)) SDC_FILE=$(call backend_sdc,$(1),$(2)) $(if $(call backend_func_sdc,$(1),$(2)),FUNC_SDC=$(call backend_func_sdc,$(1),$(2))) \
+	  ROUTE_RULES_HOOK=tools/route_rules.tcl \
+	  $(call pnr_env,$(1),$(call backend_views,$(2))) SDC_FILE=$(call backend_sdc,$(1),$(2)) $(if $(call backend_func_sdc,$(1),$(2)),FUNC_SDC=$(call backend_func_sdc,$(1),$(2))) \
 	  $(if $(call backend_shift_sdc,$(1),$(2)),SHIFT_SDC=$(call backend_shift_sdc,$(1),$(2))) \
 	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(call backend_script,$(1),$(2)) \
 	  > $(PNR_BUILD)/$(1)/$(2).log 2>&1 || { tail -n 30 $(PNR_BUILD)/$(1)/$(2).log; exit 1; }
@@ -98,19 +109,26 @@ $(foreach level,$(BACKEND_LEVELS),$(PNR_BUILD)/$(level)/final.gds): $(PNR_BUILD)
 	  $(if $(backend_gds_empty_$*),-rd allow_empty='$(backend_gds_empty_$*)') \
 	  > $(PNR_BUILD)/$*/final_gds.log 2>&1 || { tail -n 30 $(PNR_BUILD)/$*/final_gds.log; exit 1; }
 
-# views of the routed lane, one corner a session
+# views of the lane, one corner a session: the final ones (14) and those of
+# its routed repair (12), which the top reads up to its own routed repair
 BACKEND_VIEWS := $(BACKEND_LANE)/14_ofb_lane.lef \
   $(foreach corner,slow typical fast,$(BACKEND_LANE)/14_ofb_lane_$(corner).lib)
+backend_view_source_14 := 13_final
+backend_view_source_12 := 12_routed_repair
 
-$(BACKEND_LANE)/14_views.stamp: FORCE $(BACKEND_LANE)/13_final.odb
-	$(call pnr_stamp,$@,flow/load.tcl $(call backend_settings,ofb_lane) flow/views.tcl $(PNR_SDC_ofb_lane) $(BACKEND_LANE)/13_final.odb)
+define backend_views_rule
+$(BACKEND_LANE)/$(1)_views.stamp: FORCE $(BACKEND_LANE)/$(backend_view_source_$(1)).odb
+	$$(call pnr_stamp,$$@,flow/load.tcl $(call backend_settings,ofb_lane) flow/views.tcl $(PNR_SDC_ofb_lane) $(BACKEND_LANE)/$(backend_view_source_$(1)).odb)
 
-$(BACKEND_LANE)/14_ofb_lane_%.lib: $(BACKEND_LANE)/14_views.stamp
-	STAGE_INPUT=$(BACKEND_LANE)/13_final.odb CORNER=$* $(call pnr_env,ofb_lane) \
+$(BACKEND_LANE)/$(1)_ofb_lane_%.lib: $(BACKEND_LANE)/$(1)_views.stamp
+	STAGE_INPUT=$(BACKEND_LANE)/$(backend_view_source_$(1)).odb VIEWS_STAGE=$(1) CORNER=$$* $(call pnr_env,ofb_lane) \
 	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit flow/views.tcl \
-	  > $(BACKEND_LANE)/14_views_$*.log 2>&1 || { tail -n 30 $(BACKEND_LANE)/14_views_$*.log; exit 1; }
+	  > $(BACKEND_LANE)/$(1)_views_$$*.log 2>&1 || { tail -n 30 $(BACKEND_LANE)/$(1)_views_$$*.log; exit 1; }
 
-$(BACKEND_LANE)/14_ofb_lane.lef: $(BACKEND_LANE)/14_ofb_lane_slow.lib
+$(BACKEND_LANE)/$(1)_ofb_lane.lef: $(BACKEND_LANE)/$(1)_ofb_lane_slow.lib
+endef
+
+$(foreach stage,14 12,$(eval $(call backend_views_rule,$(stage))))
 
 # scan shift simulation of the stitched netlist, with the kit's cell models;
 # the kit models only the RVT cells, so the LVT and SLVT names are made from

@@ -4,9 +4,9 @@
 # finish_route mends what it can in place. Then each marker left on M1 to M3
 # or their vias, where the sign-off's rule deck does not judge gaps at short
 # edges, has the signal nets that it names routed again in a trial, which is
-# kept only if it leaves fewer markers on those layers and no more markers in
-# all; up to three passes, while one gains. The markers left are written to
-# 12_eco.drc.
+# kept only if it leaves no more markers on those layers and no more in all,
+# and fewer in one of the two counts; up to three passes, while one gains.
+# The markers left are written to 12_eco.drc.
 
 proc eco_markers {file} {
   global min_routing_layer max_routing_layer
@@ -67,7 +67,8 @@ for {set pass 1} {$pass <= 3 && [llength $low] > 0} {incr pass} {
     finish_route
     set now [eco_markers $scratch]
     set now_low [eco_low_markers $now]
-    if {[llength $now_low] < [llength $low] && [llength $now] <= [llength $all]} {
+    if {[llength $now_low] <= [llength $low] && [llength $now] <= [llength $all]
+        && ([llength $now_low] < [llength $low] || [llength $now] < [llength $all])} {
       end_trial -keep
       puts "eco: pass $pass, $nets routed again: [llength $now] markers, [llength $now_low] on M1 to M3"
       set all $now

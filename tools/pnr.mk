@@ -25,12 +25,27 @@ PNR_SDC_ofb_top ?= constraints/ofb_top.func.sdc
 PNR_SETTINGS_ofb_lane ?= flow/ofb_lane/settings.tcl
 PNR_SETTINGS_ofb_top ?= flow/ofb_top/settings.tcl
 
-# views of the routed lane, read by the top (backend.mk builds them)
+# views of the final lane, read by the top's ECO and final stage, its
+# hand-off and its checks (backend.mk builds them)
 PNR_LANE_LEF := $(PNR_BUILD)/ofb_lane/14_ofb_lane.lef
 PNR_LANE_LIB_slow := $(PNR_BUILD)/ofb_lane/14_ofb_lane_slow.lib
 PNR_LANE_LIB_typical := $(PNR_BUILD)/ofb_lane/14_ofb_lane_typical.lib
 PNR_LANE_LIB_fast := $(PNR_BUILD)/ofb_lane/14_ofb_lane_fast.lib
 PNR_BLOCKS_ofb_top := $(PNR_LANE_LEF) $(PNR_LANE_LIB_slow) $(PNR_LANE_LIB_typical) $(PNR_LANE_LIB_fast)
+
+# views of the lane as its routed repair left it, read by the top's stages up
+# to its own routed repair, so that the lane's ECO, a metal change, does not
+# place and route the top anew; the top's ECO times the final views
+PNR_LANE_ROUTED_LEF := $(PNR_BUILD)/ofb_lane/12_ofb_lane.lef
+PNR_LANE_ROUTED_LIB_slow := $(PNR_BUILD)/ofb_lane/12_ofb_lane_slow.lib
+PNR_LANE_ROUTED_LIB_typical := $(PNR_BUILD)/ofb_lane/12_ofb_lane_typical.lib
+PNR_LANE_ROUTED_LIB_fast := $(PNR_BUILD)/ofb_lane/12_ofb_lane_fast.lib
+PNR_ROUTED_BLOCKS_ofb_top := $(PNR_LANE_ROUTED_LEF) $(PNR_LANE_ROUTED_LIB_slow) $(PNR_LANE_ROUTED_LIB_typical) \
+  $(PNR_LANE_ROUTED_LIB_fast)
+
+# a stage's block views: the final ones, or with "routed" the routed ones
+pnr_blocks = $(if $(filter routed,$(2)),$(PNR_ROUTED_BLOCKS_$(1)),$(PNR_BLOCKS_$(1)))
+pnr_block_view = $(if $(filter routed,$(2)),$(PNR_LANE_ROUTED_$(1)),$(PNR_LANE_$(1)))
 
 pnr_before_2_scan := 1_floorplan
 pnr_before_3_taps := 2_scan
@@ -42,8 +57,9 @@ pnr_previous = $(if $(pnr_before_$(2)),$(PNR_BUILD)/$(1)/$(pnr_before_$(2)).odb,
 
 pnr_env = DESIGN=$(1) RESULTS_DIR=$(PNR_BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PNR_PLATFORM) \
   SETTINGS=$(PNR_SETTINGS_$(1)) NETLIST=$(PNR_NETLIST_$(1)) SDC_FILE=$(PNR_SDC_$(1)) \
-  $(if $(PNR_BLOCKS_$(1)),BLOCK_LEF=$(PNR_LANE_LEF) BLOCK_LIB=$(PNR_LANE_LIB_slow) \
-    BLOCK_LIB_SLOW=$(PNR_LANE_LIB_slow) BLOCK_LIB_TYPICAL=$(PNR_LANE_LIB_typical) BLOCK_LIB_FAST=$(PNR_LANE_LIB_fast))
+  $(if $(PNR_BLOCKS_$(1)),BLOCK_LEF=$(call pnr_block_view,LEF,$(2)) BLOCK_LIB=$(call pnr_block_view,LIB_slow,$(2)) \
+    BLOCK_LIB_SLOW=$(call pnr_block_view,LIB_slow,$(2)) BLOCK_LIB_TYPICAL=$(call pnr_block_view,LIB_typical,$(2)) \
+    BLOCK_LIB_FAST=$(call pnr_block_view,LIB_fast,$(2)))
 
 # A stage is redone only when the content of an input changes: its stamp holds
 # the tool version and the sums of its inputs, and is rewritten only when one differs.
@@ -54,11 +70,11 @@ define pnr_stamp
 endef
 
 define pnr_stage_rule
-$(PNR_BUILD)/$(1)/$(2).stamp: FORCE $(call pnr_previous,$(1),$(2)) $(PNR_BLOCKS_$(1))
-	$$(call pnr_stamp,$$@,flow/load.tcl $(PNR_SETTINGS_$(1)) $(call pnr_script_$(2),$(1)) $(PNR_SDC_$(1)) $(call pnr_previous,$(1),$(2)) $(PNR_BLOCKS_$(1)))
+$(PNR_BUILD)/$(1)/$(2).stamp: FORCE $(call pnr_previous,$(1),$(2)) $(call pnr_blocks,$(1),routed)
+	$$(call pnr_stamp,$$@,flow/load.tcl $(PNR_SETTINGS_$(1)) $(call pnr_script_$(2),$(1)) $(PNR_SDC_$(1)) $(call pnr_previous,$(1),$(2)) $(call pnr_blocks,$(1),routed))
 
 $(PNR_BUILD)/$(1)/$(2).odb: $(PNR_BUILD)/$(1)/$(2).stamp
-	$(if $(pnr_before_$(2)),STAGE_INPUT=$(call pnr_previous,$(1),$(2))) $(call pnr_env,$(1)) \
+	$(if $(pnr_before_$(2)),STAGE_INPUT=$(call pnr_previous,$(1),$(2))) $(call pnr_env,$(1),routed) \
 	  $(PNR_TOOL) -threads $(PNR_THREADS) -no_splash -exit $(call pnr_script_$(2),$(1)) \
 	  > $(PNR_BUILD)/$(1)/$(2).log 2>&1 || { tail -n 30 $(PNR_BUILD)/$(1)/$(2).log; exit 1; }
 endef

@@ -60,8 +60,8 @@ Part                     Cells                      Place
 ======================== ========================== ===================================
 root mux                 AO22x2, as synthesized     where placement put it, near the pin
 root delay               1 buffer                   beside the trunk root
-trunk                    7 BUFx16f, LVT             root at x = 224.1 um, two at 108.3
-                                                    and 339.9 um, four halfway between
+trunk                    7 BUFx16f, LVT; the root   root at x = 224.1 um, two at 108.3
+                         in SLVT from the ECO       and 339.9 um, four halfway between
                                                     lane pairs, on one row; in run 014
                                                     the strip's first row and the
                                                     channels (Known limits)
@@ -166,6 +166,17 @@ trunk, a spine, the staging column net) keeps its size, and a group with no
 delay buffer of its own is left as it is, because a shared net routed again
 takes another way (the staging column net grew from 281 to 425 um on a trial
 of run 023, and its taps came about 30 ps later).
+
+Ahead of that balance the ECO gives the trunk's root buffer its SLVT twin,
+of the same footprint and pins (``eco_clock_swaps``), which brought the
+sinks 9.0 to 9.8 ps earlier at the slow corner than the same ECO without
+it (runs/025_short_edge_rules.rst). With the supply via pads that
+the ECO draws taller (runs/025_short_edge_rules.rst), every gate's clock
+pin had come 0.6 to 1.7 ps later, with the trunk's wires unchanged, and
+replay tap 4, which the balance cannot move, 0.7 ps past run 024's 579.1
+ps. All seven trunk buffers in SLVT took the lanes' gates 22 ps earlier and
+the replay and staging gates 8, for a gate spread of 28.0 ps and a block
+skew of 95.4 ps on a trial.
 
 The window is narrow for the derates. At the slow corner a clock path's early
 arrival is about 0.87 of its late one, so a group of about 500 ps spans 75 to
@@ -298,20 +309,20 @@ moved 150 um west. It reported a gate spread of 33.5 ps, lane 5 at 699.1 to
 Routed top
 ~~~~~~~~~~
 
-The run is the routed top of run 023 (the layout of commit 05fec37),
-timed flat with the routed lanes of run 022 by ``make clock-report``, with
-extracted wires at both levels. Clock nets are routed at twice the width and
-spacing and go first in detailed routing; the ECO's balance (see Balance)
-has been applied.
+The run is the routed top of run 025 (commit 3f47ad0), timed flat with
+the routed lanes of the same run by ``make clock-report``, with extracted
+wires at both levels. Clock nets are routed at twice the width and spacing
+and go first in detailed routing; the ECO's root swap and balance (see
+Balance) have been applied.
 
 =========================================== ============ ============ ============
 Figure (ps)                                 slow         typical      fast
 =========================================== ============ ============ ============
-``clk_core`` arrival, 26,337 sinks          476.3 to     339.4 to     260.7 to
-                                            579.2        428.6        343.5
-``clk_core`` skew, block                    87.8         79.3         75.4
+``clk_core`` arrival, 26,337 sinks          467.9 to     334.8 to     259.1 to
+                                            570.0        423.9        341.7
+``clk_core`` skew, block                    88.3         79.7         75.5
 ``clk_core`` skew, worst lane               43.4         31.7         25.3
-gate spread                                 22.9         18.2         16.3
+gate spread                                 22.4         17.3         15.6
 ``clk_tx_<i>`` arrival, highest             121.3        86.2         66.8
 ``clk_tx_<i>`` skew, worst                  20.4         15.1         12.4
 ``clk_rx_<i>`` arrival, highest             246.5        175.0        134.9
@@ -327,30 +338,31 @@ weaknesses):
 ==================== ========= ================
 Region or gate       Sinks     slow
 ==================== ========= ================
-lane 0               2,129     363.7 to 569.8
-lane 1               2,129     361.0 to 564.4
-lane 2               2,129     362.0 to 565.6
-lane 3               2,129     359.2 to 562.5
-lane 4               2,129     362.9 to 567.8
-lane 5               2,129     368.8 to 574.8
-lane 6               2,129     365.3 to 568.1
-lane 7               2,129     360.7 to 562.8
-replay region        376       481.1 to 579.2
-staging region       926       481.1 to 572.4
-ungated registers    8,099     477.6 to 564.4
-gates, lanes 0 to 7            194.2 to 231.0
-gate, replay                   193.1 to 222.9
-gate, staging                  193.1 to 222.9
+lane 0               2,129     355.1 to 559.8
+lane 1               2,129     352.3 to 554.4
+lane 2               2,129     353.5 to 555.8
+lane 3               2,129     350.8 to 552.7
+lane 4               2,129     361.9 to 566.4
+lane 5               2,129     360.2 to 561.8
+lane 6               2,129     357.4 to 558.9
+lane 7               2,129     353.2 to 554.1
+replay region        376       472.4 to 570.0
+staging region       926       473.3 to 563.3
+ungated registers    8,099     469.7 to 554.2
+gates, lanes 0 to 7            186.8 to 221.2
+gate, replay                   185.0 to 213.5
+gate, staging                  185.1 to 213.6
 ==================== ========= ================
 
 At the slow corner the report names one miss, the highest arrival: the
-replay region ends at 579.2 ps, at a register of replay tap 4, whose only
-delay buffer sits on the spine's shared net and which the balance therefore
-leaves 15 ps past the median. The block skew (87.8 ps) and every other
+replay region ends at 570.0 ps. Its latest group in the ECO's balance is
+replay tap 4 (484.3 to 566.8 ps on the ECO's extraction), whose only delay
+buffer sits on the spine's shared net and which the balance therefore
+leaves 15.6 ps past the median center of 509.9 ps. The block skew (88.3 ps) and every other
 target with a verdict are met at all three corners; the arrivals of the
 typical and fast corners are given without one (see `Known limits`_).
 Every gate enable meets setup and hold at all three corners in both modes,
-the smallest margin a setup slack of 79.1 ps, and every gate is forced on
+the smallest margin a setup slack of 80.1 ps, and every gate is forced on
 by ``scan_en`` through buffers alone, with the kit's hold delay cells
 counted as buffers.
 

@@ -172,16 +172,16 @@ with a window of 450 to 550 ps, because the shader clusters on both sides run
 at the same insertion and their boundary paths to the bridge are
 synchronous. A chip that clocks the clusters at another insertion moves the
 bridge's ports by the difference. The arrivals below are from the routed top
-of run 023, timed flat with the routed lanes by ``make clock-report``
+of run 025, timed flat with the routed lanes by ``make clock-report``
 (doc/clocking.rst, section "Routed top"). The typical and fast corners are
 given without a target (doc/clocking.rst, section "Known limits").
 
 =========================================== ============ ============ ============
-Figure (ps), run 023                        slow         typical      fast
+Figure (ps), run 025                        slow         typical      fast
 =========================================== ============ ============ ============
-``clk_core`` arrival, every sink            476.3 to     339.4 to     260.7 to
-                                            579.2        428.6        343.5
-``clk_core`` skew, block                    87.8         79.3         75.4
+``clk_core`` arrival, every sink            467.9 to     334.8 to     259.1 to
+                                            570.0        423.9        341.7
+``clk_core`` skew, block                    88.3         79.7         75.5
 ``clk_core`` skew, worst lane               43.4         31.7         25.3
 ``clk_tx_<i>`` arrival, highest             121.3        86.2         66.8
 ``clk_tx_<i>`` skew, worst                  20.4         15.1         12.4
@@ -189,7 +189,7 @@ Figure (ps), run 023                        slow         typical      fast
 ``clk_rx_<i>`` skew, worst                  40.2         28.2         22.3
 =========================================== ============ ============ ============
 
-The highest ``clk_core`` arrival at the slow corner (579.2 ps against 550)
+The highest ``clk_core`` arrival at the slow corner (570.0 ps against 550)
 is an open miss in ``signoff/pending``.
 
 Modes

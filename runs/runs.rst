@@ -493,6 +493,56 @@ extracted wires.
      - 
      - 1,414 router markers, 27 DRC
      - 8,709
+   * - 025
+     - none (trial, rules ahead of the detailed route)
+     - ofb_top
+     - routed repair (trial, flow's extraction)
+     - +1.2
+     - 0
+     - +8.5
+     - 
+     - 1,792 router markers (technology LEF alone)
+     - 
+   * - 025
+     - none (trial, pads and rules alone)
+     - ofb_top
+     - ECO (trial, flow's extraction)
+     - +6.2
+     - 0
+     - +10.0
+     - 
+     - 1,358 router markers (rules counted)
+     - 
+   * - 025
+     - none (trial, trunk in SLVT)
+     - ofb_top
+     - ECO (trial, flow's extraction)
+     - +10.2
+     - 0
+     - +10.0
+     - 
+     - 1,325 router markers (rules counted)
+     - 
+   * - 025
+     - 3f47ad0
+     - ofb_lane
+     - sign-off (PASS)
+     - +64.9
+     - 0
+     - +11.6
+     - 
+     - no marker
+     - 3,170
+   * - 025
+     - 3f47ad0
+     - ofb_top
+     - sign-off (OPEN)
+     - +17.2
+     - 0
+     - +9.0
+     - 
+     - 1,333 router markers, 16 DRC
+     - 8,709
 
 Records
 -------
@@ -508,5 +558,5 @@ Each run that decided something has a record beside this file:
 016_signoff_of_015.rst, 017_eco_and_input_delays.rst,
 018_chain_ends_and_source_enable.rst, 019_routed_hold_trim.rst,
 020_trim_margin.rst, 021_port_faults.rst,
-022_fifo_reset_and_staging.rst, 023_clock_balance.rst and
-024_short_edges.rst.
+022_fifo_reset_and_staging.rst, 023_clock_balance.rst,
+024_short_edges.rst and 025_short_edge_rules.rst.

@@ -13,60 +13,64 @@ built in ASAP7 at 1.0625 GHz (941 ps).
 
 ![Routed top level](doc/layout_top_routed.png)
 
-The routed top of run 024, drawn by OpenROAD from its final DEF.
+The routed top of run 025, drawn by OpenROAD from its final DEF.
 
 Release 1.0 is commit f6be090 (run 013, runs/013_release.rst). The figures
-below come from run 024 (runs/024_short_edges.rst): the layouts of run 023
-(runs/023_clock_balance.rst), the lane of run 022 and the top of commit
-05fec37, built again from a clean checkout of commit 68cd675, with the ECO
-and final stages of both levels run again at commit e37307f, whose layout
-inputs differ from theirs only by the new end of the ECO stage (8
-threads). Both levels were signed off at commit e37307f by the sign-off
-commands of `make signoff` (the lane's with 6 jobs in place of 8). The
-lane is signed off (SIGNOFF PASS: setup +64.9 ps, hold +11.6 ps, drop
-0.25%). **The top is not signed off**
-(SIGNOFF OPEN), but it meets timing at sign-off: setup +15.1 ps at the
-slow corner and hold +9.0 ps at the fast corner, in both modes. Its
-routing leaves 1,414 router markers, 1,243 of them on M4, where the
-staging memories' pins are, with 27 DRC markers and 32 shorts, and the static IR
-drop is 3.27% on VSS against 2.0%; every pin meets the slew limit at all
-three corners. Three pending rows are `tool:` rows with an own check
+below come from run 025 (runs/025_short_edge_rules.rst): both levels built
+at commit 3f47ad0 (8 threads), whose stages up to each level's routed repair
+have the inputs of run 024's layouts (runs/024_short_edges.rst) and gave
+the same top placement (its DEF byte for byte) and the same 1,523 router
+markers after the top's routed repair, with new ECO stages. Both levels were
+signed off at commit 3f47ad0 by the sign-off commands of `make signoff`
+(the lane's with 6 jobs in place of 8). The lane is signed off (SIGNOFF
+PASS: setup +64.9 ps, hold +11.6 ps, drop 0.25%), and `short-edges`, which
+stands in for its DRC at short edges, passes on it. **The top is not
+signed off** (SIGNOFF OPEN), but it meets timing at sign-off: setup +17.2
+ps at the slow corner and hold +9.0 ps at the fast corner, in both modes.
+Its routing leaves 1,333 router markers, 1,238 of them on M4, where the
+staging memories' pins are, with 16 DRC markers and 14 shorts, and the
+static IR drop is 3.27% on VSS against 2.0%; every pin meets the slew limit
+at all three corners. Three pending rows are `tool:` rows with an own check
 standing in: the top's parasitics and port_buffers items, which were tried
 again with sign-off 1.6d and fail as before, and the DRC's blind spot at
-short edges (below). The clock meets its skew targets (87.8 ps across the block at the slow corner against
-100); the own check `clock-report` fails only the insertion window's upper
-end (579.1 ps against 550 at the slow corner) and `flat-timing` only shift
-hold at the fast corner (-7.8 ps), both on their pending rows. The hand-off
-views and the notes for chip integration are in doc/integration.rst.
+short edges (below). The clock meets its skew targets (88.3 ps across the
+block at the slow corner against 100); the own check `clock-report` fails
+only the insertion window's upper end (570.0 ps against 550 at the slow
+corner), on its pending row, and `flat-timing` passes in both modes (shift
+hold +5.1 ps at the fast corner). The hand-off views and the notes for chip
+integration are in doc/integration.rst.
 
 **Spacing at short edges.** The sign-off's DRC does not judge a gap on M1,
 M2 or M3 where one of the facing edges is 36 nm or shorter (its deck drops
 those markers), and it passed an 8 nm gap between two M3 line ends in the
 top of commit 68cd675. The own check `short-edges` measures the design rule
 manual's rules for such gaps (M1.S.2 to M1.S.5, for M1 to M3) over each
-level's whole GDS; its cases run in CI. The ECO stage now mends the
-router's markers that its own routes leave, net by net on M1 to M3, which
-took that gap and 21 other router markers on M1 to M3 away. The check
-still fails on both levels, on pending rows: the lane has 788 tip-to-side
-gaps of 21 nm at its supply via pads (M3.S.2, 25 nm), and the top 8,781
-markers, 8,777 of them the same gaps (6,304 inside its 8 lanes), one M2
-line-end gap of 26 nm that the router left, and three gaps of 22 and 24 nm
-at first-metal via pads on cell pins. Three ways of taking the pad gaps
-away were tried (runs/024_short_edges.rst): each gave the top a new
-placement that missed setup by 71 to 159 ps and left more router markers,
-and only the one that joins the pads into M3 straps cleared the pad gaps in
-the top too.
+level's whole GDS; its cases run in CI. The router now keeps those spaces:
+the ECO of both levels reads line-end rules for edges under 37 nm on M1 to
+M3 (flow/rules/short_edges.lef) into the router and its checker, draws the
+M3 pads of the supply via stacks 40 nm tall so that none of their edges is
+short, and has the router repair what the rules and the pads touch before
+its own rounds; the mending at its end is then judged by the same rules.
+On run 025's layouts `short-edges` finds no marker in either level (run
+024: 788 in the lane, 8,781 in the top).
 
-The ECO stage (flow/eco.tcl) runs in every build: on this layout it
+The ECO stage (flow/eco.tcl) runs in every build. On the lane it drew the
+pads, had the router repair the 18 markers that they and the rules left,
+and put a delay cell ahead of the transmit reset synchronizer's first
+stage, for the flat shift-mode hold that run 024 missed there by up to 7.8
+ps. On the top it drew the pads, gave the trunk's root buffer its SLVT
+twin, which brought the `clk_core` sinks 9.0 to 9.8 ps earlier than the
+same ECO without it,
 put back the buffer of `scan_mode` that the tree stage's repair had taken
-out, balanced the clock groups on the routed wires (31 of the 42 groups
-changed a delay buffer), took 37 hold cells off late paths, repaired the 9
-nets of 22 pins over the slew limit, swapped 26 cells' threshold voltage,
-and then mended the router's markers, keeping the new routes of the nets
-of 3 markers on M2. No ECO script or metal patch serves an earlier layout
-alone, so none stands outside the build. The commits after e37307f change
+out, balanced the clock groups on the routed wires, took 33 hold cells off
+late paths, repaired the 9 nets of 22 pins over the slew limit, and then
+mended the router's markers from 1,457 to 1,312, the last on M1 to M3 among
+them. The top's stages up to its routed repair read the lane's views as
+the lane's routed repair left them, so the lane's ECO no longer places and
+routes the top anew. No ECO script or metal patch serves an earlier layout
+alone, so none stands outside the build. The commits after 3f47ad0 change
 the run records, the pending rows, the documents, this README and the
-pictures.
+picture.
 
 The RTL was frozen at commit 1b3633c. Since then it has changed only with a
 reason named in each commit: the detour words became registered chains for
@@ -101,9 +105,8 @@ a tree, both with every cycle as before
 
 ## Targets
 
-Figures come from run 024 (runs/runs.rst): the layouts of run 023 built
-again, with their ECO and final stages at commit e37307f, both levels'
-sign-off at commit e37307f
+Figures come from run 025 (runs/runs.rst): both levels' layouts and
+sign-off at commit 3f47ad0
 (`build/signoff/<level>/report.json`),
 whose verdicts and mutant figures are given, and the project's own checks
 on the same layouts.
@@ -111,8 +114,8 @@ on the same layouts.
 | Target | Required | Measured | Met |
 |---|---|---|---|
 | Clock, lane | 941 ps | setup +64.9 ps, hold +11.6 ps (sign-off, all corners and both modes) | yes |
-| Clock, top | 941 ps | setup +15.1 ps at the slow corner, +152.7 typical and +219.4 fast, no late endpoint; hold +9.0 ps at the fast corner (sign-off, both modes, lanes by their timing views) | yes |
-| Clock, flat across both levels | 941 ps | functional setup +7.6 ps at the slow corner, functional hold +10.0 ps at the fast corner; shift hold -7.8 ps at the fast corner at lane 4's transmit reset synchronizer, +8.2 ps at the slow one | no |
+| Clock, top | 941 ps | setup +17.2 ps at the slow corner, +149.1 typical and +217.7 fast, no late endpoint; hold +9.0 ps at the fast corner (sign-off, both modes, lanes by their timing views) | yes |
+| Clock, flat across both levels | 941 ps | functional setup +8.7 ps at the slow corner, functional hold +10.0 ps at the fast corner; shift hold +5.1 ps at the fast corner, +30.8 ps at the slow one (`make flat-timing`) | yes |
 | Payload per direction | 544 Gb/s | 544.1 Gb/s, both directions loaded (bench `test=workload`) | yes |
 | Credit round trip | within `SKID_DEPTH` (26) | 24 cycles (bench `test=workload`) | yes |
 | Slot loop inside the bridges | leaves time in 32 cycles | 17 cycles (bench `test=workload`) | yes |
@@ -124,19 +127,19 @@ on the same layouts.
 | Channels between lanes | at most 12 um | 9.504 um | yes |
 | Aspect ratio | about 3.5:1 | 463.968 x 127.98 um, 3.63:1 (59,379 um2 against the goal of 61,000) | yes |
 | SLVT share | at most 28% of cells | lane 0.3%, top 6.2% after placement (`make check-layout`) | yes |
-| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 1,381 markers left by the router (1,414 at sign-off, 1,243 of them on M4, where the staging memories' pins are, and 32 shorts) | lane yes, top no |
-| Spacing at short edges of M1 to M3 (own check, the design rule manual's M1.S.2 to M1.S.5) | no gap under 25 to 31 nm | lane 788 tip-to-side gaps of 21 nm at the supply via pads; top 8,781 markers: 8,777 of those gaps (6,304 inside the lanes), one M2 line-end gap of 26 nm, three M1 gaps of 22 and 24 nm (`make short-edges`) | no |
+| Routing layers | lane M1 to M5, top to M7 | lane M2 to M5 with no marker; top M2 to M7, with 1,312 markers left by the router under its rules for short edges (1,333 at sign-off, 1,238 of them on M4, where the staging memories' pins are, and 14 shorts) | lane yes, top no |
+| Spacing at short edges of M1 to M3 (own check, the design rule manual's M1.S.2 to M1.S.5) | no gap under 25 to 31 nm | no marker in the lane, none in the top with its lanes (`make short-edges`) | yes |
 | Static IR drop | lane 1.0%, top 2.0% | lane 0.23% (VDD) and 0.25% (VSS); top 2.82% (VDD) and 3.27% (VSS), at lane 7's supply pins | lane yes, top no |
-| clk_core insertion | 450 to 550 ps at every flop and macro pin | 476.3 to 579.1 ps at the slow corner (flat, routed); the replay region ends at 579.1 ps, the staging region at 572.5 and the ungated taps at 564.4 | no |
-| clk_core skew | 100 ps across the block, 80 ps in a lane | 87.8 ps across the block at the slow corner, 79.3 typical and 75.4 fast; 43.4 ps in the worst lane | yes |
-| Gate clock-pin arrivals | within 30 ps | 22.9 ps at the slow corner, 18.2 typical, 16.3 fast | yes |
-| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +79.1 ps, worst hold +207.8 ps, over all corners and both modes; every gate forced on | yes |
+| clk_core insertion | 450 to 550 ps at every flop and macro pin | 467.9 to 570.0 ps at the slow corner (flat, routed); the replay region ends at 570.0 ps, lane 4 at 566.4 and the staging region at 563.3 | no |
+| clk_core skew | 100 ps across the block, 80 ps in a lane | 88.3 ps across the block at the slow corner, 79.7 typical and 75.5 fast; 43.4 ps in the worst lane | yes |
+| Gate clock-pin arrivals | within 30 ps | 22.4 ps at the slow corner, 17.3 typical, 15.6 fast | yes |
+| Gate enables | setup and hold in both modes, forced on by `scan_en` | worst setup +80.1 ps, worst hold +207.8 ps, over all corners and both modes; every gate forced on | yes |
 | clk_tx and clk_rx | insertion 350 ps, skew 80 ps | clk_tx 121.3 and 20.4 ps, clk_rx 246.5 and 40.2 ps (slow corner, worst lane) | yes |
 | Coverage | 90% of lines and branches | lane 100.0% and 100.0%, top 98.4% and 97.9% | yes |
 | Mutants | at their bars | lane 96.7% (bar 85%) and 90.0% in control (bar 70%); top 93.3% and 100% in control | yes |
 | Scan shift | every chain at both levels | 3 chains a lane and 28 at the top flushed (`make scan-sim-ofb_lane scan-sim-ofb_top`) | yes |
 | Four-state run after reset | no control output unknown | lane and top gate netlists pass (`make xprop-ofb_lane xprop-ofb_top`) | yes |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN: routing, drc, lvs, ir, electrical, parasitics and constrained fail on their rows in `signoff/pending` (parasitics and electrical's port_buffers item as `tool:` rows with `port-contact` and `port-buffers` standing in, constrained with `flat-timing` standing in); the DRC of both levels judges no gap at a short edge of M1 to M3, for which `short-edges` stands in (`tool:` row `drc.short_edges`) | lane yes, top no |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS; top SIGNOFF OPEN: routing, drc, lvs, ir, electrical, parasitics and constrained fail on their rows in `signoff/pending` (parasitics and electrical's port_buffers item as `tool:` rows with `port-contact` and `port-buffers` standing in, constrained with `flat-timing` standing in); the DRC of both levels judges no gap at a short edge of M1 to M3, for which `short-edges` stands in and passes at both levels (`tool:` row `drc.short_edges`) | lane yes, top no |
 
 The clock window is judged at the slow corner. The typical and fast corners
 are reported without a verdict, because a tree centered on 500 ps at the slow
@@ -174,7 +177,7 @@ Known weaknesses that no check shows yet:
   stay open and are covered by no run: two far core resets within one
   initialization with lanes held in resets across each, and a lane
   restarted at this end after it came up and before its far end came up.
-- Five mutants survive the draws of runs 021 to 024. Lane 15 (the control mailbox
+- Five mutants survive the draws of runs 021 to 025. Lane 15 (the control mailbox
   loaded in every receive cycle) and lane 101 (`become_up` without its reset
   term, lane 98 of earlier draws) are shown not to reach the ports in
   runs/011_hold_cells_and_straps.rst. Top 24 (runs 012 and 013) holds the
@@ -204,11 +207,14 @@ Known weaknesses that no check shows yet:
   a variant of the ECO with a third round gave 14 ps more on a trial. The
   three tops of run 022 ended at -87.7, +10.4 and -28.4 ps after the ECO
   on the flow's extraction, and the one whose global routes were best
-  (+7.2 ps) ended at -28.4 ps.
+  (+7.2 ps) ended at -28.4 ps. A change in the lane's ECO no longer gives
+  the top a new start, since the top's stages up to its routed repair read
+  the lane's views of its routed repair (run 025); a change in any earlier
+  stage of the lane still does.
 - The lock sets `cells = 40000` for each level, against the specification's
   20,000 a level, so the size check passes the top at twice the plan. The
   top synthesizes to 41,828 cells by the synthesis report (the synthesis of
-  run 022, which runs 023 and 024 keep), the 8 lanes and 20 memories among them,
+  run 022, which runs 023 to 025 keep), the 8 lanes and 20 memories among them,
   1,828 over the 40,000 that the architecture plan takes as the ceiling of
   the synthesized count. The sign-off's size check counts the standard
   cells alone (41,800, its figure in `runs/signoff.csv`) and allows 1.5
@@ -251,7 +257,8 @@ Known weaknesses that no check shows yet:
   which the corners do not scale). Cells placed at the clock stage on
   placement estimates ended on nets that the router took round (185 um for
   a hop of 8 um in run 018). The ECO now takes such cells off late paths
-  where hold allows (37 on the layouts of runs 023 and 024); launching the write data from
+  where hold allows (37 on the layouts of runs 023 and 024, 33 on run
+  025's); launching the write data from
   registers on the memory's own clock branch has not been built.
 - The router's own repair on the routed top keeps nothing: in runs 018 to
   020 the router rested after two starts that left over 2,600 violations
@@ -264,12 +271,13 @@ Known weaknesses that no check shows yet:
   their views. Flat timing across both levels read hold about 6 ps lower at
   the trimmed source port input registers in run 019 (-2.8 ps against +3.4
   ps at the fast corner); with the margin at 16 ps, the flat functional
-  hold at the fast corner is +10.0 ps on the layouts of runs 023 and 024.
-- The top meets setup by 15.1 ps at sign-off (run 024), on a path from
-  the source port input `src_data_2[49]` into its input register (run 023:
-  16.3 ps, from lane 5 into a replay memory), and a new placement can miss
-  again (see above): the three trials of run 024 placed the top anew and
-  missed by 71 to 159 ps at the layout's final stage, each at
+  hold at the fast corner is +10.0 ps on the layouts of runs 023 to 025.
+- The top meets setup by 17.2 ps at sign-off (run 025), on a path from
+  lane 5 into a replay memory's read enable (run 024: 15.1 ps, from the
+  source port input `src_data_2[49]` into its input register, which run
+  025 meets by 17.6 ps), and a new placement can miss again (see above):
+  the three trials of run 024 placed the top anew and missed by 71 to 159
+  ps at the layout's final stage, each at
   `u_src_7.ready_q` (in trial C from `u_alloc.chain_source_q[21]`, through
   17 cells).
   Up to run 021 the worst setup paths started at the core reset
@@ -289,11 +297,14 @@ Known weaknesses that no check shows yet:
   input nets serve one group, since a shared clock net routed again takes
   another way. Replay tap 4, whose only delay buffer sits on the replay
   spine's shared net, and staging taps 3 and 4, with none of their own or
-  only a shared one, stay 15.1, 12.8 and 8.0 ps past the median center,
-  and replay tap 4 sets the block's latest arrival (579.2 ps). The balance
-  aims at the median of the routed group centers (518.4 ps), not at the
-  window's middle, and was run on one layout only
-  (runs/023_clock_balance.rst).
+  only a shared one, stay 15.6, 12.8 and 8.0 ps past the median center in
+  run 025's ECO, and the replay region sets the block's latest arrival
+  (570.0 ps). The balance aims at the median of the routed group centers
+  (509.9 ps), not at the window's middle, and was run on the layouts of
+  runs 023 to 025 alone (runs/023_clock_balance.rst). The trunk root's
+  SLVT twin, which the ECO gives it ahead of the balance, was chosen on run
+  025's layout against a trial with all seven trunk buffers in SLVT, which
+  spread the gates' clock pins over 28.0 ps.
 - `short-edges` measures rules S.2 to S.5 of M1 to M3 between facing
   edges; gaps between corners (S.6) and between two edges longer than
   36 nm (S.1) are left to the sign-off's DRC, which reads only 123 of the
@@ -302,10 +313,25 @@ Known weaknesses that no check shows yet:
   counts a gap inside a lane once in the lane and again in the top. The
   sign-off's DRC also leaves 292,434 markers of the top in 15 rules that
   stock blocks break too unjudged; what they hold was not read.
-- The ECO's mending routes again only nets named by a router marker on M1
-  to M3, so gaps that the router does not count, such as the three M1 gaps
-  at via pads on cell pins, stay; the one M2 line end left (net47551 and
-  net49191) came back in every try.
+- The router's rules for short edges are line-end rules
+  (flow/rules/short_edges.lef): a short edge that is no line end, such as
+  a jog of 36 nm or less, is not in them, so the ECO's mending does not see
+  a gap at one, and only `short-edges` measures it; between two line ends
+  of 24 to 36 nm they keep 31 nm, where the manual asks 27 (S.3). The
+  detailed route and the routed repair of both levels route without the
+  rules, and the ECO's router repairs the gaps after them; read ahead of
+  the top's detailed route, the rules and pads left it 3,087 violations
+  after 4 rounds against 2,363 (runs/025_short_edge_rules.rst).
+- The top's stages up to its routed repair time the lanes by the views of
+  the lane's routed repair, which differ from its final views by what the
+  lane's ECO changes (the supply pads, the routes they moved and one delay
+  cell); the top's ECO, final stage and sign-off read the final views.
+- The lane's delay cell ahead of its transmit reset synchronizer is named
+  by its pin in the lane's ECO settings and was chosen on one layout. Flat
+  shift hold at the fast corner is worst at the receive reset
+  synchronizers, which have none (+5.1 ps at lanes 4 and 5, run 025); the
+  transmit ones are not among the ten worst ends that `flat-timing` lists,
+  which reach +8.4 ps.
 - The lane's sign-off reads a second functional SDC that states `clk_scan`
   at the core period (`constraints/ofb_lane.func_scan_clock.sdc`); the
   lane's layout flow does not read it, since that clock reaches no register
@@ -380,11 +406,14 @@ port_buffers item on the 1,480 top ports that meet a lane pin, whose buffer
 stands inside the lane (`signoff/pending`). `flat-timing` also stands in
 for the sign-off's `constrained` check on the shift paths into the 16
 registers at the ends of the lanes' link chains, which a lane's timing view
-cannot show. In run 024 the lane's layout from its floorplan to GDS took
-about 2 minutes with 8 threads, the top's from its floorplan about 15
-minutes, its ECO and final stages about 8, `short-edges` about 7 minutes
-for both levels, the lane's sign-off about 23 minutes with 6 jobs and the
-top's about 37 with 8. In run 023 the top's stages from the clock tree to GDS took
+cannot show. In run 025 the lane's layout from its floorplan to GDS took
+about 2 minutes with 8 threads, the top's stages from its floorplan to its
+routed repair about 11 minutes, its ECO about 10 (most of it the mending's
+tries, about 15 s each) and its final stage under a minute, `short-edges`
+about 7 minutes for both levels, the lane's sign-off about 32 minutes with
+6 jobs beside a layout run and the top's about 40 with 8. In run 024 the
+lane's sign-off took about 23 minutes with 6 jobs and the top's about 37
+with 8. In run 023 the top's stages from the clock tree to GDS took
 about 12 minutes with 8 threads, its sign-off about 34 minutes with 8 jobs,
 and `clock-report` and `flat-timing` about a minute together; in run 022
 the lane's layout took about 7 minutes, the top's from floorplan to GDS

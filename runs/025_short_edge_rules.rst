@@ -116,6 +116,11 @@ slew, the clock balance centered the groups on 509.9 ps (run 024: 518.4),
 and the mending took the markers from 1,457 to 1,312, the last on M1 to
 M3 among them, in seven kept tries.
 
+A build of both levels from a clean checkout of commit 1231b31, with an
+empty build folder (``make final-ofb_top``, 8 threads, about 22 minutes),
+wrote the same final DEF, netlist and SPEF of both levels, byte for byte,
+as the build that was signed off.
+
 Own checks on this build (``make signoff``'s list, one by one):
 
 =================== ===================================================================

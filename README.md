@@ -20,7 +20,9 @@ below come from run 025 (runs/025_short_edge_rules.rst): both levels built
 at commit 3f47ad0 (8 threads), whose stages up to each level's routed repair
 have the inputs of run 024's layouts (runs/024_short_edges.rst) and gave
 the same top placement (its DEF byte for byte) and the same 1,523 router
-markers after the top's routed repair, with new ECO stages. Both levels were
+markers after the top's routed repair, with new ECO stages; a build from a
+clean checkout of commit 1231b31 wrote the same final DEF, netlist and
+SPEF of both levels. Both levels were
 signed off at commit 3f47ad0 by the sign-off commands of `make signoff`
 (the lane's with 6 jobs in place of 8). The lane is signed off (SIGNOFF
 PASS: setup +64.9 ps, hold +11.6 ps, drop 0.25%), and `short-edges`, which
